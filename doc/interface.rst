@@ -1,0 +1,532 @@
+Maewo-EDE interface specification
+=================================
+
+Maewo-EDE receives the user data of each NAND page a second time on four
+replay links, encodes it with the device's quasi-cyclic LDPC code, compares the
+raw page read from the device (user data, parity and spare words) with the
+expected words, and reports failing bits on one results stream. This document
+specifies what is seen at the ports, fully enough to verify the block from. The
+sizes and the floorplan are derived in ``doc/specification.rst``.
+
+Every number below that a testbench needs is stated once, here.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain of
+   * - core
+     - ``clk_core``
+     - 941 ps (1.0625 GHz)
+     - replay links, results stream, everything behind the capture FIFOs
+   * - capture
+     - ``clk_cap``
+     - 1111 ps (900 MHz), asynchronous to core
+     - capture streams and the capture FIFOs' write side
+
+In functional mode (``func``) both clocks run at these periods, and
+``scan_en`` and ``test_mode`` are 0. In scan shift mode (``shift``) both clocks
+run at 10 ns, ``scan_en`` and ``test_mode`` are 1, and every clock gate is
+open.
+
+Ports of ``ede_top``
+--------------------
+
+G is the channel group, 0 to 3. Inputs are sampled on the rising edge of the
+clock in the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Meaning
+   * - ``rplG_valid``
+     - in
+     - 1
+     - core
+     - west
+     - a replay word is on ``rplG_data``
+   * - ``rplG_data``
+     - in
+     - 128
+     - core
+     - west
+     - page word, or a configuration packet when ``rplG_cfg`` is 1
+   * - ``rplG_sop``
+     - in
+     - 1
+     - core
+     - west
+     - first word of a replay page (ignored with ``rplG_cfg``)
+   * - ``rplG_cfg``
+     - in
+     - 1
+     - core
+     - west
+     - the word is a configuration packet
+   * - ``rplG_credit``
+     - out
+     - 1
+     - core
+     - west
+     - one replay credit in each cycle that it is 1
+   * - ``capG_valid``
+     - in
+     - 1
+     - capture
+     - south
+     - a capture word is on ``capG_data``
+   * - ``capG_data``
+     - in
+     - 128
+     - capture
+     - south
+     - raw page word as read from the device
+   * - ``capG_sop``
+     - in
+     - 1
+     - capture
+     - south
+     - first word of a capture page
+   * - ``res_valid``
+     - out
+     - 1
+     - core
+     - east
+     - a result record is on ``res_data``
+   * - ``res_data``
+     - out
+     - 64
+     - core
+     - east
+     - result record
+   * - ``res_ready``
+     - in
+     - 1
+     - core
+     - east
+     - the fail-memory controller takes the record
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - north
+     - core clock
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - north
+     - core reset, active low
+   * - ``clk_cap``
+     - in
+     - 1
+     -
+     - south
+     - capture clock
+   * - ``rst_cap_n``
+     - in
+     - 1
+     - async
+     - south
+     - capture reset, active low
+   * - ``scan_en``
+     - in
+     - 1
+     - shift
+     - north
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - shift
+     - north
+     - test mode: clock gates open, reset synchronizers bypassed
+   * - ``scan_in``
+     - in
+     - 128
+     - shift
+     - north
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 128
+     - shift
+     - north
+     - scan chain outputs
+
+Scan chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 95
+lie in the groups (24 each, group G owns chains 24G to 24G+23), chains 96 to 111
+in the compare partition, chains 112 to 123 in the top's core domain and
+chains 124 to 127 in its capture domain. No chain holds more than 400 flops and
+no chain crosses a clock domain.
+
+The code
+--------
+
+A codeword holds 128 user words ``u[0]`` to ``u[127]`` followed by R parity
+words ``p[0]`` to ``p[R-1]``, 128 bits each. R, the number of accumulator rows,
+is 16. The parity check matrix has one block row for each parity word and one
+block column for each word. Its parity part is dual-diagonal with identity
+circulants, and its user part is given by the H table.
+
+The H table holds one 64-bit entry for each user column j. Entry j has four
+16-bit fields, field k in bits ``[16k+15:16k]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Name
+     - Meaning
+   * - 15
+     - valid
+     - the field adds a term
+   * - 10:8
+     - row
+     - row within rotator k's quarter, 0 to R/4-1; a larger value makes the field invalid
+   * - 6:0
+     - shift
+     - circulant shift, 0 to 127
+
+Other bits are ignored. A valid field of column j adds ``rot(u[j], shift)`` to
+syndrome row ``k*R/4 + row``, where ``rot(x, s)[i] = x[(i + s) mod 128]`` for
+bit i. Each syndrome row ``s[i]`` is the XOR of its terms (zero when it has
+none), and the parity words are
+
+* ``p[0] = s[0]``
+* ``p[i] = p[i-1] XOR s[i]`` for i = 1 to R-1.
+
+Since each rotator owns one quarter of the rows, a code is supported when each
+user column has at most one circulant in each quarter.
+
+Pages
+-----
+
+A page has N codewords (1 to 8) and S spare words (0 to 32). On a replay link it
+is ``128*N + S`` words: the user words of codeword 0 to N-1 in order, then the
+spare words. On a capture stream it is ``(128+R)*N + S`` words: each codeword's
+user words followed by its parity words, then the spare words. Spare words are
+compared as sent and are not encoded.
+
+N and S come from the page format in force when the page's first replay word
+arrives. After a core reset the format is N = 1, S = 0.
+
+Replay links
+------------
+
+A replay link carries page words and configuration packets. A word is
+transferred in each cycle in which ``rplG_valid`` is 1.
+
+**Credits.** Each page word needs one credit; configuration packets need none.
+The group grants 512 credits after a core reset (one per cycle, at most one
+pulse a cycle) and then returns credits in whole replay units: 128 once the
+comparator has freed the user words of a codeword, and S once it has freed the
+spare words of a page. The link partner must keep these rules:
+
+1. Its credit count is zero while ``rst_core_n`` is low and just after it
+   rises. It counts the pulses on ``rplG_credit`` and never sends a page word
+   without a credit.
+2. It begins a codeword only when it holds at least 128 credits, and the spare
+   words of a page only when it holds at least S credits, and then sends every
+   word of that unit in consecutive cycles.
+3. It sends configuration packets only between units, never inside one.
+4. The first word of a page has ``rplG_sop`` set, and a page has exactly the
+   length that its format gives.
+
+Under these rules the 128 user words of every codeword reach the west pins in
+consecutive cycles, which the parity bound relies on.
+
+A page word that arrives while the replay buffer is full is dropped and
+counted, and its page is aborted (flag ``replay_overflow`` in its status
+record). A page word outside a page (after the page's last word and before the
+next ``rplG_sop``) is dropped, and its credit is returned at once.
+
+**Configuration packets.** Each packet is one word with ``rplG_cfg`` set. It is
+decoded in the link's own ingress unit at link rate and acts on that link's
+group only, in its place in the link's word order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode ``[127:124]``
+     - Packet
+     - Fields
+     - Effect
+   * - 1
+     - H-table entry
+     - ``[70:64]`` column j, ``[63:0]`` entry
+     - writes entry j; codewords whose user word j arrives later use it
+   * - 2
+     - page format
+     - ``[2:0]`` N-1, ``[13:8]`` S (above 32 is taken as 32)
+     - applies from the next page whose first word arrives after it
+   * - 3
+     - resync
+     -
+     - aborts the page in comparison and resynchronizes capture to replay
+   * - 4
+     - histogram dump
+     -
+     - dumps and clears the group's histogram after every codeword sent before it
+   * - other
+     - none
+     -
+     - ignored
+
+The H table is a RAM, so it is not cleared by reset. The tester loads all 128
+entries after power-up.
+
+Capture streams
+---------------
+
+A capture stream is valid-only: the device can't be stalled. A word is taken
+in each ``clk_cap`` cycle in which ``capG_valid`` is 1, and ``capG_sop`` marks
+the first word of a page. Each stream feeds a 64-word capture FIFO.
+
+Words that arrive while the FIFO is full are dropped and counted. A capture
+word is also lost when the FIFO is reset with words in it, or when it arrives
+while the capture side is in reset. After a loss the FIFO writes a **gap
+marker** in the next cycle in which it can write: the marker takes the place of
+the word that arrives in that cycle, which is dropped and counted too, or is
+written on its own if no word arrives. The marker carries the number of words
+dropped by a full FIFO since the last marker (10 bits, saturating). Words lost
+in reset are not counted.
+
+The comparator
+--------------
+
+Each group pairs capture pages with replay pages in order. It has three states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Capture words
+     - Replay pages
+     - Leaves on
+   * - compare
+     - compared one a cycle with the expected words
+     - compared in order
+     - an error (to wait)
+   * - wait
+     - dropped
+     - freed without comparison, each with a status record flagged ``skipped``
+     - the resync command reaching the head of the page queue (to hunt)
+   * - hunt
+     - dropped until one with start of page
+     - the first page after the resync waits for it
+     - a capture start of page (to compare), or a gap marker (to wait)
+
+After a core reset the group is in **wait**, so the tester sends a resync after
+every reset and after every error before it starts a page.
+
+An error in **compare** is a gap marker, a capture start of page on a word other
+than the page's first, a page's first word without start of page, or a page
+whose replay words overflowed. The group then stops comparing the page at once,
+sends an abort marker to the compare partition if a codeword or spare unit was
+in progress (which is then neither counted nor logged), sends the page's status
+record with ``aborted`` and the cause, frees the rest of the page's replay
+words, and goes to **wait**.
+
+A resync command acts at once on a page in comparison: it aborts it as an error
+would, so a group that is stuck waiting for capture words of a page that the
+device cut short recovers. It then frees every page queued before it. Capture
+words are dropped until the resync reaches the head of the queue and the
+comparator's input has then been empty for 16 consecutive cycles; the group
+then enters **hunt**. The tester therefore sends the resync only after its
+capture stream has been idle for at least 200 ``clk_core`` cycles, and starts
+the next capture page no earlier than 200 cycles after the resync.
+
+A capture word waits when its expected word is not there yet (replay data not
+yet arrived, or parity not yet written). A status record counts the cycles in
+which a capture word was at the comparator's input and was not taken.
+
+The parity of a codeword is written at most 160 ``clk_core`` cycles after its
+first user word is at the west pins. The RTL asserts this bound in every run.
+
+Mismatch stream (inside the block)
+----------------------------------
+
+Each group sends one mismatch word for each capture word that it compares: the
+XOR of the captured and the expected word. The compare partition counts its
+set bits. Codeword boundaries, spare units, abort markers, histogram dumps and
+status records travel in the same stream, so every event of a group reaches the
+compare partition in the group's order. The encodings are in ``rtl/ede_pkg.sv``.
+
+Results stream
+--------------
+
+``res_valid`` and ``res_ready`` form a valid/ready handshake on ``clk_core``: a
+record is transferred in each cycle in which both are 1, and ``res_data`` holds
+steady while ``res_valid`` is 1 and ``res_ready`` is 0. Every record is 64 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:61
+     - type: 1 fail, 2 page status, 3 histogram bin, 4 lost records
+   * - 60:59
+     - group
+
+**Fail record** (type 1), one for each codeword or spare unit with at least
+one failing bit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 58:51
+     - page number (8 bits, counts replay pages of the group from 0 after a core reset, wrapping)
+   * - 50:48
+     - codeword index in the page (0 for a spare unit)
+   * - 47
+     - spare: the unit is the page's spare words
+   * - 46:32
+     - failing bits in the unit
+   * - 31:24
+     - word index of the first failing bit in the unit (0 to 143 in a codeword, 0 to 31 in a spare unit)
+   * - 23:17
+     - bit index of the first failing bit in that word
+   * - 16:0
+     - zero
+
+The first failing bit is the lowest-numbered bit of the first word that has a
+failing bit.
+
+**Page status record** (type 2), one for every replay page, compared, aborted
+or skipped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 58:51
+     - page number
+   * - 50:48
+     - N-1 of the page
+   * - 47:42
+     - S of the page
+   * - 41:31
+     - capture words compared in the page
+   * - 30:15
+     - cycles in which a capture word waited (saturating)
+   * - 14
+     - aborted
+   * - 13
+     - skipped (freed in wait without comparison)
+   * - 12
+     - gap: a gap marker caused the abort
+   * - 11
+     - sop_error: a misplaced or missing capture start of page caused the abort
+   * - 10
+     - replay_overflow: a replay word of the page was dropped
+   * - 9:0
+     - capture words dropped by a full FIFO, from gap markers read during the page (saturating)
+
+**Histogram bin record** (type 3), 256 for each dump, bins 0 to 255 in order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 58:51
+     - bin
+   * - 47:40
+     - dump number (8 bits, counts the group's dumps from 0 after a core reset)
+   * - 31:0
+     - codewords in the bin
+   * - others
+     - zero
+
+Each group's histogram has 256 bins of 32 bits. Each codeword that completes
+without an abort adds one to bin ``min(failing bits, 255)``. Bins saturate at
+``2^32 - 1``. Spare units and aborted codewords leave the histogram alone. A
+dump reads and clears every bin, so the dumped histogram holds exactly the
+codewords that completed after the previous dump (or the core reset) and
+before the dump command in the link's order. Codewords that complete while a
+dump runs are held and added after it.
+
+**Lost records** (type 4): bits 58:43 give the number of the group's records
+that were dropped because the fail log was full, since the last such record.
+It is written as soon as the log has room again.
+
+**Order.** Records of one group leave in the order of the events that caused
+them: a codeword's fail record, the page's status record after those of its
+codewords, and a dump's bin records after every record of the codewords that
+came before the dump command. The interleaving of different groups' records is
+free.
+
+The fail log holds 512 records. When it is full a new record is dropped and
+counted in its group's lost count.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - replay buffer banks
+     - a comparator read and a replay write in one bank
+     - the read goes first; the write waits in a two-word skid, which writes whichever held word is in the other bank, so one read and one write happen every cycle
+   * - parity store port
+     - a comparator read and a parity write
+     - the read goes first and the write waits in the snapshot bank; the parity bound still holds (see the specification's cycle budget)
+   * - H table port
+     - a user-word read and a configuration write
+     - can't meet: a configuration word takes the slot that a page word would have used
+   * - credit return
+     - a freed codeword and a freed spare unit
+     - their credits add up in one counter, which sends at most one credit a cycle
+   * - fail log
+     - records of several groups in one cycle
+     - round robin between groups; one group's records keep their order
+   * - histogram
+     - a codeword update and a dump
+     - the update waits until the dump has finished; no update is lost
+   * - results stream
+     - the log and a lost-record report
+     - the order of the results stream is the log's order
+
+Resets
+------
+
+``rst_core_n`` and ``rst_cap_n`` are asserted asynchronously and released
+through a synchronizer in each clock domain. Either reset resets both sides of
+every capture FIFO. While a reset is asserted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_core_n``
+     - all core logic is reset: the replay ports ignore their inputs and grant no credits, ``res_valid`` is 0, the capture FIFOs are emptied and the capture ports drop their words; the link partner's credit count is zeroed (rule 1)
+   * - ``rst_cap_n`` alone
+     - the capture ports drop their words and the capture FIFOs are emptied; core logic keeps running, so a page in comparison sees a gap marker after the release and is aborted
+   * - both
+     - as ``rst_core_n``
+
+Each reset must be held low for at least 16 cycles of both clocks (18 ns).
+After ``rst_core_n`` rises the replay ports accept configuration packets from
+the 8th ``clk_core`` rising edge on, the first credit is granted at the 8th
+edge or later, and all 512 credits have been granted by the 600th. The capture
+ports accept words from the 12th ``clk_cap`` rising edge after the later of
+the two resets rises. Words offered earlier are dropped.
