@@ -241,15 +241,23 @@ spare words of a page. The link partner must keep these rules:
    word of that unit in consecutive cycles.
 3. It sends configuration packets only between units, never inside one.
 4. The first word of a page has ``rplG_sop`` set, and a page has exactly the
-   length that its format gives.
+   length that its format gives. The engine takes a page's length from its
+   format alone: ``rplG_sop`` inside a page is ignored.
+5. At most 11 dump and resync packets wait in a group at once (the page queue
+   holds 16 entries, of which pages take at most five), and two dump packets on
+   one link are at least 1,400 cycles apart, which is the longest a dump takes
+   when all four groups dump together.
 
 Under these rules the 128 user words of every codeword reach the west pins in
 consecutive cycles, which the parity bound relies on.
 
-A page word that arrives while the replay buffer is full is dropped and
-counted, and its page is aborted (flag ``replay_overflow`` in its status
-record). A page word outside a page (after the page's last word and before the
-next ``rplG_sop``) is dropped, and its credit is returned at once.
+A page word that arrives while the replay buffer is full is dropped, and its
+page is flagged ``replay_overflow``: it is aborted when it comes to comparison,
+or shown in its skipped record. The dropped word still takes its place in the
+buffer and in the encoder, so later units keep their positions, and its unit
+returns its full credits when freed. A page word outside a page (after the
+page's last word and before the next ``rplG_sop``) is dropped, and its credit
+is returned at once.
 
 **Configuration packets.** Each packet is one word with ``rplG_cfg`` set. It is
 decoded in the link's own ingress unit at link rate and acts on that link's
@@ -281,7 +289,7 @@ group only, in its place in the link's word order.
    * - other
      - none
      -
-     - ignored
+     - dropped in the ingress unit
 
 The H table is a RAM, so it is not cleared by reset. The tester loads all 128
 entries after power-up.
@@ -293,14 +301,15 @@ A capture stream is valid-only: the device can't be stalled. A word is taken
 in each ``clk_cap`` cycle in which ``capG_valid`` is 1, and ``capG_sop`` marks
 the first word of a page. Each stream feeds a 64-word capture FIFO.
 
-Words that arrive while the FIFO is full are dropped and counted. A capture
-word is also lost when the FIFO is reset with words in it, or when it arrives
-while the capture side is in reset. After a loss the FIFO writes a **gap
+Words that arrive while the FIFO is full are dropped and counted (the full
+flag is one cycle late, so a word can be dropped with 63 words held). After a
+loss, and after every reset of the FIFO's write side, the FIFO writes a **gap
 marker** in the next cycle in which it can write: the marker takes the place of
 the word that arrives in that cycle, which is dropped and counted too, or is
 written on its own if no word arrives. The marker carries the number of words
-dropped by a full FIFO since the last marker (10 bits, saturating). Words lost
-in reset are not counted.
+dropped by a full FIFO since the last marker, its own replaced word included
+(10 bits, saturating). Words offered while the capture side is in reset are
+dropped and not counted; the reset's marker follows them.
 
 The comparator
 --------------
@@ -330,6 +339,10 @@ Each group pairs capture pages with replay pages in order. It has three states.
 After a core reset the group is in **wait**, so the tester sends a resync after
 every reset and after every error before it starts a page.
 
+A page starts in compare, or is skipped in wait. A gap marker read in compare
+with no page in progress sends the group to wait without a record. A capture
+word that arrives before its replay page has started waits for it.
+
 An error in **compare** is a gap marker, a capture start of page on a word other
 than the page's first, a page's first word without start of page, or a page
 whose replay words overflowed. The group then stops comparing the page at once,
@@ -339,7 +352,7 @@ record with ``aborted`` and the cause, frees the rest of the page's replay
 words, and goes to **wait**.
 
 A resync command acts at once on a page in comparison: it aborts it as an error
-would, so a group that is stuck waiting for capture words of a page that the
+would (``aborted`` set with no cause bit), so a group that is stuck waiting for capture words of a page that the
 device cut short recovers. It then frees every page queued before it. Capture
 words are dropped until the resync reaches the head of the queue and the
 comparator's input has then been empty for 16 consecutive cycles; the group
@@ -349,7 +362,13 @@ the next capture page no earlier than 200 cycles after the resync.
 
 A capture word waits when its expected word is not there yet (replay data not
 yet arrived, or parity not yet written). A status record counts the cycles in
-which a capture word was at the comparator's input and was not taken.
+which a capture word was at the comparator's input in compare and was not
+taken; waits between two pages count toward the next page's record.
+
+A dump command sent between two codewords of a page acts at that codeword
+boundary, and one that meets an error at the same place leaves before it. In
+an aborted or skipped page a dump still leaves at its place, or right after the
+abort's status record if its place comes later.
 
 The parity of a codeword is written at most 160 ``clk_core`` cycles after its
 first user word is at the west pins. The RTL asserts this bound in every run.
@@ -462,8 +481,15 @@ before the dump command in the link's order. Codewords that complete while a
 dump runs are held and added after it.
 
 **Lost records** (type 4): bits 58:43 give the number of the group's records
-that were dropped because the fail log was full, since the last such record.
-It is written as soon as the log has room again.
+that were dropped, since the last such record. It is written as soon as the
+log has room again, ahead of the group's next record.
+
+Each group's records wait in a queue of eight in front of the fail log. A record
+that finds its group's queue or the log full is dropped and counted. A dump
+that finds the group's queue full is skipped: no bin records are sent, the
+histogram is not cleared, and 256 records are counted as lost; its dump number
+is used up all the same. A core reset clears every histogram, within 256
+cycles after the release.
 
 **Order.** Records of one group leave in the order of the events that caused
 them: a codeword's fail record, the page's status record after those of its
@@ -471,8 +497,7 @@ codewords, and a dump's bin records after every record of the codewords that
 came before the dump command. The interleaving of different groups' records is
 free.
 
-The fail log holds 512 records. When it is full a new record is dropped and
-counted in its group's lost count.
+The fail log holds 512 records.
 
 Where requests meet
 -------------------

@@ -1,0 +1,160 @@
+Design review record
+====================
+
+The plan was reviewed before design work against the requirements alone, and
+a second review of the plan followed. Each row gives the failing case that was
+shown, its severity, the fix that the specification now carries, and the test
+or run that covers it. The bench runs are those of ``tb/ede_tb.sv`` and are
+described in ``doc/verification.rst``; the status column says whether that
+cover was run and passed at the last recorded run.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With the replay buffer full, credits came back one per freed word at the capture pace, so codeword k+4 arrived spread over about 150 cycles and its parity was ready after 171 cycles (197 with spare words), against 160.
+     - serious
+     - Credits return in whole replay units; the partner starts a unit only when it holds enough credits and sends it in consecutive cycles.
+     - ``workload`` with the parity-bound assertion; ``spare``
+   * - DR-2
+     - An H-table packet followed at once by page 0 on all links applied after about 260 cycles through a shared decoder, while column 127 of codeword 0 was read at cycle 198.
+     - serious
+     - One decoder per link; group writes travel in their word's slot on the group's replay bus; the page format travels with the page in a descriptor queue; histogram commands travel as markers in the mismatch stream.
+     - ``config``
+   * - DR-3
+     - Four 65-word packets arriving together left about 195 words waiting in a shared decoder with no bounded queue.
+     - serious
+     - Per-link decoding at link rate, so no configuration word waits.
+     - ``config`` (all four links in the same cycles)
+   * - DR-4
+     - In the snapshot cycle, the terms of the next codeword's word 0 went into the old sums and its rows were then marked empty.
+     - serious
+     - Rows that the incoming word hits are loaded with its terms; only the others are marked empty.
+     - ``config`` (H tables whose column 0 hits rows that no later column hits), every run with back-to-back codewords
+   * - DR-5
+     - A capture reset in mid-page shifted the rest of the page by the dropped words; a lost start of page paired capture page k with replay page k-1 for good; a word could be taken at a pin and dropped before the FIFO.
+     - serious
+     - Gap markers in the FIFO, abort and resync rules, and one release signal for the capture input registers and the FIFO write side.
+     - ``cap_reset``, ``lost_sop``, ``both_resets``
+   * - DR-6
+     - After a core reset the engine granted 512 credits while the partner still held 412.
+     - serious
+     - rst_core_n zeroes the partner's count (interface rule); credits start a stated time after release; a word into a full buffer is dropped, counted and flagged.
+     - ``core_reset``
+   * - DR-7
+     - The FIFO macros block M1 to M4, and a 32 um south strip gave about 350 tracks for at least 387 bits.
+     - serious
+     - FIFO pairs at each group's west end, mismatch pins east of them, strip of 42 um.
+     - first global route of the top
+   * - DR-8
+     - A separate configuration bus brought the north strip's worst cut to about 600 bits.
+     - serious
+     - Configuration travels on the replay buses; about 536 bits remain.
+     - first global route of the top
+   * - DR-9
+     - Capture delivers 847 words per 1,000 core cycles, so no port-level rate could show one word a cycle.
+     - serious
+     - Status records carry words compared and waiting cycles; the figure is words over words plus waits for the slowest group.
+     - ``workload``
+   * - DR-10
+     - Giving writes priority on the parity store stalled the comparator up to R/2 cycles; giving reads priority cost the bound up to 10 cycles.
+     - minor
+     - Reads first; the bound's budget includes the held writes.
+     - ``workload``, parity-bound assertion
+   * - DR-11
+     - A gated register took its synchronous reset only while its gate was open.
+     - minor
+     - Reset is ORed into every gate's enable.
+     - ``core_reset``
+   * - DR-12
+     - With ready registered on both sides, up to four beats were in flight when res_ready fell.
+     - minor
+     - A skid buffer as deep as the round trip.
+     - ``stall``
+   * - DR-13
+     - Bin 0 wrapped after about 690 s at full rate.
+     - minor
+     - Bins saturate.
+     - model self-test
+   * - DR-14
+     - The fail count reaches 18,944 at R = 20, not 18,432.
+     - minor
+     - Corrected; still 15 bits.
+     - specification
+   * - DR-15
+     - Clock pins at the middle of an edge moved in the shrunk revision.
+     - minor
+     - Every north and south pin at fixed coordinates.
+     - pin comparison between revisions
+   * - DR-16
+     - A row costs about 650 cells, not 500, and hold and repair buffers add about 3,000.
+     - minor
+     - R is chosen against the expected placed count.
+     - first synthesis and placement of the group
+   * - DR-17
+     - A 128 um partition row gave an aspect ratio of about 3.6.
+     - minor
+     - A row of about 112 um.
+     - floorplan check
+   * - DR-18
+     - A skid that wrote its held words in order overflowed at the capture pace during a back-to-back fill.
+     - minor
+     - It writes whichever held word is in the free bank.
+     - ``workload`` replay fill
+   * - DR-19
+     - Pin counts were off (528 west pins, 521 parity-store pins).
+     - minor
+     - Corrected.
+     - specification
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - The snapshot waited for the next codeword's word 0, so with spare words after a codeword parity came 32 cycles late (180 against 160), and the last codeword of a read never got parity.
+     - serious
+     - The snapshot is taken in the cycle after column 127 accumulates, whatever follows.
+     - ``spare`` (N = 1, S = 32, and the last page of a read)
+   * - SR-2
+     - With N = 1 and S = 32, sending after every credit split codeword 5 over about 246 cycles, so parity came after about 267.
+     - serious
+     - The partner starts a codeword only when it holds 128 credits and sends it without a break (interface rule 2).
+     - ``workload`` and ``spare`` with S = 32
+   * - SR-3
+     - With the buffer full and the capture page cut short, the group returned no credits, and a resync needed one.
+     - serious
+     - Configuration packets take no credit, and a resync aborts a page in comparison.
+     - ``resync_stuck``
+   * - SR-4
+     - A gap bit on the first word after a write-side reset aborted the first good page after a resync, and the bit could not tell a loss before the resync from one after it.
+     - serious
+     - The gap is a FIFO entry of its own written at the first chance; the group starts in wait after a core reset; any gap read after the resync aborts.
+     - ``cap_reset``, ``both_resets``, ``lost_sop``
+   * - SR-5
+     - Failing bits in spare words had no defined place in the results.
+     - serious
+     - A page's spare words form a unit with its own fail record, flagged spare, and leave the histogram alone.
+     - ``spare``
+   * - SR-6
+     - During a stalled dump, a codeword after the command landed in the old or the new histogram depending on its fail count.
+     - serious
+     - Codeword updates wait until the dump has finished.
+     - ``stall`` (dump under a results stall)

@@ -1,0 +1,289 @@
+Maewo-EDE specification
+=======================
+
+Maewo-EDE is the expected-data engine of a NAND tester. At readback the
+pattern generator sends the user data of each page a second time, and we encode
+it with the device's quasi-cyclic LDPC code as it arrives. The engine compares
+every word of the raw page read (user data, parity and spare words) with the
+word it should be, counts the failing bits and reports them. One engine serves
+the tester ASIC's 16 NAND channels at 3.6 GT/s as four channel groups. The
+ports, packets and records are specified in the interface specification
+(``doc/interface.rst``); this document gives the structure, the sizes and how
+they were derived.
+
+The kit is ASAP7. Figures marked *estimate* rest on trial synthesis or on the
+SRAMs' typical-only models, and name the run that gave them.
+
+Throughput
+----------
+
+Sixteen channels at 3.6 GT/s of 8 bits carry 460.8 Gb/s, or 115.2 Gb/s for
+each group of four channels. A capture stream delivers one 128-bit word per
+900 MHz cycle, which is exactly 115.2 Gb/s. Each group compares one word per
+941 ps core cycle (136 Gb/s), so it has 18% of headroom over its capture
+stream: the comparator takes 847 capture words per 1,000 core cycles in the
+sustained run and spends the rest of its cycles idle, not waiting.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Placed
+     - Macros
+   * - channel group partition
+     - ``ede_group``
+     - four times, all R0, one database
+     - 2 x fakeram_256x128, fakeram7_128x64, fakeram7_64x256
+   * - compare partition
+     - ``ede_compare``
+     - once, at the east end
+     - 4 x fakeram7_256x32, 2 x fakeram_256x64
+   * - top
+     - ``ede_top``
+     - the block
+     - 8 x fakeregfile_64x64, and the five partitions
+
+That is 30 SRAM macros. Every SRAM sits behind a wrapper (``ede_sram_*``,
+``ede_regfile_64x64``), every clock gate behind ``ede_clock_gate`` and every
+synchronizer behind ``ede_sync``. The macros' behavioral models in ``models/``
+are our own, since the kit ships stubs or models with other ports for some of
+them.
+
+Every partition port is registered on both sides. The top adds pipeline
+stages on the long buses, the same number for every group so that all groups
+see the same latencies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Registers in the top
+     - Placed in
+   * - west pin to a group's replay input
+     - 4 (pin sample, decode, two strip stages)
+     - west column, north strip
+   * - group credit to west pin
+     - 3
+     - north strip, west column
+   * - group mismatch output to the compare partition
+     - 2
+     - south strip
+   * - capture FIFO to a group, and ready back
+     - 1 each way
+     - south strip
+
+Clocks, resets and modes
+------------------------
+
+``clk_core`` (941 ps) clocks everything except the capture input registers and
+the capture FIFOs' write side, which run on ``clk_cap`` (1111 ps). The two are
+asynchronous, and the only crossings are the FIFOs' Gray pointers and the
+reset bridges, each through ``ede_sync``.
+
+In scan shift both clocks run at 10 ns, ``scan_en`` opens every clock gate
+through its test enable, and ``test_mode`` bypasses the reset synchronizers so
+that the resets are controlled from their pins. Each scan chain stays inside
+one clock domain, so no lockup latches are needed.
+
+Every register except the synchronizers uses a synchronous reset, because
+ASAP7's scan flops have no asynchronous reset. Reset is ORed into every clock
+gate's enable inside ``ede_clock_gate``, so a gated register always sees its
+reset (design review DR-11). The reset synchronizers assert asynchronously and
+release through two flops. Either reset resets both sides of each capture FIFO
+through a reset bridge, and the capture input registers and the FIFO write
+side are released by one signal, the capture reset ORed with the core reset
+after it has crossed into the capture domain. So no word is taken at a pin and
+then dropped before the FIFO.
+
+The minimum reset length of 16 cycles of both clocks covers the synchronizer
+(2 cycles), the reset's own distribution register at the top and in each
+partition (2 cycles), the bridge into the other domain (2 cycles of the slower
+clock) and then one whole cycle with every register held, with margin for the
+synchronizers' one cycle of uncertainty.
+
+The channel group
+-----------------
+
+The encoder is pipelined as follows (cycles after a user word enters the
+group's input register):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - input register; the H table is read at column j
+   * - 1
+     - H entry: four fields of valid, row and shift
+   * - 2, 3
+     - four 128-bit rotators, each a barrel rotate split over two stages
+   * - 4
+     - rotator k XORs into one of its R/4 rows (loads it on the row's first term)
+   * - after column 127
+     - snapshot: all R rows copy into the snapshot bank
+   * - R/2 cycles
+     - back-substitution, two rows a cycle with a running XOR, one 256-bit entry a cycle into the parity store
+
+The snapshot is taken in the cycle after column 127 has accumulated, whatever
+follows it. If the next codeword's word 0 accumulates in that same cycle, the
+rows that it hits are loaded with its terms and the others are marked empty
+(design review DR-4); otherwise every row is marked empty. A codeword followed
+by spare words, or the last codeword of a read, therefore gets its parity
+without waiting for another codeword.
+
+Each rotator drives a quarter of the 2,048 accumulator bits every cycle, and
+the snapshot bank shifts two rows a cycle toward the parity store, so the
+gather is local wiring next to the parity store's pin edge.
+
+**Parity bound.** Parity must be ready at most 160 core cycles after the
+codeword's first user word is at the west pins. The link-partner rules of the
+interface specification make the 128 user words arrive in consecutive cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles (R = 16)
+     - Cycles (R = 20)
+   * - pin to the group's input register
+     - 5
+     - 5
+   * - encoder pipeline to accumulation
+     - 4
+     - 4
+   * - the other 127 user words
+     - 127
+     - 127
+   * - snapshot
+     - 1
+     - 1
+   * - back-substitution writes
+     - 8
+     - 10
+   * - writes held by comparator reads, worst case
+     - 8
+     - 10
+   * - marking the slot ready
+     - 1
+     - 1
+   * - total
+     - 154
+     - 158
+
+The parity store's single port gives comparator reads priority, and a held
+write waits in the snapshot bank. A codeword's reads number R/2, and one
+codeword's parity is read in at most R/2 cycles of any window of R cycles, so
+the writes are held at most R/2 cycles (design review DR-10). The group
+asserts the bound in every simulation.
+
+**Replay buffer and credits.** The two single-port 256x128 macros are
+interleaved by word address bit 0 and form one 512-word circular buffer, which
+holds four codewords of user data. Comparator reads have priority. Writes go
+through a two-word skid that writes whichever held word lies in the bank that
+the read is not using (DR-18), so one read and one write happen in every
+cycle. Credits are returned in whole replay units (DR-1). The credit loop
+(group credit register to pin, 3 cycles; partner; pin to group, 5 cycles) is
+about 9 cycles, far below the 128 cycles that a codeword takes to compare, so
+the replay side stays at least three codewords ahead in the sustained run.
+
+**Parity store.** The 64x256 macro holds R/2 entries per codeword, which is
+eight codeword slots at R = 16. At most five codewords are live at once (four
+in the replay buffer and one whose parity words are being compared), so slots
+never throttle the link.
+
+**Descriptor queue.** The page format in force when a replay page starts is
+stored with the page in a 16-entry queue, with histogram dump and resync
+commands in their places between pages. At most five pages are live, so the
+queue holds them with room for a command before each.
+
+**Capture FIFO depth.** A FIFO of 64 words fills at 0.847 words per core cycle
+while its comparator waits, less the words in flight in the pointer
+synchronizers and the read pipeline (about 8). It absorbs a wait of about 65
+core cycles, against a worst wait in the sustained run of R/2 cycles for
+parity, so it does not overflow while the engine keeps its rate.
+
+The compare partition
+---------------------
+
+For each group it counts the failing bits of each mismatch word in a
+pipelined 128-bit popcount, adds them up over the codeword (at most
+148 x 128 = 18,944 at R = 20, so 15 bits, DR-14) and increments the
+codeword's bin in the group's 256x32 histogram. Bins saturate (DR-13). It
+records the first failing bit of each codeword and writes one 64-bit fail
+record for each failing codeword or spare unit into the shared fail log (two
+256x64 macros interleaved like the replay buffer), which drains to the east
+results stream with the page status and histogram records. A dump reads and
+clears each bin in one read-modify-write slot; codewords that complete during
+a dump wait in a small queue and are added after it, so no codeword falls
+between two histograms.
+
+Floorplan
+---------
+
+The outline is about four times as wide as tall. From south to north it has
+three bands, and a column on the west:
+
+* the south strip: each group's two capture FIFOs against the south edge at
+  that group's west end, the capture-domain logic next to the south pins, and
+  the four mismatch buses running east to the compare partition with their
+  pipeline stages;
+* the partition row: G0, G1, G2, G3 and the compare partition from west to
+  east, with channels of at most 10 um;
+* the north strip: the four replay buses running east to each group, and the
+  credit returns, with their pipeline stages;
+* the west column: the four ingress units, next to the 528 west pins.
+
+The top routes up to M7, which is vertical and can't carry a bus east over a
+partition, so every east-west bus runs in a strip on M4 (48 nm pitch) and M6
+(64 nm pitch). The strips are sized from their worst cuts at 60% track use:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - Bits
+     - Tracks at 60%
+   * - north strip, just east of the west column (28 um)
+     - 4 x 133 replay, 4 credits: 536
+     - M4 350, M6 262 before straps: 612
+   * - south strip, over G3's FIFO pair (42 um, FIFOs 28 um tall block M1 to M4)
+     - 3 x 132 mismatch: 396
+     - M4 above the FIFOs 175, M6 393: 568
+
+The first global route of the top measures both cuts.
+
+Each partition's outline follows from its utilization, 48% in each group and
+47% in the compare partition (cells, taps and macros over the core). Inside a
+group the replay banks are flush with the west edge (MY, pins facing east)
+and the east edge (R0, pins facing west), and the encoder fills the middle.
+The parity store, whose 521 signal pins lie on one 46.8 um edge, faces a wide
+logic area holding the snapshot bank. The comparator sits in the south part,
+near the capture and mismatch pins.
+
+The late change takes a full-height strip off the east edge, sized so that the
+compare partition rises from 47% to 56%, so its width shrinks by 16%. No north
+or south pin of the top lies above or below the compare partition, every pin
+is placed at fixed coordinates, and the floorplan scripts take the east edge
+as a parameter.
+
+Power
+-----
+
+Partitions route signals up to M6 and put their supply pins on M6 straps. The
+top's grid reaches M7 and joins the partitions on M7 in a macro grid. The
+static IR limit of 3% per rail is shared as 1.5% within a partition and 1.5%
+from the top's pins to the partition pins, since the two drops add. Macros
+count 1.5 mW each (single port) and 2.0 mW (the two-clock FIFOs).
+
+Timing
+------
+
+Every level is timed at SS (0.63 V, 100 C) for setup and at FF for hold, with
+setup uncertainty 28 ps, hold uncertainty 8 ps and 5% OCV. Macros have a
+single typical view and get a 10% derate. Cells are RVT and LVT, with SLVT
+only where repair needs it, for at most 32% of cells.

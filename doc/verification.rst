@@ -1,0 +1,234 @@
+Verification
+============
+
+We verify Maewo-EDE at its top level, through the ports of ``ede_top`` only.
+Two pieces were written from the interface specification, not from the RTL: a
+Python reference model (``model/ede_model.py``) and a self-checking testbench
+(``tb/ede_tb.sv`` with its package ``tb/ede_tb_pkg.sv``). The partitions have no
+benches of their own. The bench runs in Verilator (``--binary --timing``) and in
+the simulator, and uses no DPI and writes no files.
+
+Reference model
+---------------
+
+The model encodes a codeword with a given H table exactly as the interface
+specification (section The code) defines it, and follows one group through a
+scenario in link order: H-table and format packets, resyncs, dumps, core
+resets and pages with their bit errors and the way each page ends (clean, no
+start of page, misplaced start of page, cut short by the device). It lists the
+fail, page status and histogram bin records that the group must send.
+
+``python3 model/ede_model.py --selftest`` checks it against cases worked by
+hand: rotation direction, the dual-diagonal chain of parity words, cancelling
+terms, invalid fields, the record layouts, an aborted and a skipped page, bin
+255 and saturation, and the dump number. ``--write-cases tests/cases`` writes
+the bench's inputs, each with a first line naming that command:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``kat_htable.hex``, ``kat_user.hex``, ``kat_parity.hex``
+     - known answer: a table of five columns, a codeword with five nonzero user words, and its 16 parity words
+   * - ``htable_dr4.hex``
+     - column 0 hits one row in each quarter that no later column hits
+   * - ``htable_dense.hex``
+     - four terms in every column
+   * - ``htable_sparse.hex``
+     - rows 3, 7, 11 and 15 get no term; fields made invalid by a clear valid bit or a row above 3, and junk in the ignored bits
+
+The model leaves out two things. The wait field of a status record depends on
+timing, so it is predicted as zero. Lost records (a full fail log) are outside
+it, since it assumes that the results stream drains.
+
+Testbench
+---------
+
+The bench drives ``clk_core`` at 941 ps and ``clk_cap`` at 1111 ps. A run can
+set the core period with ``+period_ns=X``. A period above 941 ps stretches the
+capture clock in proportion, because at a slower core the capture streams
+would outrun the comparator and every sustained run would overflow. Every
+input is driven with nonblocking assignments on its clock's rising edge, and
+inputs that are not valid carry random data.
+
+Each group has three models:
+
+* A **link partner** that keeps the credit rules of the interface
+  specification (section Replay links). It zeroes its count while
+  ``rst_core_n`` is low, starts a codeword only with 128 credits and the spare
+  words only with S, sends each unit in consecutive cycles, and sends packets
+  only between units. Packets can be pinned to a clock edge after a reset,
+  held, or made to wait until the capture stream has been idle for 200 cycles
+  (the resync rule). The partner never holds more than 512 credits.
+* A **capture device** that sends each capture page in page order at
+  900 MHz. A page starts at the earliest 24 core cycles after its first replay
+  word and 210 cycles after the resync before it. A page can be cut short,
+  held, pinned to a clk_cap edge, or have its start of page moved.
+* A **scoreboard** that holds the group's state as the link's word order sets
+  it: the H table, the format in force, the page and dump numbers, the
+  histogram, and whether the comparator is live (after a resync) or waiting
+  (after an error or a core reset).
+
+A test builds pages unit by unit, so packets can go between codewords. Each
+codeword is encoded by the bench's own encoder with the table in force when the
+codeword is built. The encoder is checked against the known answer from
+``tests/cases`` before any traffic. Bit errors are injected per unit: none, a
+few bits, up to 80, 200 to 320, or three inverted words. The expected records
+are appended to the group's queue as the page is built:
+
+* a fail record for each finished unit with failing bits, with the failing
+  count and the first failing bit (lowest bit of the first failing word);
+* a histogram update for each finished codeword, never for a spare unit or an
+  aborted codeword;
+* a status record, with the flags that the page's end gives, and the words
+  compared as an exact value or as a window where timing sets it (a capture
+  reset or a FIFO overflow);
+* 256 bin records for each dump, with the histogram since the last dump.
+
+A unit is finished when it ends before the earliest point at which the page can
+stop. The bench refuses a window that holds a unit boundary, so no expected
+record depends on timing.
+
+The results monitor drives ``res_ready`` in one of four patterns (always
+high, random, toggling every cycle, or long low stretches with short high
+ones). It checks that ``res_data`` and ``res_valid`` hold while a record waits,
+and compares each record with the head of its group's queue. Groups interleave
+freely, and each group's records must come in exactly the order that the
+queue holds. Status records are compared in every field but the wait count,
+which is summed for the throughput figure. A lost-record report or a record
+that nobody expects is an error.
+
+Reset rules are checked at the ports on every reset. Clock edges are counted
+from the first rising edge after the reset rises. An input is "at edge k" when
+that edge samples it. A credit is "granted at edge k" when the partner samples
+it at that edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Edge
+   * - no credit and ``res_valid`` low while ``rst_core_n`` is low
+     - from the 8th clk_core edge after it falls
+   * - no credit after ``rst_core_n`` rises
+     - clk_core edges 1 to 7
+   * - a packet at edge 7 is ignored, one at edge 8 is taken
+     - clk_core
+   * - 512 credits granted
+     - by clk_core edge 600
+   * - a capture start of page is taken
+     - 12th clk_cap edge after the later reset rises
+
+A run ends when every queue is empty. At the end every expected record must
+have come, all stimulus must have been sent, and each partner must again hold
+exactly 512 credits, so any credit that the engine lost or granted twice shows.
+A phase that does not drain within 60,000 core cycles, or a run that passes
+400 us, stops with a watchdog error. Every mismatch raises ``$error``, and
+the run's last line is ``BENCH PASS`` or ``BENCH FAIL``. Verilator stops at the
+first ``$error`` unless the run is given ``+verilator+error+limit+N``, so the
+bench prints ``BENCH FAIL`` before its first error too. ``+verbose`` lists
+every fail and status record as it is checked.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 52 34
+
+   * - Run
+     - What it does and checks
+     - Covers
+   * - ``random``
+     - Pages with N from 1 to 8 and S from 0 to 32, random formats (some with S above 32), H-table writes between pages, four different tables and then a new random table per group, idle cycles on both streams, 70% ``res_ready``. A second run uses ``+seed=2``.
+     - the code, pages, records, order
+   * - ``config``
+     - All four links in lockstep: a full table, format and resync, then page words in the next cycle; H-table writes and a format packet between the codewords of a page; a dump between two codewords of a page on group 0; tables whose column 0 has private rows; codewords back to back across pages.
+     - DR-2, DR-3, DR-4
+   * - ``core_reset``
+     - ``rst_core_n`` alone for 18 ns in codeword 1 of a page. An H-table packet at edge 7 must be ignored and a format packet at edge 8 taken. Credits are checked from zero, then full-rate traffic follows, ending with N = 6, S = 32 pages.
+     - DR-6, DR-11, section Resets
+   * - ``cap_reset``
+     - ``rst_cap_n`` alone for 18 ns in codeword 1 of a three-codeword page on all groups: codeword 0 counts, the page ends on a gap marker, the next page is skipped, and a resync recovers. Then a capture reset with the stream idle and the FIFOs empty, and a start of page at the 12th clk_cap edge, which must be compared.
+     - DR-5, section Capture streams
+   * - ``both_resets``
+     - Both resets together at the minimum length, twelve times, with the start swept in steps of 347 ps over about four core cycles from a capture word's write edge while a page is in flight. Each round checks the credit grant, a resync, a compared page and the histogram cleared by the reset. Runs from Verilator's random start state (``+verilator+rand+reset+2``).
+     - DR-5, DR-6, section Resets
+   * - ``lost_sop``
+     - A page with its start of page removed (aborted at word 0, the next page of equal length skipped), a start of page inside codeword 1 and one on the boundary of codeword 1, each followed by a resync. Then a capture page sent before its replay words, which fills the FIFO: the page ends on a gap marker that carries the count of dropped words.
+     - DR-5, section The comparator
+   * - ``stall``
+     - ``res_ready`` toggling every cycle with most codewords failing, then low for 1500 cycles and high for 40, with a dump on group 1 issued during a low stretch between pages, then low 200 and high 20 during a dump on group 2.
+     - DR-12, section Results stream
+   * - ``spare``
+     - N = 1, S = 32 pages back to back, a format packet with S = 45 (taken as 32), S = 1, bit errors in spare words, and dumps that must not count spare units. The last page has no page after it.
+     - DR-1 (parity bound assertion), spare units
+   * - ``resync_stuck``
+     - The device cuts a four-codeword page short at word 300, so the engine holds every credit. The bench checks that the partner holds none, then sends the resync without credits: the page is aborted, the next page is skipped, and traffic recovers. Then the partner breaks the credit rule into a full buffer: the page ends with ``replay_overflow``, and a core reset puts the credits right.
+     - section The comparator, section Replay links
+   * - ``workload``
+     - All four capture streams at 900 MHz with no gaps, nine pages back to back per group (N = 8, S = 32 every third page), bit errors, ``res_ready`` always high, about 8,800 capture words per group. No status record may show a gap or a dropped word. Prints ``FIGURE words_per_kcycle N``, 1000 times words compared over words compared plus waiting cycles, for the slowest group.
+     - DR-1, DR-9, DR-10, DR-18
+
+The parity bound is not visible at the ports. The RTL asserts it in every run.
+
+Results
+-------
+
+At the last recorded run, nine of the eleven runs passed in Verilator and in
+the simulator. All of them together take about 2 s in Verilator, plus about
+70 s to build. The sustained run gives 969 words per 1,000 cycles for its
+slowest group, with no gap marker and no dropped word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Cause
+   * - ``cap_reset``
+     - fails
+     - After a capture reset with the FIFO empty and no word offered, the FIFO still writes a gap marker, and the page whose start of page comes at the 12th clk_cap edge is aborted with ``gap``. The interface specification (section Capture streams) writes a marker only after a loss.
+   * - ``both_resets``
+     - fails
+     - From a random start state, RTL assertions fire at the first clock edges while the reset is still asserted. The bench's own checks pass.
+
+In the simulator, every run also ends with a non-zero exit, because the same
+assertions fire on unknown values at the first edge. The bench's own checks
+pass there as they do in Verilator, except in ``cap_reset``.
+
+Decisions on open points
+------------------------
+
+The bench takes these readings where the interface specification is silent or
+not exact:
+
+* Outputs during reset: the specification says that ``res_valid`` is 0 and no
+  credit is granted while ``rst_core_n`` is low. With synchronous resets this
+  can only hold some edges after the reset falls, so the bench checks it from
+  the 8th clk_core edge on.
+* The dropped count of a page aborted by a capture reset may be 0 or 1,
+  depending on whether the word that a gap marker replaces is counted in that
+  marker.
+* The fail log holds 512 records, and one dump gives 256, so no run dumps more
+  than one group at a time while records wait. The specification does not say
+  whether dumps wait for room in the log.
+* No run sends a resync while a page sits at the head of the queue with no
+  capture word taken yet. The specification does not say whether such a page
+  is aborted or skipped.
+* A page that overflowed the replay buffer ends with ``aborted`` and
+  ``replay_overflow``. The words compared before it stops are not checked, and
+  neither is the histogram until the next core reset. The credits of the
+  dropped words are not defined, so the partner is put right by a core reset.
+
+Not covered
+-----------
+
+* Lost records (a full fail log) and the lost-record report.
+* Page words outside a page, and a partner that breaks rules 2 to 4.
+* Scan shift and the ``shift`` mode. The scan inputs are tied to 0.
+* Histogram saturation at 2^32 - 1, which takes too long to reach in
+  simulation; the model's self-test covers the rule.
+* The exact value of the wait count, and the cycle-by-cycle parity bound,
+  which the RTL's assertion checks.

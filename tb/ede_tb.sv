@@ -1,0 +1,1040 @@
+// Self-checking top-level testbench of ede_top
+`timescale 1ps / 1fs
+
+module ede_tb;
+  import ede_tb_pkg::*;
+
+  localparam real CAP_PERIOD_PS = 1111.0;
+  localparam real RESET_PS = 18000.0;
+  localparam int QUIET_EDGE = 8;
+  localparam int CONFIG_EDGE = 8;
+  localparam int FIRST_CREDIT_EDGE = 8;
+  localparam int CREDITS_DONE_EDGE = 600;
+  localparam int CAPTURE_EDGE = 12;
+  localparam int RESYNC_QUIET = 200;
+  localparam longint DRAIN_LIMIT = 60000;
+
+  // Clocks
+  real core_period_ps;
+  real cap_period_ps;
+  real reset_ps;
+  logic clk_core;
+  logic clk_cap;
+  logic rst_core_n;
+  logic rst_cap_n;
+
+  initial begin
+    real period_ns;
+    core_period_ps = 941.0;
+    if ($value$plusargs("period_ns=%f", period_ns)) core_period_ps = period_ns * 1000.0;
+    cap_period_ps = CAP_PERIOD_PS * (core_period_ps > 941.0 ? core_period_ps / 941.0 : 1.0);
+    reset_ps = 16.0 * cap_period_ps > RESET_PS ? 16.0 * cap_period_ps + 250.0 : RESET_PS;
+    clk_core = 1'b0;
+    forever #(core_period_ps / 2.0) clk_core = ~clk_core;
+  end
+
+  // A slower core period from the command line stretches the capture clock too, so that the
+  // capture streams never outrun the comparator.
+  initial begin
+    clk_cap = 1'b0;
+    #1;
+    #(cap_period_ps / 4.0 - 1.0);
+    forever #(cap_period_ps / 2.0) clk_cap = ~clk_cap;
+  end
+
+  // Design under test
+  logic [3:0] rpl_valid;
+  logic [3:0] rpl_sop;
+  logic [3:0] rpl_cfg;
+  logic [3:0] rpl_credit;
+  word_t rpl_data[4];
+  logic [3:0] cap_valid;
+  logic [3:0] cap_sop;
+  word_t cap_data[4];
+  logic res_valid;
+  logic [63:0] res_data;
+  logic res_ready;
+  logic [127:0] scan_out;
+
+  ede_top dut (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .clk_cap(clk_cap),
+    .rst_cap_n(rst_cap_n),
+    .rpl0_valid(rpl_valid[0]),
+    .rpl0_data(rpl_data[0]),
+    .rpl0_sop(rpl_sop[0]),
+    .rpl0_cfg(rpl_cfg[0]),
+    .rpl0_credit(rpl_credit[0]),
+    .rpl1_valid(rpl_valid[1]),
+    .rpl1_data(rpl_data[1]),
+    .rpl1_sop(rpl_sop[1]),
+    .rpl1_cfg(rpl_cfg[1]),
+    .rpl1_credit(rpl_credit[1]),
+    .rpl2_valid(rpl_valid[2]),
+    .rpl2_data(rpl_data[2]),
+    .rpl2_sop(rpl_sop[2]),
+    .rpl2_cfg(rpl_cfg[2]),
+    .rpl2_credit(rpl_credit[2]),
+    .rpl3_valid(rpl_valid[3]),
+    .rpl3_data(rpl_data[3]),
+    .rpl3_sop(rpl_sop[3]),
+    .rpl3_cfg(rpl_cfg[3]),
+    .rpl3_credit(rpl_credit[3]),
+    .cap0_valid(cap_valid[0]),
+    .cap0_data(cap_data[0]),
+    .cap0_sop(cap_sop[0]),
+    .cap1_valid(cap_valid[1]),
+    .cap1_data(cap_data[1]),
+    .cap1_sop(cap_sop[1]),
+    .cap2_valid(cap_valid[2]),
+    .cap2_data(cap_data[2]),
+    .cap2_sop(cap_sop[2]),
+    .cap3_valid(cap_valid[3]),
+    .cap3_data(cap_data[3]),
+    .cap3_sop(cap_sop[3]),
+    .res_valid(res_valid),
+    .res_data(res_data),
+    .res_ready(res_ready),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(128'd0),
+    .scan_out(scan_out)
+  );
+
+  // Bench state
+  group_model env[4];
+  int errors;
+  string test_name;
+  string cases;
+  longint core_cycle;
+  int core_edge;
+  int core_reset_edge;
+  int cap_edge;
+  int records_seen;
+  bit verbose;
+
+  typedef enum int {
+    READY_ALWAYS,
+    READY_RANDOM,
+    READY_TOGGLE,
+    READY_STRETCH
+  } ready_mode_e;
+
+  ready_mode_e ready_mode;
+  int ready_percent;
+  int ready_low_cycles;
+  int ready_high_cycles;
+  int ready_count;
+
+  logic [63:0] kat_table[128];
+  word_t kat_user[128];
+  word_t kat_parity[16];
+  logic [63:0] dr4_table[128];
+  logic [63:0] dense_table[128];
+  logic [63:0] sparse_table[128];
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors == 1) $display("BENCH FAIL");
+    $error("%t: %s", $realtime, message);
+  endfunction
+
+  // Link partners, results monitor and reset checks (clk_core)
+  logic previous_stall;
+  logic [63:0] previous_data;
+
+  always @(posedge clk_core) begin
+    logic valid;
+    logic sop;
+    logic cfg;
+    word_t data;
+
+    core_cycle++;
+    if (!rst_core_n) begin
+      core_edge = 0;
+      core_reset_edge++;
+    end else begin
+      core_edge++;
+      core_reset_edge = 0;
+    end
+
+    // Reset rules at the ports
+    // The reset reaches the output registers through the synchronizer and registered stages
+    if (!rst_core_n && core_reset_edge >= QUIET_EDGE) begin
+      if (rpl_credit != 4'd0) fail("credit granted while rst_core_n is low");
+      if (res_valid) fail("res_valid while rst_core_n is low");
+    end
+    if (rst_core_n && core_edge < FIRST_CREDIT_EDGE && rpl_credit != 4'd0)
+      fail($sformatf("credit at clk_core edge %0d after the reset", core_edge));
+    if (rst_core_n && core_edge == CREDITS_DONE_EDGE) begin
+      for (int g = 0; g < 4; g++) begin
+        if (env[g].credits_granted < CREDITS)
+          fail($sformatf("group %0d: %0d credits by edge %0d after the reset", g, env[g].credits_granted,
+                         CREDITS_DONE_EDGE));
+      end
+    end
+    if (rst_core_n && core_edge > 2) begin
+      if ($isunknown(res_valid) || $isunknown(rpl_credit)) fail("unknown value on res_valid or a credit");
+    end
+
+    // Results
+    if (rst_core_n && core_edge > 1) begin
+      if (previous_stall && (!res_valid || res_data !== previous_data))
+        fail("res_data or res_valid changed while res_ready was low");
+      if (res_valid && res_ready) check_record(res_data);
+      previous_stall = res_valid && !res_ready;
+      previous_data = res_data;
+    end else begin
+      previous_stall = 1'b0;
+    end
+
+    case (ready_mode)
+      READY_ALWAYS: res_ready <= 1'b1;
+      READY_RANDOM: res_ready <= $urandom_range(99) < ready_percent;
+      READY_TOGGLE: res_ready <= ~res_ready;
+      default: begin
+        ready_count++;
+        if (ready_count >= ready_low_cycles + ready_high_cycles) ready_count = 0;
+        res_ready <= ready_count >= ready_low_cycles;
+      end
+    endcase
+
+    // Link partners
+    for (int g = 0; g < 4; g++) begin
+      partner_step(g, valid, sop, cfg, data);
+      rpl_valid[g] <= valid;
+      rpl_sop[g] <= sop;
+      rpl_cfg[g] <= cfg;
+      rpl_data[g] <= data;
+    end
+  end
+
+  // Capture pages that wait for this resync don't count
+  function automatic bit capture_quiet(int g, link_item resync, int cycles);
+    foreach (env[g].captures[i]) begin
+      if (env[g].captures[i].resync != resync) return 0;
+    end
+    return env[g].capture_current == null && core_cycle - env[g].last_capture_cycle >= longint'(cycles);
+  endfunction
+
+  // One cycle of a link partner: credits, whole units, packets only between units
+  function automatic void partner_step(int g, output logic valid, output logic sop, output logic cfg,
+                                       output word_t data);
+    group_model m;
+    m = env[g];
+    valid = 1'b0;
+    sop = 1'($urandom_range(1));
+    cfg = 1'($urandom_range(1));
+    data = random_word();
+    if (!rst_core_n) begin
+      m.credits = 0;
+      m.credits_granted = 0;
+      m.current = null;
+      return;
+    end
+
+    if (rpl_credit[g] === 1'b1) begin
+      m.credits++;
+      m.credits_granted++;
+      if (m.credits > CREDITS) fail($sformatf("group %0d: partner holds %0d credits", g, m.credits));
+    end
+
+    if (m.current == null && m.links.size() > 0) begin
+      link_item item;
+      item = m.links[0];
+      if (item.is_cfg) begin
+        bit go;
+        go = !item.hold;
+        if (item.wait_capture_idle && !capture_quiet(g, item, RESYNC_QUIET)) go = 0;
+        if (item.at_edge != 0) begin
+          go = core_edge == item.at_edge - 1;
+          if (core_edge >= item.at_edge) fail($sformatf("group %0d: packet for edge %0d missed", g, item.at_edge));
+        end
+        else if (go && m.gap_percent > 0 && $urandom_range(99) < m.gap_percent) go = 0;
+        if (go) begin
+          void'(m.links.pop_front());
+          item.sent = 1;
+          item.sent_cycle = core_cycle;
+          valid = 1'b1;
+          cfg = 1'b1;
+          sop = 1'b0;
+          data = item.words[0];
+          return;
+        end
+      end else if ((item.ignore_credits || m.credits >= item.words.size()) && !item.hold &&
+                   !(m.gap_percent > 0 && $urandom_range(99) < m.gap_percent)) begin
+        void'(m.links.pop_front());
+        item.sent = 1;
+        item.sent_cycle = core_cycle;
+        m.current = item;
+        m.current_index = 0;
+      end
+    end
+
+    if (m.current != null) begin
+      valid = 1'b1;
+      cfg = 1'b0;
+      sop = m.current.page_start && m.current_index == 0;
+      data = m.current.words[m.current_index];
+      m.credits--;
+      m.current_index++;
+      if (m.current_index == m.current.words.size()) m.current = null;
+    end
+  endfunction
+
+  // Capture devices (clk_cap)
+  always @(posedge clk_cap) begin
+    if (!rst_core_n || !rst_cap_n) cap_edge = 0;
+    else cap_edge++;
+    for (int g = 0; g < 4; g++) begin
+      group_model m;
+      logic valid;
+      logic sop;
+      word_t data;
+      m = env[g];
+      valid = 1'b0;
+      sop = 1'($urandom_range(1));
+      data = random_word();
+      if (m.capture_current == null && m.captures.size() > 0) begin
+        capture_page page;
+        bit go;
+        page = m.captures[0];
+        go = page.released && !page.hold;
+        if (page.resync != null &&
+            !(page.resync.sent && core_cycle >= page.resync.sent_cycle + longint'(RESYNC_QUIET) + 10))
+          go = 0;
+        if (page.replay_first != null &&
+            !(page.replay_first.sent && core_cycle >= page.replay_first.sent_cycle + longint'(page.lead)))
+          go = 0;
+        if (page.start_edge != 0 && cap_edge != page.start_edge - 1) begin
+          if (go && cap_edge >= page.start_edge) fail($sformatf("group %0d: capture edge %0d missed", g, page.start_edge));
+          go = 0;
+        end
+        if (go) begin
+          void'(m.captures.pop_front());
+          m.capture_current = page;
+          m.capture_index = 0;
+        end
+      end
+      if (m.capture_current != null &&
+          !(m.capture_current.idle_percent > 0 && m.capture_index > 0 &&
+            $urandom_range(99) < m.capture_current.idle_percent)) begin
+        valid = 1'b1;
+        data = m.capture_current.words[m.capture_index];
+        sop = m.capture_current.sop[m.capture_index];
+        m.capture_index++;
+        m.capture_current.sent = m.capture_index;
+        m.last_capture_cycle = core_cycle;
+        if (m.capture_index == m.capture_current.length) m.capture_current = null;
+      end
+      cap_valid[g] <= valid;
+      cap_sop[g] <= sop;
+      cap_data[g] <= data;
+    end
+  end
+
+  // Scoreboard
+  function automatic void check_record(logic [63:0] record);
+    int g;
+    expected want;
+    bit good;
+    records_seen++;
+    g = int'(record[60:59]);
+    if (record[63:61] == 3'd4) begin
+      fail($sformatf("unexpected lost-record report: %s", describe(record)));
+      return;
+    end
+    if (env[g].records.size() == 0) begin
+      fail($sformatf("unexpected record: %s", describe(record)));
+      return;
+    end
+    want = env[g].records.pop_front();
+    if (verbose && record[63:61] != 3'd3) $display("%t: %s", $realtime, describe(record));
+    good = ((record ^ want.value) & want.mask) == 64'd0;
+    if (want.status) begin
+      int compared;
+      int dropped;
+      compared = int'(record[41:31]);
+      dropped = int'(record[9:0]);
+      if (compared < want.compared_low || compared > want.compared_high) good = 0;
+      if (dropped < want.dropped_low || dropped > want.dropped_high) good = 0;
+    end
+    if (record[63:61] == 3'd2) begin
+      env[g].compared_total += longint'(record[41:31]);
+      env[g].waited_total += longint'(record[30:15]);
+      env[g].pages_checked++;
+    end
+    if (!good) begin
+      string range;
+      range = want.status ? $sformatf(" (compared %0d..%0d, dropped %0d..%0d)", want.compared_low,
+                                      want.compared_high, want.dropped_low, want.dropped_high) : "";
+      fail($sformatf("group %0d record mismatch\n  got  %h %s\n  want %h %s%s", g, record, describe(record),
+                     want.value, describe(want.value), range));
+    end
+  endfunction
+
+  // Known answer from the model, checked before any traffic
+  task automatic check_known_answer();
+    word_t user[$];
+    word_t parity[ROWS];
+    group_model scratch;
+    scratch = new(0);
+    for (int j = 0; j < 128; j++) begin
+      scratch.htable[j] = kat_table[j];
+      user.push_back(kat_user[j]);
+    end
+    scratch.encode(user, 0, parity);
+    for (int r = 0; r < ROWS; r++) begin
+      if (parity[r] !== kat_parity[r])
+        fail($sformatf("known answer: parity word %0d is %h, the model gives %h", r, parity[r], kat_parity[r]));
+    end
+    if (kat_parity[0] === 'x || kat_parity[0] == '0) fail("known answer not loaded from the cases folder");
+  endtask
+
+  // Helpers for the tests
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic wait_quiet(int settle = 300);
+    longint start;
+    bit busy;
+    start = core_cycle;
+    do begin
+      @(posedge clk_core);
+      busy = 0;
+      for (int g = 0; g < 4; g++) if (!env[g].quiet()) busy = 1;
+      if (core_cycle - start > DRAIN_LIMIT) begin
+        for (int g = 0; g < 4; g++)
+          fail($sformatf("watchdog: group %0d stuck with %0d link items, %0d capture pages, %0d records, %0d credits",
+                         g, env[g].links.size(), env[g].captures.size() + (env[g].capture_current != null),
+                         env[g].records.size(), env[g].credits));
+        for (int g = 0; g < 4; g++) begin
+          if (env[g].records.size() > 0) $display("  group %0d waits for %s", g, describe(env[g].records[0].value));
+        end
+        finish_run();
+      end
+    end while (busy);
+    core_cycles(settle);
+  endtask
+
+  task automatic load_table(int g, logic [63:0] table_in[128]);
+    for (int j = 0; j < 128; j++) env[g].write_entry(j, table_in[j]);
+  endtask
+
+  // A table with one term per quarter in most columns; column 0 alone uses a private row per quarter
+  function automatic void random_table(ref logic [63:0] table_out[128], input bit private_column0);
+    int private_row[4];
+    for (int k = 0; k < 4; k++) private_row[k] = $urandom_range(ROWS_PER_ROTATOR - 1);
+    for (int j = 0; j < 128; j++) begin
+      table_out[j] = '0;
+      for (int k = 0; k < 4; k++) begin
+        int row;
+        if (j > 0 && $urandom_range(99) < 15) continue;
+        row = $urandom_range(ROWS_PER_ROTATOR - 1);
+        if (private_column0) begin
+          if (j == 0) row = private_row[k];
+          else if (row == private_row[k]) row = (row + 1) % ROWS_PER_ROTATOR;
+        end
+        table_out[j][16*k +: 16] = {1'b1, 4'(j), 3'(row), 1'(k), 7'($urandom_range(127))};
+      end
+    end
+  endfunction
+
+  task automatic release_both_resets(real hold_ps);
+    #(hold_ps);
+    rst_core_n = 1'b1;
+    rst_cap_n = 1'b1;
+  endtask
+
+  // Core reset: the partner's credits go to zero and every expectation of the engine's state is cleared
+  task automatic core_reset_now(real hold_ps, bit with_capture);
+    int dropped;
+    rst_core_n = 1'b0;
+    if (with_capture) rst_cap_n = 1'b0;
+    dropped = 0;
+    for (int g = 0; g < 4; g++) begin
+      foreach (env[g].records[i]) begin
+        if (!env[g].records[i].status) fail($sformatf("group %0d: reset drops an expected %s", g,
+                                                      describe(env[g].records[i].value)));
+      end
+      dropped += env[g].records.size();
+      env[g].records.delete();
+      env[g].links.delete();
+      env[g].captures.delete();
+      env[g].core_reset();
+    end
+    $display("%0t: core reset, %0d expected status records of interrupted pages dropped", $time, dropped);
+    #(hold_ps);
+    rst_core_n = 1'b1;
+    if (with_capture) rst_cap_n = 1'b1;
+  endtask
+
+  // Format and resync for every group
+  task automatic start_groups(int n, int s);
+    for (int g = 0; g < 4; g++) begin
+      env[g].set_format(n, s);
+      void'(env[g].resync());
+    end
+  endtask
+
+  task automatic random_pages(int g, int count, int max_codewords);
+    for (int p = 0; p < count; p++) begin
+      int choice;
+      choice = $urandom_range(99);
+      if (choice < 30) env[g].set_format($urandom_range(1, max_codewords), $urandom_range(0, 32));
+      else if (choice < 35) env[g].set_format($urandom_range(1, max_codewords), $urandom_range(33, 63));
+      if ($urandom_range(99) < 20) begin
+        repeat ($urandom_range(1, 6)) env[g].write_entry($urandom_range(127), {$urandom(), $urandom()});
+      end
+      void'(env[g].page());
+    end
+  endtask
+
+  task automatic dump_each_group();
+    for (int g = 0; g < 4; g++) begin
+      env[g].dump();
+      wait_quiet(50);
+    end
+  endtask
+
+  // Tests
+  task automatic test_random();
+    logic [63:0] table_random[128];
+    load_table(0, kat_table);
+    load_table(1, dr4_table);
+    load_table(2, dense_table);
+    load_table(3, sparse_table);
+    start_groups(2, 5);
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    for (int g = 0; g < 4; g++) begin
+      env[g].gap_percent = 3;
+      env[g].idle_percent = 4;
+      random_pages(g, 4, 8);
+    end
+    wait_quiet();
+    env[1].dump();
+
+    // new tables between pages
+    for (int g = 0; g < 4; g++) begin
+      random_table(table_random, g[0]);
+      load_table(g, table_random);
+      random_pages(g, 4, 8);
+    end
+    wait_quiet();
+    dump_each_group();
+  endtask
+
+  task automatic test_config();
+    logic [63:0] table_now[128];
+    // all four links in lockstep from here
+    for (int g = 0; g < 4; g++) begin
+      if (g == 0) table_now = dr4_table;
+      else random_table(table_now, 1);
+      load_table(g, table_now);
+      env[g].set_format(2, 0);
+      void'(env[g].resync());
+      env[g].begin_page();
+      env[g].add_codeword();
+      env[g].write_entry(0, {$urandom(), $urandom()});
+      env[g].write_entry(127, {$urandom(), $urandom()});
+      env[g].write_entry(5, '0);
+      env[g].add_codeword();
+      env[g].set_format(3, 5);
+      void'(env[g].end_page());
+      random_table(table_now, 1);
+      load_table(g, table_now);
+      void'(env[g].page());
+      env[g].set_format(2, 0);
+      env[g].begin_page();
+      env[g].add_codeword();
+      // one dump only: four at once could fill the fail log
+      if (g == 0) env[g].dump();
+      else env[g].set_format(3, 2);
+      env[g].write_entry(0, env[g].htable[0] ^ 64'h0000_0000_0000_007F);
+      env[g].add_codeword();
+      void'(env[g].end_page());
+      env[g].set_format(8, 32);
+      void'(env[g].page());
+      env[g].write_entry(64, {$urandom(), $urandom()});
+      env[g].set_format(3, 1);
+      void'(env[g].page());
+      void'(env[g].page());
+    end
+    wait_quiet();
+    dump_each_group();
+  endtask
+
+  task automatic capture_progress_min(output int low, output int high);
+    low = 1 << 30;
+    high = 0;
+    for (int g = 0; g < 4; g++) begin
+      int sent;
+      sent = env[g].capture_current != null ? env[g].capture_index : 0;
+      if (sent < low) low = sent;
+      if (sent > high) high = sent;
+    end
+  endtask
+
+  task automatic test_core_reset();
+    load_table(0, kat_table);
+    load_table(1, dr4_table);
+    load_table(2, dense_table);
+    load_table(3, sparse_table);
+    start_groups(3, 4);
+    for (int g = 0; g < 4; g++) random_pages(g, 2, 4);
+    wait_quiet();
+
+    // error-free page, interrupted in codeword 1
+    for (int g = 0; g < 4; g++) begin
+      env[g].error_level = 0;
+      env[g].set_format(3, 0);
+      void'(env[g].page(PAGE_LOST));
+      void'(env[g].page(PAGE_LOST));
+    end
+    begin
+      int low;
+      int high;
+      do begin
+        @(posedge clk_cap);
+        capture_progress_min(low, high);
+      end while (low < 200);
+    end
+    #(core_period_ps * 0.37);
+    core_reset_now(reset_ps + 0.25, 0);
+
+    // packet sampled at edge 7 is ignored, the one at edge 8 is taken
+    for (int g = 0; g < 4; g++) begin
+      link_item early;
+      link_item first;
+      env[g].error_level = 1;
+      early = env[g].packet({4'd1, 53'd0, 7'd5, 64'h8123_8123_8123_8123});
+      early.at_edge = CONFIG_EDGE - 1;
+      env[g].set_format(2, 3);
+      first = env[g].links[$];
+      first.at_edge = CONFIG_EDGE;
+      void'(env[g].resync());
+      env[g].gap_percent = 0;
+      env[g].idle_percent = 0;
+      for (int p = 0; p < 3; p++) void'(env[g].page());
+      env[g].set_format(6, 32);
+      for (int p = 0; p < 2; p++) void'(env[g].page());
+    end
+    wait_quiet();
+    dump_each_group();
+  endtask
+
+  task automatic test_cap_reset();
+    int low;
+    int high;
+    load_table(0, dense_table);
+    load_table(1, kat_table);
+    load_table(2, sparse_table);
+    load_table(3, dr4_table);
+    start_groups(2, 0);
+    for (int g = 0; g < 4; g++) random_pages(g, 2, 3);
+    wait_quiet();
+
+    // reset in codeword 1 of a three-codeword page: codeword 0 counts, the page ends on the gap marker
+    for (int g = 0; g < 4; g++) begin
+      env[g].set_format(3, 0);
+      void'(env[g].page(PAGE_GAP, CODEWORD_WORDS + 1, 2 * CODEWORD_WORDS - 1));
+      void'(env[g].page());
+    end
+    do begin
+      @(posedge clk_cap);
+      capture_progress_min(low, high);
+    end while (low < 230);
+    if (high > 270) fail($sformatf("capture streams out of step: %0d..%0d words sent at the reset", low, high));
+    #(cap_period_ps * 0.41);
+    rst_cap_n = 1'b0;
+    #(reset_ps + 0.25);
+    rst_cap_n = 1'b1;
+    wait_quiet();
+
+    for (int g = 0; g < 4; g++) begin
+      void'(env[g].resync());
+      random_pages(g, 2, 3);
+    end
+    wait_quiet();
+
+    // reset with the stream idle, then start of page in the first accepted clk_cap cycle
+    for (int g = 0; g < 4; g++) begin
+      env[g].set_format(1, 7);
+      void'(env[g].page());
+      env[g].captures[0].hold = 1;
+    end
+    core_cycles(200);
+    #(cap_period_ps * 0.29);
+    rst_cap_n = 1'b0;
+    #(reset_ps + 0.25);
+    rst_cap_n = 1'b1;
+    for (int g = 0; g < 4; g++) begin
+      env[g].captures[0].start_edge = CAPTURE_EDGE;
+      env[g].captures[0].hold = 0;
+    end
+    wait_quiet();
+    for (int g = 0; g < 4; g++) random_pages(g, 1, 2);
+    wait_quiet();
+    dump_each_group();
+  endtask
+
+  task automatic test_both_resets();
+    load_table(0, dr4_table);
+    load_table(1, dense_table);
+    load_table(2, kat_table);
+    load_table(3, sparse_table);
+    for (int step = 0; step < 12; step++) begin
+      int low;
+      int high;
+      for (int g = 0; g < 4; g++) begin
+        env[g].set_format(1, 4);
+        void'(env[g].resync());
+        void'(env[g].page());
+        void'(env[g].page());
+        if (g == step % 4) env[g].dump();
+      end
+      wait_quiet(20);
+      for (int g = 0; g < 4; g++) begin
+        env[g].set_format(2, 0);
+        env[g].error_level = 0;
+        void'(env[g].page(PAGE_LOST));
+        env[g].error_level = 1;
+      end
+
+      // sweep the reset's start over a capture word's crossing
+      do begin
+        @(posedge clk_cap);
+        capture_progress_min(low, high);
+      end while (low < 40);
+      #(step * 347.0 * cap_period_ps / CAP_PERIOD_PS + 0.25);
+      core_reset_now(reset_ps + (step % 3) * 333.0, 1);
+      core_cycles(CREDITS_DONE_EDGE);
+    end
+    for (int g = 0; g < 4; g++) begin
+      env[g].set_format(1, 0);
+      void'(env[g].resync());
+      void'(env[g].page());
+    end
+    wait_quiet();
+    dump_each_group();
+  endtask
+
+  task automatic test_lost_sop();
+    load_table(0, dense_table);
+    load_table(1, dr4_table);
+    load_table(2, kat_table);
+    load_table(3, sparse_table);
+    start_groups(2, 3);
+    for (int g = 0; g < 4; g++) begin
+      env[g].stray_capture = 1;
+      void'(env[g].page());
+      // start of page removed; the next page of equal length is skipped
+      void'(env[g].page(PAGE_NO_SOP));
+      void'(env[g].page());
+    end
+    wait_quiet();
+    for (int g = 0; g < 4; g++) begin
+      void'(env[g].resync());
+      void'(env[g].page());
+      void'(env[g].page());
+      // start of page again inside codeword 1
+      void'(env[g].page(PAGE_MISPLACED_SOP, 200 + g, 200 + g));
+    end
+    wait_quiet();
+    for (int g = 0; g < 4; g++) begin
+      void'(env[g].resync());
+      void'(env[g].page());
+      // start of page on the first word of codeword 1: codeword 0 still counts
+      void'(env[g].page(PAGE_MISPLACED_SOP, CODEWORD_WORDS, CODEWORD_WORDS));
+    end
+    wait_quiet();
+    for (int g = 0; g < 4; g++) begin
+      void'(env[g].resync());
+      env[g].set_format(1, 0);
+      void'(env[g].page());
+    end
+    wait_quiet();
+
+    // capture page ahead of its replay words: the FIFO fills, drops and leaves a counted gap marker
+    for (int g = 0; g < 4; g++) begin
+      expected status;
+      int total;
+      env[g].set_format(2, 3);
+      total = 2 * CODEWORD_WORDS + 3;
+      status = env[g].page(PAGE_GAP, 56, 80);
+      status.dropped_low = total - 80;
+      status.dropped_high = total - 56;
+      env[g].page_first.hold = 1;
+      env[g].captures[$].replay_first = null;
+    end
+    begin
+      bit busy;
+      do begin
+        core_cycles(1);
+        busy = 0;
+        for (int g = 0; g < 4; g++) if (env[g].captures.size() > 0 || env[g].capture_current != null) busy = 1;
+      end while (busy);
+    end
+    core_cycles(50);
+    for (int g = 0; g < 4; g++) env[g].links[0].hold = 0;
+    wait_quiet();
+    for (int g = 0; g < 4; g++) begin
+      void'(env[g].resync());
+      void'(env[g].page());
+    end
+    wait_quiet();
+    dump_each_group();
+  endtask
+
+  task automatic test_stall();
+    load_table(0, sparse_table);
+    load_table(1, dense_table);
+    load_table(2, dr4_table);
+    load_table(3, kat_table);
+    start_groups(2, 2);
+    ready_mode = READY_TOGGLE;
+    for (int g = 0; g < 4; g++) begin
+      env[g].error_level = 2;
+      random_pages(g, 3, 3);
+    end
+    wait_quiet();
+
+    ready_mode = READY_STRETCH;
+    ready_low_cycles = 1500;
+    ready_high_cycles = 40;
+    ready_count = 0;
+    for (int g = 0; g < 4; g++) begin
+      void'(env[g].page());
+      if (g == 1) env[g].dump();
+      void'(env[g].page());
+      void'(env[g].page());
+    end
+    wait_quiet();
+    ready_low_cycles = 200;
+    ready_high_cycles = 20;
+    env[2].dump();
+    void'(env[2].page());
+    wait_quiet();
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    dump_each_group();
+  endtask
+
+  task automatic test_spare();
+    load_table(0, kat_table);
+    load_table(1, sparse_table);
+    load_table(2, dense_table);
+    load_table(3, dr4_table);
+    start_groups(1, 32);
+    for (int g = 0; g < 4; g++) begin
+      if (g == 3) env[g].dump();
+      for (int p = 0; p < 6; p++) void'(env[g].page());
+      env[g].set_format(1, 45);
+      void'(env[g].page());
+      env[g].set_format(1, 1);
+      void'(env[g].page());
+      env[g].set_format(1, 32);
+      void'(env[g].page());
+    end
+    wait_quiet();
+    dump_each_group();
+  endtask
+
+  task automatic test_resync_stuck();
+    link_item resyncs[4];
+    load_table(0, dr4_table);
+    load_table(1, kat_table);
+    load_table(2, dense_table);
+    load_table(3, sparse_table);
+    start_groups(2, 0);
+    for (int g = 0; g < 4; g++) void'(env[g].page());
+    wait_quiet();
+
+    // the device cuts page 1 short; the engine then holds every replay credit
+    for (int g = 0; g < 4; g++) begin
+      env[g].set_format(4, 0);
+      void'(env[g].page(PAGE_CUT, 300 + g, 300 + g));
+      env[g].set_format(2, 0);
+      void'(env[g].page());
+      resyncs[g] = env[g].resync();
+      resyncs[g].hold = 1;
+      env[g].set_format(3, 6);
+      void'(env[g].page());
+      void'(env[g].page());
+    end
+    core_cycles(3000);
+    for (int g = 0; g < 4; g++) begin
+      if (env[g].credits != 0)
+        fail($sformatf("group %0d: partner holds %0d credits with the replay buffer full", g, env[g].credits));
+      if (env[g].links[0] != resyncs[g]) fail($sformatf("group %0d: partner not waiting at the resync", g));
+    end
+    for (int g = 0; g < 4; g++) resyncs[g].hold = 0;
+    wait_quiet();
+    dump_each_group();
+
+    // a partner that breaks the credit rule: the second codeword of a page meets a full buffer
+    for (int g = 0; g < 4; g++) begin
+      env[g].set_format(3, 0);
+      void'(env[g].page());
+      env[g].captures[$].hold = 1;
+      env[g].set_format(2, 0);
+      env[g].error_level = 0;
+      env[g].begin_page(PAGE_OVERFLOW, 0, CODEWORD_WORDS);
+      env[g].add_codeword();
+      env[g].add_codeword();
+      env[g].links[$].ignore_credits = 1;
+      void'(env[g].end_page());
+      env[g].error_level = 1;
+    end
+    begin
+      bit busy;
+      do begin
+        core_cycles(1);
+        busy = 0;
+        for (int g = 0; g < 4; g++) if (env[g].links.size() > 0 || env[g].current != null) busy = 1;
+      end while (busy);
+    end
+    core_cycles(20);
+    for (int g = 0; g < 4; g++) env[g].captures[0].hold = 0;
+    wait_quiet();
+
+    // the partner's count is wrong now, and a core reset puts it right
+    #(core_period_ps * 0.61);
+    core_reset_now(reset_ps + 0.25, 0);
+    core_cycles(CREDITS_DONE_EDGE);
+    for (int g = 0; g < 4; g++) begin
+      void'(env[g].resync());
+      void'(env[g].page());
+      env[g].dump();
+      wait_quiet(20);
+    end
+  endtask
+
+  task automatic test_workload();
+    load_table(0, dense_table);
+    load_table(1, dr4_table);
+    load_table(2, kat_table);
+    load_table(3, sparse_table);
+    start_groups(8, 32);
+    for (int g = 0; g < 4; g++) begin
+      env[g].lead = 40;
+      for (int p = 0; p < 9; p++) begin
+        if (p % 3 == 0) env[g].set_format(8, 32);
+        else env[g].set_format($urandom_range(4, 8), $urandom_range(0, 32));
+        void'(env[g].page());
+      end
+    end
+    for (int g = 0; g < 4; g++) begin
+      env[g].compared_total = 0;
+      env[g].waited_total = 0;
+    end
+    wait_quiet();
+    begin
+      longint slowest;
+      slowest = 1000;
+      for (int g = 0; g < 4; g++) begin
+        longint figure;
+        figure = 1000 * env[g].compared_total / (env[g].compared_total + env[g].waited_total);
+        $display("group %0d: %0d words compared, %0d waiting cycles", g, env[g].compared_total,
+                 env[g].waited_total);
+        if (figure < slowest) slowest = figure;
+      end
+      $display("FIGURE words_per_kcycle %0d", slowest);
+    end
+    dump_each_group();
+  endtask
+
+  task automatic finish_run();
+    for (int g = 0; g < 4; g++) begin
+      if (env[g].records.size() > 0)
+        fail($sformatf("group %0d: %0d expected records never came, first %s", g, env[g].records.size(),
+                       describe(env[g].records[0].value)));
+      if (env[g].links.size() > 0 || env[g].captures.size() > 0)
+        fail($sformatf("group %0d: stimulus left unsent", g));
+      if (env[g].credits != CREDITS)
+        fail($sformatf("group %0d: partner holds %0d credits at the end, not %0d", g, env[g].credits, CREDITS));
+    end
+    $display("%s: %0d records checked, %0d core cycles, %0d errors", test_name, records_seen, core_cycle, errors);
+    $display("FIGURE cycles %0d", core_cycle);
+    $display("%s", errors == 0 ? "BENCH PASS" : "BENCH FAIL");
+    $finish;
+  endtask
+
+  // Watchdog
+  initial begin
+    longint limit_ns;
+    limit_ns = 400_000;
+    #(limit_ns * 1000.0);
+    fail("watchdog: the run took too long");
+    finish_run();
+  end
+
+  initial begin
+    int seed;
+    errors = 0;
+    records_seen = 0;
+    core_cycle = 0;
+    core_edge = 0;
+    core_reset_edge = 0;
+    cap_edge = 0;
+    previous_stall = 1'b0;
+    previous_data = '0;
+    ready_mode = READY_ALWAYS;
+    ready_percent = 100;
+    ready_low_cycles = 0;
+    ready_high_cycles = 1;
+    ready_count = 0;
+    res_ready = 1'b0;
+    rpl_valid = '0;
+    rpl_sop = '0;
+    rpl_cfg = '0;
+    cap_valid = '0;
+    cap_sop = '0;
+    for (int g = 0; g < 4; g++) begin
+      env[g] = new(g);
+      rpl_data[g] = '0;
+      cap_data[g] = '0;
+    end
+    rst_core_n = 1'b0;
+    rst_cap_n = 1'b0;
+
+    $timeformat(-9, 3, " ns", 0);
+    if (!$value$plusargs("test=%s", test_name)) test_name = "random";
+    if (!$value$plusargs("cases=%s", cases)) cases = "tests/cases";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    verbose = $test$plusargs("verbose");
+    void'($urandom(seed));
+    $readmemh({cases, "/kat_htable.hex"}, kat_table);
+    $readmemh({cases, "/kat_user.hex"}, kat_user);
+    $readmemh({cases, "/kat_parity.hex"}, kat_parity);
+    $readmemh({cases, "/htable_dr4.hex"}, dr4_table);
+    $readmemh({cases, "/htable_dense.hex"}, dense_table);
+    $readmemh({cases, "/htable_sparse.hex"}, sparse_table);
+    check_known_answer();
+    $display("test %s, seed %0d, core period %0.1f ps", test_name, seed, core_period_ps);
+
+    // power-up reset of both domains
+    #(reset_ps > 30000.0 ? reset_ps + 0.25 : 30000.25);
+    release_both_resets(0.0);
+    core_cycles(20);
+
+    case (test_name)
+      "random": test_random();
+      "config": test_config();
+      "core_reset": test_core_reset();
+      "cap_reset": test_cap_reset();
+      "both_resets": test_both_resets();
+      "lost_sop": test_lost_sop();
+      "stall": test_stall();
+      "spare": test_spare();
+      "resync_stuck": test_resync_stuck();
+      "workload": test_workload();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
