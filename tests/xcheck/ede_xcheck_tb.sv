@@ -7,6 +7,7 @@ module ede_xcheck_tb;
   localparam real CORE_HALF_PS = 470.5;
   localparam real CAP_HALF_PS = 555.5;
   localparam real RESET_PS = 18000.0;
+  localparam int READY_CYCLE = 100;
   localparam int RESYNC_CYCLE = 300;
   localparam int LAST_CYCLE = 900;
   localparam int REPORT_LIMIT = 20;
@@ -34,6 +35,7 @@ module ede_xcheck_tb;
   // flags stay unknown except in the one packet sent.
   logic         rst_core_n = 1'b0;
   logic         rst_cap_n = 1'b0;
+  logic         res_ready = 1'b0;
   logic [3:0]   rpl_valid = '0;
   logic [3:0]   rpl_cfg = 'x;
   logic [127:0] rpl_data = 'x;
@@ -53,7 +55,7 @@ module ede_xcheck_tb;
     .cap3_valid(1'b0), .cap3_data('x), .cap3_sop(1'bx),
     .res_valid(res_valid),
     .res_data(res_data),
-    .res_ready(1'b1),
+    .res_ready(res_ready),
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
     .clk_cap(clk_cap),
@@ -73,7 +75,7 @@ module ede_xcheck_tb;
     if (unknown) begin
       failures++;
       if (failures <= REPORT_LIMIT) begin
-        $display("unknown %s in cycle %0d after core reset release (%0t)", name, cycle, $realtime);
+        $display("unknown %s in cycle %0d after core reset release (%0t)", name, cycle, $time);
       end
     end
   endfunction
@@ -105,7 +107,6 @@ module ede_xcheck_tb;
 
   // Credits seen, as a sign that the design left reset
   int credits [4] = '{0, 0, 0, 0};
-  int mis_words [4] = '{0, 0, 0, 0};
 
   always @(posedge clk_core) begin
     if (checking) begin
@@ -117,9 +118,16 @@ module ede_xcheck_tb;
   end
 
   // Sequence
+  // res_ready stays low for the first cycles after release, so a result
+  // valid that holds an unknown value is not cleared by the handshake.
   initial begin
     int capture_delay_ns;
+    $timeformat(-9, 3, " ns", 0);
     if (!$value$plusargs("capture_delay_ns=%d", capture_delay_ns)) capture_delay_ns = 0;
+
+    // The design's assertions are held off until release, because a partition's
+    // own reset register is still unknown at the first edges.
+    $assertoff(0, dut);
 
     // A register that starts known means the run is not four-state, so the check proves nothing.
     #100;
@@ -132,6 +140,7 @@ module ede_xcheck_tb;
     rst_core_n = 1'b1;
     if (capture_delay_ns == 0) rst_cap_n = 1'b1;
     checking = 1'b1;
+    $asserton(0, dut);
     fork
       if (capture_delay_ns > 0) begin
         #(capture_delay_ns * 1000.0);
@@ -139,6 +148,10 @@ module ede_xcheck_tb;
         $display("capture reset released in cycle %0d", cycle);
       end
     join_none
+
+    wait (cycle == READY_CYCLE);
+    @(negedge clk_core);
+    res_ready = 1'b1;
 
     // One resync packet on every link, all in the same cycle
     wait (cycle == RESYNC_CYCLE);
