@@ -175,7 +175,7 @@ The code
 
 A codeword holds 128 user words ``u[0]`` to ``u[127]`` followed by R parity
 words ``p[0]`` to ``p[R-1]``, 128 bits each. R, the number of accumulator rows,
-is 16. The parity check matrix has one block row for each parity word and one
+is 12, so a codeword is 140 words and the parity overhead is 9.4%. The parity check matrix has one block row for each parity word and one
 block column for each word. Its parity part is dual-diagonal with identity
 circulants, and its user part is given by the H table.
 
@@ -309,7 +309,9 @@ the word that arrives in that cycle, which is dropped and counted too, or is
 written on its own if no word arrives. The marker carries the number of words
 dropped by a full FIFO since the last marker, its own replaced word included
 (10 bits, saturating). Words offered while the capture side is in reset are
-dropped and not counted; the reset's marker follows them.
+dropped and not counted. The reset's marker is written on its own, with a count
+of zero, in the 12th ``clk_cap`` cycle after the release, ahead of the first word
+taken after the reset.
 
 The comparator
 --------------
@@ -416,7 +418,7 @@ one failing bit:
    * - 46:32
      - failing bits in the unit
    * - 31:24
-     - word index of the first failing bit in the unit (0 to 143 in a codeword, 0 to 31 in a spare unit)
+     - word index of the first failing bit in the unit (0 to 139 in a codeword, 0 to 31 in a spare unit)
    * - 23:17
      - bit index of the first failing bit in that word
    * - 16:0

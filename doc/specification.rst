@@ -148,32 +148,26 @@ interface specification make the 128 user words arrive in consecutive cycles.
    :header-rows: 1
 
    * - Step
-     - Cycles (R = 16)
+     - Cycles (R = 12)
      - Cycles (R = 20)
-   * - pin to the group's input register
+   * - pin to the group's input register (pin sample, decode, two strip stages, group input)
      - 5
      - 5
-   * - encoder pipeline to accumulation
-     - 4
-     - 4
-   * - the other 127 user words
-     - 127
-     - 127
-   * - snapshot
-     - 1
-     - 1
-   * - back-substitution writes
-     - 8
-     - 10
-   * - writes held by comparator reads, worst case
-     - 8
+   * - word 0 to the last parity write, no held writes (encoder's own test bench)
+     - 141
+     - 143
+   * - writes held by comparator reads, worst case R/2
+     - 6
      - 10
    * - marking the slot ready
      - 1
      - 1
    * - total
-     - 154
-     - 158
+     - 153
+     - 159
+
+The encoder alone was measured at 141 to 145 cycles at R = 12 and 143 to 153
+at R = 20 with random held writes, in its unit test bench before integration.
 
 The parity store's single port gives comparator reads priority, and a held
 write waits in the snapshot bank. A codeword's reads number R/2, and one
@@ -192,7 +186,7 @@ about 9 cycles, far below the 128 cycles that a codeword takes to compare, so
 the replay side stays at least three codewords ahead in the sustained run.
 
 **Parity store.** The 64x256 macro holds R/2 entries per codeword, which is
-eight codeword slots at R = 16. At most five codewords are live at once (four
+ten codeword slots at R = 12 (60 of the 64 entries). At most five codewords are live at once (four
 in the replay buffer and one whose parity words are being compared), so slots
 never throttle the link.
 
@@ -207,12 +201,28 @@ synchronizers and the read pipeline (about 8). It absorbs a wait of about 65
 core cycles, against a worst wait in the sustained run of R/2 cycles for
 parity, so it does not overflow while the engine keeps its rate.
 
+Sizing
+------
+
+R, the number of accumulator rows, is a multiple of four so that each rotator
+owns R/4 rows, and the requirements accept 12 to 20. The first synthesis of
+the group at R = 16 gave 26,288 cells (8,465 flops), of which the encoder took
+about 16,900; the encoder alone gave 14,229 cells at R = 12 and 19,727 at
+R = 20, so a row costs about 690 cells. Hold and repair buffers add about
+3,000 cells at placement. The expected placed count is therefore about 26,700
+at R = 12, 29,300 at R = 16 and 32,000 at R = 20, and R = 12 comes nearest to
+the planned 22,000. We chose R = 12: a codeword is 140 words, the parity
+overhead is 9.4%, and the fail count of a codeword is at most
+140 x 128 = 17,920. The group is still about 20% over the plan's estimate,
+mostly in the 8-entry capture skid (about 2,900 cells) and the expected-word
+fetch (about 2,900 cells).
+
 The compare partition
 ---------------------
 
 For each group it counts the failing bits of each mismatch word in a
 pipelined 128-bit popcount, adds them up over the codeword (at most
-148 x 128 = 18,944 at R = 20, so 15 bits, DR-14) and increments the
+140 x 128 = 17,920 at R = 12, and 18,944 at R = 20, so 15 bits, DR-14) and increments the
 codeword's bin in the group's 256x32 histogram. Bins saturate (DR-13). It
 records the first failing bit of each codeword and writes one 64-bit fail
 record for each failing codeword or spare unit into the shared fail log (two

@@ -18,25 +18,35 @@ resets and pages with their bit errors and the way each page ends (clean, no
 start of page, misplaced start of page, cut short by the device). It lists the
 fail, page status and histogram bin records that the group must send.
 
-``python3 model/ede_model.py --selftest`` checks it against cases worked by
-hand: rotation direction, the dual-diagonal chain of parity words, cancelling
-terms, invalid fields, the record layouts, an aborted and a skipped page, bin
-255 and saturation, and the dump number. ``--write-cases tests/cases`` writes
-the bench's inputs, each with a first line naming that command:
+The model takes R, the number of accumulator rows, from ``--rows`` (12 when
+it is not given). ``python3 model/ede_model.py --selftest`` checks it against
+cases worked by hand: rotation direction, the dual-diagonal chain of parity
+words, cancelling terms, invalid fields, the record layouts, an aborted and a
+skipped page, bin 255 and saturation, and the dump number, all at R = 16, and
+the row numbering, the invalid row field 3 and the codeword length at R = 12.
+``--rows 12 --write-cases tests/cases`` writes the bench's inputs, each with a
+first line naming that command:
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Contents
-   * - ``kat_htable.hex``, ``kat_user.hex``, ``kat_parity.hex``
-     - known answer: a table of five columns, a codeword with five nonzero user words, and its 16 parity words
+   * - ``kat_htable.hex``, ``kat_user.hex``
+     - known answer: a table of five columns and a codeword with five nonzero user words
+   * - ``kat_parity_r12.hex``, ``kat_parity_r16.hex``, ``kat_parity_r20.hex``
+     - the known answer's parity words at R = 12, 16 and 20 (row field 3 is invalid at R = 12, so the three differ)
    * - ``htable_dr4.hex``
      - column 0 hits one row in each quarter that no later column hits
    * - ``htable_dense.hex``
      - four terms in every column
    * - ``htable_sparse.hex``
-     - rows 3, 7, 11 and 15 get no term; fields made invalid by a clear valid bit or a row above 3, and junk in the ignored bits
+     - the top row of each quarter gets no term; fields made invalid by a clear valid bit or a row of 3 or above, and junk in the ignored bits
+
+The tables are drawn for R = 12 and use rows 0 to 2 of each quarter. They are
+valid codes at R = 16 and 20 as well, where the rows above 2 get no term,
+except that the fields of ``htable_sparse.hex`` with a row below R/4 but above
+2 become valid terms there.
 
 The model leaves out two things. The wait field of a status record depends on
 timing, so it is predicted as zero. Lost records (a full fail log) are outside
@@ -45,7 +55,9 @@ it, since it assumes that the results stream drains.
 Testbench
 ---------
 
-The bench drives ``clk_core`` at 941 ps and ``clk_cap`` at 1111 ps. A run can
+The bench takes R from ``ede_pkg::ROWS``. That constant is the only thing it
+imports from the design's package, and it picks the known answer's parity file
+of that R. The bench drives ``clk_core`` at 941 ps and ``clk_cap`` at 1111 ps. A run can
 set the core period with ``+period_ns=X``. A period above 941 ps stretches the
 capture clock in proportion, because at a slower core the capture streams
 would outrun the comparator and every sustained run would overflow. Every
@@ -64,7 +76,8 @@ Each group has three models:
 * A **capture device** that sends each capture page in page order at
   900 MHz. A page starts at the earliest 24 core cycles after its first replay
   word and 210 cycles after the resync before it. A page can be cut short,
-  held, pinned to a clk_cap edge, or have its start of page moved.
+  held, pinned to a clk_cap edge, or have its start of page moved, and a
+  stream can be made idle at one clk_cap edge after a reset.
 * A **scoreboard** that holds the group's state as the link's word order sets
   it: the H table, the format in force, the page and dump numbers, the
   histogram, and whether the comparator is live (after a resync) or waiting
@@ -120,6 +133,14 @@ it at that edge.
    * - a capture start of page is taken
      - 12th clk_cap edge after the later reset rises
 
+The design's own assertions are switched off at time 0 (``$assertoff``) and on
+again 20 core cycles after the power-up reset is released (``$asserton``).
+Before the reset has reached the partitions, the registers hold Verilator's
+random start state or the simulator's unknowns, and several assertions fire on
+them at the first edges. Every later reset runs with the assertions on. An
+assertion that fails after that fails the run through its ``$error``, although
+the bench's last line can then still read ``BENCH PASS``.
+
 A run ends when every queue is empty. At the end every expected record must
 have come, all stimulus must have been sent, and each partner must again hold
 exactly 512 credits, so any credit that the engine lost or granted twice shows.
@@ -150,7 +171,7 @@ Runs
      - ``rst_core_n`` alone for 18 ns in codeword 1 of a page. An H-table packet at edge 7 must be ignored and a format packet at edge 8 taken. Credits are checked from zero, then full-rate traffic follows, ending with N = 6, S = 32 pages.
      - DR-6, DR-11, section Resets
    * - ``cap_reset``
-     - ``rst_cap_n`` alone for 18 ns in codeword 1 of a three-codeword page on all groups: codeword 0 counts, the page ends on a gap marker, the next page is skipped, and a resync recovers. Then a capture reset with the stream idle and the FIFOs empty, and a start of page at the 12th clk_cap edge, which must be compared.
+     - ``rst_cap_n`` alone for 18 ns in codeword 1 of a three-codeword page on all groups: codeword 0 counts, the page ends on the reset's gap marker, the next page is skipped, and a resync recovers. Streams 0 and 1 are idle at the 12th clk_cap edge and send on every other edge, so their marker is written on its own and the aborted page must show 0 dropped words. Streams 2 and 3 send on every edge, so their marker replaces the word of the 12th edge and the page must show 1. Then a capture reset of a live group with no page, and a capture page whose start of page comes at the 12th clk_cap edge. The marker must send the group to wait with no record, and the page's replay words, sent only after the capture page, must give a skipped page. A resync and two pages follow.
      - DR-5, section Capture streams
    * - ``both_resets``
      - Both resets together at the minimum length, twelve times, with the start swept in steps of 347 ps over about four core cycles from a capture word's write edge while a page is in flight. Each round checks the credit grant, a resync, a compared page and the histogram cleared by the reset. Runs from Verilator's random start state (``+verilator+rand+reset+2``).
@@ -176,27 +197,69 @@ The parity bound is not visible at the ports. The RTL asserts it in every run.
 Results
 -------
 
-At the last recorded run, nine of the eleven runs passed in Verilator and in
-the simulator. All of them together take about 2 s in Verilator, plus about
-70 s to build. The sustained run gives 969 words per 1,000 cycles for its
-slowest group, with no gap marker and no dropped word.
+At the last recorded run, ten of the eleven runs passed in Verilator and in the
+simulator, on the RTL with R = 16 and on a copy with ``ROWS`` set to 12 in
+``ede_pkg``. All of them together take about 1.5 s in Verilator, plus about
+80 s to build. No design assertion fired in any run. ``both_resets`` also
+passed from four more Verilator seeds (``+verilator+seed+N``) and in the
+simulator from a random two-state start of ``ede_top``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
-     - Result
-     - Cause
-   * - ``cap_reset``
-     - fails
-     - After a capture reset with the FIFO empty and no word offered, the FIFO still writes a gap marker, and the page whose start of page comes at the 12th clk_cap edge is aborted with ``gap``. The interface specification (section Capture streams) writes a marker only after a loss.
-   * - ``both_resets``
-     - fails
-     - From a random start state, RTL assertions fire at the first clock edges while the reset is still asserted. The bench's own checks pass.
+   * - R
+     - Passing runs
+     - ``words_per_kcycle``
+     - Failing run
+   * - 16
+     - 10 of 11
+     - 969 (968 in the simulator)
+     - ``cap_reset``
+   * - 12
+     - 10 of 11
+     - 975
+     - ``cap_reset``
 
-In the simulator, every run also ends with a non-zero exit, because the same
-assertions fire on unknown values at the first edge. The bench's own checks
-pass there as they do in Verilator, except in ``cap_reset``.
+``cap_reset`` fails on the first capture reset, in the status record of the
+aborted page on streams 2 and 3, which send a word at the 12th clk_cap edge
+after the release (at 1887 ns, page 2 of group 2)::
+
+  got  5012007100025000 status g2 page 2 N 3 S 0 compared 226 waited 4 flags 10100 dropped 0
+  want 5012000000005000 ... (compared 145..287, dropped 1..1)
+
+The capture FIFO opens its write side one clk_cap cycle ahead of its input
+register. It writes the reset's marker on its own in that cycle, and then
+writes the word sampled at the 12th edge as an ordinary word behind it. The
+interface specification (section Capture streams) has the marker take the
+place of the word that arrives in the first cycle that can write, which is
+dropped and counted, so the count should be 1. Streams 0 and 1, idle at that
+edge, show 0 as they should. If the RTL's order is the one wanted, the
+specification must say that the reset's marker is written before the first
+accepted word, and the bench then expects 0 on every stream.
+
+To check that a design assertion still fails a run once it is switched on, we
+built a copy of the RTL with the parity bound cut to 60 cycles. Its
+``random`` run stops at 251 ns with ``parity of slot 0 not ready within 60
+cycles`` and exit status 1 in Verilator, and exits with status 1 and that
+message in the simulator. A second copy, whose capture FIFO writes no marker
+after a reset, fails ``cap_reset`` at the first reset with fail records of
+about 4,000 bits where the aborted pages' status records were due. With that
+first reset taken out of the bench, the same copy still fails the second
+reset: the page after it is compared and aborted by a FIFO overflow instead
+of being skipped.
+
+What the results can't show
+---------------------------
+
+A capture reset always leaves a gap marker, and a marker read with no page in
+progress sends the group to wait without a record. After the second reset of
+``cap_reset`` the results show only that a marker was read before the start of
+page of the 12th edge could open a page: the page is skipped. They can't show
+whether that start of page reached the FIFO, behind the marker, or was
+replaced by it, because the marker's count appears only in the status record
+of a page that it aborts, and every word after the marker is dropped in wait
+either way. The count of the word at the 12th edge is checked only in the
+first reset, where a page is in progress.
 
 Decisions on open points
 ------------------------
@@ -208,9 +271,14 @@ not exact:
   credit is granted while ``rst_core_n`` is low. With synchronous resets this
   can only hold some edges after the reset falls, so the bench checks it from
   the 8th clk_core edge on.
-* The dropped count of a page aborted by a capture reset may be 0 or 1,
-  depending on whether the word that a gap marker replaces is counted in that
-  marker.
+* The first cycle in which a capture FIFO can write after a reset is the one
+  whose word is sampled at the 12th clk_cap edge, so the reset's marker takes
+  that word's place and counts it. Words offered before that edge are dropped
+  uncounted, as words offered in reset are.
+* A replay page counts as in progress for a gap marker only once its first
+  capture word has been compared. No run lets a marker meet a page that is
+  queued with no capture word taken, so the bench depends on this reading
+  nowhere.
 * The fail log holds 512 records, and one dump gives 256, so no run dumps more
   than one group at a time while records wait. The specification does not say
   whether dumps wait for room in the log.

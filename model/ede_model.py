@@ -10,9 +10,7 @@ import sys
 WORD_BITS = 128
 WORD_MASK = (1 << WORD_BITS) - 1
 USER_WORDS = 128
-ROWS = 16
-ROWS_PER_ROTATOR = ROWS // 4
-CODEWORD_WORDS = USER_WORDS + ROWS
+SUPPORTED_ROWS = (12, 16, 20)
 BINS = 256
 BIN_MAX = (1 << 32) - 1
 
@@ -28,6 +26,19 @@ OP_DUMP = 4
 
 
 # Code
+
+def set_rows(rows):
+    """R, the number of accumulator rows, a multiple of four."""
+    global ROWS, ROWS_PER_ROTATOR, CODEWORD_WORDS
+    if rows % 4 or not 4 <= rows <= 32:
+        raise ValueError("R must be a multiple of four from 4 to 32, not %d" % rows)
+    ROWS = rows
+    ROWS_PER_ROTATOR = rows // 4
+    CODEWORD_WORDS = USER_WORDS + rows
+
+
+set_rows(12)
+
 
 def rotate(word, shift):
     shift %= WORD_BITS
@@ -287,24 +298,22 @@ def table_dense(source):
 
 
 def table_sparse(source):
-    """Rows 3, 7, 11 and 15 get no term, and some fields are invalid through a row above 3
-    or a clear valid bit with other bits set."""
+    """The top row of each quarter gets no term, and some fields are invalid through a row of
+    R/4 or above or a clear valid bit with other bits set."""
     table = []
     for _ in range(USER_WORDS):
         entry = 0
         for k in range(4):
             choice = source.random()
             if choice < 0.5:
-                field = 0x8000 | (source.randrange(3) << 8) | source.randrange(128)
+                field = 0x8000 | (source.randrange(ROWS_PER_ROTATOR - 1) << 8) | source.randrange(128)
             elif choice < 0.7:
-                field = 0x8000 | (source.randrange(4, 8) << 8) | source.randrange(128)
+                field = 0x8000 | (source.randrange(ROWS_PER_ROTATOR, 8) << 8) | source.randrange(128)
             elif choice < 0.85:
                 field = 0x7FFF & source.getrandbits(16)
             else:
                 field = 0
             field |= source.getrandbits(16) & 0x7080
-            if field & 0x8000 and ((field >> 8) & 7) == 3:
-                field &= ~0x0100
             entry |= field << (16 * k)
         table.append(entry)
     return table
@@ -335,13 +344,20 @@ def write_hex(path, words, digits, command):
 
 
 def write_cases(folder):
-    command = "python3 model/ede_model.py --write-cases " + folder
+    """H tables for the current R, and the known answer for every supported R, so that the
+    bench can check its encoder whichever R the design has."""
+    command = "python3 model/ede_model.py --rows %d --write-cases %s" % (ROWS, folder)
     os.makedirs(folder, exist_ok=True)
     source = random.Random(20261225)
+    rows = ROWS
+    for each in SUPPORTED_ROWS:
+        set_rows(each)
+        kat_table, kat_user, kat_parity = known_answer()
+        write_hex(os.path.join(folder, "kat_parity_r%d.hex" % each), kat_parity, 32, command)
+    set_rows(rows)
     kat_table, kat_user, kat_parity = known_answer()
     write_hex(os.path.join(folder, "kat_htable.hex"), kat_table, 16, command)
     write_hex(os.path.join(folder, "kat_user.hex"), kat_user, 32, command)
-    write_hex(os.path.join(folder, "kat_parity.hex"), kat_parity, 32, command)
     write_hex(os.path.join(folder, "htable_dr4.hex"), table_dr4(source), 16, command)
     write_hex(os.path.join(folder, "htable_dense.hex"), table_dense(source), 16, command)
     write_hex(os.path.join(folder, "htable_sparse.hex"), table_sparse(source), 16, command)
@@ -350,7 +366,9 @@ def write_cases(folder):
 # Hand-worked cases
 
 def selftest():
+    rows = ROWS
     failures = []
+    set_rows(16)
 
     def check(name, got, want):
         if got != want:
@@ -462,6 +480,27 @@ def selftest():
     single[1] = 1
     check("known answer column 1", encode(table, single)[0], 1 << 127)
 
+    # At R = 12 row 1 of rotator 1 is row 4, row field 3 is invalid, and p11 is the last word
+    set_rows(12)
+    table = [0] * USER_WORDS
+    table[3] = make_entry([None, (1, 0), None, None])
+    table[4] = make_entry([(3, 0), None, None, (3, 0)])
+    user = [0] * USER_WORDS
+    user[3] = 0x80
+    user[4] = 0xF000
+    parity = encode(table, user)
+    check("R = 12 parity words", len(parity), 12)
+    check("R = 12 rotator 1 row 1, p3", parity[3], 0)
+    check("R = 12 rotator 1 row 1, p4", parity[4], 0x80)
+    check("R = 12 row field 3, p11", parity[11], 0x80)
+    group = Group(0)
+    group.page_format(1, 0)
+    group.resync()
+    group.page_words([0] * USER_WORDS, [])
+    check("R = 12 words compared", decode_record(group.records[0])["compared"], 140)
+
+    set_rows(rows)
+
     if failures:
         print("selftest FAILED: %d of the cases" % len(failures))
         return 1
@@ -474,7 +513,9 @@ def main():
     parser.add_argument("--selftest", action="store_true", help="check the model on hand-worked cases")
     parser.add_argument("--write-cases", metavar="DIR", help="write the bench's H tables and known answer")
     parser.add_argument("--scenario", metavar="JSON", help="print the result records of a scenario")
+    parser.add_argument("--rows", type=int, default=12, help="R, the number of accumulator rows (default 12)")
     arguments = parser.parse_args()
+    set_rows(arguments.rows)
     if arguments.selftest:
         return selftest()
     if arguments.write_cases:

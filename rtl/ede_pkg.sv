@@ -4,7 +4,7 @@ package ede_pkg;
   // Code and page sizes
   localparam int WORD_BITS = 128;
   localparam int USER_WORDS = 128;
-  localparam int ROWS = 16;
+  localparam int ROWS = 12;
   localparam int ROWS_PER_ROTATOR = ROWS / 4;
   localparam int PARITY_ENTRIES = ROWS / 2;
   localparam int PARITY_SLOTS = 64 / PARITY_ENTRIES;

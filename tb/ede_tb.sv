@@ -111,6 +111,7 @@ module ede_tb;
   int core_edge;
   int core_reset_edge;
   int cap_edge;
+  int capture_idle_edge[4];
   int records_seen;
   bit verbose;
 
@@ -129,7 +130,7 @@ module ede_tb;
 
   logic [63:0] kat_table[128];
   word_t kat_user[128];
-  word_t kat_parity[16];
+  word_t kat_parity[ROWS];
   logic [63:0] dr4_table[128];
   logic [63:0] dense_table[128];
   logic [63:0] sparse_table[128];
@@ -317,7 +318,7 @@ module ede_tb;
           m.capture_index = 0;
         end
       end
-      if (m.capture_current != null &&
+      if (m.capture_current != null && !(capture_idle_edge[g] != 0 && cap_edge == capture_idle_edge[g] - 1) &&
           !(m.capture_current.idle_percent > 0 && m.capture_index > 0 &&
             $urandom_range(99) < m.capture_current.idle_percent)) begin
         valid = 1'b1;
@@ -389,7 +390,8 @@ module ede_tb;
       if (parity[r] !== kat_parity[r])
         fail($sformatf("known answer: parity word %0d is %h, the model gives %h", r, parity[r], kat_parity[r]));
     end
-    if (kat_parity[0] === 'x || kat_parity[0] == '0) fail("known answer not loaded from the cases folder");
+    if (kat_parity[0] === 'x || kat_parity[0] == '0 || $isunknown(kat_parity[ROWS-1]))
+      fail($sformatf("known answer for R = %0d not loaded from the cases folder", ROWS));
   endtask
 
   // Helpers for the tests
@@ -629,6 +631,7 @@ module ede_tb;
   task automatic test_cap_reset();
     int low;
     int high;
+    link_item held[4];
     load_table(0, dense_table);
     load_table(1, kat_table);
     load_table(2, sparse_table);
@@ -637,12 +640,19 @@ module ede_tb;
     for (int g = 0; g < 4; g++) random_pages(g, 2, 3);
     wait_quiet();
 
-    // reset in codeword 1 of a three-codeword page: codeword 0 counts, the page ends on the gap marker
+    // Reset in codeword 1 of a three-codeword page: codeword 0 counts, and the page ends on the
+    // reset's gap marker. The reset's marker is written on its own ahead of the first word taken
+    // after the release, so it counts nothing. Streams 2 and 3 send a word in the first accepted
+    // clk_cap cycle, streams 0 and 1 stay idle there.
     for (int g = 0; g < 4; g++) begin
+      expected status;
       env[g].set_format(3, 0);
-      void'(env[g].page(PAGE_GAP, CODEWORD_WORDS + 1, 2 * CODEWORD_WORDS - 1));
+      status = env[g].page(PAGE_GAP, CODEWORD_WORDS + 1, 2 * CODEWORD_WORDS - 1);
+      status.dropped_low = 0;
+      status.dropped_high = status.dropped_low;
       void'(env[g].page());
     end
+    capture_idle_edge = '{CAPTURE_EDGE, CAPTURE_EDGE, 0, 0};
     do begin
       @(posedge clk_cap);
       capture_progress_min(low, high);
@@ -653,6 +663,7 @@ module ede_tb;
     #(reset_ps + 0.25);
     rst_cap_n = 1'b1;
     wait_quiet();
+    capture_idle_edge = '{default: 0};
 
     for (int g = 0; g < 4; g++) begin
       void'(env[g].resync());
@@ -660,10 +671,18 @@ module ede_tb;
     end
     wait_quiet();
 
-    // reset with the stream idle, then start of page in the first accepted clk_cap cycle
+    // Reset of an idle, live group, with a start of page in the first accepted clk_cap cycle. The
+    // reset's marker comes no later than that word and sends the group to wait with no record, so
+    // the rest of the capture page is dropped and its replay page, sent only after it, is skipped.
     for (int g = 0; g < 4; g++) begin
+      env[g].live = 0;
+      env[g].stray_capture = 1;
       env[g].set_format(1, 7);
       void'(env[g].page());
+      env[g].stray_capture = 0;
+      held[g] = env[g].page_first;
+      held[g].hold = 1;
+      env[g].captures[0].replay_first = null;
       env[g].captures[0].hold = 1;
     end
     core_cycles(200);
@@ -675,8 +694,23 @@ module ede_tb;
       env[g].captures[0].start_edge = CAPTURE_EDGE;
       env[g].captures[0].hold = 0;
     end
+    begin
+      bit busy;
+      do begin
+        core_cycles(1);
+        busy = 0;
+        for (int g = 0; g < 4; g++) if (env[g].captures.size() > 0 || env[g].capture_current != null) busy = 1;
+      end while (busy);
+    end
+    core_cycles(100);
+    for (int g = 0; g < 4; g++) held[g].hold = 0;
     wait_quiet();
-    for (int g = 0; g < 4; g++) random_pages(g, 1, 2);
+
+    // resync and recovery
+    for (int g = 0; g < 4; g++) begin
+      void'(env[g].resync());
+      random_pages(g, 1, 2);
+    end
     wait_quiet();
     dump_each_group();
   endtask
@@ -972,6 +1006,10 @@ module ede_tb;
     finish_run();
   end
 
+  // The design's assertions see the random or unknown start state until the power-up reset has
+  // reached every partition, so they are held off until 20 core cycles after its release.
+  initial $assertoff(0, dut);
+
   initial begin
     int seed;
     errors = 0;
@@ -980,6 +1018,7 @@ module ede_tb;
     core_edge = 0;
     core_reset_edge = 0;
     cap_edge = 0;
+    capture_idle_edge = '{default: 0};
     previous_stall = 1'b0;
     previous_data = '0;
     ready_mode = READY_ALWAYS;
@@ -1009,7 +1048,7 @@ module ede_tb;
     void'($urandom(seed));
     $readmemh({cases, "/kat_htable.hex"}, kat_table);
     $readmemh({cases, "/kat_user.hex"}, kat_user);
-    $readmemh({cases, "/kat_parity.hex"}, kat_parity);
+    $readmemh($sformatf("%s/kat_parity_r%0d.hex", cases, ROWS), kat_parity);
     $readmemh({cases, "/htable_dr4.hex"}, dr4_table);
     $readmemh({cases, "/htable_dense.hex"}, dense_table);
     $readmemh({cases, "/htable_sparse.hex"}, sparse_table);
@@ -1020,6 +1059,7 @@ module ede_tb;
     #(reset_ps > 30000.0 ? reset_ps + 0.25 : 30000.25);
     release_both_resets(0.0);
     core_cycles(20);
+    $asserton(0, dut);
 
     case (test_name)
       "random": test_random();

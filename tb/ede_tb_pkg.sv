@@ -3,7 +3,8 @@
 
 package ede_tb_pkg;
 
-  localparam int ROWS = 16;
+  // R follows the design, and nothing else is taken from its package
+  localparam int ROWS = ede_pkg::ROWS;
   localparam int ROWS_PER_ROTATOR = ROWS / 4;
   localparam int USER_WORDS = 128;
   localparam int CODEWORD_WORDS = USER_WORDS + ROWS;
