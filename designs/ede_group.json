@@ -68,6 +68,7 @@
    "+test=lost_sop",
    "+test=stall",
    "+test=spare",
+   "+test=lost_records",
    "+test=resync_stuck",
    "+test=workload"
   ],

@@ -342,8 +342,23 @@ module ede_tb;
     bit good;
     records_seen++;
     g = int'(record[60:59]);
+    // The records that a lost report counts are the next ones of the group's queue
     if (record[63:61] == 3'd4) begin
-      fail($sformatf("unexpected lost-record report: %s", describe(record)));
+      int count;
+      count = int'(record[58:43]);
+      if (verbose) $display("%t: %s", $realtime, describe(record));
+      if (!env[g].lossy) begin
+        fail($sformatf("unexpected lost-record report: %s", describe(record)));
+        return;
+      end
+      if (count == 0 || count > env[g].records.size()) begin
+        fail($sformatf("group %0d: lost-record report for %0d records with %0d due: %h", g, count,
+                       env[g].records.size(), record));
+        return;
+      end
+      repeat (count) void'(env[g].records.pop_front());
+      env[g].lost_reported += count;
+      env[g].lost_reports++;
       return;
     end
     if (env[g].records.size() == 0) begin
@@ -351,6 +366,7 @@ module ede_tb;
       return;
     end
     want = env[g].records.pop_front();
+    env[g].delivered++;
     if (verbose && record[63:61] != 3'd3) $display("%t: %s", $realtime, describe(record));
     good = ((record ^ want.value) & want.mask) == 64'd0;
     if (want.status) begin
@@ -360,6 +376,10 @@ module ede_tb;
       dropped = int'(record[9:0]);
       if (compared < want.compared_low || compared > want.compared_high) good = 0;
       if (dropped < want.dropped_low || dropped > want.dropped_high) good = 0;
+      if (want.keep_counts) begin
+        env[g].kept_compared = compared;
+        env[g].kept_dropped = dropped;
+      end
     end
     if (record[63:61] == 3'd2) begin
       env[g].compared_total += longint'(record[41:31]);
@@ -581,6 +601,7 @@ module ede_tb;
   endtask
 
   task automatic test_core_reset();
+    int reset_column[3] = '{2, 70, 127};
     load_table(0, kat_table);
     load_table(1, dr4_table);
     load_table(2, dense_table);
@@ -625,6 +646,30 @@ module ede_tb;
       for (int p = 0; p < 2; p++) void'(env[g].page());
     end
     wait_quiet();
+    dump_each_group();
+
+    // Resets while user words stream into the encoder, early, in the middle and at the last
+    // column, each followed at once by traffic whose parity would show a stale pipeline
+    foreach (reset_column[round]) begin
+      for (int g = 0; g < 4; g++) begin
+        env[g].error_level = 0;
+        env[g].set_format(2, 0);
+        void'(env[g].resync());
+        void'(env[g].page(PAGE_LOST));
+      end
+      do @(posedge clk_core);
+      while (!(env[0].current != null && env[0].current.page_start && env[0].current_index == reset_column[round]));
+      #(core_period_ps * 0.23);
+      core_reset_now(reset_ps + 0.25, 0);
+      for (int g = 0; g < 4; g++) begin
+        env[g].error_level = 1;
+        env[g].set_format(1, 2);
+        env[g].links[$].at_edge = CONFIG_EDGE;
+        void'(env[g].resync());
+        for (int p = 0; p < 3; p++) void'(env[g].page());
+      end
+      wait_quiet(20);
+    end
     dump_each_group();
   endtask
 
@@ -792,34 +837,50 @@ module ede_tb;
     end
     wait_quiet();
 
-    // capture page ahead of its replay words: the FIFO fills, drops and leaves a counted gap marker
-    for (int g = 0; g < 4; g++) begin
-      expected status;
+    // Capture page ahead of its replay words: the FIFO fills, drops and leaves a counted gap
+    // marker. All four streams start in the same clk_cap cycle and nothing is read until the
+    // replay words come, so every group must take the same words, and compared plus dropped
+    // must be the whole page. The rounds move the FIFO pointers between fills.
+    for (int round = 0; round < 4; round++) begin
       int total;
-      env[g].set_format(2, 3);
       total = 2 * CODEWORD_WORDS + 3;
-      status = env[g].page(PAGE_GAP, 56, 80);
-      status.dropped_low = total - 80;
-      status.dropped_high = total - 56;
-      env[g].page_first.hold = 1;
-      env[g].captures[$].replay_first = null;
+      for (int g = 0; g < 4; g++) begin
+        expected status;
+        env[g].set_format(2, 3);
+        status = env[g].page(PAGE_GAP, 56, 80);
+        status.dropped_low = total - 80;
+        status.dropped_high = total - 56;
+        status.keep_counts = 1;
+        env[g].kept_compared = -1;
+        env[g].page_first.hold = 1;
+        env[g].captures[$].replay_first = null;
+        env[g].captures[$].hold = 1;
+      end
+      core_cycles(20);
+      for (int g = 0; g < 4; g++) env[g].captures[0].hold = 0;
+      begin
+        bit busy;
+        do begin
+          core_cycles(1);
+          busy = 0;
+          for (int g = 0; g < 4; g++) if (env[g].captures.size() > 0 || env[g].capture_current != null) busy = 1;
+        end while (busy);
+      end
+      core_cycles(50);
+      for (int g = 0; g < 4; g++) env[g].links[0].hold = 0;
+      wait_quiet();
+      for (int g = 0; g < 4; g++) begin
+        if (env[g].kept_compared + env[g].kept_dropped != total || env[g].kept_compared != env[0].kept_compared)
+          fail($sformatf("FIFO overflow round %0d: group %0d compared %0d and dropped %0d of %0d, group 0 compared %0d",
+                         round, g, env[g].kept_compared, env[g].kept_dropped, total, env[0].kept_compared));
+      end
+      for (int g = 0; g < 4; g++) begin
+        void'(env[g].resync());
+        env[g].set_format(1, 5 * round + 1);
+        void'(env[g].page());
+      end
+      wait_quiet();
     end
-    begin
-      bit busy;
-      do begin
-        core_cycles(1);
-        busy = 0;
-        for (int g = 0; g < 4; g++) if (env[g].captures.size() > 0 || env[g].capture_current != null) busy = 1;
-      end while (busy);
-    end
-    core_cycles(50);
-    for (int g = 0; g < 4; g++) env[g].links[0].hold = 0;
-    wait_quiet();
-    for (int g = 0; g < 4; g++) begin
-      void'(env[g].resync());
-      void'(env[g].page());
-    end
-    wait_quiet();
     dump_each_group();
   endtask
 
@@ -854,6 +915,42 @@ module ede_tb;
     wait_quiet();
     ready_mode = READY_RANDOM;
     ready_percent = 50;
+    dump_each_group();
+  endtask
+
+  // Records are lost while res_ready is held low: each group's delivered records must keep their
+  // order, and its lost reports must count exactly the records that did not come.
+  task automatic test_lost_records();
+    load_table(0, kat_table);
+    load_table(1, dense_table);
+    load_table(2, sparse_table);
+    load_table(3, dr4_table);
+    start_groups(1, 1);
+    for (int g = 0; g < 4; g++) begin
+      env[g].lossy = 1;
+      env[g].error_level = 3;
+    end
+    ready_mode = READY_STRETCH;
+    ready_low_cycles = 9000;
+    ready_high_cycles = 300;
+    ready_count = 0;
+    for (int g = 0; g < 4; g++) begin
+      if (g == 3) env[g].set_format(2, 0);
+      repeat (g == 3 ? 45 : 130) void'(env[g].page());
+    end
+    wait_quiet();
+    for (int g = 0; g < 4; g++) begin
+      $display("group %0d: %0d records delivered, %0d lost in %0d reports", g, env[g].delivered,
+               env[g].lost_reported, env[g].lost_reports);
+      if (env[g].lost_reported == 0) fail($sformatf("group %0d: no record was lost", g));
+      env[g].lossy = 0;
+      env[g].error_level = 1;
+    end
+
+    // the log drains, and the histograms still hold every codeword
+    ready_mode = READY_ALWAYS;
+    for (int g = 0; g < 4; g++) void'(env[g].page());
+    wait_quiet();
     dump_each_group();
   endtask
 
@@ -1070,6 +1167,7 @@ module ede_tb;
       "lost_sop": test_lost_sop();
       "stall": test_stall();
       "spare": test_spare();
+      "lost_records": test_lost_records();
       "resync_stuck": test_resync_stuck();
       "workload": test_workload();
       default: fail($sformatf("unknown test %s", test_name));

@@ -103,6 +103,7 @@ package ede_tb_pkg;
     int compared_high;
     int dropped_low;
     int dropped_high;
+    bit keep_counts;
 
     function new(logic [63:0] value_in, logic [63:0] mask_in);
       value = value_in;
@@ -112,6 +113,7 @@ package ede_tb_pkg;
       compared_high = 0;
       dropped_low = 0;
       dropped_high = 0;
+      keep_counts = 0;
     endfunction
   endclass
 
@@ -181,6 +183,14 @@ package ede_tb_pkg;
     longint compared_total;
     longint waited_total;
     int pages_checked;
+    int kept_compared;
+    int kept_dropped;
+
+    // Lost records: allowed only while lossy is set
+    bit lossy;
+    int delivered;
+    int lost_reported;
+    int lost_reports;
 
     function new(int group);
       id = group;
@@ -200,6 +210,12 @@ package ede_tb_pkg;
       compared_total = 0;
       waited_total = 0;
       pages_checked = 0;
+      kept_compared = -1;
+      kept_dropped = -1;
+      lossy = 0;
+      delivered = 0;
+      lost_reported = 0;
+      lost_reports = 0;
       core_reset();
     endfunction
 
@@ -302,6 +318,8 @@ package ede_tb_pkg;
         end
       end else if (error_level == 2) begin
         flips = pick < 10 ? 0 : $urandom_range(1, 40);
+      end else if (error_level == 3) begin
+        flips = $urandom_range(1, 8);
       end
       for (int f = 0; f < flips; f++) begin
         int w;
