@@ -31,17 +31,20 @@ module ede_capture_skid #(
   logic [INDEX_BITS:0]   count_next;
 
   assign head_valid = (count != '0);
-  assign head_tag = entry_tag[read_index];
   assign head_data = entry_data[read_index];
 
-  always_comb begin
-    count_next = count;
-    if (in_valid && !pop) begin
-      count_next = count + 1'b1;
-    end else if (!in_valid && pop) begin
-      count_next = count - 1'b1;
-    end
-  end
+  // The comparator's pop arrives late, so both counts are formed without it
+  // and pop only selects one.
+  logic [INDEX_BITS:0] count_kept;
+  logic [INDEX_BITS:0] count_popped;
+  logic                ready_kept;
+  logic                ready_popped;
+
+  assign count_kept = in_valid ? count + 1'b1 : count;
+  assign count_popped = in_valid ? count : count - 1'b1;
+  assign ready_kept = (count_kept <= (INDEX_BITS + 1)'(DEPTH - ROUND_TRIP));
+  assign ready_popped = (count_popped <= (INDEX_BITS + 1)'(DEPTH - ROUND_TRIP));
+  assign count_next = pop ? count_popped : count_kept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -57,8 +60,22 @@ module ede_capture_skid #(
         read_index <= read_index + 1'b1;
       end
       count <= count_next;
-      ready <= (count_next <= (INDEX_BITS + 1)'(DEPTH - ROUND_TRIP));
+      ready <= pop ? ready_popped : ready_kept;
     end
+  end
+
+  // Tag of the head word, kept in its own register so that the comparator's
+  // decision does not wait for the read mux
+  logic [INDEX_BITS-1:0] read_next;
+  logic [1:0]            tag_kept;
+  logic [1:0]            tag_popped;
+
+  assign read_next = read_index + 1'b1;
+  assign tag_kept = (count == '0) ? in_tag : head_tag;
+  assign tag_popped = (count == (INDEX_BITS + 1)'(1)) ? in_tag : entry_tag[read_next];
+
+  always_ff @(posedge clk) begin
+    head_tag <= pop ? tag_popped : tag_kept;
   end
 
   always_ff @(posedge clk) begin
@@ -70,11 +87,13 @@ module ede_capture_skid #(
 
   // Checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n === 1'b1) begin
       assert (!(in_valid && (count == (INDEX_BITS + 1)'(DEPTH)) && !pop))
         else $error("capture skid overflow");
       assert (!(pop && !head_valid))
         else $error("capture skid popped while empty");
+      assert (!head_valid || (head_tag == entry_tag[read_index]))
+        else $error("head tag register differs from the skid's head");
     end
   end
 

@@ -34,6 +34,7 @@ module ede_comparator
   output logic         start_skip,
   output logic         resync_allowed,
   output logic         abort,
+  output logic         wait_entry,
   output logic         status_done,
 
   // page status
@@ -88,8 +89,10 @@ module ede_comparator
   assign capture_sop = (capture_tag == CAP_SOP);
   assign capture_word = capture_valid && !capture_gap;
 
-  // Page starts for the fetch unit
+  // Page starts for the fetch unit. The first page after a resync starts in
+  // hunt, so that its first tokens are queued when the start of page arrives.
   assign start_allowed = ((state == STATE_COMPARE) && !resync_pending && !capture_gap)
+                      || ((state == STATE_HUNT) && !resync_pending)
                       || ((state == STATE_WAIT) && !resync_seen);
   assign start_skip = (state == STATE_WAIT);
   assign resync_allowed = (state == STATE_WAIT);
@@ -232,6 +235,7 @@ module ede_comparator
   end
 
   assign abort = abort_now;
+  assign wait_entry = (state != STATE_WAIT) && (state_next == STATE_WAIT);
   assign count_waited = (state == STATE_COMPARE) && capture_valid && !capture_pop;
 
   // State
@@ -264,16 +268,21 @@ module ede_comparator
         draining <= 1'b0;
       end
 
+      // The idle count runs on in the cycle that hunt is entered, which keeps
+      // the late state decision off its adder. It is unused until the next resync.
       if (resync_reached) begin
         resync_seen <= 1'b1;
         idle_cycles <= 4'd0;
-      end else if (state_next == STATE_HUNT) begin
-        resync_seen <= 1'b0;
-      end else if (resync_seen) begin
-        if (capture_empty) begin
-          idle_cycles <= idle_cycles + 4'd1;
-        end else begin
-          idle_cycles <= 4'd0;
+      end else begin
+        if (state_next == STATE_HUNT) begin
+          resync_seen <= 1'b0;
+        end
+        if (resync_seen) begin
+          if (capture_empty) begin
+            idle_cycles <= idle_cycles + 4'd1;
+          end else begin
+            idle_cycles <= 4'd0;
+          end
         end
       end
     end
@@ -299,11 +308,11 @@ module ede_comparator
 
   // Checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n === 1'b1) begin
       assert (!(abort_now && !page_active))
         else $error("abort without a page in comparison");
-      assert (!((state == STATE_HUNT) && page_active))
-        else $error("page started while hunting for start of page");
+      assert (!((state == STATE_HUNT) && token_pop && token_word))
+        else $error("word token taken while hunting for start of page");
     end
   end
 

@@ -65,7 +65,7 @@ module ede_credit_return
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n === 1'b1) begin
       assert ((outstanding <= 11'(REPLAY_WORDS)) || (violations != 8'd0))
         else $error("more than 512 replay credits outstanding");
       assert (!overflow_event || (violations != 8'd0) || (received && (outstanding == 11'd0) && !credit))

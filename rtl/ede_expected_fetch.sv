@@ -6,10 +6,14 @@
 // other cycle at the word rate and the encoder's writes fit in between. A
 // skipped or aborted page is discarded a whole unit at a time, as soon as the
 // unit has arrived, and its words and parity slots are freed without reading.
+// The walk starts the next page once the current page's status token is
+// queued, so the comparator sees no gap between pages. The page in comparison
+// (page_*) therefore has its own registers, taken over from the walk when the
+// comparator pops the previous page's status token.
 module ede_expected_fetch
   import ede_pkg::*;
 #(
-  parameter int DEPTH = 4
+  parameter int DEPTH = 5
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -32,6 +36,7 @@ module ede_expected_fetch
   input  logic                    start_skip,
   input  logic                    resync_allowed,
   input  logic                    abort,
+  input  logic                    wait_entry,
   input  logic                    status_done,
   output logic                    resync_reached,
 
@@ -79,8 +84,7 @@ module ede_expected_fetch
     PHASE_USER,
     PHASE_PARITY,
     PHASE_SPARE,
-    PHASE_CLOSE,
-    PHASE_DONE
+    PHASE_CLOSE
   } phase_e;
 
   phase_e     phase;
@@ -90,6 +94,14 @@ module ede_expected_fetch
   logic [10:0] read_pointer;
   logic [3:0] slot;
   logic [5:0] slot_base;
+
+  // Page being walked, and whether the comparator has taken it over yet
+  logic       walk_pending;
+  logic [2:0] walk_last_codeword;
+  logic [5:0] walk_spare;
+  logic [7:0] walk_number;
+  logic       walk_overflow;
+  logic       walk_skip;
 
   // Availability
   logic [10:0] word_gap;
@@ -107,7 +119,7 @@ module ede_expected_fetch
   assign unit_gap = written_pointer - free_pointer;
   assign word_here = (word_gap != 11'd0) && !word_gap[10];
   assign user_unit_here = !unit_gap[10] && (unit_gap[9:7] != 3'd0);
-  assign spare_unit_here = !unit_gap[10] && (unit_gap[9:0] >= {4'd0, page_spare});
+  assign spare_unit_here = !unit_gap[10] && (unit_gap[9:0] >= {4'd0, walk_spare});
   assign ready_wide = 16'(ready);
   assign slot_ready = ready_wide[slot];
   assign space_one = (reserved <= (INDEX_BITS + 1)'(DEPTH - 1));
@@ -125,7 +137,7 @@ module ede_expected_fetch
       if (phase == PHASE_USER) begin
         dump_due = (head_position == {1'b0, codeword});
       end else if (phase == PHASE_SPARE) begin
-        dump_due = (head_position == ({1'b0, page_last_codeword} + 4'd1));
+        dump_due = (head_position == ({1'b0, walk_last_codeword} + 4'd1));
       end
     end
   end
@@ -148,7 +160,7 @@ module ede_expected_fetch
 
   assign last_user = (index == 7'd127);
   assign last_entry = (index == 7'(LAST_ENTRY));
-  assign last_spare = (index == {1'b0, page_spare} - 7'd1);
+  assign last_spare = (index == {1'b0, walk_spare} - 7'd1);
 
   always_comb begin
     start_page = 1'b0;
@@ -174,12 +186,12 @@ module ede_expected_fetch
             queue_pop = 1'b1;
           end
         end else if (head_valid && (head_type == ENTRY_RESYNC)) begin
-          if (resync_allowed) begin
+          if (resync_allowed && !page_active && !walk_pending) begin
             queue_pop = 1'b1;
             resync_reached = 1'b1;
           end
         end else if (head_valid && (head_type == ENTRY_PAGE)) begin
-          if (start_allowed) begin
+          if (start_allowed && !walk_pending) begin
             queue_pop = 1'b1;
             start_page = 1'b1;
           end
@@ -247,9 +259,6 @@ module ede_expected_fetch
         end
       end
 
-      PHASE_DONE: begin
-      end
-
       default: begin
       end
     endcase
@@ -257,9 +266,38 @@ module ede_expected_fetch
 
   // Unit freeing
   assign free_valid = user_done || spare_done;
-  assign free_count = spare_done ? {2'd0, page_spare} : 8'd128;
+  assign free_count = spare_done ? {2'd0, walk_spare} : 8'd128;
   assign clear_valid = codeword_done;
   assign clear_slot = slot;
+
+  // Page handover to the comparator
+  logic       handover;
+  logic       start_dropped;
+  logic [2:0] source_last_codeword;
+  logic [5:0] source_spare;
+  logic [7:0] source_number;
+  logic       source_overflow;
+  logic       source_skip;
+
+  // A page started in the cycle that the comparator goes to wait is skipped.
+  assign start_dropped = start_skip || wait_entry;
+  assign handover = (walk_pending || start_page) && (!page_active || status_done);
+
+  always_comb begin
+    if (walk_pending) begin
+      source_last_codeword = walk_last_codeword;
+      source_spare = walk_spare;
+      source_number = walk_number;
+      source_overflow = walk_overflow || (overflow_event && (overflow_number == walk_number));
+      source_skip = walk_skip || wait_entry;
+    end else begin
+      source_last_codeword = head_last_codeword;
+      source_spare = head_spare;
+      source_number = head_number;
+      source_overflow = head_overflow || (overflow_event && (overflow_number == head_number));
+      source_skip = start_dropped;
+    end
+  end
 
   // Page walk
   always_ff @(posedge clk) begin
@@ -272,31 +310,39 @@ module ede_expected_fetch
       read_pointer <= 11'd0;
       slot <= 4'd0;
       slot_base <= 6'd0;
-      page_active <= 1'b0;
-      page_last_codeword <= 3'd0;
-      page_spare <= 6'd0;
-      page_number <= 8'd0;
-      page_overflow <= 1'b0;
-      page_skip <= 1'b0;
+      walk_pending <= 1'b0;
+      walk_last_codeword <= 3'd0;
+      walk_spare <= 6'd0;
+      walk_number <= 8'd0;
+      walk_overflow <= 1'b0;
+      walk_skip <= 1'b0;
     end else begin
-      if (overflow_event && (overflow_number == page_number)) begin
-        page_overflow <= 1'b1;
+      if (overflow_event && (overflow_number == walk_number)) begin
+        walk_overflow <= 1'b1;
       end
-      if (abort) begin
+
+      // Going to wait drops the rest of the walk, and a walked page that the
+      // comparator has not taken over yet is then skipped.
+      if (abort || wait_entry) begin
         discard <= 1'b1;
+      end
+      if (wait_entry) begin
+        walk_skip <= 1'b1;
       end
 
       if (start_page) begin
         phase <= PHASE_USER;
-        discard <= start_skip;
+        discard <= start_dropped;
         codeword <= 3'd0;
         index <= 7'd0;
-        page_active <= 1'b1;
-        page_last_codeword <= head_last_codeword;
-        page_spare <= head_spare;
-        page_number <= head_number;
-        page_overflow <= head_overflow || (overflow_event && (overflow_number == head_number));
-        page_skip <= start_skip;
+        walk_pending <= !handover;
+        walk_last_codeword <= head_last_codeword;
+        walk_spare <= head_spare;
+        walk_number <= head_number;
+        walk_overflow <= source_overflow;
+        walk_skip <= start_dropped;
+      end else if (handover) begin
+        walk_pending <= 1'b0;
       end
 
       if (issue_replay) begin
@@ -324,10 +370,10 @@ module ede_expected_fetch
           slot <= slot + 4'd1;
           slot_base <= slot_base + 6'(PARITY_ENTRIES);
         end
-        if (codeword != page_last_codeword) begin
+        if (codeword != walk_last_codeword) begin
           codeword <= codeword + 3'd1;
           phase <= PHASE_USER;
-        end else if (page_spare != 6'd0) begin
+        end else if (walk_spare != 6'd0) begin
           phase <= PHASE_SPARE;
         end else begin
           phase <= PHASE_CLOSE;
@@ -335,20 +381,49 @@ module ede_expected_fetch
       end
 
       if (spare_done) begin
-        free_pointer <= free_pointer + {5'd0, page_spare};
-        read_pointer <= free_pointer + {5'd0, page_spare};
+        free_pointer <= free_pointer + {5'd0, walk_spare};
+        read_pointer <= free_pointer + {5'd0, walk_spare};
         phase <= PHASE_CLOSE;
         index <= 7'd0;
       end
 
       if ((phase == PHASE_CLOSE) && issue) begin
-        phase <= PHASE_DONE;
+        phase <= PHASE_IDLE;
+      end
+    end
+  end
+
+  // Page in comparison
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      page_active <= 1'b0;
+      page_last_codeword <= 3'd0;
+      page_spare <= 6'd0;
+      page_number <= 8'd0;
+      page_overflow <= 1'b0;
+      page_skip <= 1'b0;
+    end else begin
+      if (overflow_event && (overflow_number == page_number)) begin
+        page_overflow <= 1'b1;
       end
 
-      if ((phase == PHASE_DONE) && status_done) begin
-        phase <= PHASE_IDLE;
+      // A page taken over before its first comparison is skipped if the
+      // comparator leaves for wait without an abort (a gap or resync in hunt).
+      if (wait_entry && !abort) begin
+        page_skip <= 1'b1;
+      end
+
+      if (status_done) begin
         page_active <= 1'b0;
-        discard <= 1'b0;
+      end
+
+      if (handover) begin
+        page_active <= 1'b1;
+        page_last_codeword <= source_last_codeword;
+        page_spare <= source_spare;
+        page_number <= source_number;
+        page_overflow <= source_overflow;
+        page_skip <= source_skip;
       end
     end
   end
@@ -424,21 +499,26 @@ module ede_expected_fetch
     end
   end
 
-  // Token FIFO
+  // Token FIFO. A token comes back three cycles after it is issued, and a
+  // parity entry needs room for two, so five entries keep one token a cycle
+  // through the parity words (four left a gap after every other entry).
   logic [2:0]            fifo_kind [DEPTH];
   logic [DEPTH-1:0]      fifo_first;
   logic [127:0]          fifo_data [DEPTH];
   logic [INDEX_BITS-1:0] fifo_read;
   logic [INDEX_BITS-1:0] fifo_write;
   logic [INDEX_BITS-1:0] fifo_write_second;
+  logic [INDEX_BITS-1:0] fifo_write_third;
+  logic [INDEX_BITS-1:0] fifo_read_next;
   logic [INDEX_BITS:0]   fifo_count;
   logic [INDEX_BITS:0]   fifo_added;
   logic [INDEX_BITS:0]   issued;
 
-  assign fifo_write_second = fifo_write + 1'b1;
+  // Pointers wrap at DEPTH, which need not be a power of two
+  assign fifo_write_second = (fifo_write == INDEX_BITS'(DEPTH - 1)) ? '0 : fifo_write + 1'b1;
+  assign fifo_write_third = (fifo_write_second == INDEX_BITS'(DEPTH - 1)) ? '0 : fifo_write_second + 1'b1;
+  assign fifo_read_next = (fifo_read == INDEX_BITS'(DEPTH - 1)) ? '0 : fifo_read + 1'b1;
   assign token_valid = (fifo_count != '0);
-  assign token_kind = fifo_kind[fifo_read];
-  assign token_first = fifo_first[fifo_read];
   assign token_data = fifo_data[fifo_read];
 
   always_comb begin
@@ -452,6 +532,18 @@ module ede_expected_fetch
     end
   end
 
+  // The comparator's pop arrives late, so every count is formed for both
+  // outcomes and pop only selects.
+  logic [INDEX_BITS:0] count_kept;
+  logic [INDEX_BITS:0] count_popped;
+  logic [INDEX_BITS:0] reserved_kept;
+  logic [INDEX_BITS:0] reserved_popped;
+
+  assign count_kept = fifo_count + fifo_added;
+  assign count_popped = fifo_count + fifo_added - 1'b1;
+  assign reserved_kept = reserved + issued;
+  assign reserved_popped = reserved + issued - 1'b1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fifo_read <= '0;
@@ -459,14 +551,55 @@ module ede_expected_fetch
       fifo_count <= '0;
       reserved <= '0;
     end else begin
-      fifo_write <= fifo_write + fifo_added[INDEX_BITS-1:0];
-      if (token_pop) begin
-        fifo_read <= fifo_read + 1'b1;
+      if (return_valid) begin
+        fifo_write <= return_two ? fifo_write_third : fifo_write_second;
       end
-      fifo_count <= fifo_count + fifo_added - {{INDEX_BITS{1'b0}}, token_pop};
-      reserved <= reserved + issued - {{INDEX_BITS{1'b0}}, token_pop};
+      if (token_pop) begin
+        fifo_read <= fifo_read_next;
+      end
+      fifo_count <= token_pop ? count_popped : count_kept;
+      reserved <= token_pop ? reserved_popped : reserved_kept;
     end
   end
+
+  // Kind and first flag of the head token, kept in their own register so that
+  // the comparator's decision does not wait for the FIFO's read mux
+  logic [2:0] head_kind;
+  logic       head_first;
+  logic [2:0] head_kind_kept;
+  logic       head_first_kept;
+  logic [2:0] head_kind_popped;
+  logic       head_first_popped;
+
+  always_comb begin
+    if (fifo_count == '0) begin
+      head_kind_kept = return_kind;
+      head_first_kept = return_first;
+    end else begin
+      head_kind_kept = head_kind;
+      head_first_kept = head_first;
+    end
+    if (fifo_count == (INDEX_BITS + 1)'(1)) begin
+      head_kind_popped = return_kind;
+      head_first_popped = return_first;
+    end else begin
+      head_kind_popped = fifo_kind[fifo_read_next];
+      head_first_popped = fifo_first[fifo_read_next];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (token_pop) begin
+      head_kind <= head_kind_popped;
+      head_first <= head_first_popped;
+    end else begin
+      head_kind <= head_kind_kept;
+      head_first <= head_first_kept;
+    end
+  end
+
+  assign token_kind = head_kind;
+  assign token_first = head_first;
 
   always_ff @(posedge clk) begin
     if (return_valid) begin
@@ -483,13 +616,15 @@ module ede_expected_fetch
 
   // Checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n === 1'b1) begin
       assert (!(token_pop && !token_valid))
         else $error("token popped while none is queued");
       assert (reserved <= (INDEX_BITS + 1)'(DEPTH))
         else $error("token FIFO overcommitted");
-      assert (!(start_page && page_active))
-        else $error("page started while another is in progress");
+      assert (!token_valid || ((head_kind == fifo_kind[fifo_read]) && (head_first == fifo_first[fifo_read])))
+        else $error("head token register differs from the FIFO's head");
+      assert (!(start_page && walk_pending))
+        else $error("page started before the comparator took over the last one");
     end
   end
 

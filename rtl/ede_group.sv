@@ -240,6 +240,7 @@ module ede_group
   logic         start_skip;
   logic         resync_allowed;
   logic         abort;
+  logic         wait_entry;
   logic         status_done;
   logic         resync_reached;
   logic         page_active;
@@ -272,6 +273,7 @@ module ede_group
     .start_skip(start_skip),
     .resync_allowed(resync_allowed),
     .abort(abort),
+    .wait_entry(wait_entry),
     .status_done(status_done),
     .resync_reached(resync_reached),
     .page_active(page_active),
@@ -355,6 +357,7 @@ module ede_group
     .start_skip(start_skip),
     .resync_allowed(resync_allowed),
     .abort(abort),
+    .wait_entry(wait_entry),
     .status_done(status_done),
     .count_compared(count_compared),
     .count_waited(count_waited),
@@ -419,6 +422,15 @@ module ede_group
             bound_pending[s] <= 1'b0;
           end
           bound_age[s] <= bound_age[s] + 8'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b1) begin
+      for (int s = 0; s < PARITY_SLOTS; s++) begin
+        if (bound_pending[s] && !(word0_valid && (word0_slot == 4'(s)))) begin
           assert (ready_rise[s] || (bound_age[s] < 8'(PARITY_BOUND)))
             else $error("parity of slot %0d not ready within %0d cycles", s, PARITY_BOUND);
         end

@@ -108,7 +108,7 @@ module ede_page_queue #(
 
   // Checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n === 1'b1) begin
       assert (!(push_valid && valid[tail] && !(pop && (head == tail))))
         else $error("page queue overflow");
       assert (!(pop && !head_valid))

@@ -58,7 +58,7 @@ module ede_parity_store
   assign write_slot = 4'(parity_address / 6'(PARITY_ENTRIES));
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n === 1'b1) begin
       assert (!(parity_request && parity_grant && ready_wide[write_slot]))
         else $error("parity slot %0d written while the comparator still owns it", write_slot);
       assert (!(clear_valid && !ready_wide[clear_slot]))

@@ -149,7 +149,7 @@ module ede_replay_buffer (
 
   // Checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n === 1'b1) begin
       assert (!(accept && (staying == 2'b11)))
         else $error("replay skid overflow");
     end
