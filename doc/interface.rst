@@ -153,21 +153,21 @@ clock in the table.
      - test mode: clock gates open, reset synchronizers bypassed
    * - ``scan_in``
      - in
-     - 128
+     - 132
      - shift
      - north
      - scan chain inputs
    * - ``scan_out``
      - out
-     - 128
+     - 132
      - shift
      - north
      - scan chain outputs
 
 Scan chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 95
-lie in the groups (24 each, group G owns chains 24G to 24G+23), chains 96 to 111
-in the compare partition, chains 112 to 123 in the top's core domain and
-chains 124 to 127 in its capture domain. No chain holds more than 400 flops and
+lie in the groups (24 each, group G owns chains 24G to 24G+23), chains 96 to 115
+in the compare partition, chains 116 to 127 in the top's core domain and
+chains 128 to 131 in its capture domain. No chain holds more than 400 flops and
 no chain crosses a clock domain.
 
 The code

@@ -44,8 +44,8 @@ WEST_BAND_GAP = 1.0
 
 GROUPS = 4
 GROUP_CHAINS = 24
-COMPARE_CHAINS = range(96, 112)
-TOP_CHAINS = range(112, 128)
+COMPARE_CHAINS = range(96, 116)
+TOP_CHAINS = range(116, 132)
 
 # Partition ports that drive, for the abstract view
 OUTPUT_PORTS = re.compile(r"^(rpl_credit|cap_ready|mis_.*|scan_out.*|res_valid|res_data.*)$")

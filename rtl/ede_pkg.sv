@@ -19,7 +19,7 @@ package ede_pkg;
 
   // Scan chains per level
   localparam int GROUP_CHAINS = 24;
-  localparam int COMPARE_CHAINS = 16;
+  localparam int COMPARE_CHAINS = 20;
   localparam int TOP_CORE_CHAINS = 12;
   localparam int TOP_CAP_CHAINS = 4;
   localparam int TOP_CHAINS = TOP_CORE_CHAINS + TOP_CAP_CHAINS;

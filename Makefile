@@ -1,0 +1,120 @@
+# Expected-data engine: synthesis and layout of each level
+#
+#   make synth LEVEL=ede_group       netlist in build/ede_group/synth/
+#   make floorplan LEVEL=ede_group   outline, macros, pins, scan flops and grid
+#   make place LEVEL=ede_group       global and detailed placement, scan chains
+#   make cts, make route              clock tree; global and detailed routing
+#   make check_floorplan LEVEL=...   placed design against the floorplan targets
+#   make image LEVEL=...             picture of the placed design
+
+LEVEL ?= ede_group
+LEVELS := ede_group ede_compare
+BUILD_DIR ?= build
+RTL_DIR ?= rtl
+TOOLS_DIR := tools
+FLOW_DIR := $(CURDIR)/flow
+PYTHON ?= python3
+
+PARTITIONS ?= flow/partitions.json
+LEVEL_DIR := $(abspath $(BUILD_DIR))/$(LEVEL)
+RESULTS := $(LEVEL_DIR)/results
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+# Cells without a scan twin are barred in synthesis and layout alike: DFFHQx4,
+# the falling-edge and asynchronous flops and plain latches.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
+
+# Libraries: slow corner, LVT and RVT; SLVT is left to a later repair if it needs it
+VTS := L R
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+SLOW_LIBS := $(foreach vt,$(VTS), \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+MACROS_ede_group := fakeram_256x128 fakeram7_128x64 fakeram7_64x256
+MACROS_ede_compare := fakeram7_256x32 fakeram_256x64
+MACROS := $(MACROS_$(LEVEL))
+MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+include $(TOOLS_DIR)/tools.mk
+
+RTL := $(RTL_DIR)/ede_pkg.sv $(filter-out %/ede_pkg.sv,$(wildcard $(RTL_DIR)/*.sv))
+CONSTRAINTS := constraints/$(LEVEL)
+
+.PHONY: all synth plan floorplan place cts route check_floorplan image partitions clean
+all: place
+
+# Constraints of a mode, read where they stand: the flow keeps a copy of the
+# SDC it is given, and the mode's file reads the shared one beside it.
+$(LEVEL_DIR)/%.sdc: $(CONSTRAINTS)/common.sdc $(CONSTRAINTS)/%.sdc
+	mkdir -p $(@D)
+	echo "source $(CURDIR)/$(CONSTRAINTS)/$*.sdc" > $@
+
+# Synthesis
+NETLIST := $(LEVEL_DIR)/synth/$(LEVEL).v
+synth: $(NETLIST)
+$(NETLIST): $(RTL) $(LEVEL_DIR)/func.sdc $(SYNTH_SCRIPT)
+	mkdir -p $(@D)
+	$(call synth_command,$(LEVEL),$(@D),$(RTL),$(LEVEL_DIR)/func.sdc,$(CURDIR)/$(CONSTRAINTS)) > $(@D)/synth.log 2>&1 \
+		|| (tail -20 $(@D)/synth.log; exit 1)
+	cat $(@D)/results.txt
+
+# Floorplan data for the layout hooks, from the partition plan
+plan: $(LEVEL_DIR)/plan.tcl
+$(LEVEL_DIR)/plan.tcl $(LEVEL_DIR)/plan.mk: $(PARTITIONS) flow/floorplan.py
+	mkdir -p $(@D)
+	$(PYTHON) flow/floorplan.py --from-json --json $(PARTITIONS) --level $(LEVEL) \
+		--tcl $(LEVEL_DIR)/plan.tcl --make $(LEVEL_DIR)/plan.mk
+
+# Sizes the partitions again from their latest synthesis
+partitions:
+	$(PYTHON) flow/floorplan.py $(foreach level,$(LEVELS),$(if $(wildcard $(BUILD_DIR)/$(level)/synth/cells.txt), \
+		--synthesis $(level)=$(BUILD_DIR)/$(level)/synth/cells.txt))
+
+# Layout in the stock flow, one stage a call; the netlist stays as synthesized
+# once the flow has taken it in.
+LAYOUT = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
+	DESIGN_CONFIG=$(FLOW_DIR)/$(LEVEL)/config.mk PLATFORM_DIR=$(PLATFORM_DIR) \
+	WORK_HOME=$(LEVEL_DIR) RESULTS_DIR=$(RESULTS) LOG_DIR=$(LEVEL_DIR)/logs \
+	REPORTS_DIR=$(LEVEL_DIR)/reports OBJECTS_DIR=$(LEVEL_DIR)/objects \
+	SYNTH_NETLIST_FILES=$(NETLIST) FLOW_SDC=$(LEVEL_DIR)/func.sdc \
+	PLAN_TCL=$(LEVEL_DIR)/plan.tcl PLAN_MK=$(LEVEL_DIR)/plan.mk FLOW_COMMON=$(FLOW_DIR)/common \
+	DONT_USE_CELLS="$(DONT_USE)" FLOW_FREE_TEST_PINS=1 $(LAYOUT_VARS)
+KEEP_NETLIST = -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+$(RESULTS)/1_synth.odb: $(NETLIST) $(LEVEL_DIR)/func.sdc $(LEVEL_DIR)/plan.tcl
+	$(LAYOUT) clean_synth synth
+
+floorplan: $(RESULTS)/1_synth.odb $(LEVEL_DIR)/plan.tcl
+	$(LAYOUT) $(KEEP_NETLIST) floorplan
+
+place: floorplan
+	$(LAYOUT) $(KEEP_NETLIST) place
+
+cts: place
+	$(LAYOUT) $(KEEP_NETLIST) cts
+
+route: cts
+	$(LAYOUT) $(KEEP_NETLIST) route
+
+# Checks and pictures of the placed design
+PLACED_DEF := $(RESULTS)/3_place.def
+$(PLACED_DEF): $(RESULTS)/3_place.odb
+	ODB_IN=$< DEF_OUT=$@ $(OPENROAD_EXE) -exit flow/common/write_def.tcl
+
+check_floorplan: $(PLACED_DEF)
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --plan $(PARTITIONS) \
+		--level $(LEVEL) --config flow/$(LEVEL)/config.mk --config flow/common/layout.mk
+
+image: $(PLACED_DEF)
+	QT_QPA_PLATFORM=offscreen DEF_IN=$(PLACED_DEF) IMAGE_OUT=$(LEVEL_DIR)/placed.png \
+		LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" $(VIEWER_EXE) -exit flow/common/image.tcl
+
+clean:
+	rm -rf $(LEVEL_DIR)
