@@ -1,0 +1,68 @@
+Runs
+====
+
+Each row is a run that decided something; its record is the file named in
+the first column. Timing is at SS (setup) and FF (hold) with the constraints'
+derates and uncertainty; at placement the clock is ideal. "Area" is the
+standard-cell area of the placed level without fill, or the die where noted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - R01 (``r01-group-first-synthesis.rst``)
+     - ede_group, R = 16
+     - synthesis
+     - +10 (estimate)
+     -
+     -
+     -
+     -
+     - 26,288 cells
+   * - R05 (``r05-partitions-first-placement.rst``)
+     - ede_group
+     - global route
+     - +48.4
+     - 0
+     - +11.9
+     - 0
+     - 0 (router, for information)
+     - 4,838 um2 placed cells; die 181.0 x 112.3 um
+   * - R05
+     - ede_compare
+     - global route
+     - -13.7 at placement, +71.7 at global route
+     - -13.7 at placement
+     - not recorded
+     - 0
+     - 0 (router, for information)
+     - die 135.6 x 112.3 um
+   * - R06 T3 (``r06-top-trial.rst``)
+     - ede_top, planned partition abstracts
+     - global route
+     - +88.7 (top's own paths)
+     - 0
+     - +10.1
+     - 31 tracks on 31 gcell edges; strip cuts 0
+     -
+     - die 954.1 x 183.6 um
+   * - R06 T4
+     - ede_top, east edge moved in
+     - global route
+     -
+     -
+     -
+     - 29 tracks on 29 gcell edges; strip cuts 0
+     -
+     -
+
+Bench and mutant runs are in ``r02-bench-first-run.rst``,
+``r03-sustained-rate.rst`` and ``r04-mutants.rst``.
