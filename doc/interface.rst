@@ -384,6 +384,17 @@ set bits. Codeword boundaries, spare units, abort markers, histogram dumps and
 status records travel in the same stream, so every event of a group reaches the
 compare partition in the group's order. The encodings are in ``rtl/ede_pkg.sv``.
 
+A page that is compared to its end has its status record taken in the cycle
+its last word is compared, and the record leaves on the stream in the first
+later cycle with no plain word (a word that ends no unit) to send. If a unit's
+last word, an abort, a dump or another status record falls due while the
+record waits, the record goes first and the comparator takes no word in that
+cycle. So a status record follows its page's last word and comes before the
+next page's first unit end, possibly after some of that unit's words; only
+unit ends and aborts close a unit in the compare partition. An aborted page's
+record leaves two cycles after the abort, and a skipped page's when the page
+is reached in wait.
+
 Results stream
 --------------
 

@@ -3,7 +3,10 @@
 // dump and status markers between them, as one mismatch word a cycle. It is in
 // compare, wait or hunt. An error in compare aborts the page: an abort marker if
 // a unit was in progress, the page's status record two cycles later, and then
-// the page's remaining tokens are dropped in wait until its status token.
+// the page's remaining tokens are dropped in wait until its end or status token.
+// A page that completes leaves its status record in a held register, which is
+// sent in the first cycle without a plain capture word to send, so the page
+// boundary costs no cycle of the capture stream.
 module ede_comparator
   import ede_pkg::*;
 (
@@ -21,6 +24,7 @@ module ede_comparator
   input  logic         token_valid,
   input  logic [2:0]   token_kind,
   input  logic         token_first,
+  input  logic         token_end,
   input  logic [127:0] token_data,
   output logic         token_pop,
 
@@ -63,6 +67,7 @@ module ede_comparator
   localparam logic [1:0] EMIT_ZERO = 2'd0;
   localparam logic [1:0] EMIT_XOR = 2'd1;
   localparam logic [1:0] EMIT_RECORD = 2'd2;
+  localparam logic [1:0] EMIT_HELD = 2'd3;
 
   state_e     state;
   logic       draining;
@@ -73,11 +78,14 @@ module ede_comparator
   logic       unit_active;
   logic       resync_seen;
   logic [3:0] idle_cycles;
+  logic       held;
+  logic [58:0] held_record;
 
   // Inputs at the head
   logic token_word;
   logic token_dump;
   logic token_status;
+  logic token_close;
   logic capture_gap;
   logic capture_sop;
   logic capture_word;
@@ -85,6 +93,7 @@ module ede_comparator
   assign token_word = token_valid && !token_kind[2];
   assign token_dump = token_valid && (token_kind == MIS_DUMP);
   assign token_status = token_valid && (token_kind == MIS_STATUS);
+  assign token_close = token_status || (token_word && token_end);
   assign capture_gap = capture_valid && (capture_tag == CAP_GAP);
   assign capture_sop = (capture_tag == CAP_SOP);
   assign capture_word = capture_valid && !capture_gap;
@@ -96,6 +105,20 @@ module ede_comparator
                       || ((state == STATE_WAIT) && !resync_seen);
   assign start_skip = (state == STATE_WAIT);
   assign resync_allowed = (state == STATE_WAIT);
+
+  // A plain word (no unit end) can be compared in this cycle. Any other cycle
+  // sends a held status record first and takes no other action, which keeps
+  // the record ahead of the next unit end, abort, dump or status.
+  logic plain_take;
+
+  assign plain_take = (state == STATE_COMPARE)
+                   && !token_dump
+                   && !resync_pending
+                   && !page_overflow
+                   && capture_word
+                   && token_word
+                   && !token_kind[0]
+                   && (capture_sop == token_first);
 
   // Next action
   logic       emit;
@@ -174,19 +197,21 @@ module ede_comparator
               emit_select = EMIT_XOR;
               token_pop = 1'b1;
               count_compared = 1'b1;
+              status_done = token_end;
+              status_clear = token_end;
             end
           end
         end
 
         STATE_WAIT: begin
           capture_pop = capture_valid;
-          if (token_word) begin
+          if (token_word && !token_end) begin
             token_pop = 1'b1;
           end else if (token_dump) begin
             emit = 1'b1;
             emit_kind = MIS_DUMP;
             token_pop = 1'b1;
-          end else if (token_status) begin
+          end else if (token_close) begin
             token_pop = 1'b1;
             status_done = 1'b1;
             if (!draining) begin
@@ -232,6 +257,27 @@ module ede_comparator
         emit_kind = MIS_ABORT;
       end
     end
+
+    // Held record. Every action that the record must precede has waited, so
+    // only a plain word goes on. The pops are selected by the early held bit
+    // to keep this off the token and capture paths.
+    if (held) begin
+      capture_pop = plain_take;
+      token_pop = plain_take;
+      count_compared = plain_take;
+      abort_now = 1'b0;
+      cause_gap = 1'b0;
+      cause_sop = 1'b0;
+      status_done = 1'b0;
+      status_clear = 1'b0;
+      gap_valid = 1'b0;
+      state_next = state;
+      if (!plain_take) begin
+        emit = 1'b1;
+        emit_kind = MIS_STATUS;
+        emit_select = EMIT_HELD;
+      end
+    end
   end
 
   assign abort = abort_now;
@@ -250,6 +296,7 @@ module ede_comparator
       unit_active <= 1'b0;
       resync_seen <= 1'b0;
       idle_cycles <= 4'd0;
+      held <= 1'b0;
     end else begin
       state <= state_next;
       status_wait <= abort_now;
@@ -264,8 +311,14 @@ module ede_comparator
         unit_active <= (emit_kind == MIS_WORD) || (emit_kind == MIS_SPARE);
       end
 
-      if (token_status && token_pop) begin
+      if (token_close && token_pop) begin
         draining <= 1'b0;
+      end
+
+      if (emit_select == EMIT_HELD) begin
+        held <= 1'b0;
+      end else if ((state == STATE_COMPARE) && token_end && count_compared) begin
+        held <= 1'b1;
       end
 
       // The idle count runs on in the cycle that hunt is entered, which keeps
@@ -288,6 +341,13 @@ module ede_comparator
     end
   end
 
+  // The completed page's record, its last word counted in
+  always_ff @(posedge clk) begin
+    if (count_compared && token_end) begin
+      held_record <= {record[58:42], record[41:31] + 11'd1, record[30:0]};
+    end
+  end
+
   // Mismatch stream
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -302,6 +362,7 @@ module ede_comparator
     unique case (emit_select)
       EMIT_XOR: mis_data <= capture_data ^ token_data;
       EMIT_RECORD: mis_data <= {69'd0, record};
+      EMIT_HELD: mis_data <= {69'd0, held_record};
       default: mis_data <= '0;
     endcase
   end
@@ -313,6 +374,8 @@ module ede_comparator
         else $error("abort without a page in comparison");
       assert (!((state == STATE_HUNT) && token_pop && token_word))
         else $error("word token taken while hunting for start of page");
+      assert (!(held && plain_take && !(emit && (emit_select == EMIT_XOR) && !emit_kind[0])))
+        else $error("held status record passed by more than a plain word");
     end
   end
 

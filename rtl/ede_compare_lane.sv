@@ -180,7 +180,9 @@ module ede_compare_lane
     stage3_bit <= stage2_bit;
   end
 
-  // Stage 4: unit accumulation; the unit registers are zero between units
+  // Stage 4: unit accumulation; the unit registers are zero between units. A
+  // status word can arrive inside the next page's first unit, so it leaves the
+  // unit alone and only moves the page number on.
   logic        unit_found;
   logic [14:0] unit_count;
   logic [7:0]  unit_word;
@@ -198,7 +200,7 @@ module ede_compare_lane
   assign take_first = stage3_any & ~unit_found;
   assign first_word = take_first ? unit_words : unit_word;
   assign first_bit = take_first ? stage3_bit : unit_bit;
-  assign unit_close = stage3_last | stage3_abort | stage3_status;
+  assign unit_close = stage3_last | stage3_abort;
 
   always_ff @(posedge clk) begin
     if (!rst_n || unit_close) begin

@@ -6,10 +6,13 @@
 // other cycle at the word rate and the encoder's writes fit in between. A
 // skipped or aborted page is discarded a whole unit at a time, as soon as the
 // unit has arrived, and its words and parity slots are freed without reading.
-// The walk starts the next page once the current page's status token is
-// queued, so the comparator sees no gap between pages. The page in comparison
+// The last token of a compared page carries the end flag in place of a status
+// token, so a page boundary costs the comparator no cycle. Only a page whose
+// walk was discarded gets a status token of its own. The walk starts the next
+// page once the current page's end or status token is queued, so the
+// comparator sees no gap between pages. The page in comparison
 // (page_*) therefore has its own registers, taken over from the walk when the
-// comparator pops the previous page's status token.
+// comparator pops the previous page's end or status token.
 module ede_expected_fetch
   import ede_pkg::*;
 #(
@@ -69,6 +72,7 @@ module ede_expected_fetch
   output logic                    token_valid,
   output logic [2:0]              token_kind,
   output logic                    token_first,
+  output logic                    token_end,
   output logic [127:0]            token_data,
   input  logic                    token_pop
 );
@@ -149,6 +153,7 @@ module ede_expected_fetch
   logic [2:0] issue_kind;
   logic [2:0] issue_kind_second;
   logic       issue_first;
+  logic       issue_end;
   logic       issue_replay;
   logic       issue_parity;
   logic       user_done;
@@ -171,6 +176,7 @@ module ede_expected_fetch
     issue_kind = MIS_WORD;
     issue_kind_second = MIS_WORD;
     issue_first = 1'b0;
+    issue_end = 1'b0;
     issue_replay = 1'b0;
     issue_parity = 1'b0;
     user_done = 1'b0;
@@ -226,6 +232,7 @@ module ede_expected_fetch
           issue_parity = 1'b1;
           if (last_entry) begin
             issue_kind_second = MIS_LAST;
+            issue_end = (codeword == walk_last_codeword) && (walk_spare == 6'd0);
           end
           codeword_done = last_entry;
         end
@@ -245,6 +252,7 @@ module ede_expected_fetch
           issue_replay = 1'b1;
           if (last_spare) begin
             issue_kind = MIS_SPARE_LAST;
+            issue_end = 1'b1;
           end else begin
             issue_kind = MIS_SPARE;
           end
@@ -375,6 +383,8 @@ module ede_expected_fetch
           phase <= PHASE_USER;
         end else if (walk_spare != 6'd0) begin
           phase <= PHASE_SPARE;
+        end else if (issue_parity) begin
+          phase <= PHASE_IDLE;
         end else begin
           phase <= PHASE_CLOSE;
         end
@@ -383,7 +393,7 @@ module ede_expected_fetch
       if (spare_done) begin
         free_pointer <= free_pointer + {5'd0, walk_spare};
         read_pointer <= free_pointer + {5'd0, walk_spare};
-        phase <= PHASE_CLOSE;
+        phase <= issue_replay ? PHASE_IDLE : PHASE_CLOSE;
         index <= 7'd0;
       end
 
@@ -434,6 +444,7 @@ module ede_expected_fetch
   logic [2:0] request_kind;
   logic [2:0] request_kind_second;
   logic       request_first;
+  logic       request_end;
   logic       request_replay;
   logic       request_parity;
 
@@ -454,6 +465,7 @@ module ede_expected_fetch
     request_kind <= issue_kind;
     request_kind_second <= issue_kind_second;
     request_first <= issue_first;
+    request_end <= issue_end;
     read_address <= read_pointer[8:0];
     parity_read_address <= slot_base + 6'(index);
   end
@@ -467,6 +479,7 @@ module ede_expected_fetch
   logic [2:0] return_kind;
   logic [2:0] return_kind_second;
   logic       return_first;
+  logic       return_end;
   logic       return_replay;
   logic       return_parity;
 
@@ -483,6 +496,7 @@ module ede_expected_fetch
     return_kind <= request_kind;
     return_kind_second <= request_kind_second;
     return_first <= request_first;
+    return_end <= request_end;
     return_replay <= request_replay;
     return_parity <= request_parity;
   end
@@ -504,6 +518,7 @@ module ede_expected_fetch
   // through the parity words (four left a gap after every other entry).
   logic [2:0]            fifo_kind [DEPTH];
   logic [DEPTH-1:0]      fifo_first;
+  logic [DEPTH-1:0]      fifo_end;
   logic [127:0]          fifo_data [DEPTH];
   logic [INDEX_BITS-1:0] fifo_read;
   logic [INDEX_BITS-1:0] fifo_write;
@@ -562,29 +577,36 @@ module ede_expected_fetch
     end
   end
 
-  // Kind and first flag of the head token, kept in their own register so that
+  // Kind and flags of the head token, kept in their own register so that
   // the comparator's decision does not wait for the FIFO's read mux
   logic [2:0] head_kind;
   logic       head_first;
+  logic       head_end;
   logic [2:0] head_kind_kept;
   logic       head_first_kept;
+  logic       head_end_kept;
   logic [2:0] head_kind_popped;
   logic       head_first_popped;
+  logic       head_end_popped;
 
   always_comb begin
     if (fifo_count == '0) begin
       head_kind_kept = return_kind;
       head_first_kept = return_first;
+      head_end_kept = return_end && !return_two;
     end else begin
       head_kind_kept = head_kind;
       head_first_kept = head_first;
+      head_end_kept = head_end;
     end
     if (fifo_count == (INDEX_BITS + 1)'(1)) begin
       head_kind_popped = return_kind;
       head_first_popped = return_first;
+      head_end_popped = return_end && !return_two;
     end else begin
       head_kind_popped = fifo_kind[fifo_read_next];
       head_first_popped = fifo_first[fifo_read_next];
+      head_end_popped = fifo_end[fifo_read_next];
     end
   end
 
@@ -592,23 +614,28 @@ module ede_expected_fetch
     if (token_pop) begin
       head_kind <= head_kind_popped;
       head_first <= head_first_popped;
+      head_end <= head_end_popped;
     end else begin
       head_kind <= head_kind_kept;
       head_first <= head_first_kept;
+      head_end <= head_end_kept;
     end
   end
 
   assign token_kind = head_kind;
   assign token_first = head_first;
+  assign token_end = head_end;
 
   always_ff @(posedge clk) begin
     if (return_valid) begin
       fifo_kind[fifo_write] <= return_kind;
       fifo_first[fifo_write] <= return_first;
+      fifo_end[fifo_write] <= return_end && !return_two;
       fifo_data[fifo_write] <= return_data;
       if (return_two) begin
         fifo_kind[fifo_write_second] <= return_kind_second;
         fifo_first[fifo_write_second] <= 1'b0;
+        fifo_end[fifo_write_second] <= return_end;
         fifo_data[fifo_write_second] <= parity_read_data[255:128];
       end
     end
@@ -621,7 +648,7 @@ module ede_expected_fetch
         else $error("token popped while none is queued");
       assert (reserved <= (INDEX_BITS + 1)'(DEPTH))
         else $error("token FIFO overcommitted");
-      assert (!token_valid || ((head_kind == fifo_kind[fifo_read]) && (head_first == fifo_first[fifo_read])))
+      assert (!token_valid || ((head_kind == fifo_kind[fifo_read]) && (head_first == fifo_first[fifo_read]) && (head_end == fifo_end[fifo_read])))
         else $error("head token register differs from the FIFO's head");
       assert (!(start_page && walk_pending))
         else $error("page started before the comparator took over the last one");

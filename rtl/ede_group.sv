@@ -252,6 +252,7 @@ module ede_group
   logic         token_valid;
   logic [2:0]   token_kind;
   logic         token_first;
+  logic         token_end;
   logic [127:0] token_data;
   logic         token_pop;
 
@@ -298,6 +299,7 @@ module ede_group
     .token_valid(token_valid),
     .token_kind(token_kind),
     .token_first(token_first),
+    .token_end(token_end),
     .token_data(token_data),
     .token_pop(token_pop)
   );
@@ -346,6 +348,7 @@ module ede_group
     .token_valid(token_valid),
     .token_kind(token_kind),
     .token_first(token_first),
+    .token_end(token_end),
     .token_data(token_data),
     .token_pop(token_pop),
     .page_active(page_active),
