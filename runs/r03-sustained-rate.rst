@@ -29,3 +29,29 @@ Waiting cycles fell from 815 to 24 over the four groups and the figure rose to
 24 that remain are page boundaries at which the next page's first capture word
 arrives in the cycle right after the previous page's last word: the page's
 status record takes the mismatch stream's slot in that cycle.
+
+A status record had to travel between its page's last word and the next
+page's first word, because the compare partition closed a unit on it, and it
+took a comparator cycle to pop. Now the page's last token carries an end
+flag, the comparator takes the status record as it compares that word and
+holds it, and sends it in the first later cycle with no plain word to send;
+only unit ends and aborts close a unit. The waiting cycles fell from 24 to 0
+and the figure rose to 1000 (seeds 1 to 8, 11 and 12 of every run, 110 runs
+passing; the previous RTL gave 999 seven times and 998 once on the same
+seeds). The group grew 0.9% in synthesis (28,532 cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Waiting cycles (four groups, seed 1)
+     - ``words_per_kcycle``
+   * - first
+     - 815
+     - 975
+   * - token queue and page hand-over
+     - 24
+     - 999
+   * - status record in a free slot
+     - 0
+     - 1000

@@ -27,7 +27,7 @@ items stand in `signoff/pending`.
 | Core clock | 941 ps (1.0625 GHz) at SS, 28 ps setup uncertainty, 5% OCV | group WNS 0 at placement, +48.4 ps at global route; compare -13.7 ps at placement, +71.7 ps at global route | R05 |
 | Capture clock | 1111 ps (900 MHz) | top's own paths met at global route (+88.7 ps for both clocks) | R06 T3 |
 | Hold at FF | met, 8 ps uncertainty | group +11.9 ps at global route; top +10.1 ps | R05, R06 |
-| Word rate | one word per cycle per group (`bench_words_per_kcycle` at least 1000) | 999 | R03 |
+| Word rate | one word per cycle per group (`bench_words_per_kcycle` at least 1000) | 1000 | R03 |
 | Parity bound | 160 core cycles from a codeword's first user word | asserted in every bench run, no failure; 153 cycles worst by budget at R = 12 | R02, R03 |
 | FIFO overflow in the sustained run | none | none | R03 |
 | Cells | about 22,000 per group, 19,000 compare, 12,000 top | group 27,875 placed, compare 24,101 placed, top 12,718 synthesized | R05, R06 |
