@@ -5,8 +5,15 @@ The plan was reviewed before design work against the requirements alone, and
 a second review of the plan followed. Each row gives the failing case that was
 shown, its severity, the fix that the specification now carries, and the test
 or run that covers it. The bench runs are those of ``tb/ede_tb.sv`` and are
-described in ``doc/verification.rst``; the status column says whether that
-cover was run and passed at the last recorded run.
+described in ``doc/verification.rst``.
+
+At the last recorded bench run (``runs/r03-sustained-rate.rst``) every bench
+run named below passed, with the parity-bound assertion live, and the
+sustained run gave 1000 words per 1000 cycles with no FIFO overflow. The
+strip cuts of DR-7 and DR-8 were measured at the top's trial global route
+(``runs/r06-top-trial.rst``) with no overflow. The pin comparison between
+revisions (DR-15) was run on the trial layouts only. DR-13's saturation is
+checked by the model's self-test alone; no bench run reaches a full bin.
 
 First review
 ------------
