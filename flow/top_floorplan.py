@@ -2,6 +2,7 @@
 """Floorplan of ede_top: outline, strips, partition and FIFO sites, pin coordinates."""
 
 import argparse
+import fractions
 import json
 import math
 import pathlib
@@ -24,10 +25,40 @@ CORE_INSET_Y = 2.160
 
 # Bands of the outline
 WEST_COLUMN = 20.0
-SOUTH_STRIP = 42.0
-NORTH_STRIP = 28.0
 CHANNEL = 8.0
 EAST_MARGIN = 5.0
+
+# The strips are sized from their worst cuts. Every east-west bus runs on M4
+# and M6, of whose free tracks we plan to use 60%. The M6 straps of the top's
+# grid take one pair (0.672 um plus spacing) every 10.8 um. The north cut, just
+# east of the west column, carries the four replay buses with their credits.
+# The south cut, over G3's FIFO pair, carries the mismatch buses of G0 to G2 on
+# M6, and on M4 only above the FIFOs, which block M1 to M4. Both keep 2 um for
+# the partitions' pin escapes along the row.
+TRACK_USE = 0.60
+STRAP_SHARE = (0.672 + 2 * 0.048) / 10.8
+REPLAY_BUS_BITS = 1 + 1 + 3 + 128 + 1
+MISMATCH_BUS_BITS = 1 + 3 + 128
+PIN_ESCAPE = 2.0
+FIFO_CLEARANCE = 1.0
+
+
+def bits_per_um(layers):
+    density = {"M4": 1 / 0.048, "M6": (1 - STRAP_SHARE) / 0.064}
+    return TRACK_USE * sum(density[layer] for layer in layers)
+
+
+def north_strip_height():
+    return 4 * REPLAY_BUS_BITS / bits_per_um(("M4", "M6")) + PIN_ESCAPE
+
+
+def south_strip_height():
+    # M6 over the whole strip, M4 from the FIFO tops up: solve for the height h
+    # in bits_m6 * h + bits_m4 * (h - m4_start) = bits.
+    m4_start = CORE_INSET_Y + FIFO_SIZE[1] + FIFO_CLEARANCE + PIN_ESCAPE
+    bits = 3 * MISMATCH_BUS_BITS + bits_per_um(("M4",)) * m4_start
+    return bits / bits_per_um(("M4", "M6"))
+
 
 # Capture FIFO pair: two fakeregfile_64x64 at the west end of each group, pins facing east.
 # The gap between them takes the west macro's pins.
@@ -43,12 +74,16 @@ CAPTURE_PIN_OFFSET = 27.0
 WEST_BAND_GAP = 1.0
 
 GROUPS = 4
-GROUP_CHAINS = 24
-COMPARE_CHAINS = range(96, 116)
-TOP_CHAINS = range(116, 132)
+PACKAGE = pathlib.Path(__file__).resolve().parent.parent / "rtl" / "ede_pkg.sv"
 
 # Partition ports that drive, for the abstract view
 OUTPUT_PORTS = re.compile(r"^(rpl_credit|cap_ready|mis_.*|scan_out.*|res_valid|res_data.*)$")
+
+
+def chain_counts(path=PACKAGE):
+    """Scan chains per level, from the shared package."""
+    counts = dict(re.findall(r"localparam int (\w+_CHAINS) = (\d+);", path.read_text()))
+    return {name: int(value) for name, value in counts.items()}
 
 
 def snap(value, grid, origin=0.0, up=False):
@@ -75,6 +110,21 @@ class Partition:
         self.core = view["core"]
         self.pins = {pin["name"]: pin for pin in view["pins"]}
 
+    def narrowed(self, scale):
+        """Planned view of the partition at a share of its width: east pins move with
+        the edge and keep their heights, the other pins stay."""
+        view = {"die": [0.0, 0.0, snap(self.width * scale, 4 * SITE_WIDTH, up=True), self.height],
+                "core": [self.core[0], self.core[1], 0.0, self.core[3]], "pins": []}
+        view["core"][2] = view["die"][2]
+        for pin in self.pins.values():
+            pin = dict(pin)
+            if pin["side"] == "E":
+                pin["x"] = view["die"][2]
+            elif float(pin["x"]) > view["die"][2] - 0.2:
+                sys.exit(f"{self.name} pin {pin['name']} lies beyond the narrowed east edge")
+            view["pins"].append(pin)
+        return Partition(self.name, view)
+
     def pin_x(self, name):
         return float(self.pins[name]["x"])
 
@@ -87,8 +137,15 @@ class Floorplan:
         self.group = group
         self.compare = compare
 
+        chains = chain_counts()
+        self.group_chains = chains["GROUP_CHAINS"]
+        first_compare = GROUPS * self.group_chains
+        first_top = first_compare + chains["COMPARE_CHAINS"]
+        self.compare_chains = range(first_compare, first_top)
+        self.top_chains = range(first_top, first_top + chains["TOP_CORE_CHAINS"] + chains["TOP_CAP_CHAINS"])
+
         # Partition row
-        self.row_y = snap(SOUTH_STRIP, ORIGIN_GRID_Y, up=True)
+        self.row_y = snap(south_strip_height(), ORIGIN_GRID_Y, up=True)
         group_x0 = snap(WEST_COLUMN, ORIGIN_GRID_X, up=True)
         group_pitch = snap(group.width + CHANNEL, ORIGIN_GRID_X, up=True)
         self.channel = round(group_pitch - group.width, 4)
@@ -100,7 +157,7 @@ class Floorplan:
         if east_edge is None:
             east_edge = self.compare_x + compare.width + EAST_MARGIN
         self.die_width = snap(east_edge, SITE_WIDTH, CORE_INSET_X, up=True)
-        core_top = self.row_y + row_height + NORTH_STRIP - CORE_INSET_Y
+        core_top = self.row_y + row_height + north_strip_height() - CORE_INSET_Y
         core_top = snap(core_top, ROW_HEIGHT, CORE_INSET_Y, up=True)
         self.die_height = round(core_top + CORE_INSET_Y, 4)
         self.core = (CORE_INSET_X, CORE_INSET_Y,
@@ -159,13 +216,13 @@ class Floorplan:
         self.add_pin("scan_en", "M5", on_track("M5", self.clock_x - 1.0), y)
         self.add_pin("test_mode", "M5", on_track("M5", self.clock_x - 2.0), y)
         for g in range(GROUPS):
-            for k in range(GROUP_CHAINS):
-                chain = g * GROUP_CHAINS + k
+            for k in range(self.group_chains):
+                chain = g * self.group_chains + k
                 for port in ("scan_in", "scan_out"):
                     x = self.group_x[g] + self.group.pin_x(bit(port, k))
                     self.add_pin(bit(port, chain), "M5", on_track("M5", x), y)
         x = self.compare_x - self.channel
-        for chain in reversed([*COMPARE_CHAINS, *TOP_CHAINS]):
+        for chain in reversed([*self.compare_chains, *self.top_chains]):
             for port in ("scan_out", "scan_in"):
                 self.add_pin(bit(port, chain), "M5", on_track("M5", x), y)
                 x -= SCAN_PITCH
@@ -220,6 +277,10 @@ class Floorplan:
             "fifos": self.fifos,
             "cuts": self.cuts(),
             "pins": len(self.pins),
+            "aspect_ratio": round(self.die_width / self.die_height, 3),
+            "compare_width": self.compare.width,
+            "scan_chains": {"compare": [self.compare_chains[0], self.compare_chains[-1]],
+                            "top": [self.top_chains[0], self.top_chains[-1]]},
         }
 
 
@@ -236,6 +297,9 @@ def write_sites(plan, path):
     for pair in plan.fifos:
         lines.append("  {" + " ".join(f"{{{x:g} {y:g} {o}}}" for x, y, o in pair) + "}")
     lines.append("}")
+    core_chains = plan.top_chains[0], chain_counts()["TOP_CORE_CHAINS"]
+    lines.append(f"set top_core_chains {{{core_chains[0]} {core_chains[1]}}}")
+    lines.append(f"set top_capture_chains {{{core_chains[0] + core_chains[1]} {len(plan.top_chains) - core_chains[1]}}}")
     path.write_text("\n".join(lines) + "\n")
 
 
@@ -296,12 +360,16 @@ def main():
     parser.add_argument("--partitions", required=True, help="outlines and pins of the partitions (JSON)")
     parser.add_argument("--out", required=True, help="folder for the generated files")
     parser.add_argument("--east-edge", type=float, help="x of the east edge in um (default: compare partition + margin)")
+    parser.add_argument("--compare-scale", type=fractions.Fraction,
+                        help="share of its width that the compare partition keeps, e.g. 47/56")
     parser.add_argument("--abstracts", action="store_true", help="also write LEF abstracts of the partitions")
     args = parser.parse_args()
 
     views = json.loads(pathlib.Path(args.partitions).read_text())["levels"]
     group = Partition("ede_group", views["ede_group"])
     compare = Partition("ede_compare", views["ede_compare"])
+    if args.compare_scale:
+        compare = compare.narrowed(float(args.compare_scale))
     plan = Floorplan(group, compare, args.east_edge)
 
     out = pathlib.Path(args.out)

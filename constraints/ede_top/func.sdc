@@ -7,26 +7,16 @@ set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Scan is off in functional mode. The flow sets FLOW_FREE_TEST_PINS to leave
-# scan_en free, so that hold repair also sees the shift paths. test_mode stays
-# at 0 even there: it hands the reset nets to the pins, and those paths only
+# scan_en free, so that hold repair also sees the shift paths; their setup
+# counts only at the shift clock, so it is cut there. test_mode stays at 0
+# even in the flow: it hands the reset nets to the pins, and those paths only
 # count at the shift clock.
 set_case_analysis 0 [get_ports test_mode]
 if {![info exists ::env(FLOW_FREE_TEST_PINS)]} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  set_false_path -setup -from [get_ports scan_en]
 }
-
-# Capture to core: the FIFO write pointer crosses in Gray code, and the FIFO
-# entries and their tags are read only after that pointer has passed its
-# synchronizer. One core period keeps the pointer bits within a cycle of each
-# other. Hold between the unrelated edges means nothing.
-set_max_delay -ignore_clock_latency 941 -from [get_clocks clk_cap] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_cap] -to [get_clocks clk_core]
-
-# Core to capture: the FIFO read pointer in Gray code and the core reset on
-# its way into the capture domain's reset bridge, each into a synchronizer.
-# The same bound and reason apply.
-set_max_delay -ignore_clock_latency 941 -from [get_clocks clk_core] -to [get_clocks clk_cap]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cap]
 
 # Both resets are asserted asynchronously and released through synchronizers,
 # except at the FIFO pointer synchronizers, which release straight from the
@@ -58,10 +48,10 @@ set_output_delay {*}$core -min 0 [get_ports {res_valid res_data[*]}]
 set_input_delay {*}$core -max 470 [get_ports res_ready]
 set_input_delay {*}$core -min 0 [get_ports res_ready]
 
-# Resets, test and scan pins (north and south). Chains 124 to 127 lie in the
+# Resets, test and scan pins (north and south). Chains 128 to 131 lie in the
 # capture domain.
-set capture_scan_in [get_ports {scan_in[124] scan_in[125] scan_in[126] scan_in[127]}]
-set capture_scan_out [get_ports {scan_out[124] scan_out[125] scan_out[126] scan_out[127]}]
+set capture_scan_in [get_ports {scan_in[128] scan_in[129] scan_in[130] scan_in[131]}]
+set capture_scan_out [get_ports {scan_out[128] scan_out[129] scan_out[130] scan_out[131]}]
 set core_test_inputs [delete_from_list [get_ports {rst_core_n scan_en test_mode scan_in[*]}] $capture_scan_in]
 set capture_test_inputs [concat [get_ports rst_cap_n] $capture_scan_in]
 set core_scan_out [delete_from_list [get_ports scan_out[*]] $capture_scan_out]
@@ -73,3 +63,9 @@ set_output_delay {*}$core -max 470 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 set_output_delay {*}$capture -max 470 $capture_scan_out
 set_output_delay {*}$capture -min 0 $capture_scan_out
+
+# In functional mode scan_en is 0, so the scan inputs reach no register and
+# the scan outputs carry nothing that the tester samples. Their setup is
+# timed in shift mode, at 4 ns of the 10 ns; hold stays checked here.
+set_false_path -setup -from [get_ports scan_in[*]]
+set_false_path -setup -to [get_ports scan_out[*]]

@@ -11,12 +11,7 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 1 [get_ports {scan_en test_mode}]
 
 # The two clocks stay unrelated, and every chain stays in its domain. The FIFO
-# pointers and the reset bridge still cross, into synchronizers; they keep
-# the functional mode's bound of one core period and have no hold check.
-set_max_delay -ignore_clock_latency 941 -from [get_clocks clk_cap] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_cap] -to [get_clocks clk_core]
-set_max_delay -ignore_clock_latency 941 -from [get_clocks clk_core] -to [get_clocks clk_cap]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cap]
+# pointers and tags still cross, with the bounds of the shared constraints.
 
 # In shift the tester holds both resets through whole shift cycles, and
 # test_mode hands the reset nets to the pins, so a reset path is bounded by
@@ -29,9 +24,9 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 set capture [at_mean_arrival clk_cap]
 
-set capture_inputs [get_ports {cap*_valid cap*_data[*] cap*_sop rst_cap_n scan_in[124] scan_in[125] scan_in[126] scan_in[127]}]
+set capture_inputs [get_ports {cap*_valid cap*_data[*] cap*_sop rst_cap_n scan_in[128] scan_in[129] scan_in[130] scan_in[131]}]
 set core_inputs [delete_from_list [all_inputs] [concat $capture_inputs [get_ports {clk_core clk_cap}]]]
-set capture_outputs [get_ports {scan_out[124] scan_out[125] scan_out[126] scan_out[127]}]
+set capture_outputs [get_ports {scan_out[128] scan_out[129] scan_out[130] scan_out[131]}]
 set core_outputs [delete_from_list [all_outputs] $capture_outputs]
 
 set_input_delay {*}$core -max 4000 $core_inputs

@@ -1,27 +1,28 @@
 # Layout settings of the top level, by stage of the flow
 
-TOP_ROOT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_ROOT ?= $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 
 export DESIGN_NAME = ede_top
 export DESIGN_NICKNAME = ede_top
 export PLATFORM = asap7
 export ASAP7_USE_VT = LVT RVT
 
-# Partition views: the placed partitions' abstracts and Liberty once they
-# exist, the planned abstracts of the floorplan generator before that
+# Partition views from top.mk: the placed partitions' abstracts and timing
+# models once they exist, the floorplan generator's planned abstracts before
+# that. The FIFO macros have one typical view, which both corners take.
 TOP_PARTITION_LEFS ?= $(TOP_FLOORPLAN_DIR)/ede_group.lef $(TOP_FLOORPLAN_DIR)/ede_compare.lef
-TOP_PARTITION_LIBS ?=
-TOP_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(TOP_PARTITION_LIBS)
+TOP_PARTITION_LIBS_SS ?=
+TOP_PARTITION_LIBS_FF ?=
+TOP_FIFO_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(TOP_PARTITION_LEFS)
-export ADDITIONAL_LIBS = $(TOP_MACRO_LIBS)
+export ADDITIONAL_LIBS = $(TOP_FIFO_LIB) $(TOP_PARTITION_LIBS_SS)
 export GDS_ALLOW_EMPTY = fake.*
 
-# Corners: setup at the slow one, hold at the fast one. The FIFO macros have
-# one typical view, which both corners take.
+# Corners: setup at the slow one, hold at the fast one
 export CORNER = WC
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_MACRO_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_MACRO_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_FIFO_LIB) $(TOP_PARTITION_LIBS_SS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_FIFO_LIB) $(TOP_PARTITION_LIBS_FF)
 
 # Synthesis happens before the flow; it takes the netlist and the functional SDC.
 export SDC_FILE = $(FLOW_SDC)
@@ -33,14 +34,19 @@ export TOP_SITES_TCL = $(TOP_FLOORPLAN_DIR)/sites.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_ROOT)/flow/ede_top/macro_place.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
+export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/ede_top/scan_swap.tcl
 export PDN_TCL = $(TOP_ROOT)/flow/ede_top/pdn.tcl
 
-# Placement: the top's own logic is sparse in its strips
+# Placement: the top's own logic is sparse in its strips. Its chains are
+# stitched by place after the global placement.
 export PLACE_DENSITY = 0.55
 export TNS_END_PERCENT = 100
+export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/ede_top/scan_stitch.tcl
 
-# Clock tree: the SDC is read again once the tree is built, so that the port
-# budgets count from the registers' mean clock arrival.
+# Clock tree: the partitions' clock latencies come with their timing models,
+# which the tree builder balances against. The SDC is read again once the
+# tree is built, so that the port budgets count from the registers' mean
+# clock arrival.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_ROOT)/flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10

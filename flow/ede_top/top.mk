@@ -1,6 +1,8 @@
-# Top level: floorplan generation, layout through global route and the strip
-# cut report. The root Makefile gives BUILD_DIR, FLOW_HOME, PLATFORM_DIR,
-# TECH_LEF, CELL_LEFS, PYTHON, DONT_USE, LAYOUT_VARS and VIEWER_EXE.
+# Top level: synthesis with the partitions as black boxes, floorplan
+# generation, layout through global route, the strip cut report and the pin
+# comparison between revisions. The root Makefile gives BUILD_DIR, FLOW_HOME,
+# PLATFORM_DIR, LIB_DIR, TECH_LEF, CELL_LEFS, PYTHON, DONT_USE, LAYOUT_VARS
+# and VIEWER_EXE.
 
 TOP_REVISION ?= base
 TOP_EAST_EDGE ?=
@@ -11,6 +13,26 @@ TOP_FLOORPLAN_DIR = $(TOP_BUILD)/floorplan
 TOP_NETLIST ?= $(TOP_DIR)/synth/ede_top.v
 TOP_RESULTS = $(TOP_BUILD)/results
 TOP_REPORTS = $(TOP_BUILD)/reports
+TOP_RTL = rtl/ede_pkg.sv $(filter-out %/ede_pkg.sv,$(wildcard rtl/*.sv))
+
+# Revisions: the shrunk one moves the east edge in by what the compare
+# partition loses when it rises from 47% to 56% utilization.
+TOP_COMPARE_SCALE_base =
+TOP_COMPARE_SCALE_shrunk = 47/56
+TOP_COMPARE_SCALE = $(TOP_COMPARE_SCALE_$(TOP_REVISION))
+
+# Partition views: the placed partitions' abstracts and timing models once
+# they exist, else the generator's planned abstracts and no timing. The
+# shrunk compare partition has only its planned abstract until its own
+# layout is redone.
+TOP_PARTITION_BUILD ?= $(abspath $(BUILD_DIR))
+TOP_GROUP_VIEWS = $(TOP_PARTITION_BUILD)/ede_group/views
+TOP_COMPARE_VIEWS = $(TOP_PARTITION_BUILD)/ede_compare/views
+TOP_GROUP_LEF = $(or $(wildcard $(TOP_GROUP_VIEWS)/ede_group.lef),$(TOP_FLOORPLAN_DIR)/ede_group.lef)
+TOP_COMPARE_LEF = $(if $(TOP_COMPARE_SCALE),$(TOP_FLOORPLAN_DIR)/ede_compare.lef, \
+	$(or $(wildcard $(TOP_COMPARE_VIEWS)/ede_compare.lef),$(TOP_FLOORPLAN_DIR)/ede_compare.lef))
+TOP_PARTITION_LIBS_SS = $(wildcard $(TOP_GROUP_VIEWS)/ede_group_SS.lib $(TOP_COMPARE_VIEWS)/ede_compare_SS.lib)
+TOP_PARTITION_LIBS_FF = $(wildcard $(TOP_GROUP_VIEWS)/ede_group_FF.lib $(TOP_COMPARE_VIEWS)/ede_compare_FF.lib)
 
 TOP_FLOORPLAN_FILES = $(addprefix $(TOP_FLOORPLAN_DIR)/,floorplan.mk sites.tcl pins.tcl floorplan.json)
 TOP_KEEP_NETLIST = -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
@@ -20,22 +42,39 @@ TOP_LAYOUT = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
 	WORK_HOME=$(TOP_BUILD) RESULTS_DIR=$(TOP_RESULTS) LOG_DIR=$(TOP_BUILD)/logs \
 	REPORTS_DIR=$(TOP_REPORTS) OBJECTS_DIR=$(TOP_BUILD)/objects \
 	SYNTH_NETLIST_FILES=$(TOP_NETLIST) FLOW_SDC=$(TOP_DIR)/func.sdc \
-	TOP_FLOORPLAN_DIR=$(TOP_FLOORPLAN_DIR) \
+	TOP_FLOORPLAN_DIR=$(TOP_FLOORPLAN_DIR) TOP_ROOT=$(CURDIR) \
+	TOP_PARTITION_LEFS="$(TOP_GROUP_LEF) $(TOP_COMPARE_LEF)" \
+	TOP_PARTITION_LIBS_SS="$(TOP_PARTITION_LIBS_SS)" TOP_PARTITION_LIBS_FF="$(TOP_PARTITION_LIBS_FF)" \
 	DONT_USE_CELLS="$(DONT_USE)" FLOW_FREE_TEST_PINS=1 $(LAYOUT_VARS)
 
-.PHONY: top-plan top-floorplan top-place top-cts top-grt top-cuts top-image
-
-# Outline, sites and pins, with planned abstracts of the partitions
-$(TOP_FLOORPLAN_FILES) &: flow/top_floorplan.py $(TOP_PARTITIONS)
-	$(PYTHON) flow/top_floorplan.py --partitions $(TOP_PARTITIONS) --out $(TOP_FLOORPLAN_DIR) \
-		--abstracts $(if $(TOP_EAST_EDGE),--east-edge $(TOP_EAST_EDGE))
-
-top-plan: $(TOP_FLOORPLAN_FILES)
+.PHONY: top-synth top-plan top-floorplan top-place top-cts top-grt top-def top-cuts top-image top-pins
 
 # Constraints: the shared part, then the mode
 $(TOP_DIR)/%.sdc: constraints/ede_top/common.sdc constraints/ede_top/%.sdc
 	mkdir -p $(@D)
 	cat $^ > $@
+
+# Synthesis of the top's own logic. The partitions are hardened apart and stay
+# instances, with their timing models where they exist. The reset and pointer
+# synchronizers keep their asynchronous clear, so their flops are allowed here.
+top-synth: $(TOP_NETLIST)
+$(TOP_NETLIST): DONT_USE := $(filter-out DFFASR*,$(DONT_USE))
+$(TOP_NETLIST): MACRO_LIBS = $(LIB_DIR)/fakeregfile_64x64.lib $(TOP_PARTITION_LIBS_SS)
+$(TOP_NETLIST): MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+$(TOP_NETLIST): $(TOP_RTL) $(TOP_DIR)/func.sdc $(SYNTH_SCRIPT)
+	mkdir -p $(@D)
+	SYNTH_BLACKBOXES="ede_group ede_compare" \
+		$(call synth_command,ede_top,$(@D),$(TOP_RTL),$(TOP_DIR)/func.sdc,$(CURDIR)/constraints/ede_top) \
+		> $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	cat $(@D)/results.txt
+
+# Outline, sites and pins, with planned abstracts of the partitions
+$(TOP_FLOORPLAN_FILES) &: flow/top_floorplan.py $(TOP_PARTITIONS) rtl/ede_pkg.sv
+	$(PYTHON) flow/top_floorplan.py --partitions $(TOP_PARTITIONS) --out $(TOP_FLOORPLAN_DIR) \
+		--abstracts $(if $(TOP_COMPARE_SCALE),--compare-scale $(TOP_COMPARE_SCALE)) \
+		$(if $(TOP_EAST_EDGE),--east-edge $(TOP_EAST_EDGE))
+
+top-plan: $(TOP_FLOORPLAN_FILES)
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) $(TOP_DIR)/func.sdc $(TOP_FLOORPLAN_FILES)
 	$(TOP_LAYOUT) clean_synth synth
@@ -52,11 +91,16 @@ top-cts: top-place
 top-grt: top-cts
 	$(TOP_LAYOUT) $(TOP_KEEP_NETLIST) grt
 
-# Routing demand against free tracks at the strip cuts, and the congestion map
-TOP_VIEW_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(TOP_FLOORPLAN_DIR)/ede_group.lef \
-	$(TOP_FLOORPLAN_DIR)/ede_compare.lef
+# Placed DEF, for the early sign-off run and the pin comparison
+TOP_PLACED_DEF = $(TOP_RESULTS)/3_place.def
+top-def: $(TOP_PLACED_DEF)
+$(TOP_PLACED_DEF): $(TOP_RESULTS)/3_place.odb
+	ODB_IN=$< DEF_OUT=$@ $(OPENROAD_EXE) -exit flow/common/write_def.tcl
 
-top-cuts: top-grt
+# Routing demand against free tracks at the strip cuts, and the congestion map
+TOP_VIEW_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(TOP_GROUP_LEF) $(TOP_COMPARE_LEF)
+
+top-cuts:
 	$(PYTHON) flow/ede_top/strip_cuts.py --floorplan $(TOP_FLOORPLAN_DIR)/floorplan.json \
 		--def $(TOP_RESULTS)/5_1_grt.def --guides $(TOP_RESULTS)/route.guide \
 		$(addprefix --lef ,$(TOP_VIEW_LEFS)) \
@@ -64,6 +108,11 @@ top-cuts: top-grt
 		--json $(TOP_REPORTS)/strip_cuts.json --map $(TOP_REPORTS)/congestion.png \
 		| tee $(TOP_REPORTS)/strip_cuts.txt
 
-top-image: top-grt
+top-image:
 	QT_QPA_PLATFORM=offscreen DEF_IN=$(TOP_RESULTS)/5_1_grt.def IMAGE_OUT=$(TOP_REPORTS)/placed.png \
 		LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_VIEW_LEFS)" $(VIEWER_EXE) -exit flow/ede_top/image.tcl
+
+# West, south and north pins of the two revisions alike, east pins in order
+top-pins:
+	$(PYTHON) flow/ede_top/compare_pins.py $(TOP_DIR)/base/results/3_place.def \
+		$(TOP_DIR)/shrunk/results/3_place.def
