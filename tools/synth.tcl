@@ -18,6 +18,14 @@ set_design_rules -same_polarity -keep_tap_names
 # that placement and timing reports read by unit without costing delay.
 set_keep_hierarchy -all -min_size $::env(SYNTH_KEEP_MIN_SIZE) -across
 
+# Partitions that are hardened apart stay black boxes, for a level such as
+# the top that is synthesized before their views exist.
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+  foreach module $::env(SYNTH_BLACKBOXES) {
+    read_rtl -blackbox $module
+  }
+}
+
 read_rtl -top $top {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 

@@ -26,3 +26,32 @@ LAYOUT_VARS = OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(NUM_CORES)
 # Simulation, in four states from an unknown start
 SIM_EXE ?= poppy
 sim_command = $(SIM_EXE) sim --top $(1) --timescale 1ps/100fs --threads 1 --build-threads $(NUM_CORES) $(2)
+
+# Equivalence of a layout netlist with its RTL
+# The reference is the RTL as written, less the ports that the netlist lacks.
+# Where its findings show an x (a read past the end of an array, say), the
+# job lets that x take any value, as synthesis did.
+EQUIV_EXE ?= eqcheck
+EQUIV_JOB := $(TOOLS_DIR)/equiv_job.yaml
+EQUIV_WALL_S ?= 1800
+
+# $(1) top, $(2) reference, $(3) RTL, $(4) libraries, $(5) ports the netlist lacks
+equiv_reference = $(SYNTH_EXE) ref --top $(1) $(addprefix --lib ,$(4)) $(addprefix --remove-port ,$(5)) \
+	--findings $(2).findings -o $(2) $(3)
+
+# $(1) working folder, holding in/reference.v and in/netlist.v; $(2) top;
+# $(3) libraries; $(4) clocks; $(5) inputs held at 0
+equiv_command = cd "$$(realpath $(1))" && \
+	golden_x=$$(grep -qE '^(x|undriven|full_case|parallel_case) ' in/reference.v.findings && echo dont_care || echo free) && \
+	sed -e "s|@TOP@|$(2)|" \
+		-e "s|@LIBERTY@|$(foreach lib,$(3),'$(lib)',)|" \
+		-e "s|@CLOCKS@|$(foreach clock,$(4),'$(clock)',)|" \
+		-e "s|@CONSTANTS@|$(foreach port,$(5),$(port): 0,)|" \
+		-e "s|',]|']|" -e "s|0,}|0}|" \
+		-e "s|@GOLDEN_X@|$$golden_x|" -e "s|@THREADS@|$(NUM_CORES)|" -e "s|@WALL@|$(EQUIV_WALL_S)|" \
+		$(CURDIR)/$(EQUIV_JOB) > job.yaml && \
+	$(EQUIV_EXE) --config job.yaml
+
+# Scan shift simulation of a layout netlist, with the cell models' timing off
+# $(1) top, $(2) files and options
+scan_sim_command = $(SIM_EXE) sim --top $(1) --threads 1 --build-threads $(NUM_CORES) -nospecify $(2)
