@@ -1,0 +1,172 @@
+# Netlist and scan chain list of a placed or routed level
+#
+# The chain list has one line "chain K length N parity P clock C" per chain,
+# where P is the inversion from scan_in[K] to scan_out[K] and C the clock
+# port of its flops. One line "K I P NAME" per flop follows, in shift order,
+# where P is the inversion from scan_in[K] to the flop's scan input.
+
+set design $::env(SCAN_DESIGN)
+set physical_cells {TAPCELL* DECAP* FILLER*}
+
+# Netlist
+if {[string match *.def $design]} {
+  foreach lef $::env(SCAN_LEFS) {
+    read_lef $lef
+  }
+  read_def $design
+  write_verilog -remove_cells $physical_cells $::env(SCAN_NETLIST)
+} else {
+  set ::env(ODB_IN) $design
+  set ::env(NETLIST_REMOVE_PORTS) {}
+  set ::env(NETLIST_REMOVE_CELLS) $physical_cells
+  set ::env(NETLIST_OUT) $::env(SCAN_NETLIST)
+  source [file join [file dirname [info script]] .. flow common write_netlist.tcl]
+}
+set block [ord::get_db_block]
+
+# Scan inputs and scan output ports reached from one net through buffers and
+# inverters, each as {port|pin object parity}
+proc chain_loads {net parity} {
+  set found {}
+  set pending [list [list $net $parity]]
+  set seen {}
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] net parity
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+        lappend found [list port $bterm $parity]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      set cell [$master getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDF* $cell] && $pin eq "SI"} {
+        lappend found [list pin $iterm $parity]
+      } elseif {[regexp {^(BUF|HB|INV)} $cell -> kind]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [list [$output getNet] [expr {($parity + ($kind eq "INV")) % 2}]]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Clock port of a net, traced back through buffers, inverters and clock gates
+proc clock_root {net} {
+  global clock_roots
+  if {[info exists clock_roots($net)]} {
+    return $clock_roots($net)
+  }
+  set root "none"
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set root [$bterm getName]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB|INV|ICG)} [[$inst getMaster] getName]]} {
+      set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        set root [clock_root [$input getNet]]
+      }
+    }
+  }
+  set clock_roots($net) $root
+  return $root
+}
+
+# Chains, walked from each scan input
+set chain_file [open $::env(SCAN_CHAINS) w]
+set errors 0
+set broken_flops 0
+set total 0
+set longest 0
+for {set chain 0} {[set input [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {incr chain} {
+  set net [$input getNet]
+  set parity 0
+  set flops {}
+  set ending ""
+  set visited {}
+  while {$net ne "NULL"} {
+    set loads [chain_loads $net $parity]
+    if {[llength $loads] != 1} {
+      set ending "[llength $loads] scan loads after [llength $flops] flops"
+      break
+    }
+    lassign [lindex $loads 0] kind load parity
+    if {$kind eq "port"} {
+      if {[$load getName] ne "scan_out\[$chain\]"} {
+        set ending "ends on [$load getName]"
+      }
+      break
+    }
+    set flop [$load getInst]
+    if {[dict exists $visited $flop]} {
+      set ending "loops back to [$flop getName]"
+      break
+    }
+    dict set visited $flop 1
+    lappend flops [list [string map {\\ {}} [$flop getName]] $parity $flop]
+    set net [[$flop findITerm QN] getNet]
+    set parity [expr {1 - $parity}]
+  }
+  if {$net eq "NULL"} {
+    set ending "open after [llength $flops] flops"
+  }
+  set clocks {}
+  foreach entry $flops {
+    set clock [clock_root [[[lindex $entry 2] findITerm CLK] getNet]]
+    if {$clock ni $clocks} {
+      lappend clocks $clock
+    }
+  }
+  if {$ending eq "" && [llength $clocks] != 1} {
+    set ending "runs on clocks [join $clocks {, }]"
+  }
+  if {$ending ne ""} {
+    puts "scan chain $chain: $ending"
+    puts $chain_file "chain $chain broken $ending"
+    incr errors
+    incr broken_flops [llength $flops]
+    continue
+  }
+
+  puts $chain_file "chain $chain length [llength $flops] parity $parity clock $clocks"
+  set index 0
+  foreach entry $flops {
+    puts $chain_file "$chain $index [lindex $entry 1] [lindex $entry 0]"
+    incr index
+  }
+  incr total [llength $flops]
+  set longest [expr {max($longest, [llength $flops])}]
+}
+close $chain_file
+
+# Flops that no chain reaches
+set flop_count 0
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    incr flop_count
+  }
+}
+puts "scan: $chain chains, $total of $flop_count flops, the longest $longest"
+set outside [expr {$flop_count - $total - $broken_flops}]
+if {$chain == 0 || $errors || $outside} {
+  error "scan chains: $errors broken, $outside flops in no chain"
+}
