@@ -258,14 +258,25 @@ partition, so every east-west bus runs in a strip on M4 (48 nm pitch) and M6
    * - Cut
      - Bits
      - Tracks at 60%
-   * - north strip, just east of the west column (28 um)
-     - 4 x 133 replay, 4 credits: 536
-     - M4 350, M6 262 before straps: 612
-   * - south strip, over G3's FIFO pair (42 um, FIFOs 28 um tall block M1 to M4)
+   * - north strip, just east of the west column (27.54 um)
+     - 4 x 134 replay and credit: 536
+     - M4 344, M6 258 before straps: 602
+   * - south strip, over G3's FIFO pair (38.88 um, FIFOs 28 um tall block M1 to M4)
      - 3 x 132 mismatch: 396
-     - M4 above the FIFOs 175, M6 393: 568
+     - M4 above the FIFOs 135, M6 364: 499
 
-The first global route of the top measures both cuts.
+At the top's global route the north cut used 36% of M2, 44% of M4 and 39% of
+M6's free tracks, and the south cut 71%, 74% and 45%, with no overflow in
+either (``runs/r08-top-with-views.rst``).
+
+The outline comes from the partitions. Their areas at 48% and 47% are fixed
+by their cells and macros, so the partition row's height sets the aspect
+ratio. With a west column of 20.3 um, five channels of 8.2 um and strips of
+38.9 and 27.5 um, a row of 129.6 um (480 rows of 0.27 um) gives a die of
+802.9 x 196.0 um, 4.1 times as wide as tall; a row of 112 um gave 5.2
+(``runs/r06-top-trial.rst``). Each link's 132 west pins are packed at the north
+end of the west edge, next to the north strip, since with pins spread over
+the whole edge half of the replay buses took the south strip.
 
 Each partition's outline follows from its utilization, 48% in each group and
 47% in the compare partition (cells, taps and macros over the core). Inside a
@@ -276,7 +287,8 @@ logic area holding the snapshot bank. The comparator sits in the south part,
 near the capture and mismatch pins.
 
 The late change takes a full-height strip off the east edge, sized so that the
-compare partition rises from 47% to 56%, so its width shrinks by 16%. No north
+compare partition rises from 47% to 56%, so its width shrinks by 16%, from
+117.5 to 98.7 um, and the die to 784.1 x 196.0 um. No north
 or south pin of the top lies above or below the compare partition, every pin
 is placed at fixed coordinates, and the floorplan scripts take the east edge
 as a parameter.
