@@ -27,9 +27,9 @@ module ede_compare
 
   output logic         res_valid,
   output logic [63:0]  res_data,
-  // The only input that is not registered first: it selects the load of the
-  // output register, because a registered ready can't keep the handshake of
-  // the results stream at one record a cycle.
+  // The only input that is not registered first. It goes to the load of the
+  // output register and the skid buffer's select alone, and the fail log
+  // behind it sees only the skid buffer's registered occupancy.
   input  logic         res_ready,
 
   input  logic         scan_en,

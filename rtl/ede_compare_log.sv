@@ -5,7 +5,9 @@
 // stream have priority. A new record waits in its bank's hold register and is
 // written in the first cycle in which that bank is not read, which is never
 // more than one cycle later because consecutive reads alternate banks. Read
-// data passes through a four-record output queue into the output register.
+// data passes through a four-record output queue and a skid buffer into the
+// output register. res_ready only steers the output register, so the queue
+// and its counters never wait on the port.
 module ede_compare_log #(
   parameter int OUTPUT_DEPTH = 4
 ) (
@@ -144,9 +146,13 @@ module ede_compare_log #(
   logic [63:0]          output_data [OUTPUT_DEPTH];
   logic [OUTPUT_BITS:0] output_write;
   logic [OUTPUT_BITS:0] output_read;
+  logic                 output_waiting;
   logic                 output_take;
+  logic [63:0]          output_head;
 
   assign output_count = output_write - output_read;
+  assign output_waiting = (output_write != output_read);
+  assign output_head = output_data[output_read[OUTPUT_BITS-1:0]];
 
   always_ff @(posedge clk) begin
     if (read_returning) begin
@@ -154,14 +160,18 @@ module ede_compare_log #(
     end
   end
 
-  // res_ready reaches the output register's load without a register; see the note at the port in ede_compare
-  assign output_take = (output_write != output_read) & (~res_valid | res_ready);
+  // The queue pops whenever the skid register is free, whatever res_ready
+  // does in this cycle. If the output register stalls, the record lands in
+  // the skid register and the queue stops until it has moved on.
+  logic        skid_valid;
+  logic [63:0] skid_data;
+
+  assign output_take = output_waiting & ~skid_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       output_write <= '0;
       output_read <= '0;
-      res_valid <= 1'b0;
     end else begin
       if (read_returning) begin
         output_write <= output_write + 1'b1;
@@ -169,15 +179,50 @@ module ede_compare_log #(
       if (output_take) begin
         output_read <= output_read + 1'b1;
       end
-      res_valid <= output_take | (res_valid & ~res_ready);
     end
   end
 
   always_ff @(posedge clk) begin
     if (output_take) begin
-      res_data <= output_data[output_read[OUTPUT_BITS-1:0]];
+      skid_data <= output_head;
     end
   end
+
+  // Output register and skid occupancy
+  logic        next_valid;
+  logic [63:0] next_data;
+  logic        stall_valid;
+  logic        stall_skid;
+  logic [63:0] stall_data;
+
+  assign next_valid = skid_valid | output_waiting;
+  assign next_data = skid_valid ? skid_data : output_head;
+
+  // Values for res_ready low are formed from registers alone, so that
+  // res_ready is only the select of the last mux. An empty output register
+  // loads the next record either way.
+  assign stall_valid = res_valid | next_valid;
+  assign stall_skid = res_valid & next_valid;
+  assign stall_data = res_valid ? res_data : next_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      res_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      res_valid <= res_ready ? next_valid : stall_valid;
+      skid_valid <= res_ready ? 1'b0 : stall_skid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    res_data <= res_ready ? next_data : stall_data;
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) res_valid && !res_ready |=> res_valid && $stable(res_data))
+    else $error("results record changed while stalled");
+  assert property (@(posedge clk) disable iff (!rst_n) skid_valid |-> res_valid)
+    else $error("skid register holds a record behind an empty output register");
 
   assert property (@(posedge clk) disable iff (!rst_n) !(read_returning && output_count == (OUTPUT_BITS+1)'(OUTPUT_DEPTH)))
     else $error("fail log output queue overflow");
