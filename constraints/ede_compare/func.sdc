@@ -26,10 +26,11 @@ set mismatch_inputs [get_ports {rst_core_n mis*_valid mis*_kind[*] mis*_data[*]}
 set_input_delay {*}$outside -max 350 $mismatch_inputs
 set_input_delay {*}$outside -min 0 $mismatch_inputs
 
-# Results stream (east)
-set_input_delay {*}$outside -max 350 [get_ports res_ready]
+# Results stream (east): wired straight to the top's pins, so it keeps the
+# top's 470 ps budget
+set_input_delay {*}$outside -max 470 [get_ports res_ready]
 set_input_delay {*}$outside -min 0 [get_ports res_ready]
-set_output_delay {*}$outside -max 350 [get_ports {res_valid res_data[*]}]
+set_output_delay {*}$outside -max 470 [get_ports {res_valid res_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {res_valid res_data[*]}]
 
 # Scan and test pins (north), timed like data in this mode
