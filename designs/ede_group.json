@@ -72,7 +72,7 @@
    "+test=resync_stuck",
    "+test=workload"
   ],
-  "instance": "dut.u_group0"
+  "instance": "dut.g_group[0].u_group"
  },
  "spec": "doc/specification.rst",
  "model": "model/ede_model.py",
