@@ -3,9 +3,12 @@
 #   make synth LEVEL=ede_group       netlist in build/ede_group/synth/
 #   make floorplan LEVEL=ede_group   outline, macros, pins, scan flops and grid
 #   make place LEVEL=ede_group       global and detailed placement, scan chains
-#   make cts, make route              clock tree; global and detailed routing
+#   make cts, make global_route      clock tree; global routing
+#   make route                       global and detailed routing
+#   make finish                      final DEF and GDS for sign-off
 #   make check_floorplan LEVEL=...   placed design against the floorplan targets
 #   make image LEVEL=...             picture of the placed design
+#   make views LEVEL=...             abstract LEF and timing views for the top
 
 LEVEL ?= ede_group
 LEVELS := ede_group ede_compare
@@ -24,15 +27,17 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 # the falling-edge and asynchronous flops and plain latches.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
 
-# Libraries: slow corner, LVT and RVT; SLVT is left to a later repair if it needs it
+# Libraries of a corner (SS, FF or TT), LVT and RVT; SLVT is left to a later
+# repair if it needs it
 VTS := L R
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
-SLOW_LIBS := $(foreach vt,$(VTS), \
-	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
-	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)
+corner_libs = $(foreach vt,$(VTS), \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
+SLOW_LIBS := $(call corner_libs,SS)
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
@@ -43,11 +48,14 @@ MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
 include $(TOOLS_DIR)/tools.mk
+include flow/ede_top/top.mk
+include flow/ci.mk
+include flow/scan.mk
 
 RTL := $(RTL_DIR)/ede_pkg.sv $(filter-out %/ede_pkg.sv,$(wildcard $(RTL_DIR)/*.sv))
 CONSTRAINTS := constraints/$(LEVEL)
 
-.PHONY: all synth plan floorplan place cts route check_floorplan image partitions clean
+.PHONY: all synth plan floorplan place cts global_route route check_floorplan image views finish partitions clean
 all: place
 
 # Constraints of a mode, read where they stand: the flow keeps a copy of the
@@ -100,8 +108,18 @@ place: floorplan
 cts: place
 	$(LAYOUT) $(KEEP_NETLIST) cts
 
+global_route: cts
+	$(LAYOUT) $(KEEP_NETLIST) grt
+
 route: cts
 	$(LAYOUT) $(KEEP_NETLIST) route
+
+# Fill, final report, the final DEF and the merged GDS, for sign-off. The
+# top takes the partition's GDS from final/.
+finish: route
+	$(LAYOUT) $(KEEP_NETLIST) finish
+	mkdir -p $(LEVEL_DIR)/final
+	ln -sf ../results/6_final.gds $(LEVEL_DIR)/final/$(LEVEL).gds
 
 # Checks and pictures of the placed design
 PLACED_DEF := $(RESULTS)/3_place.def
@@ -111,6 +129,32 @@ $(PLACED_DEF): $(RESULTS)/3_place.odb
 check_floorplan: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --plan $(PARTITIONS) \
 		--level $(LEVEL) --config flow/$(LEVEL)/config.mk --config flow/common/layout.mk
+
+# Views for the top: abstract LEF and one timing model a corner, from the
+# latest database of the level. The SDC is the functional one without its
+# driving cells, which the model would count into every arc.
+VIEW_CORNERS := SS FF TT
+VIEWS_DIR := $(LEVEL_DIR)/views
+VIEW_ODB = $(lastword $(wildcard $(foreach stage,3_place 4_cts 5_1_grt 5_route 6_final,$(RESULTS)/$(stage).odb)))
+VIEW_SDC := $(VIEWS_DIR)/sdc/func.sdc
+
+views: $(VIEWS_DIR)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(LEVEL)_$(corner).lib)
+
+$(VIEW_SDC): $(CONSTRAINTS)/common.sdc $(CONSTRAINTS)/func.sdc
+	mkdir -p $(@D)
+	grep -v set_driving_cell $(CONSTRAINTS)/common.sdc > $(@D)/common.sdc
+	cp $(CONSTRAINTS)/func.sdc $@
+
+$(VIEWS_DIR)/$(LEVEL)_%.lib: $(VIEW_ODB) $(VIEW_SDC) flow/common/views.tcl
+	test -n "$(VIEW_ODB)" || (echo "$(LEVEL) has no placed database yet"; exit 1)
+	ODB_IN=$(VIEW_ODB) VIEW_SDC=$(VIEW_SDC) VIEW_NAME=$(LEVEL)_$* VIEW_LIB=$@ \
+		VIEW_LEF=$(if $(filter TT,$*),$(VIEWS_DIR)/$(LEVEL).lef) \
+		VIEW_LIBS="$(call corner_libs,$*) $(MACRO_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) FLOW_FREE_TEST_PINS=1 \
+		$(OPENROAD_EXE) -threads $(NUM_CORES) -exit flow/common/views.tcl > $(VIEWS_DIR)/$(LEVEL)_$*.log 2>&1 \
+		|| (tail -20 $(VIEWS_DIR)/$(LEVEL)_$*.log; exit 1)
+
+# The typical session writes the abstract too.
+$(VIEWS_DIR)/$(LEVEL).lef: $(VIEWS_DIR)/$(LEVEL)_TT.lib
 
 image: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen DEF_IN=$(PLACED_DEF) IMAGE_OUT=$(LEVEL_DIR)/placed.png \

@@ -1,5 +1,21 @@
 #!/usr/bin/env python3
-"""Outlines, macro places and pin coordinates of the partitions (writes flow/partitions.json)."""
+"""Outlines, macro places and pin coordinates of the partitions (writes flow/partitions.json).
+
+Partition height. The top is the west column (20.3 um), the partition row with
+a channel (8.2 um) east of each group and a 5 um east margin, the south strip
+(43.2 um) and the north strip (28.1 um). Each partition's width is its core
+area at its utilization over its core height (die height H less 2.16 um), so
+with core areas Ag = 19,940 um2 per group and Ac = 14,943 um2 for the compare
+partition (at 112.32 um and 48% and 47%) the aspect ratio is
+
+    (20.3 + 4 * 8.2 + 5 + (4 Ag + Ac) / (H - 2.16)) / (43.2 + H + 28.1)
+
+At H = 112.32 that is 918 / 183.6, about 5:1. Setting it to 4 gives
+4 x^2 + 235.7 x - 94,700 = 0 for x = H - 2.16, so x = 127.2 and H = 129.4.
+We take 129.6 um (480 rows, about 805 / 200.9 = 4.0:1 with the areas of the
+latest synthesis), which lies on the top's origin grid (2.16 um) and on the
+M4 tracks.
+"""
 
 import argparse
 import json
@@ -13,7 +29,7 @@ SITE = 0.054
 # Widths are whole multiples of the site and of the M5 pitch, so that every
 # placed copy keeps its tracks on the top's grid.
 WIDTH_STEP = 0.432
-DIE_HEIGHT = 112.32
+DIE_HEIGHT = 129.6
 CORE_MARGIN_Y = 1.08
 MACRO_Y_STEP = 0.048
 TAP_DISTANCE = 25.0
@@ -27,6 +43,17 @@ PIN_SIZE = {"M5": (0.024, 0.096), "M4": (0.096, 0.024)}
 # the other north pins follow it eastwards.
 CLOCK_X = 48.0
 NORTH_PITCH = 0.384
+
+# Scan chains of each partition, as the shared package sets them
+PACKAGE = pathlib.Path(__file__).resolve().parents[1] / "rtl" / "ede_pkg.sv"
+
+
+def package_value(name):
+    match = re.search(rf"localparam int {name} = (\d+);", PACKAGE.read_text())
+    if not match:
+        sys.exit(f"{PACKAGE}: no {name}")
+    return int(match.group(1))
+
 
 # Share of its width that the compare partition keeps in the later revision
 SHRUNK_SHARE = 47 / 56
@@ -58,14 +85,14 @@ REPAIR_GROWTH = 0.01
 LEVELS = {
     "ede_group": {
         "utilization": 0.48,
-        "cell_area_um2": 4121.7,
-        "flops": 7596,
+        "cell_area_um2": 4153.7,
+        "flops": 7664,
         "macros": ["fakeram_256x128", "fakeram_256x128", "fakeram7_128x64", "fakeram7_64x256"],
     },
     "ede_compare": {
         "utilization": 0.47,
-        "cell_area_um2": 3582.9,
-        "flops": 6569,
+        "cell_area_um2": 3622.2,
+        "flops": 6634,
         "macros": ["fakeram7_256x32"] * 4 + ["fakeram_256x64"] * 2,
     },
 }
@@ -164,7 +191,8 @@ def group_plan(settings):
 
     # North: the reset, the replay bus in bit order, the credit, then scan
     north = ["rst_core_n", "rpl_valid", "rpl_sop"] + bus("rpl_cmd", 3) + bus("rpl_data", 128)
-    north += ["rpl_credit", "scan_en", "test_mode"] + bus("scan_in", 24) + bus("scan_out", 24)
+    chains = package_value("GROUP_CHAINS")
+    north += ["rpl_credit", "scan_en", "test_mode"] + bus("scan_in", chains) + bus("scan_out", chains)
     pins = pin_row(["clk_core"] + north, "N", CLOCK_X, NORTH_PITCH)
 
     # South: the top's capture FIFO pair sits under the west 30 um, so the
@@ -182,10 +210,12 @@ def compare_plan(settings):
     log_w, log_h = MACROS[log]
 
     # Histograms in a row above the popcount band, each a pin channel east of
-    # its group's logic. The fail log pair is flush with the north-east corner
-    # and moves with the east edge.
+    # its group's logic, and the last a pin channel west of the fail log. The
+    # fail log pair is flush with the north-east corner and moves with the
+    # east edge, so the histograms spread again in the shrunk revision.
     histogram_y = 32.0
-    spread = (width - log_w - PIN_CHANNEL - 4.0) / 4
+    histogram_w = MACROS[histogram][0]
+    spread = (width - log_w - PIN_CHANNEL - histogram_w - 4.0 - PIN_CHANNEL) / 3
     macros = [
         macro(histogram, g, f"histogram {g}", 4.0 + PIN_CHANNEL + g * spread, histogram_y, "R0")
         for g in range(4)
@@ -200,7 +230,8 @@ def compare_plan(settings):
     for g in range(4):
         names = [f"mis{g}_valid"] + bus(f"mis{g}_kind", 3) + bus(f"mis{g}_data", 128)
         pins += pin_row(names, "S", 2.0 + g * 19.5, 0.144)
-    north = ["clk_core", "rst_core_n", "scan_en", "test_mode"] + bus("scan_in", 16) + bus("scan_out", 16)
+    chains = package_value("COMPARE_CHAINS")
+    north = ["clk_core", "rst_core_n", "scan_en", "test_mode"] + bus("scan_in", chains) + bus("scan_out", chains)
     pins += pin_row(north, "N", CLOCK_X, NORTH_PITCH)
     east = ["res_valid"] + bus("res_data", 64) + ["res_ready"]
     pins += pin_row(east, "E", 4.0, 0.192, layer="M4")

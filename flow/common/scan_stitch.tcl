@@ -31,6 +31,7 @@ proc port_net {block name} {
   return $net
 }
 
+set output_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set flops [lsort -real -index 1 $flops]
 set total [llength $flops]
 set longest 0
@@ -56,7 +57,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
 
-  # The scan output leaves its tie cell for the chain's last flop.
+  # The scan output leaves its tie cell for a buffer after the chain's last
+  # flop. The port is buffered here because the flop's output also feeds
+  # logic, and the port buffers were placed while the output was still tied.
   set output [$block findBTerm "scan_out\[$chain\]"]
   set tied [$output getNet]
   if {$tied ne "NULL"} {
@@ -68,7 +71,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       odb::dbNet_destroy $tied
     }
   }
-  $output connect $previous
+  set last [lindex $order end 0]
+  set buffer [odb::dbInst_create $block $output_buffer "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $previous
+  set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
+  [$buffer findITerm Y] connect $port_net
+  $output connect $port_net
+  $buffer setLocation {*}[$last getLocation]
+  $buffer setPlacementStatus PLACED
   set longest [expr {max($longest, [llength $order])}]
 }
+global_connect
 puts "scan: $total flops in $chains chains, the longest $longest"
