@@ -54,6 +54,42 @@ standard-cell area of the placed level without fill, or the die where noted.
      - 31 tracks on 31 gcell edges; strip cuts 0
      -
      - die 954.1 x 183.6 um
+   * - R07 (``r07-partitions-at-129.rst``)
+     - ede_group
+     - routed, GDS, whole sign-off
+     - +56.5 (sign-off)
+     - 0
+     - +4.6 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 5,196 um2 cells; die 157.2 x 129.6 um
+   * - R07
+     - ede_compare
+     - routed, GDS
+     - +74.4 (routed, extracted)
+     - 0
+     - +8.9
+     - 0
+     - 0 (router)
+     - die 118.4 x 129.6 um
+   * - R08 B4 (``r08-top-with-views.rst``)
+     - ede_top, partition views
+     - global route
+     - -296 (res_ready)
+     - -332
+     - met
+     - none in the strip cuts
+     -
+     - die 802.9 x 196.0 um
+   * - R08 N4
+     - ede_top, narrowed
+     - global route
+     - -11.7
+     - -103
+     - met
+     - none in the strip cuts
+     -
+     - die 784.1 x 196.0 um
    * - R06 T4
      - ede_top, east edge moved in
      - global route
