@@ -51,6 +51,7 @@ include $(TOOLS_DIR)/tools.mk
 include flow/ede_top/top.mk
 include flow/ci.mk
 include flow/scan.mk
+include flow/targets.mk
 
 RTL := $(RTL_DIR)/ede_pkg.sv $(filter-out %/ede_pkg.sv,$(wildcard $(RTL_DIR)/*.sv))
 CONSTRAINTS := constraints/$(LEVEL)
