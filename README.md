@@ -15,31 +15,38 @@ comparing one 128-bit word per 941 ps core cycle.
 the replay buses, the south strip the capture FIFO pairs and mismatch buses;
 G0 to G3 and the compare partition form the partition row.*
 
-**Status: not signed off.** The design is at its trial layout: every level is
-placed, the partitions are globally routed, and the top has had a trial
-global route. No level has passed the whole sign-off run yet, and the open
-items stand in `signoff/pending`.
+**Status: not signed off.** The channel group is routed to GDS and its whole
+sign-off run passes every layout, timing, equivalence, DRC and LVS check, but
+fails on mutants and on the run record (R07). The compare partition is routed
+to GDS; the top has reached global route with the partitions' views (R08). No
+level has a SIGNOFF PASS, and the open items stand in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 941 ps (1.0625 GHz) at SS, 28 ps setup uncertainty, 5% OCV | group WNS 0 at placement, +48.4 ps at global route; compare -13.7 ps at placement, +71.7 ps at global route | R05 |
-| Capture clock | 1111 ps (900 MHz) | top's own paths met at global route (+88.7 ps for both clocks) | R06 T3 |
-| Hold at FF | met, 8 ps uncertainty | group +11.9 ps at global route; top +10.1 ps | R05, R06 |
+| Core clock | 941 ps (1.0625 GHz) at SS, 28 ps setup uncertainty, 5% OCV | group +56.5 ps at sign-off; compare +74.4 ps routed; top -296 ps at global route, at res_ready | R07, R08 |
+| Capture clock | 1111 ps (900 MHz) | met at the top's global route | R08 |
+| Hold at FF | met, 8 ps uncertainty | group +4.6 ps at sign-off; compare +8.9 ps routed; top met at global route | R07, R08 |
 | Word rate | one word per cycle per group (`bench_words_per_kcycle` at least 1000) | 1000 | R03 |
 | Parity bound | 160 core cycles from a codeword's first user word | asserted in every bench run, no failure; 153 cycles worst by budget at R = 12 | R02, R03 |
 | FIFO overflow in the sustained run | none | none | R03 |
-| Cells | about 22,000 per group, 19,000 compare, 12,000 top | group 27,875 placed, compare 24,101 placed, top 12,718 synthesized | R05, R06 |
-| SRAM macros | 30 | 30 | R06 |
-| Utilization | 48% groups, 47% compare | 48.3%, 47.6% | R05 |
-| Channels between partitions | at most 10 um | 8.2 um | R06 |
-| Outline | about 4 times as wide as tall | 5.2 (R06); partitions re-planned at 129.6 um for about 4 | R06 |
-| Scan chains | at most 400 flops | group 317 (24 chains); compare 411 with 16 chains, now 20 | R05 |
-| SLVT share | at most 32% | 0% (no SLVT in synthesis or repair) | R05 |
-| Routing layers | M6 in partitions, M7 at the top | as set in the flow | R05, R06 |
+| Cells | about 119,000 placed: 22,000 per group, 19,000 compare, 12,000 top | 28,120 per group, 24,246 compare, 19,017 top at placement (155,743); 184,403 after clock trees and hold repair | R07, R08 |
+| SRAM macros | 30 | 30 | R08 |
+| Utilization | 48% groups, 47% compare | 48.2%, 47.3% | R07 |
+| Channels between partitions | at most 10 um | 8.2 um | R08 |
+| Outline | about 4 times as wide as tall | 802.9 x 196.0 um, 4.1 | R08 |
+| Scan chains | at most 400 flops, one clock domain each | group 320, compare 332, top 318 | R07, R08 |
+| SLVT share | at most 32% | 0% at every level | R07, R08 |
+| Routing layers | M6 in partitions, M7 at the top | as set; group routing check passed with M6 | R07 |
 | Static IR drop | 3% per rail (1.5% per level) | not run | |
-| Mutants | 26 of 30, 14 of 20 | 24 of 30, 20 of 20 | R04 |
+| Mutants | 26 of 30, 14 of 20 | top 24 of 30 and 20 of 20; group 23 of 30 | R04, R07 |
+| Coverage | 90% of lines and branches | 97.4% lines, 95.9% branches | sign-off coverage check |
+
+The cell counts are well over the requirements' estimates. The channel group
+synthesizes to about 26,400 cells at the smallest accepted R, mostly because
+of its 8-entry capture skid and expected-word fetch, and the top's long strip
+buses take about 13,000 repair and hold buffers at global route.
 
 ## Using it
 
@@ -56,9 +63,15 @@ four-state reset check. Other targets:
 
     make synth LEVEL=ede_group        # also ede_compare
     make place LEVEL=ede_group        # floorplan and placement
-    make route LEVEL=ede_group        # clock tree and routing
+    make finish LEVEL=ede_group       # clock tree, routing, final DEF and GDS
+    make views LEVEL=ede_group        # abstract and timing views for the top
     make check_floorplan LEVEL=ede_group
+    make scan_sim LEVEL=ede_group     # shift patterns through every chain
+    make top-synth top-grt            # the top, with the partitions' views
+    make top-pins                     # pins of the two revisions compared
+    make check_targets                # outline, channels, pins, SLVT, macros
     make xcheck                       # four-state reset check
+    signoff run signoff/ede_group.toml   # a level's whole sign-off run
 
 Results go to `build/`, which may be a link to a cache folder.
 
