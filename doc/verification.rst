@@ -169,7 +169,7 @@ Runs
      - Pages with N from 1 to 8 and S from 0 to 32, random formats (some with S above 32), H-table writes between pages, four different tables and then a new random table per group, idle cycles on both streams, 70% ``res_ready``. A second run uses ``+seed=2``.
      - the code, pages, records, order
    * - ``config``
-     - All four links in lockstep: a full table, format and resync, then page words in the next cycle; H-table writes and a format packet between the codewords of a page; a dump between two codewords of a page on group 0; tables whose column 0 has private rows; codewords back to back across pages.
+     - All four links in lockstep: a full table, format and resync, then page words in the next cycle; H-table writes and a format packet between the codewords of a page; a dump between two codewords of a page on group 0; tables whose column 0 has private rows; codewords back to back across pages. Last, codeword 1 of a page comes 100 cycles after the last word of codeword 0, so the comparator runs out of replay words inside the page and must wait for the next one to arrive.
      - DR-2, DR-3, DR-4
    * - ``core_reset``
      - ``rst_core_n`` alone for 18 ns in codeword 1 of a page. An H-table packet at edge 7 must be ignored and a format packet at edge 8 taken. Credits are checked from zero, then full-rate traffic follows, ending with N = 6, S = 32 pages. Then three more resets while user words of a codeword enter the encoder (after words 2, 70 and 127 of group 0, the other links within a few cycles), each with a format packet at edge 8, a resync and three pages right after, whose parity would show a stale encoder pipeline or a held replay word.
@@ -181,7 +181,7 @@ Runs
      - Both resets together at the minimum length, twelve times, with the start swept in steps of 347 ps over about four core cycles from a capture word's write edge while a page is in flight. Each round checks the credit grant, a resync, a compared page and the histogram cleared by the reset. Runs from Verilator's random start state (``+verilator+rand+reset+2``).
      - DR-5, DR-6, section Resets
    * - ``lost_sop``
-     - A page with its start of page removed (aborted at word 0, the next page of equal length skipped), a start of page inside codeword 1 and one on the boundary of codeword 1, each followed by a resync. Then four rounds of a 283-word capture page sent before its replay words on all four streams, starting in the same clk_cap cycle, which fills every FIFO: the page ends on a gap marker that carries the count of dropped words. Nothing is read while the page arrives, so in each round the words compared plus the words dropped must be 283, and all four groups must have compared the same number. A page of 141 to 156 words between the rounds moves the FIFO pointers.
+     - A page with its start of page removed (aborted at word 0, the next page of equal length skipped), a start of page inside codeword 1 and one on the boundary of codeword 1, each followed by a resync. Then four rounds of a 283-word capture page sent before its replay words on all four streams, starting in the same clk_cap cycle, which fills every FIFO: the page ends on a gap marker that carries the count of dropped words. Nothing is read while the page arrives, so in each round the words compared plus the words dropped must be 283, and all four groups must have compared the same number. A page of 141 to 156 words between the rounds moves the FIFO pointers. Then a whole 1152-word page (N = 8, S = 32) is sent before its replay words, so more than 1023 words are dropped before the marker, and the status record must show 1023. Last, twelve one-codeword pages (S = 3) whose capture words start together with their replay words or 12, 30 and 50 core cycles before them, in turn. The comparator then reaches the parity words before they are written, and every record must still be right. Twelve codewords go round every parity slot of the group at R = 12 to 20, so a slot freed with a stale ready flag is met again.
      - DR-5, section Capture streams, section The comparator
    * - ``stall``
      - ``res_ready`` toggling every cycle with most codewords failing, then low for 1500 cycles and high for 40, with a dump on group 1 issued during a low stretch between pages, then low 200 and high 20 during a dump on group 2.
@@ -193,10 +193,10 @@ Runs
      - ``res_ready`` low for 9,000 cycles and high for 300, over about 40,000 cycles, while every codeword and spare unit fails: 130 pages of N = 1, S = 1 on groups 0 to 2 and 45 pages of N = 2, S = 0 on group 3. Each group must lose records and report them (about 90 on groups 0 to 2 and 18 on group 3 at seed 1), the reported counts must match the records that did not come, and a final dump with ``res_ready`` high must show every codeword.
      - section Results stream (lost records)
    * - ``resync_stuck``
-     - The device cuts a four-codeword page short at word 300, so the engine holds every credit. The bench checks that the partner holds none, then sends the resync without credits: the page is aborted, the next page is skipped, and traffic recovers. Then the partner breaks the credit rule into a full buffer: the page ends with ``replay_overflow``, and a core reset puts the credits right.
+     - The device cuts a four-codeword page short at word 300, so the engine holds every credit. The bench checks that the partner holds none, then sends the resync without credits: the page is aborted, the next page is skipped, and traffic recovers. Then the partner breaks the credit rule into a full buffer: the page ends with ``replay_overflow``, and a core reset puts the credits right. Last, the partner breaks the rule by exactly one word: a page of four codewords fills the buffer while its capture page is held, and its single spare word comes without a credit. The page must end with ``replay_overflow``, and the partner must hold 512 credits again once the page is freed, with no reset.
      - section The comparator, section Replay links
    * - ``workload``
-     - All four capture streams at 900 MHz with no gaps, nine pages back to back per group (N = 8, S = 32 every third page), bit errors, ``res_ready`` always high, about 8,800 capture words per group. No status record may show a gap or a dropped word. Prints ``FIGURE words_per_kcycle N``, 1000 times words compared over words compared plus waiting cycles, for the slowest group.
+     - All four capture streams at 900 MHz with no gaps, nine pages back to back per group (N = 8, S = 32 every third page), bit errors, ``res_ready`` always high, about 8,800 capture words per group. No status record may show a gap or a dropped word. Prints ``FIGURE words_per_kcycle N``, 1000 times words compared over words compared plus waiting cycles, for the slowest group. Every expected word is ready before its capture word here (each capture page starts 40 cycles after its replay page), so the run fails when any group's status records show a waiting cycle or the figure is below 1000.
      - DR-1, DR-9, DR-10, DR-18
 
 The parity bound is not visible at the ports. The RTL asserts it in every run.
@@ -205,8 +205,8 @@ Results
 -------
 
 At the last recorded run, all twelve runs passed in Verilator on the RTL with
-R = 12. All of them together take about 2 s, plus about 90 s to build, and
-``lost_records`` is the longest at about 0.5 s. No design assertion fired in
+R = 12. All of them together take about 2.5 s, plus about 60 s to build, and
+``lost_records`` is the longest at about 0.6 s. No design assertion fired in
 any run. The simulator was not run on this version of the bench. Earlier
 versions passed there too, at R = 16 and at R = 12, and ``both_resets`` also
 passed from four more Verilator seeds (``+verilator+seed+N``) and in the
@@ -220,7 +220,7 @@ simulator from a random two-state start of ``ede_top``.
      - ``words_per_kcycle``
    * - 12
      - 12 of 12
-     - 999
+     - 1000
 
 To check that a design assertion still fails a run once it is switched on, we
 built a copy of the RTL with the parity bound cut to 60 cycles. Its
@@ -233,38 +233,96 @@ first reset taken out of the bench, the same copy still fails the second
 reset: the page after it is compared and aborted by a FIFO overflow instead
 of being skipped.
 
-Mutants
--------
-
-The sign-off mutant check draws 30 mutants over all modules and 20 more in
-control logic, and needs 26 and 14 of them caught. Before ``lost_records``
-and the new parts of ``lost_sop`` and ``core_reset`` the bench caught 23 of
-30 and 19 of 20. It now catches 24 of 30 and 20 of 20. The channel group's
-RTL changed between the two runs, so about a dozen of the 50 mutants were
-drawn differently, most of them in the control set. Every survivor of the
-second run was drawn in the first run too. The sign-off run took its runs
-from the design description, which did not list ``lost_records`` yet, so we
-ran ``lost_records``, ``core_reset`` and ``both_resets`` by hand on the first
-four survivors below, with the same result.
+The newest checks were each seen to fail once on a copy of the RTL with one
+fault, built without the design's assertions:
 
 .. list-table::
    :header-rows: 1
 
-   * - Mutant
-     - Before
-     - After
-   * - read-pointer synchronizer bit 2 of group 1's FIFO stuck at 1
-     - survived
-     - caught by ``lost_sop``: group 1's FIFO drops too early, and 14 words are compared in the first round where 56 to 80 are allowed
-   * - lost-record grant of group 0 stuck at 1
-     - survived
-     - caught by ``lost_records`` (group 0's count is cleared by another group's report); no longer drawn in the sign-off run
-   * - all drawn mutants
-     - 23 of 30, 19 of 20
-     - 24 of 30, 20 of 20
+   * - Fault
+     - Run and message
+   * - replay buffer full at 516 words instead of 512
+     - ``resync_stuck``: the one-word page's status record comes without ``aborted`` and ``replay_overflow``, with 561 words compared
+   * - waiting-cycle count inverted
+     - ``workload``: ``group 0: 9727 waiting cycles in the sustained run``
+   * - FIFO drop count not saturating
+     - ``lost_sop``: the 1152-word page shows 58 dropped words (1082 modulo 1024) where 1023 is due
+   * - fetch takes a replay word as written when the read pointer equals the written pointer
+     - ``config``: in the page whose codeword 1 comes late, codeword 1's fail record shows 448 bits from word 0, where 384 bits from word 33 are due
 
-These survivors remain. None of them breaks a rule of the interface
-specification at the ports, so we know of no test that could catch them:
+The check that the partner holds 512 credits again after the one-word page
+has not yet been seen to fail, since we built no faulty copy for it.
+
+Mutants
+-------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in
+control logic, and needs 26 and 14 of them caught. The channel group's
+configuration runs this bench through the top, so each level draws its own
+mutants. On the current RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Before the newest checks
+     - After
+   * - ``ede_top``
+     - 24 of 30, 20 of 20
+     - 24 of 30, 20 of 20
+   * - ``ede_group``
+     - 23 of 30, 17 of 20
+     - 24 of 30, 19 of 20
+
+The channel group's check therefore still misses its bar of 26 by two, and
+the top's by two. The new checks caught these mutants of the channel group:
+
+* Replay buffer full threshold 512 changed to 516: caught by the one-word
+  overflow of ``resync_stuck``. The 128-word overflow before it overflows
+  past 516 too, so it could not tell.
+* Waiting-cycle count inverted: caught by ``workload``, which now fails on any
+  waiting cycle.
+* The fetch's ``word_here`` without its nonzero term, so a replay word counts
+  as written when the read pointer has only reached the written pointer:
+  caught by the new last part of ``config``. There the comparator runs out of
+  replay words inside a page and meets the word that has not arrived.
+
+The channel group's survivors are these:
+
+* ``unit_active`` set after a unit's last word (the spare-kind term stuck at
+  1). The comparator then sends an abort marker for an error right after a
+  unit end, as in ``lost_sop`` where a start of page comes on codeword 1's
+  first word. The compare partition's unit registers are already zero there,
+  so the extra marker closes nothing and no record changes.
+* Page-queue ``entry_in_page`` written in every cycle, not only on a push.
+  This rewrites only the entry at the tail, which is free unless the queue
+  holds all 16 entries, when it is the head. That needs 11 waiting dump and
+  resync packets beside five pages, which the dump spacing and the resync
+  rule of the interface specification make very hard to line up, and we have
+  no test that does.
+* Parity slot marked ready at once (``parity_done`` stuck at 1). A slot that
+  the comparator frees while it is the slot written last stays ready, and is
+  read stale when its turn comes round again, if the comparator reaches its
+  parity words before the encoder writes them. The comparator sees each user
+  word no earlier than the encoder does, and in every case we drove (capture
+  pages up to 50 cycles ahead of their replay pages in ``lost_sop``, twelve
+  one-codeword pages round all slots) the parity was written before the
+  comparator asked for it, so all records stayed right.
+* Status record's dropped sum without saturation. A page takes the count of
+  the single gap marker that aborts it, so the sum is never above that
+  marker's own 10-bit count. The saturation that a test can show is the
+  FIFO's, which ``lost_sop`` checks at 1023.
+* ``status_pending`` stuck at 0 in the abort logic. The record of an aborted
+  page is due two cycles after the abort, when the group is in wait, where no
+  abort is raised, so the term never changes the abort.
+* ``stage3_hit`` of the encoder without its reset: as ``stage2_hit`` at the
+  top below, it is clear after the third reset cycle.
+* ``spare_unit_here`` without its sign term (``!unit_gap[10]`` stuck at 1).
+  The free pointer never passes the written pointer, because a dropped replay
+  word still takes its place, so the sign bit is never set.
+
+The survivors of the top, none of which breaks a rule of the interface
+specification at the ports:
 
 * Reset term of the stage-1 clock gate in group 3's encoder stuck at 0. The
   gate clocks only the stage-1 data register, which has no reset and is read
@@ -274,7 +332,7 @@ specification at the ports, so we know of no test that could catch them:
   second reset cycle. Every reset allowed by the specification lasts at least
   16 cycles, and in functional mode the synchronizer stretches even a short
   pulse on ``rst_core_n`` to two cycles, so the stale hit never outlives the
-  reset. The new resets of ``core_reset`` pass with this mutant too.
+  reset.
 * Slot 0 of group 0's replay skid held for ever. The slot keeps its last word
   and writes it again to its own address whenever the bank is free, which
   changes nothing, since every newer word of that address passes through the
@@ -334,8 +392,18 @@ not exact:
   is aborted or skipped.
 * A page that overflowed the replay buffer ends with ``aborted`` and
   ``replay_overflow``. The words compared before it stops are not checked, and
-  neither is the histogram until the next core reset. The credits of the
-  dropped words are not defined, so the partner is put right by a core reset.
+  after the 128-word overflow of ``resync_stuck`` neither is the histogram
+  until the next core reset, which also puts the partner's count right. The
+  one-word overflow that follows relies on the rule that the dropped word's
+  unit returns its full credits when freed, so the partner's count, which went
+  to -1, must come back to exactly 512.
+* A partner may pause between two codewords of a page, since rule 2 asks
+  for consecutive words only inside a unit. ``config`` holds one for 100
+  cycles, short enough that the capture FIFO does not fill.
+* A capture page may start before its replay page, since a capture word that
+  arrives first waits for it. The bench starts one at most 50 core cycles
+  early, so the 64-word FIFO can't fill, except in the rounds that fill it on
+  purpose.
 
 Not covered
 -----------

@@ -551,6 +551,7 @@ module ede_tb;
 
   task automatic test_config();
     logic [63:0] table_now[128];
+    link_item held[4];
     // all four links in lockstep from here
     for (int g = 0; g < 4; g++) begin
       if (g == 0) table_now = dr4_table;
@@ -585,6 +586,25 @@ module ede_tb;
       void'(env[g].page());
       void'(env[g].page());
     end
+    wait_quiet();
+
+    // Codeword 1 of a page comes 100 cycles after the last word of codeword 0, so the comparator runs out of
+    // replay words inside the page and must wait at the word that has not arrived
+    for (int g = 0; g < 4; g++) begin
+      env[g].set_format(2, 0);
+      env[g].begin_page();
+      env[g].add_codeword();
+      env[g].add_codeword();
+      held[g] = env[g].links[$];
+      held[g].hold = 1;
+      void'(env[g].end_page());
+      void'(env[g].page());
+    end
+    for (int g = 0; g < 4; g++) begin
+      while (env[g].links[0] != held[g] || env[g].current != null) core_cycles(1);
+    end
+    core_cycles(100);
+    for (int g = 0; g < 4; g++) held[g].hold = 0;
     wait_quiet();
     dump_each_group();
   endtask
@@ -802,6 +822,8 @@ module ede_tb;
   endtask
 
   task automatic test_lost_sop();
+    link_item held[4];
+    int ahead[4] = '{0, 12, 30, 50};
     load_table(0, dense_table);
     load_table(1, dr4_table);
     load_table(2, kat_table);
@@ -881,7 +903,62 @@ module ede_tb;
       end
       wait_quiet();
     end
+
+    // A whole 1152-word capture page ahead of its replay words: more than 1023 words are dropped
+    // before the marker, whose 10-bit count saturates.
+    for (int g = 0; g < 4; g++) begin
+      expected status;
+      env[g].set_format(8, 32);
+      status = env[g].page(PAGE_GAP, 56, 80);
+      status.dropped_low = 1023;
+      status.dropped_high = 1023;
+      held[g] = env[g].page_first;
+    end
+    capture_ahead(held, -1);
+    for (int g = 0; g < 4; g++) begin
+      void'(env[g].resync());
+      env[g].set_format(1, 2);
+      void'(env[g].page());
+    end
+    wait_quiet();
+
+    // Capture pages that start with, or up to 50 cycles before, their replay words. The comparator
+    // then reaches the parity words before they are written, and must wait for them. Twelve
+    // one-codeword pages go through more than every parity slot of the group.
+    for (int round = 0; round < 12; round++) begin
+      for (int g = 0; g < 4; g++) begin
+        env[g].set_format(1, 3);
+        void'(env[g].page());
+        held[g] = env[g].page_first;
+      end
+      capture_ahead(held, ahead[round % 4]);
+    end
     dump_each_group();
+  endtask
+
+  // Send each group's last built capture page before its replay page: the replay words follow the
+  // given number of core cycles later, or once the whole capture page is sent when it is negative.
+  task automatic capture_ahead(link_item first[4], int cycles);
+    for (int g = 0; g < 4; g++) begin
+      first[g].hold = 1;
+      env[g].captures[$].replay_first = null;
+      env[g].captures[$].hold = 1;
+    end
+    core_cycles(20);
+    for (int g = 0; g < 4; g++) env[g].captures[0].hold = 0;
+    if (cycles < 0) begin
+      bit busy;
+      do begin
+        core_cycles(1);
+        busy = 0;
+        for (int g = 0; g < 4; g++) if (env[g].captures.size() > 0 || env[g].capture_current != null) busy = 1;
+      end while (busy);
+      core_cycles(50);
+    end else begin
+      core_cycles(cycles);
+    end
+    for (int g = 0; g < 4; g++) first[g].hold = 0;
+    wait_quiet();
   endtask
 
   task automatic test_stall();
@@ -1042,6 +1119,42 @@ module ede_tb;
       env[g].dump();
       wait_quiet(20);
     end
+
+    // One word over: four codewords fill the buffer with the capture page held, and the page's
+    // single spare word comes without a credit. It must be dropped and the page flagged. Its unit
+    // returns its credit when freed, so the partner is back at 512 without a reset.
+    for (int g = 0; g < 4; g++) begin
+      env[g].set_format(4, 1);
+      env[g].error_level = 0;
+      env[g].begin_page(PAGE_OVERFLOW, 0, 4 * CODEWORD_WORDS + 1);
+      for (int c = 0; c < 4; c++) env[g].add_codeword();
+      void'(env[g].end_page());
+      env[g].links[$].ignore_credits = 1;
+      env[g].captures[$].hold = 1;
+      env[g].error_level = 1;
+    end
+    begin
+      bit busy;
+      do begin
+        core_cycles(1);
+        busy = 0;
+        for (int g = 0; g < 4; g++) if (env[g].links.size() > 0 || env[g].current != null) busy = 1;
+      end while (busy);
+    end
+    core_cycles(20);
+    for (int g = 0; g < 4; g++) env[g].captures[0].hold = 0;
+    wait_quiet();
+    for (int g = 0; g < 4; g++) begin
+      if (env[g].credits != CREDITS)
+        fail($sformatf("group %0d: partner holds %0d credits after the dropped word's page, not %0d", g,
+                       env[g].credits, CREDITS));
+      void'(env[g].resync());
+      env[g].set_format(2, 3);
+      void'(env[g].page());
+      void'(env[g].page());
+    end
+    wait_quiet();
+    dump_each_group();
   endtask
 
   task automatic test_workload();
@@ -1071,9 +1184,13 @@ module ede_tb;
         figure = 1000 * env[g].compared_total / (env[g].compared_total + env[g].waited_total);
         $display("group %0d: %0d words compared, %0d waiting cycles", g, env[g].compared_total,
                  env[g].waited_total);
+        // Every expected word is ready before its capture word here, so no capture word may wait
+        if (env[g].waited_total != 0)
+          fail($sformatf("group %0d: %0d waiting cycles in the sustained run", g, env[g].waited_total));
         if (figure < slowest) slowest = figure;
       end
       $display("FIGURE words_per_kcycle %0d", slowest);
+      if (slowest < 1000) fail($sformatf("%0d words per 1000 cycles, below one word a cycle", slowest));
     end
     dump_each_group();
   endtask

@@ -122,7 +122,7 @@ package ede_tb_pkg;
       3'd1: return $sformatf("fail g%0d page %0d cw %0d spare %0d bits %0d first word %0d bit %0d low %h",
                              r[60:59], r[58:51], r[50:48], r[47], r[46:32], r[31:24], r[23:17], r[16:0]);
       3'd2: return $sformatf("status g%0d page %0d N %0d S %0d compared %0d waited %0d flags %b%b%b%b%b dropped %0d",
-                             r[60:59], r[58:51], r[50:48] + 3'd1, r[47:42], r[41:31], r[30:15], r[14], r[13],
+                             r[60:59], r[58:51], int'(r[50:48]) + 1, r[47:42], r[41:31], r[30:15], r[14], r[13],
                              r[12], r[11], r[10], r[9:0]);
       3'd3: return $sformatf("bin g%0d bin %0d dump %0d count %0d other %h", r[60:59], r[58:51], r[47:40],
                              r[31:0], {r[50:48], r[39:32]});
