@@ -72,6 +72,24 @@ standard-cell area of the placed level without fill, or the die where noted.
      - 0
      - 0 (router)
      - die 118.4 x 129.6 um
+   * - R09 (``r09-partition-signoff.rst``)
+     - ede_group
+     - whole sign-off, OPEN (mutants)
+     - +53.6
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 5,211 um2 cells; IR 0.51%
+   * - R09
+     - ede_compare
+     - whole sign-off, PASS
+     - +78.1
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - die 15,340 um2; IR 0.44%
    * - R08 B4 (``r08-top-with-views.rst``)
      - ede_top, partition views
      - global route

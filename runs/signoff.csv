@@ -1,4 +1,18 @@
 name,figure,value
+ede_compare,bench_cycles,13731
+ede_compare,bench_words_per_kcycle,1000
+ede_compare,cell_area_um2,4543.97
+ede_compare,core_area_um2,15084.8
+ede_compare,die_area_um2,15340.5
+ede_compare,excepted_endpoints,0
+ede_compare,exceptions,2
+ede_compare,hold_slack_ns,0.008822
+ede_compare,period_ns,0.941
+ede_compare,power_mw,39.2551
+ede_compare,setup_slack_ns,0.078067
+ede_compare,synth_cells,22533
+ede_compare,timed_endpoints,27282
+ede_compare,wire_length_um,143377
 ede_group,bench_cycles,13731
 ede_group,bench_words_per_kcycle,1000
 ede_group,cell_area_um2,5210.54
