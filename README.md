@@ -15,19 +15,19 @@ comparing one 128-bit word per 941 ps core cycle.
 the replay buses, the south strip the capture FIFO pairs and mismatch buses;
 G0 to G3 and the compare partition form the partition row.*
 
-**Status: not signed off.** The channel group is routed to GDS and its whole
-sign-off run passes every layout, timing, equivalence, DRC and LVS check, but
-fails on mutants and on the run record (R07). The compare partition is routed
-to GDS; the top has reached global route with the partitions' views (R08). No
-level has a SIGNOFF PASS, and the open items stand in `signoff/pending`.
+**Status: not signed off.** The compare partition passes its whole sign-off
+run (SIGNOFF PASS). The channel group's run passes every check but mutants
+(SIGNOFF OPEN: 24 of 30 caught, 26 needed). The top is routed and its first
+whole run is in progress; see `runs/`. The open items stand in
+`signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 941 ps (1.0625 GHz) at SS, 28 ps setup uncertainty, 5% OCV | group +56.5 ps at sign-off; compare +74.4 ps routed; top -296 ps at global route, at res_ready | R07, R08 |
+| Core clock | 941 ps (1.0625 GHz) at SS, 28 ps setup uncertainty, 5% OCV | sign-off setup slack: group +53.6 ps, compare +78.1 ps | R09 |
 | Capture clock | 1111 ps (900 MHz) | met at the top's global route | R08 |
-| Hold at FF | met, 8 ps uncertainty | group +4.6 ps at sign-off; compare +8.9 ps routed; top met at global route | R07, R08 |
+| Hold at FF | met, 8 ps uncertainty | sign-off hold slack: group +5.3 ps, compare +8.8 ps | R09 |
 | Word rate | one word per cycle per group (`bench_words_per_kcycle` at least 1000) | 1000 | R03 |
 | Parity bound | 160 core cycles from a codeword's first user word | asserted in every bench run, no failure; 153 cycles worst by budget at R = 12 | R02, R03 |
 | FIFO overflow in the sustained run | none | none | R03 |
@@ -39,8 +39,8 @@ level has a SIGNOFF PASS, and the open items stand in `signoff/pending`.
 | Scan chains | at most 400 flops, one clock domain each | group 320, compare 332, top 318 | R07, R08 |
 | SLVT share | at most 32% | 0% at every level | R07, R08 |
 | Routing layers | M6 in partitions, M7 at the top | as set; group routing check passed with M6 | R07 |
-| Static IR drop | 3% per rail (1.5% per level) | not run | |
-| Mutants | 26 of 30, 14 of 20 | top 24 of 30 and 20 of 20; group 23 of 30 | R04, R07 |
+| Static IR drop | 3% per rail, 1.5% per level | group 0.51%, compare 0.44% (sign-off) | R09 |
+| Mutants | 26 of 30, 14 of 20 | top 24 of 30 and 20 of 20; group 24 of 30 and 19 of 20; compare passed | R04, R09 |
 | Coverage | 90% of lines and branches | 97.4% lines, 95.9% branches | sign-off coverage check |
 
 The cell counts are well over the requirements' estimates. The channel group
