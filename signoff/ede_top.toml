@@ -1,5 +1,6 @@
 include = "signoff/ede_top.limits.toml"
 design = "designs/ede_top.json"
+patience = 2
 
 [vars]
 top_build = "build/ede_top"

@@ -16,6 +16,11 @@ TOP_PARTITION_LIBS_FF ?=
 TOP_FIFO_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(TOP_PARTITION_LEFS)
 export ADDITIONAL_LIBS = $(TOP_FIFO_LIB) $(TOP_PARTITION_LIBS_SS)
+
+# GDS: the partitions' own layouts are merged in. The FIFO macros have no
+# layout in the kit and stay empty cells.
+TOP_PARTITION_GDS ?=
+export ADDITIONAL_GDS = $(TOP_PARTITION_GDS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # Corners: setup at the slow one, hold at the fast one
@@ -47,8 +52,13 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/ede_top/scan_stitch.tcl
 # which the tree builder balances against. The SDC is read again once the
 # tree is built, so that the port budgets count from the registers' mean
 # clock arrival.
+# The tree builder keeps the compare partition's clock pin early, since
+# res_data still counts from the ideal clock while it builds. Once the budgets
+# count from the registers' mean arrival that costs res_ready, so the hook
+# delays that pin until the partition's registers line up with the top's.
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(TOP_ROOT)/flow/common/post_cts.tcl
+export POST_CTS_TCL = $(TOP_ROOT)/flow/ede_top/post_cts.tcl
+export TOP_COMPARE_LIB_SS = $(filter %/ede_compare_SS.lib,$(TOP_PARTITION_LIBS_SS))
 export HOLD_SLACK_MARGIN = 10
 
 # Routing: M7 is the top's own, and carries nothing east-west

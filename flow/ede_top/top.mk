@@ -1,5 +1,5 @@
 # Top level: synthesis with the partitions as black boxes, floorplan
-# generation, layout through global route, the strip cut report and the pin
+# generation, layout to the merged GDS, the strip cut report and the pin
 # comparison between revisions. The root Makefile gives BUILD_DIR, FLOW_HOME,
 # PLATFORM_DIR, LIB_DIR, TECH_LEF, CELL_LEFS, PYTHON, DONT_USE, LAYOUT_VARS
 # and VIEWER_EXE.
@@ -33,6 +33,8 @@ TOP_COMPARE_LEF = $(if $(TOP_COMPARE_SCALE),$(TOP_FLOORPLAN_DIR)/ede_compare.lef
 	$(or $(wildcard $(TOP_COMPARE_VIEWS)/ede_compare.lef),$(TOP_FLOORPLAN_DIR)/ede_compare.lef))
 TOP_PARTITION_LIBS_SS = $(wildcard $(TOP_GROUP_VIEWS)/ede_group_SS.lib $(TOP_COMPARE_VIEWS)/ede_compare_SS.lib)
 TOP_PARTITION_LIBS_FF = $(wildcard $(TOP_GROUP_VIEWS)/ede_group_FF.lib $(TOP_COMPARE_VIEWS)/ede_compare_FF.lib)
+TOP_PARTITION_GDS = $(wildcard $(TOP_PARTITION_BUILD)/ede_group/final/ede_group.gds \
+	$(TOP_PARTITION_BUILD)/ede_compare/final/ede_compare.gds)
 
 TOP_FLOORPLAN_FILES = $(addprefix $(TOP_FLOORPLAN_DIR)/,floorplan.mk sites.tcl pins.tcl floorplan.json)
 TOP_KEEP_NETLIST = -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
@@ -45,9 +47,10 @@ TOP_LAYOUT = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
 	TOP_FLOORPLAN_DIR=$(TOP_FLOORPLAN_DIR) TOP_ROOT=$(CURDIR) \
 	TOP_PARTITION_LEFS="$(TOP_GROUP_LEF) $(TOP_COMPARE_LEF)" \
 	TOP_PARTITION_LIBS_SS="$(TOP_PARTITION_LIBS_SS)" TOP_PARTITION_LIBS_FF="$(TOP_PARTITION_LIBS_FF)" \
+	TOP_PARTITION_GDS="$(TOP_PARTITION_GDS)" \
 	DONT_USE_CELLS="$(DONT_USE)" FLOW_FREE_TEST_PINS=1 $(LAYOUT_VARS)
 
-.PHONY: top-synth top-plan top-floorplan top-place top-cts top-grt top-def top-cuts top-image top-pins
+.PHONY: top-synth top-plan top-floorplan top-place top-cts top-grt top-route top-finish top-def top-cuts top-image top-pins
 
 # Constraints: the shared part, then the mode
 $(TOP_DIR)/%.sdc: constraints/ede_top/common.sdc constraints/ede_top/%.sdc
@@ -90,6 +93,15 @@ top-cts: top-place
 
 top-grt: top-cts
 	$(TOP_LAYOUT) $(TOP_KEEP_NETLIST) grt
+
+top-route: top-cts
+	$(TOP_LAYOUT) $(TOP_KEEP_NETLIST) route
+
+# Fill, final report with its DEF, and the GDS with the partitions merged in.
+# Sign-off takes the top from here.
+top-finish: top-route
+	test -n "$(TOP_PARTITION_GDS)" || (echo "the partitions have no final GDS yet"; exit 1)
+	$(TOP_LAYOUT) $(TOP_KEEP_NETLIST) finish
 
 # Placed DEF, for the early sign-off run and the pin comparison
 TOP_PLACED_DEF = $(TOP_RESULTS)/3_place.def
