@@ -90,6 +90,15 @@ standard-cell area of the placed level without fill, or the die where noted.
      - 0
      - 0
      - die 15,340 um2; IR 0.44%
+   * - R10 X6 (``r10-top-to-gds.rst``)
+     - ede_top
+     - routed, GDS, whole sign-off (IR fails)
+     - +16.1 (sign-off)
+     - 0
+     - +6.7 (sign-off)
+     - 859 gcell edges, none in the strip cuts
+     - 0 (router); sign-off drc not finished
+     - die 802.9 x 196.0 um; IR 2.96%
    * - R08 B4 (``r08-top-with-views.rst``)
      - ede_top, partition views
      - global route

@@ -11,35 +11,36 @@ comparing one 128-bit word per 941 ps core cycle.
 
 ![Placement of the top](doc/images/ede_top_placed.png)
 
-*The top's trial placement (run R06 T3): the west column and north strip hold
-the replay buses, the south strip the capture FIFO pairs and mismatch buses;
-G0 to G3 and the compare partition form the partition row.*
+*The top after global route (run R10 X6): the west column and north strip
+hold the replay buses, the south strip the capture FIFO pairs and mismatch
+buses; G0 to G3 and the compare partition form the partition row.*
 
 **Status: not signed off.** The compare partition passes its whole sign-off
 run (SIGNOFF PASS). The channel group's run passes every check but mutants
-(SIGNOFF OPEN: 24 of 30 caught, 26 needed). The top is routed and its first
-whole run is in progress; see `runs/`. The open items stand in
-`signoff/pending`.
+(SIGNOFF OPEN: 24 of 30 caught, 26 needed). The top is routed to a merged GDS
+and meets timing at sign-off, but its static IR drop of 2.96% is over its 1.5%
+share, and its DRC, mutant and levels checks had not finished in that run
+(R10). The open items stand in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 941 ps (1.0625 GHz) at SS, 28 ps setup uncertainty, 5% OCV | sign-off setup slack: group +53.6 ps, compare +78.1 ps | R09 |
-| Capture clock | 1111 ps (900 MHz) | met at the top's global route | R08 |
-| Hold at FF | met, 8 ps uncertainty | sign-off hold slack: group +5.3 ps, compare +8.8 ps | R09 |
+| Core clock | 941 ps (1.0625 GHz) at SS, 28 ps setup uncertainty, 5% OCV | sign-off setup slack: group +53.6 ps, compare +78.1 ps, top +16.1 ps | R09, R10 |
+| Capture clock | 1111 ps (900 MHz) | met at the top's sign-off (slack check 48 of 48) | R10 |
+| Hold at FF | met, 8 ps uncertainty | sign-off hold slack: group +5.3 ps, compare +8.8 ps, top +6.7 ps | R09, R10 |
 | Word rate | one word per cycle per group (`bench_words_per_kcycle` at least 1000) | 1000 | R03 |
 | Parity bound | 160 core cycles from a codeword's first user word | asserted in every bench run, no failure; 153 cycles worst by budget at R = 12 | R02, R03 |
 | FIFO overflow in the sustained run | none | none | R03 |
-| Cells | about 119,000 placed: 22,000 per group, 19,000 compare, 12,000 top | 28,120 per group, 24,246 compare, 19,017 top at placement (155,743); 184,403 after clock trees and hold repair | R07, R08 |
+| Cells | about 119,000 placed: 22,000 per group, 19,000 compare, 12,000 top | 28,120 per group, 24,246 compare, 19,293 top at placement (156,019); about 185,800 in the final layouts with clock trees and hold and repair buffers | R07, R10 |
 | SRAM macros | 30 | 30 | R08 |
 | Utilization | 48% groups, 47% compare | 48.2%, 47.3% | R07 |
-| Channels between partitions | at most 10 um | 8.2 um | R08 |
+| Channels between partitions | at most 10 um | 8.2 um | R10 |
 | Outline | about 4 times as wide as tall | 802.9 x 196.0 um, 4.1 | R08 |
 | Scan chains | at most 400 flops, one clock domain each | group 320, compare 332, top 318 | R07, R08 |
 | SLVT share | at most 32% | 0% at every level | R07, R08 |
 | Routing layers | M6 in partitions, M7 at the top | as set; group routing check passed with M6 | R07 |
-| Static IR drop | 3% per rail, 1.5% per level | group 0.51%, compare 0.44% (sign-off) | R09 |
+| Static IR drop | 3% per rail, 1.5% per level | group 0.51%, compare 0.44%, top 2.96% (misses its share) | R09, R10 |
 | Mutants | 26 of 30, 14 of 20 | top 24 of 30 and 20 of 20; group 24 of 30 and 19 of 20; compare passed | R04, R09 |
 | Coverage | 90% of lines and branches | 97.4% lines, 95.9% branches | sign-off coverage check |
 
