@@ -85,7 +85,7 @@ First review
    * - DR-12
      - With ready registered on both sides, up to four beats were in flight when res_ready fell.
      - minor
-     - A skid buffer as deep as the round trip.
+     - A skid buffer as deep as the round trip. ``res_ready`` reaches only the select of the output registers' next value, so the round trip is one cycle and a one-record skid serves.
      - ``stall``
    * - DR-13
      - Bin 0 wrapped after about 690 s at full rate.

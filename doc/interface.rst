@@ -168,7 +168,11 @@ Scan chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 95
 lie in the groups (24 each, group G owns chains 24G to 24G+23), chains 96 to 115
 in the compare partition, chains 116 to 127 in the top's core domain and
 chains 128 to 131 in its capture domain. No chain holds more than 400 flops and
-no chain crosses a clock domain.
+no chain crosses a clock domain. Every scan flop inverts (ASAP7's scan flop
+has only an inverted output), so the bit in flop i of a chain, counted from 0
+at ``scan_in``, is the bit shifted in XOR (i mod 2), and a bit reaches
+``scan_out`` after L shift cycles, inverted when the chain's length L is odd.
+The synchronizer flops are not scanned.
 
 The code
 --------
@@ -400,7 +404,10 @@ Results stream
 
 ``res_valid`` and ``res_ready`` form a valid/ready handshake on ``clk_core``: a
 record is transferred in each cycle in which both are 1, and ``res_data`` holds
-steady while ``res_valid`` is 1 and ``res_ready`` is 0. Every record is 64 bits:
+steady while ``res_valid`` is 1 and ``res_ready`` is 0. ``res_valid`` is never
+withdrawn before the transfer, and while ``res_ready`` stays 1 and records are
+waiting, one record leaves in every cycle, also in the cycle right after a
+stall. Every record is 64 bits:
 
 .. list-table::
    :header-rows: 1
