@@ -53,7 +53,10 @@ synchronizer behind ``ede_sync``. The macros' behavioral models in ``models/``
 are our own, since the kit ships stubs or models with other ports for some of
 them.
 
-Every partition port is registered on both sides. The top adds pipeline
+Every partition port is registered on both sides, except the results
+stream, which runs straight between the compare partition and the top's east
+pins: there ``res_ready`` only selects the next value of the compare
+partition's output registers. The top adds pipeline
 stages on the long buses, the same number for every group so that all groups
 see the same latencies:
 
@@ -309,3 +312,9 @@ Every level is timed at SS (0.63 V, 100 C) for setup and at FF for hold, with
 setup uncertainty 28 ps, hold uncertainty 8 ps and 5% OCV. Macros have a
 single typical view and get a 10% derate. Cells are RVT and LVT, with SLVT
 only where repair needs it, for at most 32% of cells.
+
+At the top, the compare partition's clock pin is delayed by the tree until its
+registers meet the mean arrival of the top's own registers. Its insertion
+delay (about 220 ps) is shorter than a group's (about 260 ps), and without the
+delay ``res_ready``, whose budget counts from that mean arrival, missed by
+296 ps (``runs/r08-top-with-views.rst``, ``runs/r10-top-to-gds.rst``).
