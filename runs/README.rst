@@ -90,6 +90,15 @@ standard-cell area of the placed level without fill, or the die where noted.
      - 0
      - 0
      - die 15,340 um2; IR 0.44%
+   * - R11 A (``r11-top-ir-trial.rst``)
+     - ede_top, straps every 5.4 um
+     - routed
+     - -5.4 (sign-off)
+     -
+     - -3.3 (sign-off)
+     - 1,389 gcell edges
+     - 0 (router)
+     - IR 1.26%; not taken into the flow
    * - R10 X6 (``r10-top-to-gds.rst``)
      - ede_top
      - routed, GDS, whole sign-off (IR fails)
