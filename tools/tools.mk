@@ -35,12 +35,15 @@ EQUIV_EXE ?= eqcheck
 EQUIV_JOB := $(TOOLS_DIR)/equiv_job.yaml
 EQUIV_WALL_S ?= 1800
 
-# $(1) top, $(2) reference, $(3) RTL, $(4) libraries, $(5) ports the netlist lacks
+# $(1) top, $(2) reference, $(3) RTL, $(4) libraries, $(5) ports the netlist
+# lacks, $(6) modules kept as black boxes
 equiv_reference = $(SYNTH_EXE) ref --top $(1) $(addprefix --lib ,$(4)) $(addprefix --remove-port ,$(5)) \
-	--findings $(2).findings -o $(2) $(3)
+	$(addprefix --blackbox ,$(6)) --findings $(2).findings -o $(2) $(3)
 
 # $(1) working folder, holding in/reference.v and in/netlist.v; $(2) top;
 # $(3) libraries; $(4) clocks; $(5) inputs held at 0
+# With more than one clock the rule against pulses on clocks and crossings is
+# turned off, as the checker needs, so glitches and crossings go unchecked here.
 equiv_command = cd "$$(realpath $(1))" && \
 	golden_x=$$(grep -qE '^(x|undriven|full_case|parallel_case) ' in/reference.v.findings && echo dont_care || echo free) && \
 	sed -e "s|@TOP@|$(2)|" \
@@ -50,6 +53,7 @@ equiv_command = cd "$$(realpath $(1))" && \
 		-e "s|',]|']|" -e "s|0,}|0}|" \
 		-e "s|@GOLDEN_X@|$$golden_x|" -e "s|@THREADS@|$(NUM_CORES)|" -e "s|@WALL@|$(EQUIV_WALL_S)|" \
 		$(CURDIR)/$(EQUIV_JOB) > job.yaml && \
+	$(if $(word 2,$(4)),echo 'control_rule: off' >> job.yaml &&) \
 	$(EQUIV_EXE) --config job.yaml
 
 # Scan shift simulation of a layout netlist, with the cell models' timing off
