@@ -9,6 +9,7 @@
 #   make check_floorplan LEVEL=...   placed design against the floorplan targets
 #   make image LEVEL=...             picture of the placed design
 #   make views LEVEL=...             abstract LEF and timing views for the top
+#   make signoff                     every level to GDS, then sign-off and the own checks
 
 LEVEL ?= ede_group
 LEVELS := ede_group ede_compare
@@ -52,6 +53,9 @@ include flow/ede_top/top.mk
 include flow/ci.mk
 include flow/scan.mk
 include flow/targets.mk
+include flow/sta.mk
+include flow/equiv.mk
+include flow/signoff.mk
 
 RTL := $(RTL_DIR)/ede_pkg.sv $(filter-out %/ede_pkg.sv,$(wildcard $(RTL_DIR)/*.sv))
 CONSTRAINTS := constraints/$(LEVEL)
