@@ -32,7 +32,7 @@ ci:
 
 # Sign-off's checks of the sources. A miss that stands in the pending list
 # still ends in exit 0.
-CI_SIGNOFF_CHECKS := lock,design,bench,mutants
+CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 
 ci-signoff:
 	signoff run signoff/ede_top.toml -j $(CI_CORES) --only $(CI_SIGNOFF_CHECKS) --out $(CI_DIR)/signoff

@@ -67,10 +67,48 @@ foreach partition $partitions {
   }
 }
 
-# Constraints of the mode, with the clock tree built
+# Constraints of the mode, with the clock tree built. The port budgets count
+# from the mean clock arrival of the top's own registers, as in the top's
+# sign-off, where the partitions are timing models: while the SDC is read,
+# the register list leaves out every register inside a partition copy.
+set ::partition_paths [lmap partition $partitions { get_full_name $partition }]
+proc top_registers {command args} {
+  lmap object [$command {*}$args] {
+    set name [get_full_name $object]
+    set inside 0
+    foreach path $::partition_paths {
+      if {[string first "$path/" $name] == 0} {
+        set inside 1
+        break
+      }
+    }
+    if {$inside} continue
+    set object
+  }
+}
+foreach command {::sta::all_registers ::all_registers} {
+  rename $command ${command}_flat
+  interp alias {} $command {} top_registers ${command}_flat
+}
 set ::clock_tree_built 1
 foreach sdc $::env(STA_SDC) {
   read_sdc $sdc
+}
+foreach command {::sta::all_registers ::all_registers} {
+  interp alias {} $command {}
+  rename ${command}_flat $command
+}
+set written [file rootname $::env(STA_ROW)].sdc
+write_sdc $written
+set references {}
+foreach line [split [read [set file [open $written]]] \n] {
+  if {[regexp -- {-clock \[get_clocks \{(\w+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+    dict set references $clock $pin
+  }
+}
+close $file
+dict for {clock pin} $references {
+  puts "port budget reference of $clock: $pin"
 }
 set_propagated_clock [all_clocks]
 

@@ -50,30 +50,40 @@ while {[late_clock_arrival $compare_clock] < $target - 10 && $added < 16} {
 puts [format "compare clock pin: %d delay buffers, arrival %.1f ps for %.1f ps (mean register arrival less %.1f ps inside)" \
   $added [late_clock_arrival $compare_clock] $target $compare_insertion]
 
-# Ports straight into the compare partition. Its model asks about 75 ps of
-# hold at these pins at the fast corner, and the routed res_ready came out
-# 22 ps worse than on the trial route, so these pins are padded to 40 ps
-# before the general repair, which holds 10. The padding is kept out of the
-# repair's reach, since it removes buffers that setup alone does not need.
-set hold_margin 40
-set padded 0
-foreach pin [get_pins {u_compare/res_ready u_compare/scan_in[*]}] {
-  set name [get_full_name $pin]
-  set box [[[ord::get_db_block] findITerm $name] getBBox]
-  set at [list [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}]]
-  for {set count 0} {[get_property $pin slack_min] < $hold_margin && $count < 4} {incr count} {
-    global_route -start_incremental
-    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location $at \
-      -buffer_name compare_input_hold -net_name compare_input_hold]
-    detailed_placement
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-    set_dont_touch [get_cells [expr {[catch {$buffer getName} buffer_name] ? [get_full_name $buffer] : $buffer_name}]]
-    set pin [get_pins $name]
-    incr padded
+# Ports straight into a partition. The compare partition's model asks about
+# 75 ps of hold at res_ready and its scan inputs at the fast corner, and the
+# routed res_ready came out 22 ps worse than on the trial route, so these pins
+# are padded to 40 ps before the general repair, which holds 10. The groups'
+# scan inputs came out 10.5 ps worse at sign-off than in the flow (scan_in[26]
+# missed by 0.6 ps), so they are padded to 25 ps. The padding is kept out of
+# the repair's reach, since it removes buffers that setup alone does not need.
+proc pad_hold {pins hold_margin} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set padded 0
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    set box [[$block findITerm $name] getBBox]
+    set at [list [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}]]
+    for {set count 0} {[get_property $pin slack_min] < $hold_margin && $count < 4} {incr count} {
+      global_route -start_incremental
+      set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location $at \
+        -buffer_name partition_input_hold -net_name partition_input_hold]
+      detailed_placement
+      global_route -end_incremental
+      estimate_parasitics -global_routing
+      set_dont_touch [get_cells [expr {[catch {$buffer getName} buffer_name] ? [get_full_name $buffer] : $buffer_name}]]
+      set pin [get_pins $name]
+      incr padded
+    }
   }
+  return $padded
 }
+
+set padded [pad_hold [get_pins {u_compare/res_ready u_compare/scan_in[*]}] 40]
 puts "compare inputs: $padded hold buffers"
+set padded [pad_hold [get_pins {g_group*/scan_in[*]}] 25]
+puts "group scan inputs: $padded hold buffers"
 
 repair_timing_helper
 detailed_placement

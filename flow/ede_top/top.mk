@@ -82,19 +82,47 @@ top-plan: $(TOP_FLOORPLAN_FILES)
 $(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) $(TOP_DIR)/func.sdc $(TOP_FLOORPLAN_FILES)
 	$(TOP_LAYOUT) clean_synth synth
 
+# A stage is redone when the content of its settings or hooks changes: the
+# stamp holds their checksum, and a new one removes that stage's results and
+# every later one, which the flow then builds again.
+TOP_STAGE_INPUTS_floorplan = flow/ede_top/config.mk flow/ede_top/macro_place.tcl flow/ede_top/scan_swap.tcl \
+	flow/ede_top/pdn.tcl $(TOP_FLOORPLAN_FILES)
+TOP_STAGE_INPUTS_place = flow/ede_top/scan_stitch.tcl
+TOP_STAGE_INPUTS_cts = flow/ede_top/post_cts.tcl
+TOP_STAGE_INPUTS_route = flow/ede_top/post_global_route.tcl flow/ede_top/eco.tcl
+TOP_STAGE_RESULTS_floorplan = 2_* 3_* 4_* 5_* 6_*
+TOP_STAGE_RESULTS_place = 3_* 4_* 5_* 6_*
+TOP_STAGE_RESULTS_cts = 4_* 5_* 6_*
+TOP_STAGE_RESULTS_route = 5_* 6_*
+
+define top_stage_guard
+@mkdir -p $(TOP_RESULTS)
+@sum=$$(cat $(TOP_STAGE_INPUTS_$(1)) | sha1sum | cut -c1-40); \
+if [ "$$sum" != "$$(cat $(TOP_RESULTS)/$(1).stamp 2>/dev/null)" ]; then \
+	echo "$(1): settings changed, its results are built again"; \
+	cd $(TOP_RESULTS) && rm -f $(TOP_STAGE_RESULTS_$(1)); \
+	echo $$sum > $(TOP_RESULTS)/$(1).stamp; \
+fi
+endef
+
 top-floorplan: $(TOP_RESULTS)/1_synth.odb
+	$(call top_stage_guard,floorplan)
 	$(TOP_LAYOUT) $(TOP_KEEP_NETLIST) floorplan
 
 top-place: top-floorplan
+	$(call top_stage_guard,place)
 	$(TOP_LAYOUT) $(TOP_KEEP_NETLIST) place
 
 top-cts: top-place
+	$(call top_stage_guard,cts)
 	$(TOP_LAYOUT) $(TOP_KEEP_NETLIST) cts
 
 top-grt: top-cts
+	$(call top_stage_guard,route)
 	$(TOP_LAYOUT) $(TOP_KEEP_NETLIST) grt
 
 top-route: top-cts
+	$(call top_stage_guard,route)
 	$(TOP_LAYOUT) $(TOP_KEEP_NETLIST) route
 
 # Fill, final report with its DEF, and the GDS with the partitions merged in.
