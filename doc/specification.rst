@@ -268,15 +268,15 @@ partition, so every east-west bus runs in a strip on M4 (48 nm pitch) and M6
      - 3 x 132 mismatch: 396
      - M4 above the FIFOs 135, M6 364: 499
 
-At the top's global route the north cut used 36% of M2, 44% of M4 and 39% of
-M6's free tracks, and the south cut 71%, 74% and 45%, with no overflow in
-either (``runs/r08-top-with-views.rst``).
+At the routed top's global route the north cut used 38% of M2, 45% of M4 and
+41% of M6's free tracks, and the south cut 59%, 66% and 44%, with no overflow
+in either (``runs/r12-top-grid-and-eco.rst``, run D).
 
 The outline comes from the partitions. Their areas at 48% and 47% are fixed
 by their cells and macros, so the partition row's height sets the aspect
 ratio. With a west column of 20.3 um, five channels of 8.2 um and strips of
 38.9 and 27.5 um, a row of 129.6 um (480 rows of 0.27 um) gives a die of
-802.9 x 196.0 um, 4.1 times as wide as tall; a row of 112 um gave 5.2
+805.5 x 196.0 um, 4.1 times as wide as tall; a row of 112 um gave 5.2
 (``runs/r06-top-trial.rst``). Each link's 132 west pins are packed at the north
 end of the west edge, next to the north strip, since with pins spread over
 the whole edge half of the replay buses took the south strip.
@@ -291,7 +291,7 @@ near the capture and mismatch pins.
 
 The late change takes a full-height strip off the east edge, sized so that the
 compare partition rises from 47% to 56%, so its width shrinks by 16%, from
-117.5 to 98.7 um, and the die to 784.1 x 196.0 um. No north
+118.4 to 98.9 um, and the die from 805.5 x 196.0 um to 786.1 x 196.0 um. No north
 or south pin of the top lies above or below the compare partition, every pin
 is placed at fixed coordinates, and the floorplan scripts take the east edge
 as a parameter.
@@ -304,6 +304,14 @@ top's grid reaches M7 and joins the partitions on M7 in a macro grid. The
 static IR limit of 3% per rail is shared as 1.5% within a partition and 1.5%
 from the top's pins to the partition pins, since the two drops add. Macros
 count 1.5 mW each (single port) and 2.0 mW (the two-clock FIFOs).
+
+In the top's strips, M5 pairs run every 5.4 um and M6 pairs every 10.8 um,
+because the strips' buses need M6. One more M6 pair runs along the partition
+row's north edge, since the rows just above it otherwise hang on 7 um of M5.
+Each capture FIFO gets 0.6 um M5 straps and an M7 pair right over it, placed
+from the FIFOs' positions, because the register files draw about 5.5 mW each
+in their Liberty view and no regular M7 pair crossed them. The routed top
+drops 1.13% on VDD and 1.06% on VSS (``runs/r12-top-grid-and-eco.rst``, run D).
 
 Timing
 ------
@@ -318,3 +326,13 @@ registers meet the mean arrival of the top's own registers. Its insertion
 delay (about 220 ps) is shorter than a group's (about 260 ps), and without the
 delay ``res_ready``, whose budget counts from that mean arrival, missed by
 296 ps (``runs/r08-top-with-views.rst``, ``runs/r10-top-to-gds.rst``).
+
+Port budgets count from the mean clock arrival of the top's own registers.
+In the top's sign-off the partitions are timing models, so their registers
+are not in that mean. Flat timing of the top (``make flat_timing``) leaves
+them out of it too. Counted with them, the mean lay 17 ps later at SS in run
+R12 B, and a west input then missed setup by 1.8 ps in flat timing.
+
+Hold at the partitions' scan inputs is padded after the clock tree and
+mended on the routed database by the ECO step, which times the extracted
+layout against budgets taken again from the routed clock arrivals.

@@ -8,7 +8,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Standard cells. M6 gets one pair of straps every 10.8 um only, because the
 # strips' buses run on M6, and M5 a pair every 5.4 um. The rows just above the
 # partition row hung on 7 um of M5 below the nearest M6 pair, so one more pair
-# runs along the row's north edge.
+# runs along the row's north edge. It stands 1 um above the edge: at 0.3 um
+# the M5 straps reached down to 0.16 um from it, and their ends broke the M5
+# line-end and corner spacing to the wires into the partitions' north pins.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 foreach inst [$block getInsts] {
@@ -16,7 +18,7 @@ foreach inst [$block getInsts] {
     set row_top [[$inst getBBox] yMax]
   }
 }
-set north_offset [expr {($row_top - [$core yMin]) / 1000.0 + 0.3}]
+set north_offset [expr {($row_top - [$core yMin]) / 1000.0 + 1.0}]
 set core_height [expr {[$core dy] / 1000.0}]
 
 # Capture FIFO columns. Each register file draws about 5.5 mW and stood
