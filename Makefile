@@ -19,8 +19,15 @@ TOOLS_DIR := tools
 FLOW_DIR := $(CURDIR)/flow
 PYTHON ?= python3
 
-PARTITIONS ?= flow/partitions.json
-LEVEL_DIR := $(abspath $(BUILD_DIR))/$(LEVEL)
+# Revisions: the base outline, and the shrunk one of the late change, in
+# which the compare partition gives a strip of its east side away. Both lay
+# out the same netlists, and the channel group keeps its base database.
+REVISION ?= base
+SHRUNK := $(filter shrunk,$(REVISION))
+PARTITIONS ?= $(if $(SHRUNK),flow/partitions_shrunk.json,flow/partitions.json)
+BASE_LEVEL_DIR := $(abspath $(BUILD_DIR))/$(LEVEL)
+LEVEL_DIR := $(BASE_LEVEL_DIR)$(if $(SHRUNK),_shrunk)
+BASE_SCAN_ORDER := $(BASE_LEVEL_DIR)/scan/base_order.txt
 RESULTS := $(LEVEL_DIR)/results
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
@@ -60,7 +67,7 @@ include flow/signoff.mk
 RTL := $(RTL_DIR)/ede_pkg.sv $(filter-out %/ede_pkg.sv,$(wildcard $(RTL_DIR)/*.sv))
 CONSTRAINTS := constraints/$(LEVEL)
 
-.PHONY: all synth plan floorplan place cts global_route route check_floorplan image views finish partitions clean
+.PHONY: all synth plan floorplan place cts global_route route check_floorplan image final_image views finish partitions partitions_shrunk clean
 all: place
 
 # Constraints of a mode, read where they stand: the flow keeps a copy of the
@@ -69,12 +76,18 @@ $(LEVEL_DIR)/%.sdc: $(CONSTRAINTS)/common.sdc $(CONSTRAINTS)/%.sdc
 	mkdir -p $(@D)
 	echo "source $(CURDIR)/$(CONSTRAINTS)/$*.sdc" > $@
 
-# Synthesis
-NETLIST := $(LEVEL_DIR)/synth/$(LEVEL).v
-synth: $(NETLIST)
-$(NETLIST): $(RTL) $(LEVEL_DIR)/func.sdc $(SYNTH_SCRIPT)
+ifneq ($(BASE_LEVEL_DIR),$(LEVEL_DIR))
+$(BASE_LEVEL_DIR)/%.sdc: $(CONSTRAINTS)/common.sdc $(CONSTRAINTS)/%.sdc
 	mkdir -p $(@D)
-	$(call synth_command,$(LEVEL),$(@D),$(RTL),$(LEVEL_DIR)/func.sdc,$(CURDIR)/$(CONSTRAINTS)) > $(@D)/synth.log 2>&1 \
+	echo "source $(CURDIR)/$(CONSTRAINTS)/$*.sdc" > $@
+endif
+
+# Synthesis
+NETLIST := $(BASE_LEVEL_DIR)/synth/$(LEVEL).v
+synth: $(NETLIST)
+$(NETLIST): $(RTL) $(BASE_LEVEL_DIR)/func.sdc $(SYNTH_SCRIPT)
+	mkdir -p $(@D)
+	$(call synth_command,$(LEVEL),$(@D),$(RTL),$(BASE_LEVEL_DIR)/func.sdc,$(CURDIR)/$(CONSTRAINTS)) > $(@D)/synth.log 2>&1 \
 		|| (tail -20 $(@D)/synth.log; exit 1)
 	cat $(@D)/results.txt
 
@@ -84,6 +97,12 @@ $(LEVEL_DIR)/plan.tcl $(LEVEL_DIR)/plan.mk: $(PARTITIONS) flow/floorplan.py
 	mkdir -p $(@D)
 	$(PYTHON) flow/floorplan.py --from-json --json $(PARTITIONS) --level $(LEVEL) \
 		--tcl $(LEVEL_DIR)/plan.tcl --make $(LEVEL_DIR)/plan.mk
+
+# The shrunk revision's plan: the same sizes, the compare partition's east
+# edge moved in until it is at 56% instead of 47%
+partitions_shrunk:
+	$(PYTHON) flow/floorplan.py --sizes-from flow/partitions.json --compare-share 47/56 \
+		--json flow/partitions_shrunk.json
 
 # Sizes the partitions again from their latest synthesis
 partitions:
@@ -101,8 +120,19 @@ LAYOUT = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
 	DONT_USE_CELLS="$(DONT_USE)" FLOW_FREE_TEST_PINS=1 $(LAYOUT_VARS)
 KEEP_NETLIST = -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-$(RESULTS)/1_synth.odb: $(NETLIST) $(LEVEL_DIR)/func.sdc $(LEVEL_DIR)/plan.tcl
+$(RESULTS)/1_synth.odb: $(NETLIST) $(LEVEL_DIR)/func.sdc $(LEVEL_DIR)/plan.tcl $(if $(SHRUNK),$(BASE_SCAN_ORDER))
 	$(LAYOUT) clean_synth synth
+
+# The shrunk revision keeps the base layout's logic: its chains in the base
+# order, and no cones of logic built anew by the repair steps.
+ifneq ($(SHRUNK),)
+LAYOUT_VARS += SCAN_ORDER=$(BASE_SCAN_ORDER) SKIP_PIN_SWAP=1
+endif
+
+$(BASE_SCAN_ORDER): $(BASE_LEVEL_DIR)/results/3_place.odb scripts/scan_chains.tcl
+	mkdir -p $(@D)
+	SCAN_DESIGN=$< SCAN_LEFS= SCAN_NETLIST=$(@D)/base_order.v SCAN_CHAINS=$@ \
+		$(OPENROAD_EXE) -exit scripts/scan_chains.tcl > $(@D)/base_order.log 2>&1 || (tail -5 $(@D)/base_order.log; exit 1)
 
 floorplan: $(RESULTS)/1_synth.odb $(LEVEL_DIR)/plan.tcl
 	$(LAYOUT) $(KEEP_NETLIST) floorplan
@@ -163,6 +193,11 @@ $(VIEWS_DIR)/$(LEVEL).lef: $(VIEWS_DIR)/$(LEVEL)_TT.lib
 
 image: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen DEF_IN=$(PLACED_DEF) IMAGE_OUT=$(LEVEL_DIR)/placed.png \
+		LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" $(VIEWER_EXE) -exit flow/common/image.tcl
+
+# Picture of the routed level, for the documents
+final_image: $(RESULTS)/6_final.def
+	QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=0.5 DEF_IN=$< IMAGE_OUT=$(LEVEL_DIR)/final.png \
 		LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" $(VIEWER_EXE) -exit flow/common/image.tcl
 
 clean:

@@ -18,6 +18,7 @@ M4 tracks.
 """
 
 import argparse
+import fractions
 import json
 import math
 import pathlib
@@ -333,6 +334,10 @@ def main():
     parser.add_argument("--compare-east-edge", type=float,
                         help="east edge of the compare partition, where a revision sets it; default from utilization")
     parser.add_argument("--from-json", action="store_true", help="read the plan from --json instead of writing it")
+    parser.add_argument("--sizes-from", metavar="PLAN",
+                        help="size every level as this earlier plan did, for a revision of it")
+    parser.add_argument("--compare-share", type=fractions.Fraction,
+                        help="east edge of the compare partition as a share of its width in --sizes-from")
     args = parser.parse_args()
 
     if args.from_json:
@@ -342,6 +347,16 @@ def main():
         for item in args.synthesis:
             level, report = item.split("=", 1)
             levels[level]["cell_area_um2"], levels[level]["flops"] = read_synthesis(report)
+        if args.sizes_from:
+            earlier = json.loads(pathlib.Path(args.sizes_from).read_text())["levels"]
+            for level, settings in levels.items():
+                settings["cell_area_um2"] = earlier[level]["cell_area_um2"]
+                settings["flops"] = earlier[level]["flops"]
+            if args.compare_share:
+                width = earlier["ede_compare"]["die"][2]
+                args.compare_east_edge = snap(width * float(args.compare_share), WIDTH_STEP, rounding=math.floor)
+                levels["ede_compare"]["utilization"] = round(
+                    earlier["ede_compare"]["utilization_target"] / float(args.compare_share), 4)
         levels["ede_compare"]["east_edge"] = args.compare_east_edge
         for name, settings in levels.items():
             # Port buffers count into the area, so the pins are laid out once to count them.

@@ -1,5 +1,5 @@
-# Every level from its sources to GDS, then the sign-off command and the
-# project's own checks, outside CI:
+# Every level of both revisions from its sources to GDS, then the sign-off
+# command and the project's own checks, outside CI:
 #
 #   make signoff                    rebuild, then judge
 #   make signoff_checks             judge what build/ holds
@@ -11,6 +11,8 @@
 SIGNOFF_RUN_DIR = $(abspath $(BUILD_DIR))/signoff_run
 SIGNOFF_CORES ?= $(NUM_CORES)
 SIGNOFF_PARTITIONS := ede_group ede_compare
+SIGNOFF_CONFIGS := ede_group ede_compare ede_top ede_compare_shrunk ede_top_shrunk
+SHRUNK_BUILD = $(abspath $(BUILD_DIR))
 
 # One judged step: its log, its time and its verdict line
 define signoff_step
@@ -22,31 +24,51 @@ endef
 
 signoff_passed = tail -1 $(SIGNOFF_RUN_DIR)/$(1).log | grep -q "^SIGNOFF PASS"
 
+# The shrunk revision's own checks take its compare partition and top
+SHRUNK_STA = STA_DIR=$(SHRUNK_BUILD)/sta_shrunk STA_TOP_RESULTS=$(SHRUNK_BUILD)/ede_top/shrunk/results \
+	STA_COMPARE_RESULTS=$(SHRUNK_BUILD)/ede_compare_shrunk/results
+SHRUNK_EQUIV = EQUIV_FINAL_DIR=$(SHRUNK_BUILD)/equiv_shrunk EQUIV_LEVELS="ede_compare ede_top" \
+	EQUIV_ODB_ede_compare=$(SHRUNK_BUILD)/ede_compare_shrunk/results/6_final.odb \
+	EQUIV_ODB_ede_top=$(SHRUNK_BUILD)/ede_top/shrunk/results/6_final.odb
+SHRUNK_TARGETS = TARGETS_TOP_DEF=$(SHRUNK_BUILD)/ede_top/shrunk/results/6_final.def \
+	TARGETS_COMPARE_DEF=$(SHRUNK_BUILD)/ede_compare_shrunk/results/6_final.def PARTITIONS=flow/partitions_shrunk.json
+
 .PHONY: signoff signoff_build signoff_checks
 
 signoff: signoff_build
 	$(MAKE) --no-print-directory signoff_checks
 
-# Partitions to GDS and their views, then the top on those views
+# Partitions to GDS and their views, then the top on those views; the shrunk
+# revision redoes the compare partition and the top from the same netlists.
 signoff_build:
 	for level in $(SIGNOFF_PARTITIONS); do \
-		$(MAKE) --no-print-directory synth floorplan place finish views LEVEL=$$level || exit 1; \
+		$(MAKE) --no-print-directory synth floorplan place finish views check_floorplan LEVEL=$$level || exit 1; \
 	done
-	$(MAKE) --no-print-directory top-finish
+	$(MAKE) --no-print-directory top-finish top-def
+	$(MAKE) --no-print-directory floorplan place finish views LEVEL=ede_compare REVISION=shrunk
+	$(MAKE) --no-print-directory top-finish top-def TOP_REVISION=shrunk
 
-# The partitions' runs come first: the top's levels check reads their reports.
+# The partitions' runs come first: a top's levels check reads their reports.
 signoff_checks:
 	@rm -rf $(SIGNOFF_RUN_DIR)
 	@mkdir -p $(SIGNOFF_RUN_DIR)
 	@failed=""; \
-	$(foreach level,$(SIGNOFF_PARTITIONS) ede_top, \
-		$(call signoff_step,signoff_$(level),signoff run signoff/$(level).toml -j $(SIGNOFF_CORES) --record,$(call signoff_passed,signoff_$(level)))) \
+	$(foreach config,$(SIGNOFF_CONFIGS), \
+		$(call signoff_step,signoff_$(config),signoff run signoff/$(config).toml -j $(SIGNOFF_CORES) --record,$(call signoff_passed,signoff_$(config)))) \
 	$(foreach level,$(SIGNOFF_PARTITIONS), \
+		$(call signoff_step,floorplan_$(level),$(MAKE) --no-print-directory check_floorplan LEVEL=$(level),true) \
 		$(call signoff_step,scan_sim_$(level),$(MAKE) --no-print-directory scan_sim LEVEL=$(level),true)) \
+	$(call signoff_step,floorplan_ede_compare_shrunk,$(MAKE) --no-print-directory check_floorplan LEVEL=ede_compare REVISION=shrunk,true) \
+	$(call signoff_step,scan_sim_ede_compare_shrunk,$(MAKE) --no-print-directory scan_sim LEVEL=ede_compare REVISION=shrunk,true) \
 	$(call signoff_step,xcheck,$(MAKE) --no-print-directory xcheck,true) \
 	$(call signoff_step,check_targets,$(MAKE) --no-print-directory check_targets,true) \
+	$(call signoff_step,check_targets_shrunk,$(MAKE) --no-print-directory check_targets $(SHRUNK_TARGETS),true) \
+	$(call signoff_step,top_pins,$(MAKE) --no-print-directory top-pins,true) \
 	$(call signoff_step,flat_timing,$(MAKE) --no-print-directory flat_timing,true) \
+	$(call signoff_step,flat_timing_shrunk,$(MAKE) --no-print-directory flat_timing $(SHRUNK_STA),true) \
 	$(call signoff_step,clock_report,$(MAKE) --no-print-directory clock_report,true) \
+	$(call signoff_step,clock_report_shrunk,$(MAKE) --no-print-directory clock_report $(SHRUNK_STA),true) \
 	$(call signoff_step,equiv_final,$(MAKE) --no-print-directory equiv_final,true) \
+	$(call signoff_step,equiv_final_shrunk,$(MAKE) --no-print-directory equiv_final $(SHRUNK_EQUIV),true) \
 	if [ -n "$$failed" ]; then echo "not signed off:$$failed"; exit 1; fi; \
-	echo "signed off: every level SIGNOFF PASS, every own check passed"
+	echo "signed off: every level of both revisions SIGNOFF PASS, every own check passed"

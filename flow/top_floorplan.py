@@ -2,7 +2,6 @@
 """Floorplan of ede_top: outline, strips, partition and FIFO sites, pin coordinates."""
 
 import argparse
-import fractions
 import json
 import math
 import pathlib
@@ -109,21 +108,6 @@ class Partition:
         self.height = round(y1 - y0, 4)
         self.core = view["core"]
         self.pins = {pin["name"]: pin for pin in view["pins"]}
-
-    def narrowed(self, scale):
-        """Planned view of the partition at a share of its width: east pins move with
-        the edge and keep their heights, the other pins stay."""
-        view = {"die": [0.0, 0.0, snap(self.width * scale, 4 * SITE_WIDTH, up=True), self.height],
-                "core": [self.core[0], self.core[1], 0.0, self.core[3]], "pins": []}
-        view["core"][2] = view["die"][2]
-        for pin in self.pins.values():
-            pin = dict(pin)
-            if pin["side"] == "E":
-                pin["x"] = view["die"][2]
-            elif float(pin["x"]) > view["die"][2] - 0.2:
-                sys.exit(f"{self.name} pin {pin['name']} lies beyond the narrowed east edge")
-            view["pins"].append(pin)
-        return Partition(self.name, view)
 
     def pin_x(self, name):
         return float(self.pins[name]["x"])
@@ -360,16 +344,12 @@ def main():
     parser.add_argument("--partitions", required=True, help="outlines and pins of the partitions (JSON)")
     parser.add_argument("--out", required=True, help="folder for the generated files")
     parser.add_argument("--east-edge", type=float, help="x of the east edge in um (default: compare partition + margin)")
-    parser.add_argument("--compare-scale", type=fractions.Fraction,
-                        help="share of its width that the compare partition keeps, e.g. 47/56")
     parser.add_argument("--abstracts", action="store_true", help="also write LEF abstracts of the partitions")
     args = parser.parse_args()
 
     views = json.loads(pathlib.Path(args.partitions).read_text())["levels"]
     group = Partition("ede_group", views["ede_group"])
     compare = Partition("ede_compare", views["ede_compare"])
-    if args.compare_scale:
-        compare = compare.narrowed(float(args.compare_scale))
     plan = Floorplan(group, compare, args.east_edge)
 
     out = pathlib.Path(args.out)

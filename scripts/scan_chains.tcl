@@ -51,6 +51,8 @@ proc chain_loads {net parity} {
       set pin [[$iterm getMTerm] getName]
       if {[string match SDF* $cell] && $pin eq "SI"} {
         lappend found [list pin $iterm $parity]
+      } elseif {[$master isBlock] && [string match scan_in* $pin]} {
+        lappend found [list partition $iterm $parity]
       } elseif {[regexp {^(BUF|HB|INV)} $cell -> kind]} {
         foreach output [[$iterm getInst] getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -95,6 +97,7 @@ proc clock_root {net} {
 set chain_file [open $::env(SCAN_CHAINS) w]
 set errors 0
 set broken_flops 0
+set partition_chains 0
 set total 0
 set longest 0
 for {set chain 0} {[set input [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {incr chain} {
@@ -110,6 +113,10 @@ for {set chain 0} {[set input [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"}
       break
     }
     lassign [lindex $loads 0] kind load parity
+    if {$kind eq "partition"} {
+      set ending "partition"
+      break
+    }
     if {$kind eq "port"} {
       if {[$load getName] ne "scan_out\[$chain\]"} {
         set ending "ends on [$load getName]"
@@ -139,6 +146,13 @@ for {set chain 0} {[set input [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"}
   if {$ending eq "" && [llength $clocks] != 1} {
     set ending "runs on clocks [join $clocks {, }]"
   }
+  # A chain that enters a partition at once belongs to that level, whose own
+  # list and shift test cover it.
+  if {$ending eq "partition" && [llength $flops] == 0} {
+    puts $chain_file "chain $chain partition [[$load getInst] getName]/[[$load getMTerm] getName]"
+    incr partition_chains
+    continue
+  }
   if {$ending ne ""} {
     puts "scan chain $chain: $ending"
     puts $chain_file "chain $chain broken $ending"
@@ -165,7 +179,7 @@ foreach inst [$block getInsts] {
     incr flop_count
   }
 }
-puts "scan: $chain chains, $total of $flop_count flops, the longest $longest"
+puts "scan: $chain chains ($partition_chains into partitions), $total of $flop_count flops, the longest $longest"
 set outside [expr {$flop_count - $total - $broken_flops}]
 if {$chain == 0 || $errors || $outside} {
   error "scan chains: $errors broken, $outside flops in no chain"

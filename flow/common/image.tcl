@@ -8,4 +8,8 @@ set hidden {}
 foreach control {Nets/Power Nets/Ground Layers/M1 Layers/M2 Layers/M6} {
   lappend hidden -display_option [list $control false]
 }
-save_image -resolution 0.1 {*}$hidden $::env(IMAGE_OUT)
+set resolution 0.1
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+  set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution {*}$hidden $::env(IMAGE_OUT)

@@ -2,6 +2,7 @@
 # cut into one column of the partition per chain, west to east, and each
 # column is walked south along its west half and back north along its east
 # half, since both ends of every chain are pins on the north edge.
+source [file join [file dirname [info script]] scan_order.tcl]
 set block [ord::get_db_block]
 
 set flops {}
@@ -43,6 +44,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set order [concat \
     [lsort -real -decreasing -index 2 [lrange $column 0 [expr {$half - 1}]]] \
     [lsort -real -increasing -index 2 [lrange $column $half end]]]
+  set kept [kept_chain_order $block $chain]
+  if {[llength $kept]} {
+    set order $kept
+  }
 
   set previous [port_net $block "scan_in\[$chain\]"]
   foreach entry $order {

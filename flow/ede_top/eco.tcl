@@ -18,7 +18,13 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Margins cover the difference between this extraction and sign-off's.
-repair_routed_timing -setup_margin 5 -hold_margin 5 -extract_args [list -ext_model_file $rules]
+# A revision that keeps its base's logic rebuilds no cones here either.
+set repair_args {}
+if {[info exists ::env(SKIP_PIN_SWAP)] && $::env(SKIP_PIN_SWAP)} {
+  set repair_args -skip_pin_swap
+}
+repair_routed_timing -setup_margin 5 -hold_margin 5 -extract_args [list -ext_model_file $rules] \
+  -repair_args $repair_args
 
 extract_parasitics -ext_model_file $rules
 puts "eco: after"

@@ -7,4 +7,8 @@ set hidden {}
 foreach control {Nets/Signal Nets/Power Nets/Ground Nets/Clock} {
   lappend hidden -display_option [list $control false]
 }
-save_image -resolution 0.2 {*}$hidden $::env(IMAGE_OUT)
+set resolution 0.2
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+  set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution {*}$hidden $::env(IMAGE_OUT)

@@ -5,6 +5,7 @@
 # west half and back north along its east half, since both ends of every
 # chain are pins on the north edge.
 source $::env(TOP_SITES_TCL)
+source [file join [file dirname [info script]] .. common scan_order.tcl]
 set block [ord::get_db_block]
 set max_chain_length 400
 
@@ -69,6 +70,10 @@ proc stitch {block flops first chains limit} {
     set order [concat \
       [lsort -real -decreasing -index 2 [lrange $column 0 [expr {$half - 1}]]] \
       [lsort -real -increasing -index 2 [lrange $column $half end]]]
+    set kept [kept_chain_order $block $chain]
+    if {[llength $kept]} {
+      set order $kept
+    }
     if {[llength $order] > $limit} {
       error "scan chain $chain would hold [llength $order] flops"
     }

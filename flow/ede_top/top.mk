@@ -6,7 +6,8 @@
 
 TOP_REVISION ?= base
 TOP_EAST_EDGE ?=
-TOP_PARTITIONS ?= flow/partitions.json
+TOP_SHRUNK := $(filter shrunk,$(TOP_REVISION))
+TOP_PARTITIONS ?= $(if $(TOP_SHRUNK),flow/partitions_shrunk.json,flow/partitions.json)
 TOP_DIR = $(abspath $(BUILD_DIR))/ede_top
 TOP_BUILD = $(TOP_DIR)/$(TOP_REVISION)
 TOP_FLOORPLAN_DIR = $(TOP_BUILD)/floorplan
@@ -15,29 +16,27 @@ TOP_RESULTS = $(TOP_BUILD)/results
 TOP_REPORTS = $(TOP_BUILD)/reports
 TOP_RTL = rtl/ede_pkg.sv $(filter-out %/ede_pkg.sv,$(wildcard rtl/*.sv))
 
-# Revisions: the shrunk one moves the east edge in by what the compare
-# partition loses when it rises from 47% to 56% utilization.
-TOP_COMPARE_SCALE_base =
-TOP_COMPARE_SCALE_shrunk = 47/56
-TOP_COMPARE_SCALE = $(TOP_COMPARE_SCALE_$(TOP_REVISION))
-
-# Partition views: the placed partitions' abstracts and timing models once
-# they exist, else the generator's planned abstracts and no timing. The
-# shrunk compare partition has only its planned abstract until its own
-# layout is redone.
+# Partition views: the routed partitions' abstracts and timing models once
+# they exist, else the generator's planned abstracts and no timing. The shrunk
+# revision takes the shrunk compare partition and the base channel group.
 TOP_PARTITION_BUILD ?= $(abspath $(BUILD_DIR))
+TOP_COMPARE_BUILD = $(TOP_PARTITION_BUILD)/ede_compare$(if $(TOP_SHRUNK),_shrunk)
 TOP_GROUP_VIEWS = $(TOP_PARTITION_BUILD)/ede_group/views
-TOP_COMPARE_VIEWS = $(TOP_PARTITION_BUILD)/ede_compare/views
+TOP_COMPARE_VIEWS = $(TOP_COMPARE_BUILD)/views
 TOP_GROUP_LEF = $(or $(wildcard $(TOP_GROUP_VIEWS)/ede_group.lef),$(TOP_FLOORPLAN_DIR)/ede_group.lef)
-TOP_COMPARE_LEF = $(if $(TOP_COMPARE_SCALE),$(TOP_FLOORPLAN_DIR)/ede_compare.lef, \
-	$(or $(wildcard $(TOP_COMPARE_VIEWS)/ede_compare.lef),$(TOP_FLOORPLAN_DIR)/ede_compare.lef))
+TOP_COMPARE_LEF = $(or $(wildcard $(TOP_COMPARE_VIEWS)/ede_compare.lef),$(TOP_FLOORPLAN_DIR)/ede_compare.lef)
 TOP_PARTITION_LIBS_SS = $(wildcard $(TOP_GROUP_VIEWS)/ede_group_SS.lib $(TOP_COMPARE_VIEWS)/ede_compare_SS.lib)
 TOP_PARTITION_LIBS_FF = $(wildcard $(TOP_GROUP_VIEWS)/ede_group_FF.lib $(TOP_COMPARE_VIEWS)/ede_compare_FF.lib)
 TOP_PARTITION_GDS = $(wildcard $(TOP_PARTITION_BUILD)/ede_group/final/ede_group.gds \
-	$(TOP_PARTITION_BUILD)/ede_compare/final/ede_compare.gds)
+	$(TOP_COMPARE_BUILD)/final/ede_compare.gds)
 
 TOP_FLOORPLAN_FILES = $(addprefix $(TOP_FLOORPLAN_DIR)/,floorplan.mk sites.tcl pins.tcl floorplan.json)
 TOP_KEEP_NETLIST = -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+# The shrunk revision keeps the base layout's logic: the top's chains in the
+# base order, and no cones of logic built anew by the repair steps.
+TOP_BASE_SCAN_ORDER = $(TOP_DIR)/base/scan/base_order.txt
+TOP_REVISION_VARS = $(if $(TOP_SHRUNK),SCAN_ORDER=$(TOP_BASE_SCAN_ORDER) SKIP_PIN_SWAP=1)
 
 TOP_LAYOUT = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/ede_top/config.mk PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -48,7 +47,7 @@ TOP_LAYOUT = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
 	TOP_PARTITION_LEFS="$(TOP_GROUP_LEF) $(TOP_COMPARE_LEF)" \
 	TOP_PARTITION_LIBS_SS="$(TOP_PARTITION_LIBS_SS)" TOP_PARTITION_LIBS_FF="$(TOP_PARTITION_LIBS_FF)" \
 	TOP_PARTITION_GDS="$(TOP_PARTITION_GDS)" \
-	DONT_USE_CELLS="$(DONT_USE)" FLOW_FREE_TEST_PINS=1 $(LAYOUT_VARS)
+	DONT_USE_CELLS="$(DONT_USE)" FLOW_FREE_TEST_PINS=1 $(TOP_REVISION_VARS) $(LAYOUT_VARS)
 
 .PHONY: top-synth top-plan top-floorplan top-place top-cts top-grt top-route top-finish top-def top-cuts top-image top-pins
 
@@ -74,13 +73,17 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_DIR)/func.sdc $(SYNTH_SCRIPT)
 # Outline, sites and pins, with planned abstracts of the partitions
 $(TOP_FLOORPLAN_FILES) &: flow/top_floorplan.py $(TOP_PARTITIONS) rtl/ede_pkg.sv
 	$(PYTHON) flow/top_floorplan.py --partitions $(TOP_PARTITIONS) --out $(TOP_FLOORPLAN_DIR) \
-		--abstracts $(if $(TOP_COMPARE_SCALE),--compare-scale $(TOP_COMPARE_SCALE)) \
-		$(if $(TOP_EAST_EDGE),--east-edge $(TOP_EAST_EDGE))
+		--abstracts $(if $(TOP_EAST_EDGE),--east-edge $(TOP_EAST_EDGE))
 
 top-plan: $(TOP_FLOORPLAN_FILES)
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) $(TOP_DIR)/func.sdc $(TOP_FLOORPLAN_FILES)
+$(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) $(TOP_DIR)/func.sdc $(TOP_FLOORPLAN_FILES) $(if $(TOP_SHRUNK),$(TOP_BASE_SCAN_ORDER))
 	$(TOP_LAYOUT) clean_synth synth
+
+$(TOP_BASE_SCAN_ORDER): $(TOP_DIR)/base/results/3_place.odb scripts/scan_chains.tcl
+	mkdir -p $(@D)
+	SCAN_DESIGN=$< SCAN_LEFS= SCAN_NETLIST=$(@D)/base_order.v SCAN_CHAINS=$@ \
+		$(OPENROAD_EXE) -exit scripts/scan_chains.tcl > $(@D)/base_order.log 2>&1 || (tail -5 $(@D)/base_order.log; exit 1)
 
 # A stage is redone when the content of its settings or hooks changes: the
 # stamp holds their checksum, and a new one removes that stage's results and
@@ -149,7 +152,7 @@ top-cuts:
 		| tee $(TOP_REPORTS)/strip_cuts.txt
 
 top-image:
-	QT_QPA_PLATFORM=offscreen DEF_IN=$(TOP_RESULTS)/5_1_grt.def IMAGE_OUT=$(TOP_REPORTS)/placed.png \
+	QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=0.4 DEF_IN=$(TOP_RESULTS)/5_1_grt.def IMAGE_OUT=$(TOP_REPORTS)/placed.png \
 		LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_VIEW_LEFS)" $(VIEWER_EXE) -exit flow/ede_top/image.tcl
 
 # West, south and north pins of the two revisions alike, east pins in order
