@@ -502,14 +502,25 @@ dump runs are held and added after it.
 
 **Lost records** (type 4): bits 58:43 give the number of the group's records
 that were dropped, since the last such record. It is written as soon as the
-log has room again, ahead of the group's next record.
+log has room again, ahead of the group's next record. The one exception keeps
+new drops from stalling a group: if none of the group's records has been
+written or dropped since its last lost record, a record that is waiting goes
+first.
 
-Each group's records wait in a queue of eight in front of the fail log. A record
-that finds its group's queue or the log full is dropped and counted. A dump
-that finds the group's queue full is skipped: no bin records are sent, the
+Each group's records wait in a queue of eight in front of the fail log. In
+every cycle in which the log is full, the record at the head of the queue is
+dropped, and a record that finds the queue full is dropped without entering
+it. Both are counted. Bin records are no exception: a dump does not wait for
+room in the log, and its bins are dropped one by one while the log is full. A
+dump that finds the group's queue full is skipped: no bin records are sent, the
 histogram is not cleared, and 256 records are counted as lost; its dump number
 is used up all the same. A core reset clears every histogram, within 256
 cycles after the release.
+
+As long as none of a group's records finds its queue full, a lost record of n
+therefore stands in the group's order exactly in place of the n records that it
+counts: the group's records written before it came before those n, and those
+written after it came after them.
 
 **Order.** Records of one group leave in the order of the events that caused
 them: a codeword's fail record, the page's status record after those of its

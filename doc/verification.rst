@@ -114,7 +114,10 @@ error, and so is a lost-record report outside the run that provokes one. In
 that run a report of n lost records removes the next n records from the head
 of its group's queue without comparing them, so every record that does come
 must still be the one due, and at the end the delivered and the lost records
-of each group must add up to exactly those that the pages gave.
+of each group must add up to exactly those that the pages gave. This is the
+interface specification's rule that a lost record stands in place of the
+records it counts, which holds while no record finds its group's queue of
+eight full, and no run lets one do so.
 
 Reset rules are checked at the ports on every reset. Clock edges are counted
 from the first rising edge after the reset rises. An input is "at edge k" when
@@ -169,8 +172,8 @@ Runs
      - Pages with N from 1 to 8 and S from 0 to 32, random formats (some with S above 32), H-table writes between pages, four different tables and then a new random table per group, idle cycles on both streams, 70% ``res_ready``. A second run uses ``+seed=2``.
      - the code, pages, records, order
    * - ``config``
-     - All four links in lockstep: a full table, format and resync, then page words in the next cycle; H-table writes and a format packet between the codewords of a page; a dump between two codewords of a page on group 0; tables whose column 0 has private rows; codewords back to back across pages. Last, codeword 1 of a page comes 100 cycles after the last word of codeword 0, so the comparator runs out of replay words inside the page and must wait for the next one to arrive.
-     - DR-2, DR-3, DR-4
+     - All four links in lockstep: a full table, format and resync, then page words in the next cycle; H-table writes and a format packet between the codewords of a page; a dump between two codewords of a page on group 0; tables whose column 0 has private rows; codewords back to back across pages. Last, codeword 1 of a page comes 100 cycles after the last word of codeword 0, so the comparator runs out of replay words inside the page and must wait for the next one to arrive. Then three pages of N = 8, S = 5 per group with one packet between every two units (a rewrite of a table entry with its own value, or the format in force), while the capture streams pause in 15% of their cycles. The replay buffer is then read and written in the same cycles with single-cycle gaps on both sides, so its skid holds words of either bank when a read comes.
+     - DR-2, DR-3, DR-4, DR-18
    * - ``core_reset``
      - ``rst_core_n`` alone for 18 ns in codeword 1 of a page. An H-table packet at edge 7 must be ignored and a format packet at edge 8 taken. Credits are checked from zero, then full-rate traffic follows, ending with N = 6, S = 32 pages. Then three more resets while user words of a codeword enter the encoder (after words 2, 70 and 127 of group 0, the other links within a few cycles), each with a format packet at edge 8, a resync and three pages right after, whose parity would show a stale encoder pipeline or a held replay word.
      - DR-6, DR-11, section Resets
@@ -190,7 +193,7 @@ Runs
      - N = 1, S = 32 pages back to back, a format packet with S = 45 (taken as 32), S = 1, bit errors in spare words, and dumps that must not count spare units. The last page has no page after it.
      - DR-1 (parity bound assertion), spare units
    * - ``lost_records``
-     - ``res_ready`` low for 9,000 cycles and high for 300, over about 40,000 cycles, while every codeword and spare unit fails: 130 pages of N = 1, S = 1 on groups 0 to 2 and 45 pages of N = 2, S = 0 on group 3. Each group must lose records and report them (about 90 on groups 0 to 2 and 18 on group 3 at seed 1), the reported counts must match the records that did not come, and a final dump with ``res_ready`` high must show every codeword.
+     - ``res_ready`` low for 9,000 cycles and high for 300, over about 40,000 cycles, while every codeword and spare unit fails: 130 pages of N = 1, S = 1 on groups 0 to 2 and 45 pages of N = 2, S = 0 on group 3. Each group must lose records and report them (about 90 on groups 0 to 2 and 18 on group 3 at seed 1), the reported counts must match the records that did not come, and a final dump with ``res_ready`` high must show every codeword. Then two rounds, 1,400 cycles apart: two groups dump with ``res_ready`` low, which fills the log, and the other two dump 700 cycles later into the full log. ``res_ready`` then goes high in 20% of the cycles. The bins of the second pair keep coming while the log frees one place at a time, so each lost-record report must come before the next bin delivered and count exactly the bins dropped before it. Each group of the pair must send at least two reports (42 to 52 at seed 1). Groups 2 and 3 lose bins in the first round, groups 0 and 1 in the second.
      - section Results stream (lost records)
    * - ``resync_stuck``
      - The device cuts a four-codeword page short at word 300, so the engine holds every credit. The bench checks that the partner holds none, then sends the resync without credits: the page is aborted, the next page is skipped, and traffic recovers. Then the partner breaks the credit rule into a full buffer: the page ends with ``replay_overflow``, and a core reset puts the credits right. Last, the partner breaks the rule by exactly one word: a page of four codewords fills the buffer while its capture page is held, and its single spare word comes without a credit. The page must end with ``replay_overflow``, and the partner must hold 512 credits again once the page is freed, with no reset.
@@ -205,8 +208,8 @@ Results
 -------
 
 At the last recorded run, all twelve runs passed in Verilator on the RTL with
-R = 12. All of them together take about 2.5 s, plus about 60 s to build, and
-``lost_records`` is the longest at about 0.6 s. No design assertion fired in
+R = 12. All of them together take about 2.4 s, plus about 60 s to build, and
+``lost_records`` is the longest at about 0.55 s. No design assertion fired in
 any run. The simulator was not run on this version of the bench. Earlier
 versions passed there too, at R = 16 and at R = 12, and ``both_resets`` also
 passed from four more Verilator seeds (``+verilator+seed+N``) and in the
@@ -249,9 +252,20 @@ fault, built without the design's assertions:
      - ``lost_sop``: the 1152-word page shows 58 dropped words (1082 modulo 1024) where 1023 is due
    * - fetch takes a replay word as written when the read pointer equals the written pointer
      - ``config``: in the page whose codeword 1 comes late, codeword 1's fail record shows 448 bits from word 0, where 384 bits from word 33 are due
+   * - slot 0 of group 0's replay skid held in every cycle
+     - ``config``: at 5588 ns, in the pages with a packet between every two units, group 0's fail record of page 8, codeword 2 shows 72 bits where 3 are due
+   * - group 3's lost-record flag never cleared once set
+     - ``lost_records``: at 41201 ns, in the first round of dumps into the full log, group 3 delivers bin 30 of dump 1 where bin 28 is due
+   * - group 0's lost-record flag never cleared once set
+     - ``lost_records``: at 47861 ns, in the second round, group 0 delivers bin 30 of dump 2 where bin 29 is due
 
-The check that the partner holds 512 credits again after the one-word page
-has not yet been seen to fail, since we built no faulty copy for it.
+The copy with group 0's flag fault kept the design's assertions, and none of
+them fired. The check that the partner holds 512 credits again after the
+one-word page has not yet been seen to fail, since we built no faulty copy for
+it. The check that a group sends at least two lost-record reports during its
+dump into the full log in ``lost_records`` was seen to fail on a copy of the
+bench that holds ``res_ready`` high there: ``group 2: 0 lost-record reports
+during its dump``.
 
 Mutants
 -------
@@ -259,35 +273,40 @@ Mutants
 The sign-off mutant check draws 30 mutants over all modules and 20 more in
 control logic, and needs 26 and 14 of them caught. The channel group's
 configuration runs this bench through the top, so each level draws its own
-mutants. On the current RTL:
+mutants. The draw follows the RTL's text alone: two runs of the channel
+group's check on the same RTL drew the same mutants and gave the same
+verdicts. On the current RTL:
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Before the newest checks
+     - Before the last two checks
      - After
    * - ``ede_top``
      - 24 of 30, 20 of 20
-     - 24 of 30, 20 of 20
+     - 26 of 30, 20 of 20
    * - ``ede_group``
-     - 23 of 30, 17 of 20
+     - 24 of 30, 19 of 20
      - 24 of 30, 19 of 20
 
-The channel group's check therefore still misses its bar of 26 by two, and
-the top's by two. The new checks caught these mutants of the channel group:
+The top now meets its bar. The last parts of ``config`` and ``lost_records``
+caught these mutants of the top:
 
-* Replay buffer full threshold 512 changed to 516: caught by the one-word
-  overflow of ``resync_stuck``. The 128-word overflow before it overflows
-  past 516 too, so it could not tell.
-* Waiting-cycle count inverted: caught by ``workload``, which now fails on any
-  waiting cycle.
-* The fetch's ``word_here`` without its nonzero term, so a replay word counts
-  as written when the read pointer has only reached the written pointer:
-  caught by the new last part of ``config``. There the comparator runs out of
-  replay words inside a page and meets the word that has not arrived.
+* Slot 0 of group 0's replay skid marked as holding a word in every cycle.
+  The slot then writes its last word again whenever its bank is free, and so
+  a stale word can sit in the skid beside a real word of the same bank. When
+  a read takes that bank and a new word arrives in the same cycle, the new
+  word overwrites the real one, which is lost. This needs single-cycle gaps
+  in the writes and in the reads at once, which the packets between units
+  and the capture pauses of ``config`` give.
+* Lost-record flag (``lost_last``) of group 3 never cleared after its first
+  report. The group's waiting record then goes ahead of every later report,
+  so a bin is delivered before the report of the bins dropped ahead of it.
+  The second round of that part gives groups 0 and 1 the same test.
 
-The channel group's survivors are these:
+The channel group still misses its bar by two. None of its survivors can be
+reached by a stimulus that keeps the rules of the interface specification:
 
 * ``unit_active`` set after a unit's last word (the spare-kind term stuck at
   1). The comparator then sends an abort marker for an error right after a
@@ -296,18 +315,24 @@ The channel group's survivors are these:
   so the extra marker closes nothing and no record changes.
 * Page-queue ``entry_in_page`` written in every cycle, not only on a push.
   This rewrites only the entry at the tail, which is free unless the queue
-  holds all 16 entries, when it is the head. That needs 11 waiting dump and
-  resync packets beside five pages, which the dump spacing and the resync
-  rule of the interface specification make very hard to line up, and we have
-  no test that does.
-* Parity slot marked ready at once (``parity_done`` stuck at 1). A slot that
-  the comparator frees while it is the slot written last stays ready, and is
-  read stale when its turn comes round again, if the comparator reaches its
-  parity words before the encoder writes them. The comparator sees each user
-  word no earlier than the encoder does, and in every case we drove (capture
-  pages up to 50 cycles ahead of their replay pages in ``lost_sop``, twelve
-  one-codeword pages round all slots) the parity was written before the
-  comparator asked for it, so all records stayed right.
+  holds all 16 entries. Pages take at most four of them: a page enters the
+  queue with its first word and leaves it when the walk starts it, so every
+  queued page but the last has all its words in the 512-word replay buffer,
+  beside the words of the page being walked. A full queue therefore needs 12
+  waiting dump and resync packets, one more than rule 5 of the interface
+  specification allows, since rule 5 counts five places for pages.
+* Ready flag of parity slot 0 set in every cycle in which slot 0 is the slot
+  written last (``parity_done`` stuck at 1 for that slot). Slot 0 then stays
+  ready after the comparator frees it, and is taken as ready when its turn
+  comes round again. That only lets the fetch read the slot sooner, and the
+  entries it reads are already written: the fetch reaches a codeword's parity
+  only after the codeword's last user word has passed the replay buffer, by
+  which time the encoder has begun to write the slot, and the fetch then reads
+  an entry at most every other cycle while the encoder writes one in every
+  cycle that the port is free. We ran forty one-codeword pages whose capture
+  pages led their replay pages by 20 to 59 cycles, which brings the
+  comparator to the parity soonest. With the fault the comparator waited
+  about seven cycles less at slot 0, and every record stayed right.
 * Status record's dropped sum without saturation. A page takes the count of
   the single gap marker that aborts it, so the sum is never above that
   marker's own 10-bit count. The saturation that a test can show is the
@@ -333,15 +358,6 @@ specification at the ports:
   16 cycles, and in functional mode the synchronizer stretches even a short
   pulse on ``rst_core_n`` to two cycles, so the stale hit never outlives the
   reset.
-* Slot 0 of group 0's replay skid held for ever. The slot keeps its last word
-  and writes it again to its own address whenever the bank is free, which
-  changes nothing, since every newer word of that address passes through the
-  skid after it.
-* Lost-record flag (``lost_last``) stuck at 0. A group with a lost count then
-  writes a new report instead of the record it holds whenever more records
-  were dropped since its last report. The counts still add up, and only the
-  choice of the dropped records changes, which the interface specification
-  leaves open (section Results stream).
 * H-table write data bit 13 of group 3 inverted. Bit 13 of a field is
   ignored.
 * Write clock of one FIFO register file of group 0 inverted. Without delays
@@ -375,13 +391,10 @@ not exact:
   capture word has been compared. No run lets a marker meet a page that is
   queued with no capture word taken, so the bench depends on this reading
   nowhere.
-* The fail log holds 512 records, and one dump gives 256, so no run dumps more
-  than one group at a time while records wait, and ``lost_records`` dumps only
-  after the log has drained. The specification does not say whether dumps
-  wait for room in the log.
-* A lost-record report of n counts the n records of its group that follow the
-  last record delivered, so the bench takes them from the head of the queue.
-  Which records are dropped is left to the design.
+* The fail log holds 512 records, and one dump gives 256. Outside the last
+  part of ``lost_records``, which dumps into a full log on purpose, no run
+  dumps more than one group at a time while records wait, so no bin is lost
+  where the bench does not expect it.
 * The capture FIFOs and the groups behind them are alike, so four streams
   that send the same page in the same clk_cap cycles into FIFOs that nobody
   reads must lose the same words. The bench checks that the compared counts
@@ -408,8 +421,9 @@ not exact:
 Not covered
 -----------
 
-* Which of a group's records are dropped while the fail log is full. The
-  bench accepts any choice whose reports add up (see Mutants).
+* Records that find their group's queue of eight full. For those the
+  interface specification does not place the lost-record report in the
+  group's order, and no run drops one.
 * Page words outside a page, and a partner that breaks rules 2 to 4.
 * Scan shift and the ``shift`` mode. The scan inputs are tied to 0.
 * Histogram saturation at 2^32 - 1, which takes too long to reach in

@@ -606,6 +606,25 @@ module ede_tb;
     core_cycles(100);
     for (int g = 0; g < 4; g++) held[g].hold = 0;
     wait_quiet();
+
+    // One packet between every two units, which rewrites a table entry or the format in force,
+    // while the capture streams pause at random. Reads and writes of the replay buffer then meet
+    // in both banks, with the skid holding words of either bank.
+    for (int g = 0; g < 4; g++) begin
+      env[g].idle_percent = 15;
+      for (int p = 0; p < 3; p++) begin
+        env[g].set_format(8, 5);
+        env[g].begin_page();
+        for (int c = 0; c < 8; c++) begin
+          if (c > 0) env[g].write_entry(16 * c + g, env[g].htable[16 * c + g]);
+          env[g].add_codeword();
+        end
+        env[g].set_format(8, 5);
+        void'(env[g].end_page());
+      end
+      env[g].idle_percent = 0;
+    end
+    wait_quiet();
     dump_each_group();
   endtask
 
@@ -1029,6 +1048,40 @@ module ede_tb;
     for (int g = 0; g < 4; g++) void'(env[g].page());
     wait_quiet();
     dump_each_group();
+
+    // The bins of two groups meet a log that the dumps of the other two have filled, and the log
+    // then frees a place now and then. A group's bins keep coming while its report waits, so every
+    // report must come before the next bin delivered and count exactly the bins before it. The
+    // groups swap roles in the second round, and the waits keep the dump spacing of the link rules.
+    for (int round = 0; round < 2; round++) begin
+      int fill[2];
+      int drop[2];
+      fill = round == 0 ? '{0, 1} : '{2, 3};
+      drop = round == 0 ? '{2, 3} : '{0, 1};
+      core_cycles(1400);
+      for (int g = 0; g < 4; g++) begin
+        env[g].lossy = 1;
+        env[g].lost_reported = 0;
+        env[g].lost_reports = 0;
+      end
+      ready_mode = READY_RANDOM;
+      ready_percent = 0;
+      foreach (fill[i]) env[fill[i]].dump();
+      core_cycles(700);
+      foreach (drop[i]) env[drop[i]].dump();
+      core_cycles(60);
+      ready_percent = 20;
+      wait_quiet();
+      foreach (drop[i]) begin
+        int g;
+        g = drop[i];
+        $display("group %0d: %0d bins lost in %0d reports", g, env[g].lost_reported, env[g].lost_reports);
+        if (env[g].lost_reports < 2)
+          fail($sformatf("group %0d: %0d lost-record reports during its dump", g, env[g].lost_reports));
+      end
+    end
+    for (int g = 0; g < 4; g++) env[g].lossy = 0;
+    ready_mode = READY_ALWAYS;
   endtask
 
   task automatic test_spare();
