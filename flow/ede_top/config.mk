@@ -65,4 +65,3 @@ export HOLD_SLACK_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/ede_top/post_global_route.tcl
-export POST_DETAIL_ROUTE_TCL = $(TOP_ROOT)/flow/ede_top/eco.tcl

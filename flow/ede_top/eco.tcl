@@ -1,32 +1,40 @@
-# Timing ECO on the routed top, before fill
+# Timing ECO on the routed top, one corner a session
 #
-# The flow repairs hold on the trial route of the clock-tree stage, and the
-# groups' scan inputs still missed hold by up to 3 ps at sign-off once routed
-# (scan_in[53] into group 2). Here the routed database is extracted, the port
-# budgets are taken again from the routed clock arrivals, and the remaining
-# misses are repaired and routed in place. The database before the ECO is kept.
-orfs_write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
+# The port budgets count from a register near the mean clock arrival, which
+# a session with both corners picks over both. Sign-off times one corner a
+# session, and on the shrunk revision the two choices lay 30 ps apart on the
+# west inputs. So each corner is repaired in a session of its own, on the
+# extracted routed database, with the budgets taken again from the routed
+# clock arrivals, and each round is routed in place.
+foreach lib $::env(ECO_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(ECO_ODB_IN)
+set_routing_layers -signal $::env(ECO_LAYERS) -clock $::env(ECO_LAYERS)
 
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics -ext_model_file $rules
+source $::env(PLATFORM_DIR)/setRC.tcl
+extract_parasitics -for_timing -ext_model_file $rules
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
-puts "eco: before"
+puts "eco $::env(ECO_CORNER): before"
 report_worst_slack -max
 report_worst_slack -min
 
-# Margins cover the difference between this extraction and sign-off's.
-# A revision that keeps its base's logic rebuilds no cones here either.
+# Margins cover the difference between this extraction and sign-off's, up
+# to 9 ps of setup on the shrunk revision's res_ready. A revision that keeps
+# its base's logic rebuilds no cones here either.
 set repair_args {}
 if {[info exists ::env(SKIP_PIN_SWAP)] && $::env(SKIP_PIN_SWAP)} {
   set repair_args -skip_pin_swap
 }
-repair_routed_timing -setup_margin 5 -hold_margin 5 -extract_args [list -ext_model_file $rules] \
+repair_routed_timing -setup_margin 10 -hold_margin 5 -extract_args [list -ext_model_file $rules] \
   -repair_args $repair_args
 
-extract_parasitics -ext_model_file $rules
-puts "eco: after"
+extract_parasitics -for_timing -ext_model_file $rules
+puts "eco $::env(ECO_CORNER): after"
 report_worst_slack -max
 report_worst_slack -min
+write_db $::env(ECO_ODB_OUT)

@@ -52,11 +52,13 @@ puts [format "compare clock pin: %d delay buffers, arrival %.1f ps for %.1f ps (
 
 # Ports straight into a partition. The compare partition's model asks about
 # 75 ps of hold at res_ready and its scan inputs at the fast corner, and the
-# routed res_ready came out 22 ps worse than on the trial route, so these pins
-# are padded to 40 ps before the general repair, which holds 10. The groups'
+# routed res_ready came out 22 ps worse than on the trial route. The groups'
 # scan inputs came out 10.5 ps worse at sign-off than in the flow (scan_in[26]
-# missed by 0.6 ps), so they are padded to 25 ps. The padding is kept out of
-# the repair's reach, since it removes buffers that setup alone does not need.
+# missed by 0.6 ps). The compare partition's pins are padded to 40 ps and the
+# groups' scan inputs to 25 ps before the general repair, which holds 10, and
+# the ECO after routing mends what the route takes. The padding is kept out
+# of the repair's reach, since it removes buffers that setup alone does not
+# need.
 proc pad_hold {pins hold_margin} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]

@@ -92,11 +92,12 @@ TOP_STAGE_INPUTS_floorplan = flow/ede_top/config.mk flow/ede_top/macro_place.tcl
 	flow/ede_top/pdn.tcl $(TOP_FLOORPLAN_FILES)
 TOP_STAGE_INPUTS_place = flow/ede_top/scan_stitch.tcl
 TOP_STAGE_INPUTS_cts = flow/ede_top/post_cts.tcl
-TOP_STAGE_INPUTS_route = flow/ede_top/post_global_route.tcl flow/ede_top/eco.tcl
+TOP_STAGE_INPUTS_route = flow/ede_top/post_global_route.tcl
 TOP_STAGE_RESULTS_floorplan = 2_* 3_* 4_* 5_* 6_*
 TOP_STAGE_RESULTS_place = 3_* 4_* 5_* 6_*
 TOP_STAGE_RESULTS_cts = 4_* 5_* 6_*
-TOP_STAGE_RESULTS_route = 5_* 6_*
+TOP_STAGE_RESULTS_route = 5_* 6_* eco.stamp
+TOP_ROUTING_LAYERS := M2-M7
 
 define top_stage_guard
 @mkdir -p $(TOP_RESULTS)
@@ -124,8 +125,41 @@ top-grt: top-cts
 	$(call top_stage_guard,route)
 	$(TOP_LAYOUT) $(TOP_KEEP_NETLIST) grt
 
+# Timing ECO between detailed routing and fill: the slow corner, the fast one,
+# then the slow one again, each in a session of its own (flow/ede_top/eco.tcl).
+# The routed database before it is kept as 5_2_route_pre_eco.odb, and a new
+# ECO script starts again from there.
+TOP_ECO_SESSIONS := 1:SS 2:FF 3:SS
+TOP_ECO_LIBS_SS = $(call corner_libs,SS) $(LIB_DIR)/fakeregfile_64x64.lib $(TOP_PARTITION_LIBS_SS)
+TOP_ECO_LIBS_FF = $(call corner_libs,FF) $(LIB_DIR)/fakeregfile_64x64.lib $(TOP_PARTITION_LIBS_FF)
+TOP_ECO_SUM = $$(cat flow/ede_top/eco.tcl | sha1sum | cut -c1-40)
+
 top-route: top-cts
 	$(call top_stage_guard,route)
+	@sum=$(TOP_ECO_SUM); \
+	if [ -f $(TOP_RESULTS)/5_2_route_pre_eco.odb ] && [ "$$sum" != "$$(cat $(TOP_RESULTS)/eco.stamp 2>/dev/null)" ]; then \
+		echo "eco: script changed, the ECO starts again from the routed database"; \
+		cp $(TOP_RESULTS)/5_2_route_pre_eco.odb $(TOP_RESULTS)/5_2_route.odb; \
+		cd $(TOP_RESULTS) && rm -f 5_2_eco.done 5_3_* 5_route* 6_*; \
+	fi
+	$(TOP_LAYOUT) $(TOP_KEEP_NETLIST) $(TOP_RESULTS)/5_2_route.odb
+	@if [ ! -f $(TOP_RESULTS)/5_2_eco.done ]; then \
+		cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_eco.odb; \
+		input=$(TOP_RESULTS)/5_2_route_pre_eco.odb; \
+		for session in $(TOP_ECO_SESSIONS); do \
+			index=$${session%%:*}; corner=$${session##*:}; output=$(TOP_RESULTS)/5_2_eco_$$index.odb; \
+			if [ $$corner = SS ]; then libs="$(TOP_ECO_LIBS_SS)"; else libs="$(TOP_ECO_LIBS_FF)"; fi; \
+			ECO_CORNER=$$corner ECO_LIBS="$$libs" ECO_ODB_IN=$$input ECO_ODB_OUT=$$output \
+				ECO_SDC=$(TOP_DIR)/func.sdc ECO_LAYERS=$(TOP_ROUTING_LAYERS) PLATFORM_DIR=$(PLATFORM_DIR) \
+				$(TOP_REVISION_VARS) $(OPENROAD_EXE) -threads $(NUM_CORES) -exit flow/ede_top/eco.tcl \
+				> $(TOP_BUILD)/logs/5_2_eco_$$index.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/5_2_eco_$$index.log; exit 1; }; \
+			grep -A3 "^eco .*: after" $(TOP_BUILD)/logs/5_2_eco_$$index.log; \
+			input=$$output; \
+		done; \
+		cp $$input $(TOP_RESULTS)/5_2_route.odb; \
+		echo $(TOP_ECO_SUM) > $(TOP_RESULTS)/eco.stamp; \
+		touch $(TOP_RESULTS)/5_2_eco.done; \
+	fi
 	$(TOP_LAYOUT) $(TOP_KEEP_NETLIST) route
 
 # Fill, final report with its DEF, and the GDS with the partitions merged in.
