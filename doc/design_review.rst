@@ -7,13 +7,15 @@ shown, its severity, the fix that the specification now carries, and the test
 or run that covers it. The bench runs are those of ``tb/ede_tb.sv`` and are
 described in ``doc/verification.rst``.
 
-At the last recorded bench run (``runs/r03-sustained-rate.rst``) every bench
-run named below passed, with the parity-bound assertion live, and the
-sustained run gave 1000 words per 1000 cycles with no FIFO overflow. The
-strip cuts of DR-7 and DR-8 were measured at the top's trial global route
-(``runs/r06-top-trial.rst``) with no overflow. The pin comparison between
-revisions (DR-15) was run on the trial layouts only. DR-13's saturation is
-checked by the model's self-test alone; no bench run reaches a full bin.
+At the last recorded sign-off runs (``runs/r13-top-signoff.rst``) every bench
+run named below passed on the RTL and on the synthesized netlists, with the
+parity-bound assertion live, and the sustained run gave 1000 words per 1000
+cycles with no FIFO overflow. The strip cuts of DR-7 and DR-8 were measured
+at the routed top's global route (``runs/r12-top-grid-and-eco.rst``, run D)
+with no overflow. The pin comparison between revisions (DR-15) passes on the
+placed layouts of both revisions (``runs/r14-shrunk-revision.rst``). DR-13's
+saturation is checked by the model's self-test alone; no bench run reaches a
+full bin.
 
 First review
 ------------

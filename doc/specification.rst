@@ -335,4 +335,24 @@ R12 B, and a west input then missed setup by 1.8 ps in flat timing.
 
 Hold at the partitions' scan inputs is padded after the clock tree and
 mended on the routed database by the ECO step, which times the extracted
-layout against budgets taken again from the routed clock arrivals.
+layout against budgets taken again from the routed clock arrivals. The ECO
+times one corner a session (slow, fast, slow), as sign-off does, because the
+register nearest the mean arrival differs when both corners are loaded.
+
+The results stream leaves little room at the compare partition's clock pin.
+``res_ready`` and ``res_data`` each have 470 ps outside the block and 470 ps
+inside the partition, so the top's own wires and the pin's alignment with the
+top's registers share what is left of the 941 ps. In the base layout the
+input side ended with 5.7 to 6.7 ps and the output side with about 86 ps, and
+in the shrunk revision the input side missed by 1.2 ps
+(``runs/r14-shrunk-revision.rst``).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``558234f`` (the change that lets ``res_ready``
+select only the results output registers). The full pass of every level to
+GDS and sign-off asked for no RTL change. A later change of ``rtl/`` needs a
+reason from a report, a review finding or a failing test, and the run record
+that follows it names that reason. The netlists of both revisions are
+synthesized from this RTL.

@@ -418,6 +418,49 @@ not exact:
   early, so the 64-word FIFO can't fill, except in the rounds that fill it on
   purpose.
 
+Checks of the layouts
+---------------------
+
+Besides the sign-off command, the project checks its layouts with scripts of
+its own. ``make signoff`` runs them all after the sign-off runs, on both
+revisions. Each was seen to fail once on a bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it does
+     - Seen to fail on
+   * - ``make scan_sim``
+     - traces every chain of a partition's routed database and shifts patterns through all of them in the simulator
+     - a copy of the group's netlist with one scan input tied to 0: ``chain 15: ... 516 wrong from cycle 334 ... FAIL``, ``SCAN FAIL``
+   * - ``make xcheck``
+     - four-state simulation of the top from reset, twice (capture reset with the core reset and 400 ns later); no control output may be unknown
+     - a copy of the RTL whose ``res_valid`` has no reset: ``XCHECK FAIL: 200 unknown control outputs``
+   * - ``make check_floorplan``
+     - a partition's placed DEF against its plan: outline, macros, pins, utilization, chains
+     - the shrunk compare partition against the base plan: ``FAIL: pin res_ready is at 98.88 16.476, planned 118.368 16.476``
+   * - ``make check_targets``
+     - the top's DEF against the block's targets: aspect ratio, partition row, channels, pin edges, SLVT share, macro count, the top's chains
+     - the compare partition's DEF given as the group's: channels of 47.1 um and 38 macros, both ``FAIL``
+   * - ``make top-pins``
+     - west, south and north pins of the two revisions alike, east pins in the same order
+     - a copy of the base DEF with ``rpl0_data[5]`` moved 2 um: ``PINS DIFFER (1 faults)``
+   * - ``make flat_timing``
+     - the top with every partition's routed netlist and parasitics, each mode at SS and FF, port budgets from the top's own registers
+     - a partition's parasitics left out (31,725 unannotated nets), a compare netlist left out (one unlinked cell), the period cut to 900 ps (setup -46.7 ps), ``clk_cap`` removed (4,233 unconstrained endpoints)
+   * - ``make clock_report``
+     - insertion delay and skew per level, clock and corner, and the slew at every clock-tree pin against any clock-path limit of the SDC
+     - a clock-path limit of 45 ps (105 group and 67 compare pins over it), a missing netlist
+   * - ``make equiv_final``
+     - each level's final netlist against its RTL in the equivalence checker, the partitions as black boxes at the top
+     - one gate of a copied group or top database swapped (NAND for NOR, AND for OR), two partition pins' nets swapped at the top, a missing database
+
+The constraints set no clock-path slew limit, so ``make clock_report`` only
+reports the clock-tree slew. The top's tree reaches 111 ps at SS at the input
+of a buffer, which no target bounds. The flat timing's unparsed-report path
+was checked by reading the script only, since no bad input produced one.
+
 Not covered
 -----------
 

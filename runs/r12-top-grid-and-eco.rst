@@ -123,11 +123,49 @@ the top. At D's global route the north strip cut used 38%, 45% and 41% of
 the usable M2, M4 and M6 tracks and the south cut over group 3's FIFOs 59%,
 66% and 44%, with no overflow in either (``make top-cuts``).
 
+The ECO as a stage of its own
+-----------------------------
+
+D's ECO ran as a hook inside the routing session, which holds both corners.
+The port budgets count from the register nearest the mean clock arrival, and
+with both corners loaded that register is chosen over both; sign-off times
+one corner a session. On the shrunk revision (``r14-shrunk-revision.rst``) the
+two choices lay about 30 ps apart on the west inputs, and that run missed
+setup by 32.7 ps at sign-off where the hook's ECO had reported a met
+design. The ECO is now a make stage between detailed routing and fill
+(``flow/ede_top/eco.tcl``, called from ``top-route``): three sessions, slow,
+fast and slow again, each with one corner's views, on the extracted routed
+database. Two things learned on the way: the ECO's own reports need
+``extract_parasitics -for_timing``, without which they printed slacks of the
+unextracted design; and an attempt to also move the compare partition's
+clock pin by delay buffers in the ECO, from the slacks on both sides of the
+results stream, was taken out again, because removing a buffer by database
+edit left the timing view inconsistent within the session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ECO
+     - Sign-off setup / hold (base)
+   * - D
+     - hook, both corners, margins 5 ps
+     - +6.7 / +11.9 ps
+   * - E
+     - stage, one corner a session, margins 5 ps
+     - +5.7 / +7.9 ps
+   * - F
+     - E with a 10 ps setup margin
+     - 48 of 48 slack items passed; whole run in ``r13-top-signoff.rst``
+
+A trial between E and F padded the compare partition's inputs to 25 ps
+instead of 40 ps after the tree. Its tree stage then put five hold buffers on
+each ``res_data`` output, and the routed top missed setup by 99 ps there, so
+the padding stays at 40 ps. F is the base revision's final layout.
+
 Weaknesses found on the way and left open: the M5 strap in the gap between
-a FIFO's grid halo and the rows' halo still joins no rail (worst point of D
-again), and the top's clock tree has up to 111 ps of slew at buffer inputs at SS
-in D (135 ps in C, ``make clock_report``), which no constraint limits.
-Flat timing of D (``make flat_timing``) gives setup +3.2 ps at SS and hold
-+9.7 ps at FF in both modes; the flat clk_core skew over the top's and the
-partitions' registers is 118 ps at SS. The whole sign-off run
-of D is in ``r13-top-signoff.rst``.
+a FIFO's grid halo and the rows' halo still joins no rail (the worst IR point
+of D and F), and the top's clock tree has up to 111 ps of slew at buffer
+inputs at SS in D (135 ps in C, ``make clock_report``), which no constraint
+limits. The results stream leaves the compare partition's clock pin a window
+of a few tens of ps, which the tree stage hits only by its estimate.

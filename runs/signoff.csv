@@ -13,6 +13,20 @@ ede_compare,setup_slack_ns,0.078067
 ede_compare,synth_cells,22533
 ede_compare,timed_endpoints,27282
 ede_compare,wire_length_um,143377
+ede_compare_shrunk,bench_cycles,13731
+ede_compare_shrunk,bench_words_per_kcycle,1000
+ede_compare_shrunk,cell_area_um2,4526.39
+ede_compare_shrunk,core_area_um2,12607.4
+ede_compare_shrunk,die_area_um2,12821.1
+ede_compare_shrunk,excepted_endpoints,0
+ede_compare_shrunk,exceptions,2
+ede_compare_shrunk,hold_slack_ns,0.002386
+ede_compare_shrunk,period_ns,0.941
+ede_compare_shrunk,power_mw,39.3336
+ede_compare_shrunk,setup_slack_ns,0.050338
+ede_compare_shrunk,synth_cells,22533
+ede_compare_shrunk,timed_endpoints,27282
+ede_compare_shrunk,wire_length_um,183192
 ede_group,bench_cycles,13731
 ede_group,bench_words_per_kcycle,1000
 ede_group,cell_area_um2,5210.54
