@@ -23,6 +23,9 @@ synth_command = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_RTL="$(3)" SYNTH_SDC=$(4) SY
 # OpenROAD's commands. Pictures come from OpenROAD itself, from DEF.
 LAYOUT_VARS = OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(NUM_CORES)
 
+# Repair of a routed database, for the top's timing ECO
+ECO_REPAIR_TCL := $(CURDIR)/$(TOOLS_DIR)/eco_repair.tcl
+
 # Simulation, in four states from an unknown start
 SIM_EXE ?= poppy
 sim_command = $(SIM_EXE) sim --top $(1) --timescale 1ps/100fs --threads 1 --build-threads $(NUM_CORES) $(2)

@@ -1,0 +1,12 @@
+# Timing repair of a routed database, for flow/ede_top/eco.tcl: laypnr's
+# repair_routed_timing extracts, repairs, routes each round in place and
+# undoes rounds that lose. A revision that keeps its base's logic passes
+# -skip_pin_swap, so that no cone of logic is rebuilt.
+proc eco_repair_timing {setup_margin hold_margin rules keep_logic} {
+  set repair_args {}
+  if {$keep_logic} {
+    set repair_args -skip_pin_swap
+  }
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules] -repair_args $repair_args
+}
