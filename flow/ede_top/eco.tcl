@@ -12,9 +12,16 @@ foreach lib $::env(ECO_LIBS) {
 read_db $::env(ECO_ODB_IN)
 set_routing_layers -signal $::env(ECO_LAYERS) -clock $::env(ECO_LAYERS)
 
+# Parasitics of the routed wires, read back for timing
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef [file rootname $::env(ECO_ODB_OUT)].spef
+proc extract_for_timing {rules spef} {
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+  read_spef $spef
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules $spef
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
@@ -24,16 +31,13 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Margins cover the difference between this extraction and sign-off's, up
-# to 9 ps of setup on the shrunk revision's res_ready. A revision that keeps
-# its base's logic rebuilds no cones here either.
-set repair_args {}
-if {[info exists ::env(SKIP_PIN_SWAP)] && $::env(SKIP_PIN_SWAP)} {
-  set repair_args -skip_pin_swap
-}
-repair_routed_timing -setup_margin 10 -hold_margin 5 -extract_args [list -ext_model_file $rules] \
-  -repair_args $repair_args
+# to 9 ps of setup on the shrunk revision's res_ready. The repair command is
+# the layout tool's own (ECO_REPAIR_TCL).
+source $::env(ECO_REPAIR_TCL)
+set keep_logic [expr {[info exists ::env(SKIP_PIN_SWAP)] && $::env(SKIP_PIN_SWAP)}]
+eco_repair_timing 10 5 $rules $keep_logic
 
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules $spef
 puts "eco $::env(ECO_CORNER): after"
 report_worst_slack -max
 report_worst_slack -min
