@@ -311,7 +311,7 @@ row's north edge, since the rows just above it otherwise hang on 7 um of M5.
 Each capture FIFO gets 0.6 um M5 straps and an M7 pair right over it, placed
 from the FIFOs' positions, because the register files draw about 5.5 mW each
 in their Liberty view and no regular M7 pair crossed them. The routed top
-drops 1.13% on VDD and 1.06% on VSS (``runs/r12-top-grid-and-eco.rst``, run D).
+drops 1.13% on VDD and 1.06% on VSS (``runs/r13-top-signoff.rst``).
 
 Timing
 ------
@@ -342,9 +342,10 @@ register nearest the mean arrival differs when both corners are loaded.
 The results stream leaves little room at the compare partition's clock pin.
 ``res_ready`` and ``res_data`` each have 470 ps outside the block and 470 ps
 inside the partition, so the top's own wires and the pin's alignment with the
-top's registers share what is left of the 941 ps. In the base layout the
-input side ended with 5.7 to 6.7 ps and the output side with about 86 ps, and
-in the shrunk revision the input side missed by 1.2 ps
+top's registers share what is left of the 941 ps. In the base layout
+sign-off gives the input side 16.2 ps and the output side 86.3 ps, while flat
+timing gives them 21.9 and 2.8 ps (``runs/r13-top-signoff.rst``). In the shrunk
+revision the input side missed by 1.2 ps at sign-off
 (``runs/r14-shrunk-revision.rst``).
 
 RTL freeze

@@ -135,6 +135,33 @@ standard-cell area of the placed level without fill, or the die where noted.
      - 29 tracks on 29 gcell edges; strip cuts 0
      -
      -
+   * - R12 A to F (``r12-top-grid-and-eco.rst``)
+     - ede_top, denser grid, FIFO straps, timing ECO
+     - routed, GDS
+     - A +14.4, C +17.3, F +16.2 (sign-off)
+     - 0
+     - A -0.6 (SS), C +12.2, F +7.7 (sign-off)
+     - none in the strip cuts
+     - C: 82 M5 spacing faults at sign-off; D, F: 0
+     - IR A 1.57%, C 1.18%, D and F 1.13% (VDD)
+   * - R13 (``r13-top-signoff.rst``)
+     - ede_top base, channel group, compare partition
+     - whole sign-off of every level
+     - top +16.2
+     - 0
+     - top +7.7
+     - none
+     - 0 (sign-off DRC on 324 windows)
+     - top OPEN (levels); group OPEN (mutants); compare PASS
+   * - R14 (``r14-shrunk-revision.rst``)
+     - ede_compare and ede_top, shrunk revision
+     - routed, GDS, whole sign-off
+     - compare +50.3; top -1.2 (``res_ready``)
+     - top -1.2
+     - compare +2.4
+     - none
+     - 0
+     - compare 98.9 x 129.6 um at 56%; top 786.1 x 196.0 um
 
 Bench and mutant runs are in ``r02-bench-first-run.rst``,
 ``r03-sustained-rate.rst`` and ``r04-mutants.rst``.

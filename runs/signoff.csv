@@ -41,3 +41,33 @@ ede_group,setup_slack_ns,0.053624
 ede_group,synth_cells,26388
 ede_group,timed_endpoints,32240
 ede_group,wire_length_um,211748
+ede_top,bench_cycles,13731
+ede_top,bench_words_per_kcycle,1000
+ede_top,cell_area_um2,4409.4
+ede_top,core_area_um2,154004
+ede_top,die_area_um2,157898
+ede_top,excepted_endpoints,2916
+ede_top,exceptions,13
+ede_top,hold_slack_ns,0.007651
+ede_top,max_delays_ns,12.823
+ede_top,period_ns,0.941
+ede_top,power_mw,251.15
+ede_top,setup_slack_ns,0.016207
+ede_top,synth_cells,12925
+ede_top,timed_endpoints,25232
+ede_top,wire_length_um,677619
+ede_top_shrunk,bench_cycles,13731
+ede_top_shrunk,bench_words_per_kcycle,1000
+ede_top_shrunk,cell_area_um2,4408.86
+ede_top_shrunk,core_area_um2,150277
+ede_top_shrunk,die_area_um2,154087
+ede_top_shrunk,excepted_endpoints,2916
+ede_top_shrunk,exceptions,13
+ede_top_shrunk,hold_slack_ns,0.006642
+ede_top_shrunk,max_delays_ns,12.823
+ede_top_shrunk,period_ns,0.941
+ede_top_shrunk,power_mw,254.095
+ede_top_shrunk,setup_slack_ns,-0.001174
+ede_top_shrunk,synth_cells,12925
+ede_top_shrunk,timed_endpoints,25232
+ede_top_shrunk,wire_length_um,783681
