@@ -19,16 +19,8 @@ foreach cell [get_cells -hierarchical *] {
     error "unlinked cell [get_full_name $cell]"
   }
 }
-foreach {path spef} [list {} $::env(STA_TOP_SPEF) {*}$::env(STA_PARTITION_SPEFS)] {
-  if {![file exists $spef]} {
-    error "missing SPEF $spef"
-  }
-  if {$path eq ""} {
-    read_spef $spef
-  } else {
-    read_spef -path $path $spef
-  }
-}
+source [file join [file dirname [info script]] read_parasitics.tcl]
+read_parasitics $::env(STA_TOP_SPEF) $::env(STA_PARTITION_SPEFS)
 
 set ::clock_tree_built 1
 foreach sdc $::env(STA_SDC) {

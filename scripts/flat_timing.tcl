@@ -48,21 +48,11 @@ if {$unlinked} {
 }
 
 # Parasitics of the top and of each partition copy, under its own path
-set annotated {}
-foreach {path spef} [list {} $::env(STA_TOP_SPEF) {*}$::env(STA_PARTITION_SPEFS)] {
-  if {![file exists $spef]} {
-    error "missing SPEF $spef"
-  }
-  if {$path eq ""} {
-    read_spef $spef
-  } else {
-    read_spef -path $path $spef
-    dict set annotated $path 1
-  }
-}
+source [file join [file dirname [info script]] read_parasitics.tcl]
+set annotated [read_parasitics $::env(STA_TOP_SPEF) $::env(STA_PARTITION_SPEFS)]
 set partitions [get_cells -hierarchical -filter {ref_name == ede_group || ref_name == ede_compare}]
 foreach partition $partitions {
-  if {![dict exists $annotated [get_full_name $partition]]} {
+  if {[get_full_name $partition] ni $annotated} {
     lappend failures "no SPEF for [get_full_name $partition]"
   }
 }
