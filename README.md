@@ -45,7 +45,7 @@ target of the project's own.
 | Hold at FF | met, 8 ps uncertainty | group +5.3 ps, compare +8.8 ps, top +7.7 ps; shrunk compare +2.4 ps, shrunk top +6.6 ps | R13, R14 |
 | Flat timing of the top | met in both modes at SS and FF | base: setup +2.8 ps (SS), hold +7.0 ps (FF); shrunk: +8.2 and +7.2 ps (`make flat_timing`) | R13 |
 | Word rate | one word per cycle per group (`bench_words_per_kcycle` at least 1000) | 1000 | R13 |
-| Parity bound | 160 core cycles from a codeword's first user word | asserted in every bench run, no failure; 153 cycles worst by budget at R = 12 | R13 |
+| Parity bound | 160 core cycles from a codeword's first user word | asserted in every bench run, no failure; 153 cycles worst by budget at R = 12 | R03, R13 |
 | FIFO overflow in the sustained run | none | none | R13 |
 | Cells | about 119,000 placed: 22,000 per group, 19,000 compare, 12,000 top | synthesis: group 26,388, compare 22,533; final layouts: group 31,302, compare 26,903, 188,103 standard cells in the whole block | R13 |
 | SRAM macros | 30 | 30 | R13 (`make check_targets`) |
