@@ -23,3 +23,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze: 118.368 x 129.6 um, the die that holds the
+# partition at 47% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 15341

@@ -77,3 +77,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_words_per_kcycle"
 min = 1000                     # one word per core cycle in every group
+
+# Outline at RTL freeze: 805.518 x 196.02 um, the partition row at its
+# utilization with the strips, about four times as wide as tall
+[[goal]]
+figure = "die_area_um2"
+max = 157898
