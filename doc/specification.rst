@@ -220,6 +220,49 @@ overhead is 9.4%, and the fail count of a codeword is at most
 mostly in the 8-entry capture skid (about 2,900 cells) and the expected-word
 fetch (about 2,900 cells).
 
+Measured at R = 12, the block has these standard-cell counts (taps, fill and
+macros not counted), from the synthesis report, the placed database and the
+final database of run R13:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Requirements' estimate
+     - Synthesis
+     - Placed
+     - Final
+   * - ``ede_group`` (each of four)
+     - 22,000
+     - 26,388
+     - 28,120
+     - 31,302
+   * - ``ede_compare``
+     - 19,000
+     - 22,533
+     - 24,246
+     - 26,903
+   * - ``ede_top`` (own cells)
+     - 12,000
+     - 12,925
+     - 19,368
+     - 35,992
+   * - block
+     - 119,000
+     - 141,010
+     - 156,094
+     - 188,103
+
+We plan with these counts and pad or cut nothing to meet the estimates. The
+group is over for the capture skid and the expected-word fetch named above.
+The compare partition's four 128-bit popcount pipelines and the per-group
+fail-count adders are larger than the estimate allowed for. The top's own
+logic is close to its estimate after synthesis. Placement adds the buffers
+of its long buses (the replay and mismatch buses run up to 700 um along the
+strips), and the clock tree and hold repair add the rest: the final top holds
+8,551 hold buffers and 335 clock buffers. Scan flops replace plain flops one
+for one, so scan adds no cells.
+
 The compare partition
 ---------------------
 
@@ -339,14 +382,22 @@ layout against budgets taken again from the routed clock arrivals. The ECO
 times one corner a session (slow, fast, slow), as sign-off does, because the
 register nearest the mean arrival differs when both corners are loaded.
 
-The results stream leaves little room at the compare partition's clock pin.
-``res_ready`` and ``res_data`` each have 470 ps outside the block and 470 ps
-inside the partition, so the top's own wires and the pin's alignment with the
-top's registers share what is left of the 941 ps. In the base layout
-sign-off gives the input side 16.2 ps and the output side 86.3 ps, while flat
-timing gives them 21.9 and 2.8 ps (``runs/r13-top-signoff.rst``). In the shrunk
-revision the input side missed by 1.2 ps at sign-off
-(``runs/r14-shrunk-revision.rst``).
+The results stream runs straight between the compare partition and the
+top's east pins, so its 941 ps are shared three ways. The block's
+specification gives 470 ps outside the east pins, for ``res_ready`` in and
+``res_valid`` and ``res_data`` out. The top keeps 100 ps for its port buffer
+(about 25 ps at SS), its wires between the east edge and the partition's
+pins (up to 60 um, about 20 ps), and the alignment of the partition's clock
+pin with the top's registers, which the delay buffers set to within half a
+buffer (15 ps); the rest is margin for hold padding and the ECO. The compare
+partition's constraints therefore put 570 ps outside its ``res_*`` pins, and
+it keeps 941 - 28 - 570 = 343 ps for its own path from the pin to a register
+or from a register to the pin. Its ``res_ready`` path drives the enables of
+the 65 output registers, which takes about 215 ps at SS; the output registers
+reach ``res_valid`` and ``res_data`` within about 220 ps of the clock pin.
+Until run R14 the partition was laid out with 470 ps outside, so it used the
+top's share as well, and the shrunk top missed setup at ``res_ready`` by
+1.2 ps (``runs/r14-shrunk-revision.rst``).
 
 RTL freeze
 ----------

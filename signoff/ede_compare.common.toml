@@ -62,11 +62,12 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched in the layout"
 
-# The results stream goes straight to the top's east pins, so it keeps the top's budget
+# The results stream goes straight to the top's east pins: the block's 470 ps
+# outside and the top's 100 ps share
 [[timing.port]]
 name = "res*"
 modes = ["func"]
-input_ns = [0.0, 0.470]
-output_ns = [0.0, 0.470]
+input_ns = [0.0, 0.570]
+output_ns = [0.0, 0.570]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10

@@ -8,6 +8,9 @@ create_clock -name clk_core -period 941 [get_ports clk_core]
 set_clock_uncertainty -setup 28 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
+# Clock tree slew: 80 ps at SS keeps the clock pins near 60 ps at TT
+set_max_transition -clock_path 80 [all_clocks]
+
 # Scan is off in functional mode: scan_en keeps every scan flop on its data
 # input and test_mode is unused here. The flow sets FLOW_FREE_TEST_PINS to
 # leave both free, so that hold repair also sees the shift paths.
@@ -26,11 +29,12 @@ set mismatch_inputs [get_ports {rst_core_n mis*_valid mis*_kind[*] mis*_data[*]}
 set_input_delay {*}$outside -max 350 $mismatch_inputs
 set_input_delay {*}$outside -min 0 $mismatch_inputs
 
-# Results stream (east): wired straight to the top's pins, so it keeps the
-# top's 470 ps budget
-set_input_delay {*}$outside -max 470 [get_ports res_ready]
+# Results stream (east): the block's 470 ps outside the top's east pins, and
+# 100 ps for the top's port buffers, its wires to the east edge and the
+# alignment of this partition's clock pin
+set_input_delay {*}$outside -max 570 [get_ports res_ready]
 set_input_delay {*}$outside -min 0 [get_ports res_ready]
-set_output_delay {*}$outside -max 470 [get_ports {res_valid res_data[*]}]
+set_output_delay {*}$outside -max 570 [get_ports {res_valid res_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {res_valid res_data[*]}]
 
 # Scan and test pins (north), timed like data in this mode

@@ -8,6 +8,9 @@ create_clock -name clk_core -period 941 [get_ports clk_core]
 set_clock_uncertainty -setup 28 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
+# Clock tree slew: 80 ps at SS keeps the clock pins near 60 ps at TT
+set_max_transition -clock_path 80 [all_clocks]
+
 # Scan is off in functional mode: scan_en keeps every scan flop on its data
 # input and test_mode is unused here. The flow sets FLOW_FREE_TEST_PINS to
 # leave both free, so that hold repair also sees the shift paths.

@@ -8,6 +8,9 @@ create_clock -name clk_core -period 10000 [get_ports clk_core]
 set_clock_uncertainty -setup 28 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
+# Clock tree slew: 80 ps at SS keeps the clock pins near 60 ps at TT
+set_max_transition -clock_path 80 [all_clocks]
+
 # Shift: every scan flop takes its scan input and every clock gate is open.
 set_case_analysis 1 [get_ports {scan_en test_mode}]
 

@@ -6,6 +6,9 @@ create_clock -name clk_cap -period 1111 [get_ports clk_cap]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Clock tree slew: 80 ps at SS keeps the clock pins near 60 ps at TT
+set_max_transition -clock_path 80 [all_clocks]
+
 # Scan is off in functional mode. The flow sets FLOW_FREE_TEST_PINS to leave
 # scan_en free, so that hold repair also sees the shift paths; their setup
 # counts only at the shift clock, so it is cut there. test_mode stays at 0

@@ -6,6 +6,9 @@ create_clock -name clk_cap -period 10000 [get_ports clk_cap]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Clock tree slew: 80 ps at SS keeps the clock pins near 60 ps at TT
+set_max_transition -clock_path 80 [all_clocks]
+
 # Shift: every scan flop takes its scan input, every clock gate is open and
 # the reset synchronizers are bypassed.
 set_case_analysis 1 [get_ports {scan_en test_mode}]
