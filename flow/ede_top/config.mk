@@ -37,7 +37,8 @@ include $(TOP_FLOORPLAN_DIR)/floorplan.mk
 export FOOTPRINT_TCL = $(TOP_FLOORPLAN_DIR)/pins.tcl
 export TOP_SITES_TCL = $(TOP_FLOORPLAN_DIR)/sites.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_ROOT)/flow/ede_top/macro_place.tcl
-export MACRO_ROWS_HALO_X = 1
+# Rows stop 0.5 um beside a macro, as the power grid's straps do
+export MACRO_ROWS_HALO_X = 0.5
 export MACRO_ROWS_HALO_Y = 1
 export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/ede_top/scan_swap.tcl
 export PDN_TCL = $(TOP_ROOT)/flow/ede_top/pdn.tcl

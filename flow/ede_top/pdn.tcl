@@ -57,9 +57,11 @@ define_pdn_grid -name partitions -macro -cells {ede_group ede_compare} -voltage_
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 # Capture FIFOs: M4 supply rails, joined by wide M5 straps over each macro.
-# The small halo keeps an M5 strap in the 8 um gap between a FIFO pair, where
-# rows otherwise hung on 5 um of rail.
-define_pdn_grid -name fifos -macro -cells fakeregfile_64x64 -voltage_domains CORE -halo 0.5
+# The grid's halo equals the rows' halo (MACRO_ROWS_HALO_X), so that every
+# core strap beside a FIFO stands over rows. With a wider row halo, a strap in
+# the gap between the two ran the FIFO's length without touching a rail.
+set fifo_halo $::env(MACRO_ROWS_HALO_X)
+define_pdn_grid -name fifos -macro -cells fakeregfile_64x64 -voltage_domains CORE -halo $fifo_halo
 add_pdn_stripe -grid fifos -layer M5 -width 0.6 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid fifos -layers {M4 M5}
 add_pdn_connect -grid fifos -layers {M5 M6}
