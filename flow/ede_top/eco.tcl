@@ -11,6 +11,7 @@ foreach lib $::env(ECO_LIBS) {
 }
 read_db $::env(ECO_ODB_IN)
 set_routing_layers -signal $::env(ECO_LAYERS) -clock $::env(ECO_LAYERS)
+set_dont_use $::env(ECO_DONT_USE)
 
 # Parasitics of the routed wires, read back for timing
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules

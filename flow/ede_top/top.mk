@@ -151,7 +151,7 @@ top-route: top-cts
 			if [ $$corner = SS ]; then libs="$(TOP_ECO_LIBS_SS)"; else libs="$(TOP_ECO_LIBS_FF)"; fi; \
 			ECO_CORNER=$$corner ECO_LIBS="$$libs" ECO_ODB_IN=$$input ECO_ODB_OUT=$$output \
 				ECO_SDC=$(TOP_DIR)/func.sdc ECO_LAYERS=$(TOP_ROUTING_LAYERS) PLATFORM_DIR=$(PLATFORM_DIR) \
-				ECO_REPAIR_TCL=$(ECO_REPAIR_TCL) \
+				ECO_REPAIR_TCL=$(ECO_REPAIR_TCL) ECO_DONT_USE="$(DONT_USE)" \
 				$(TOP_REVISION_VARS) $(OPENROAD_EXE) -threads $(NUM_CORES) -exit flow/ede_top/eco.tcl \
 				> $(TOP_BUILD)/logs/5_2_eco_$$index.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/5_2_eco_$$index.log; exit 1; }; \
 			grep -A3 "^eco .*: after" $(TOP_BUILD)/logs/5_2_eco_$$index.log; \
