@@ -61,6 +61,9 @@ include flow/ci.mk
 include flow/scan.mk
 include flow/targets.mk
 include flow/sta.mk
+include flow/clock.mk
+include flow/correlation.mk
+include flow/images.mk
 include flow/equiv.mk
 include flow/signoff.mk
 

@@ -68,6 +68,9 @@ signoff_checks:
 	$(call signoff_step,flat_timing_shrunk,$(MAKE) --no-print-directory flat_timing $(SHRUNK_STA),true) \
 	$(call signoff_step,clock_report,$(MAKE) --no-print-directory clock_report,true) \
 	$(call signoff_step,clock_report_shrunk,$(MAKE) --no-print-directory clock_report $(SHRUNK_STA),true) \
+	$(call signoff_step,model_correlation,$(MAKE) --no-print-directory model_correlation,true) \
+	$(call signoff_step,clock_slew,$(MAKE) --no-print-directory clock_slew,true) \
+	$(call signoff_step,hold_buffers,$(MAKE) --no-print-directory hold_buffers,true) \
 	$(call signoff_step,equiv_final,$(MAKE) --no-print-directory equiv_final,true) \
 	$(call signoff_step,equiv_final_shrunk,$(MAKE) --no-print-directory equiv_final $(SHRUNK_EQUIV),true) \
 	if [ -n "$$failed" ]; then echo "not signed off:$$failed"; exit 1; fi; \

@@ -35,7 +35,7 @@ define sta_session
 ( STA_LEVEL=$(1) STA_MODE=$(2) STA_CORNER=$(3) STA_LIBS_$(3)="$(call corner_libs,$(3)) $(STA_MACRO_LIBS)" \
 	STA_NETLISTS="$(STA_NETLISTS_$(1))" STA_TOP_SPEF=$(STA_RESULTS_$(1))/6_final.spef \
 	STA_PARTITION_SPEFS="$(if $(filter ede_top,$(1)),$(STA_PARTITION_SPEFS))" STA_SDC="$(call sta_sdc,$(1),$(2))" \
-	STA_ROW=$(5).row STA_ROWS=$(5).rows STA_SLEWS=$(5).slews STA_CLOCK_SLEW_LIMIT="$(STA_CLOCK_SLEW_LIMIT)" \
+	STA_ROW=$(5).row STA_ROWS=$(5).rows \
 	$(OPENROAD_EXE) -threads 1 -exit $(4) > $(5).log 2>&1; echo $$? > $(5).status ) &
 endef
 
@@ -83,11 +83,6 @@ flat_timing:
 	done; \
 	exit $$failed
 
-# A clock-path slew limit in any SDC holds at every level, corner and mode.
-STA_CLOCK_SLEW_LINES = $(shell grep -rh 'set_max_transition.*-clock_path' constraints)
-STA_CLOCK_SLEW_LIMIT = $(firstword $(sort $(shell grep -rh 'set_max_transition.*-clock_path' constraints \
-	| grep -oE '(^| )[0-9]+(\.[0-9]+)?( |$$)')))
-
 # Clock trees, one session a level, mode and corner
 STA_CLOCK_STEMS = $(foreach level,$(STA_LEVELS),$(foreach mode,$(STA_MODES),$(foreach corner,$(STA_CORNERS), \
 	$(STA_DIR)/clock_$(level)_$(mode)_$(corner))))
@@ -95,13 +90,10 @@ STA_CLOCK_STEMS = $(foreach level,$(STA_LEVELS),$(foreach mode,$(STA_MODES),$(fo
 clock_report:
 	mkdir -p $(STA_DIR)
 	rm -f $(STA_DIR)/clock_*
-	@test -z '$(STA_CLOCK_SLEW_LINES)' || test -n '$(STA_CLOCK_SLEW_LIMIT)' \
-		|| (echo "unreadable clock-path slew limit: $(STA_CLOCK_SLEW_LINES)"; exit 1)
 	@echo "clock trees of $(STA_LEVELS), logs in $(STA_DIR)"
 	@$(foreach level,$(STA_LEVELS),$(foreach mode,$(STA_MODES),$(foreach corner,$(STA_CORNERS), \
 		$(call sta_session,$(level),$(mode),$(corner),scripts/clock_report.tcl,$(STA_DIR)/clock_$(level)_$(mode)_$(corner)))) wait;)
 	@{ echo "Clock trees of the routed levels, times in ps"; \
-		echo "clock-path slew limit: $(or $(STA_CLOCK_SLEW_LIMIT),none in the constraints)"; \
 		echo; \
 		echo "Insertion delay: arrival at register and macro clock pins, midway between early and late"; \
 		echo "Skew: latest less earliest arrival over all sinks of the clock"; \
@@ -110,11 +102,6 @@ clock_report:
 		for stem in $(STA_CLOCK_STEMS); do \
 			[ -f $$stem.rows ] && sed -n 's/^insertion //p' $$stem.rows || echo "$$(basename $$stem) no result"; \
 		done; \
-		echo; \
-		echo "Worst slew at the clock-tree pins (buffers, gates, muxes and clock pins); each pin is listed in clock_LEVEL_MODE_CORNER.slews"; \
-		echo; \
-		printf "%-11s %-6s %-6s %-8s %6s %8s %6s  %s\n" level mode corner clock pins worst over pin; \
-		for stem in $(STA_CLOCK_STEMS); do [ -f $$stem.rows ] && sed -n 's/^slew //p' $$stem.rows; done; \
 		echo; \
 		cat $(STA_DIR)/clock_*.rows 2>/dev/null | grep '^failed' || true; \
 	} > $(STA_DIR)/clock_report.txt

@@ -1,4 +1,4 @@
-# Clock insertion delay, skew and clock-path slew of one routed level at one corner
+# Clock insertion delay and skew of one routed level at one corner
 
 set level $::env(STA_LEVEL)
 set mode $::env(STA_MODE)
@@ -51,8 +51,6 @@ foreach pin [get_pins -hierarchical *] {
   }
 }
 
-set limit $::env(STA_CLOCK_SLEW_LIMIT)
-set slews [open $::env(STA_SLEWS) w]
 set rows {}
 foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
   if {![dict exists $tree $clock]} {
@@ -87,32 +85,7 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
       [llength $values] [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
       [tcl::mathfunc::max {*}$values] $skew]
   }
-
-  # Slew at every clock-tree pin, the worse of rise and fall
-  set worst 0
-  set worst_pin ""
-  set over 0
-  foreach pin [dict get $tree $clock] {
-    set slew [get_property $pin slew_max]
-    if {![string is double -strict $slew]} {
-      error "no slew at [get_full_name $pin]: '$slew'"
-    }
-    puts $slews [format "%-8s %7.2f %s" $clock $slew [get_full_name $pin]]
-    if {$slew > $worst} {
-      set worst $slew
-      set worst_pin [get_full_name $pin]
-    }
-    if {$limit ne "" && $slew > $limit} {
-      incr over
-    }
-  }
-  if {$over} {
-    lappend failures "$over $clock tree pins over the slew limit of $limit"
-  }
-  lappend rows [format "slew %-11s %-6s %-6s %-8s %6d %8.1f %6d  %s" $level $mode $corner $clock \
-    [llength [dict get $tree $clock]] $worst $over $worst_pin]
 }
-close $slews
 
 set out [open $::env(STA_ROWS) w]
 puts $out [join $rows \n]

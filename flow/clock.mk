@@ -1,0 +1,132 @@
+# Clock-tree slew of every routed level and the top's hold buffers: make clock_slew, make hold_buffers
+
+CLOCK_BUILD = $(abspath $(BUILD_DIR))
+CLOCK_SLEW_DIR ?= $(CLOCK_BUILD)/clock_slew
+CLOCK_SLEW_CONSTRAINTS ?= constraints
+CLOCK_SLEW_DESIGNS ?= group compare compare_shrunk top top_shrunk
+CLOCK_SLEW_MODES ?= func shift
+CLOCK_SLEW_CORNERS ?= SS FF TT
+
+# Levels and revisions. Each top takes the channel group and its own
+# revision's compare partition, under the instance paths of the partitions.
+CLOCK_LEVEL_group := ede_group
+CLOCK_LEVEL_compare := ede_compare
+CLOCK_LEVEL_compare_shrunk := ede_compare
+CLOCK_LEVEL_top := ede_top
+CLOCK_LEVEL_top_shrunk := ede_top
+
+CLOCK_RESULTS_group = $(CLOCK_BUILD)/ede_group/results
+CLOCK_RESULTS_compare = $(CLOCK_BUILD)/ede_compare/results
+CLOCK_RESULTS_compare_shrunk = $(CLOCK_BUILD)/ede_compare_shrunk/results
+CLOCK_RESULTS_top = $(CLOCK_BUILD)/ede_top/base/results
+CLOCK_RESULTS_top_shrunk = $(CLOCK_BUILD)/ede_top/shrunk/results
+
+CLOCK_COMPARE_top := compare
+CLOCK_COMPARE_top_shrunk := compare_shrunk
+
+clock_netlists = $(if $(filter ede_top,$(CLOCK_LEVEL_$(1))), \
+	$(CLOCK_RESULTS_group)/6_final.v $(CLOCK_RESULTS_$(CLOCK_COMPARE_$(1)))/6_final.v) $(CLOCK_RESULTS_$(1))/6_final.v
+clock_partition_spefs = $(if $(filter ede_top,$(CLOCK_LEVEL_$(1))), \
+	$(foreach copy,0 1 2 3,g_group[$(copy)].u_group $(CLOCK_RESULTS_group)/6_final.spef) \
+	u_compare $(CLOCK_RESULTS_$(CLOCK_COMPARE_$(1)))/6_final.spef)
+
+# A partition's mode file reads its common file itself; the top's does not.
+clock_sdc = $(if $(filter ede_top,$(CLOCK_LEVEL_$(1))),$(CLOCK_SLEW_CONSTRAINTS)/ede_top/common.sdc) \
+	$(CLOCK_SLEW_CONSTRAINTS)/$(CLOCK_LEVEL_$(1))/$(2).sdc
+
+# The macros have one typical view, which every corner takes.
+CLOCK_MACRO_LIBS = $(foreach macro,$(MACROS_ede_group) $(MACROS_ede_compare) fakeregfile_64x64,$(LIB_DIR)/$(macro).lib)
+
+CLOCK_SLEW_STEMS = $(foreach design,$(CLOCK_SLEW_DESIGNS),$(foreach mode,$(CLOCK_SLEW_MODES), \
+	$(foreach corner,$(CLOCK_SLEW_CORNERS),$(CLOCK_SLEW_DIR)/$(design).$(mode).$(corner))))
+
+.PHONY: clock_slew clock_slew_sessions hold_buffers hold_buffer_sessions
+
+# One session a level, mode and corner, on one thread. A session that fails
+# still leaves its status, so that the others run on.
+clock_slew_sessions: $(addsuffix .status,$(CLOCK_SLEW_STEMS))
+
+# Design, mode and corner of a session, from its stem
+clock_session = $(word $(1),$(subst ., ,$*))
+
+$(CLOCK_SLEW_DIR)/%.status:
+	@CLOCK_DESIGN=$(call clock_session,1) CLOCK_LEVEL=$(CLOCK_LEVEL_$(call clock_session,1)) \
+		CLOCK_MODE=$(call clock_session,2) CLOCK_CORNER=$(call clock_session,3) \
+		CLOCK_LIBS="$(call corner_libs,$(call clock_session,3)) $(CLOCK_MACRO_LIBS)" \
+		CLOCK_NETLISTS="$(strip $(call clock_netlists,$(call clock_session,1)))" \
+		CLOCK_SPEF=$(CLOCK_RESULTS_$(call clock_session,1))/6_final.spef \
+		CLOCK_PARTITION_SPEFS="$(strip $(call clock_partition_spefs,$(call clock_session,1)))" \
+		CLOCK_SDC="$(strip $(call clock_sdc,$(call clock_session,1),$(call clock_session,2)))" \
+		CLOCK_OUT=$(CLOCK_SLEW_DIR)/$* \
+		$(OPENROAD_EXE) -threads 1 -exit scripts/clock_slew.tcl > $(CLOCK_SLEW_DIR)/$*.log 2>&1; echo $$? > $@
+
+CLOCK_SLEW_HEADER := design mode corner clock rise_limit fall_limit pins worst margin pin
+
+clock_slew:
+	rm -rf $(CLOCK_SLEW_DIR)
+	mkdir -p $(CLOCK_SLEW_DIR)
+	@echo "clock-tree slew of $(CLOCK_SLEW_DESIGNS), logs in $(CLOCK_SLEW_DIR)"
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(NUM_CORES) clock_slew_sessions
+	@cat $(addsuffix .over,$(CLOCK_SLEW_STEMS)) > $(CLOCK_SLEW_DIR)/clock_slew_over.txt 2>/dev/null || true
+	@{ echo "Slew at every clock-tree pin of the routed levels against the clock-path limit of the constraints, in ps"; \
+		echo "constraints: $(abspath $(CLOCK_SLEW_CONSTRAINTS))"; \
+		$(foreach design,$(CLOCK_SLEW_DESIGNS),echo "$(design): $(CLOCK_RESULTS_$(design)), SPEF of $$(date -r $(CLOCK_RESULTS_$(design))/6_final.spef '+%F %T' 2>/dev/null || echo none)";) \
+		echo; \
+		echo "worst: greatest rise or fall slew of the clock's tree pins; margin: least limit less slew"; \
+		echo; \
+		printf "%-15s %-6s %-6s %-8s %6s %6s %6s %8s %8s  %s\n" $(CLOCK_SLEW_HEADER); \
+		for stem in $(CLOCK_SLEW_STEMS); do \
+			if [ -s $$stem.rows ]; then grep -v '^failed' $$stem.rows; else echo "$$(basename $$stem) no result"; fi; \
+		done; \
+		echo; \
+		echo "pins over the limit: $$(grep -c . $(CLOCK_SLEW_DIR)/clock_slew_over.txt), each in clock_slew_over.txt"; \
+		cat $(addsuffix .rows,$(CLOCK_SLEW_STEMS)) 2>/dev/null | grep '^failed' || true; \
+	} > $(CLOCK_SLEW_DIR)/clock_slew.txt
+	@cat $(CLOCK_SLEW_DIR)/clock_slew.txt
+	@failed=0; \
+	for stem in $(CLOCK_SLEW_STEMS); do \
+		if [ "$$(cat $$stem.status 2>/dev/null)" = 0 ] && [ -s $$stem.rows ] && ! grep -q '^failed' $$stem.rows; then \
+			echo "PASS  clock slew $$(basename $$stem)"; \
+		else \
+			grep -h '^failed\|^Error' $$stem.log | head -5; \
+			echo "FAIL  clock slew $$(basename $$stem), see $$stem.log"; \
+			failed=1; \
+		fi; \
+	done; \
+	exit $$failed
+
+# Hold buffers of both tops at each stage of their layout, by the class of
+# path they pad. The last stage is also timed at both corners, with the test
+# pins free as in the flow, for the worst hold path through each buffer: the
+# final database on its SPEF, an earlier one on placement estimates.
+HOLD_DIR ?= $(CLOCK_BUILD)/hold_buffers
+HOLD_REVISIONS ?= base shrunk
+HOLD_STAGES ?= 3_place 4_cts 5_1_grt 5_2_route_pre_eco 5_2_eco_1 5_2_eco_2 5_2_eco_3 6_final
+HOLD_CORNERS ?= SS FF
+HOLD_COMPARE_base := ede_compare
+HOLD_COMPARE_shrunk := ede_compare_shrunk
+
+HOLD_SESSIONS = $(foreach revision,$(HOLD_REVISIONS),$(foreach stage,$(HOLD_STAGES),$(HOLD_DIR)/$(revision).$(stage).txt) \
+	$(foreach corner,$(HOLD_CORNERS),$(HOLD_DIR)/$(revision).$(lastword $(HOLD_STAGES)).$(corner).txt))
+
+hold_session = $(word $(1),$(subst ., ,$*))
+hold_libs = $(call corner_libs,$(1)) $(LIB_DIR)/fakeregfile_64x64.lib \
+	$(CLOCK_BUILD)/ede_group/views/ede_group_$(1).lib $(CLOCK_BUILD)/$(HOLD_COMPARE_$(2))/views/ede_compare_$(1).lib
+
+hold_buffer_sessions: $(HOLD_SESSIONS)
+
+$(HOLD_DIR)/%.txt:
+	@HOLD_ODB=$(CLOCK_BUILD)/ede_top/$(call hold_session,1)/results/$(call hold_session,2).odb HOLD_OUT=$@.part \
+		$(if $(call hold_session,3),HOLD_LIBS="$(strip $(call hold_libs,$(call hold_session,3),$(call hold_session,1)))" \
+		HOLD_SDC="constraints/ede_top/common.sdc constraints/ede_top/func.sdc" FLOW_FREE_TEST_PINS=1 \
+		PLATFORM_DIR=$(PLATFORM_DIR) $(if $(filter 6_final,$(call hold_session,2)), \
+		HOLD_SPEF=$(CLOCK_BUILD)/ede_top/$(call hold_session,1)/results/6_final.spef)) \
+		$(OPENROAD_EXE) -threads 1 -exit scripts/hold_buffers.tcl > $(HOLD_DIR)/$*.log 2>&1 \
+		&& mv $@.part $@ || echo "no result for $*, see $(HOLD_DIR)/$*.log"
+
+hold_buffers:
+	rm -rf $(HOLD_DIR)
+	mkdir -p $(HOLD_DIR)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(NUM_CORES) hold_buffer_sessions
+	@$(PYTHON) scripts/hold_buffers.py --dir $(HOLD_DIR) --revisions $(HOLD_REVISIONS) --stages $(HOLD_STAGES) \
+		--corners $(HOLD_CORNERS) > $(HOLD_DIR)/hold_buffers.txt; status=$$?; cat $(HOLD_DIR)/hold_buffers.txt; exit $$status
