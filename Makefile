@@ -64,6 +64,7 @@ include flow/sta.mk
 include flow/clock.mk
 include flow/correlation.mk
 include flow/images.mk
+include flow/handoff.mk
 include flow/equiv.mk
 include flow/signoff.mk
 

@@ -40,6 +40,7 @@ signoff: signoff_build
 
 # Partitions to GDS and their views, then the top on those views; the shrunk
 # revision redoes the compare partition and the top from the same netlists.
+# The hand-off views of both revisions come last.
 signoff_build:
 	for level in $(SIGNOFF_PARTITIONS); do \
 		$(MAKE) --no-print-directory synth floorplan place finish views check_floorplan LEVEL=$$level || exit 1; \
@@ -47,6 +48,7 @@ signoff_build:
 	$(MAKE) --no-print-directory top-finish top-def
 	$(MAKE) --no-print-directory floorplan place finish views LEVEL=ede_compare REVISION=shrunk
 	$(MAKE) --no-print-directory top-finish top-def TOP_REVISION=shrunk
+	$(MAKE) --no-print-directory handoff
 
 # The partitions' runs come first: a top's levels check reads their reports.
 signoff_checks:
@@ -70,6 +72,8 @@ signoff_checks:
 	$(call signoff_step,clock_report_shrunk,$(MAKE) --no-print-directory clock_report $(SHRUNK_STA),true) \
 	$(call signoff_step,model_correlation,$(MAKE) --no-print-directory model_correlation,true) \
 	$(call signoff_step,clock_slew,$(MAKE) --no-print-directory clock_slew,true) \
+	$(call signoff_step,handoff_correlation,$(MAKE) --no-print-directory handoff_correlation,true) \
+	$(call signoff_step,exit_checks,$(MAKE) --no-print-directory exit_checks,true) \
 	$(call signoff_step,hold_buffers,$(MAKE) --no-print-directory hold_buffers,true) \
 	$(call signoff_step,equiv_final,$(MAKE) --no-print-directory equiv_final,true) \
 	$(call signoff_step,equiv_final_shrunk,$(MAKE) --no-print-directory equiv_final $(SHRUNK_EQUIV),true) \
