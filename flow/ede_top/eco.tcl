@@ -27,6 +27,10 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
+# The output ports' nets were kept out of the repairs before routing
+source [file join [file dirname [info script]] output_nets.tcl]
+unset_dont_touch [output_port_nets]
+
 puts "eco $::env(ECO_CORNER): before"
 report_worst_slack -max
 report_worst_slack -min

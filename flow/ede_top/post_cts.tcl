@@ -3,6 +3,11 @@
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
+# Long trunks. Trunks of 120 to 130 um that the tree builder left between
+# the strips and the channels reached 88 to 142 ps of slew at the next buffer
+# at SS, against the constraints' 80 ps, so they get a repeater every 100 um.
+repair_clock_nets -max_wire_length 100
+
 # Compare partition's clock pin. The tree builder keeps it early, because
 # res_data counts from the ideal clock while the tree is built. Delay buffers
 # at the pin bring the partition's registers (pin arrival plus the insertion
@@ -50,15 +55,14 @@ while {[late_clock_arrival $compare_clock] < $target - 10 && $added < 16} {
 puts [format "compare clock pin: %d delay buffers, arrival %.1f ps for %.1f ps (mean register arrival less %.1f ps inside)" \
   $added [late_clock_arrival $compare_clock] $target $compare_insertion]
 
-# Ports straight into a partition. The compare partition's model asks about
-# 75 ps of hold at res_ready and its scan inputs at the fast corner, and the
-# routed res_ready came out 22 ps worse than on the trial route. The groups'
-# scan inputs came out 10.5 ps worse at sign-off than in the flow (scan_in[26]
-# missed by 0.6 ps). The compare partition's pins are padded to 40 ps and the
-# groups' scan inputs to 25 ps before the general repair, which holds 10, and
-# the ECO after routing mends what the route takes. The padding is kept out
-# of the repair's reach, since it removes buffers that setup alone does not
-# need.
+# Ports straight into a partition. The partitions' models ask 70 to 85 ps of
+# hold at res_ready and at their scan inputs at the fast corner, and the
+# groups' scan inputs came out 10.5 ps worse at sign-off than in the flow.
+# These pins are padded to 25 ps before the general repair, which holds 10,
+# and the ECO after routing mends what the route takes. At 40 ps, four
+# buffers on res_ready left it 15 ps short of setup once routed, with 52 ps
+# of hold. The padding is kept out of the repair's reach, since it removes
+# buffers that setup alone does not need.
 proc pad_hold {pins hold_margin} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -82,10 +86,19 @@ proc pad_hold {pins hold_margin} {
   return $padded
 }
 
-set padded [pad_hold [get_pins {u_compare/res_ready u_compare/scan_in[*]}] 40]
+set padded [pad_hold [get_pins {u_compare/res_ready u_compare/scan_in[*]}] 25]
 puts "compare inputs: $padded hold buffers"
 set padded [pad_hold [get_pins {g_group*/scan_in[*]}] 25]
 puts "group scan inputs: $padded hold buffers"
+
+# Output ports. At this stage the fast corner's estimate puts the budgets'
+# reference register about 90 ps later than the routed layout does, so hold
+# padding added now on the outputs is not needed later: on the shrunk top it
+# left seven buffers on each res_data bit and 137 ps of setup missing after
+# routing. The output nets stay out of the repairs until the ECO, which pads
+# them on the extracted routed database.
+source [file join [file dirname [info script]] output_nets.tcl]
+set_dont_touch [output_port_nets]
 
 repair_timing_helper
 detailed_placement

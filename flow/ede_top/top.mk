@@ -91,7 +91,7 @@ $(TOP_BASE_SCAN_ORDER): $(TOP_DIR)/base/results/3_place.odb scripts/scan_chains.
 TOP_STAGE_INPUTS_floorplan = flow/ede_top/config.mk flow/ede_top/macro_place.tcl flow/ede_top/scan_swap.tcl \
 	flow/ede_top/pdn.tcl $(TOP_FLOORPLAN_FILES)
 TOP_STAGE_INPUTS_place = flow/ede_top/scan_stitch.tcl
-TOP_STAGE_INPUTS_cts = flow/ede_top/post_cts.tcl
+TOP_STAGE_INPUTS_cts = flow/ede_top/post_cts.tcl flow/ede_top/output_nets.tcl
 TOP_STAGE_INPUTS_route = flow/ede_top/post_global_route.tcl
 TOP_STAGE_RESULTS_floorplan = 2_* 3_* 4_* 5_* 6_*
 TOP_STAGE_RESULTS_place = 3_* 4_* 5_* 6_*
@@ -132,7 +132,7 @@ top-grt: top-cts
 TOP_ECO_SESSIONS := 1:SS 2:FF 3:SS
 TOP_ECO_LIBS_SS = $(call corner_libs,SS) $(LIB_DIR)/fakeregfile_64x64.lib $(TOP_PARTITION_LIBS_SS)
 TOP_ECO_LIBS_FF = $(call corner_libs,FF) $(LIB_DIR)/fakeregfile_64x64.lib $(TOP_PARTITION_LIBS_FF)
-TOP_ECO_SUM = $$(cat flow/ede_top/eco.tcl | sha1sum | cut -c1-40)
+TOP_ECO_SUM = $$(cat flow/ede_top/eco.tcl flow/ede_top/output_nets.tcl | sha1sum | cut -c1-40)
 
 top-route: top-cts
 	$(call top_stage_guard,route)
