@@ -356,6 +356,92 @@ from the FIFOs' positions, because the register files draw about 5.5 mW each
 in their Liberty view and no regular M7 pair crossed them. The routed top
 drops 1.13% on VDD and 1.06% on VSS (``runs/r13-top-signoff.rst``).
 
+Clock plan
+----------
+
+``clk_core`` enters on the north edge at x = 347.1 um, between G1 and G2,
+and ``clk_cap`` right below it on the south edge. Each partition takes its
+clock on its own north edge, 48 um from its west edge, so its pin faces the
+north strip where the trunk runs. The top's tree is built by the flow's tree
+builder from the port, with these sinks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Placed in
+   * - ``clk_core``
+     - the five partition clock pins, each with the insertion delay of its
+       timing model (about 255 ps in a group and 215 ps in the compare
+       partition at SS)
+     - partition row
+   * - ``clk_core``
+     - the replay bus stages and credit returns, the mismatch bus stages, the
+       FIFOs' read sides, the ingress units and the reset logic (about 3,900
+       registers and the eight FIFO read clocks)
+     - north strip, south strip, west column
+   * - ``clk_cap``
+     - the capture input registers and the FIFOs' write sides (1,249 sinks)
+     - south strip
+
+The builder balances a partition pin against the top's registers with the
+pin's insertion delay, so the partitions' own registers land near the top's.
+The compare partition's pin then gets delay buffers until its registers
+(pin arrival plus the model's insertion) meet the mean arrival of the top's
+registers, because the results stream's budgets count from that mean and
+the partition's pin comes out early otherwise.
+
+After the tree is built, every trunk longer than 100 um gets a repeater.
+The builder left trunks of 120 to 130 um between the strips and the channels,
+which reached 88 to 142 ps of slew at the next buffer. Routing the trunks on
+M5 to M7 instead lowered that to 88 ps but moved the tree's estimated delays
+far enough from the routed ones that the compare partition's pin alignment
+came out 134 ps off (``runs/r16-top-clock.rst``).
+
+The constraints bound the slew on every clock path to 80 ps. Sign-off holds
+the register clock pins to 60 ps at TT, and the tree's slews at SS are about
+1.2 times those at TT in this library (64 against 54 ps in a group), so 80 ps
+at SS keeps the pins within that with margin and also bounds the buffers'
+inputs, which sign-off does not. ``make clock_slew`` reads the slew at every
+pin of every clock tree at SS, FF and TT in both modes and fails where one
+is over.
+
+Targets at SS, with the figures of the final layouts in the README:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Target
+     - Reason
+   * - clock-path slew
+     - at most 80 ps at every tree pin, every corner
+     - as above
+   * - registers on port paths
+     - within 30 ps of the mean arrival at every corner
+     - sign-off's window for port budgets
+   * - skew between a partition's registers and the top's
+     - at most 60 ps
+     - the partition ports are registered on both sides with 350 ps each,
+       so skew comes out of the port paths' margin
+   * - insertion delay of the top's registers
+     - as low as the partitions allow, about 500 to 600 ps
+     - the partitions' own trees take about 255 ps, and the top's tree
+       reaches the far partition pins in about 260 ps
+
+The insertion delay is what costs hold buffers. Input budgets count from a
+reference register's clock pin, which the timer treats as source latency, so
+no common-path credit applies and the 5% early and late derates act on the
+whole insertion delay: about 54 ps at SS and 33 ps at FF on every input bit,
+against about 40 ps of port buffer and wire. That is why most of the top's
+hold buffers sit on the replay and capture inputs (``make hold_buffers``).
+A tree with the partitions on a trunk of their own and the top's registers
+on another was tried at the tree stage (``runs/r16-top-clock.rst``); it did
+not lower the top's registers below about 400 ps, and without balancing the
+two trees it added hold misses at the partition ports, so the stock tree with
+its slew bound and trunk layers stays.
+
 Timing
 ------
 
