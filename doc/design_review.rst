@@ -14,8 +14,9 @@ cycles with no FIFO overflow. The strip cuts of DR-7 and DR-8 were measured
 at the routed top's global route (``runs/r12-top-grid-and-eco.rst``, run D)
 with no overflow. The pin comparison between revisions (DR-15) passes on the
 placed layouts of both revisions (``runs/r14-shrunk-revision.rst``). DR-13's
-saturation is checked by the model's self-test alone; no bench run reaches a
-full bin.
+saturation is reached by the bench's ``saturation`` run, which preloads bins
+of the histogram macro's model near the top, on the RTL only (see the
+verification plan, section Checkers inside the block).
 
 First review
 ------------
@@ -93,7 +94,7 @@ First review
      - Bin 0 wrapped after about 690 s at full rate.
      - minor
      - Bins saturate.
-     - model self-test
+     - model self-test, ``saturation`` (RTL)
    * - DR-14
      - The fail count reaches 18,944 at R = 20, not 18,432.
      - minor

@@ -1,12 +1,14 @@
 Verification
 ============
 
-We verify Maewo-EDE at its top level, through the ports of ``ede_top`` only.
+We verify Maewo-EDE at its top level, through the ports of ``ede_top``.
 Two pieces were written from the interface specification, not from the RTL: a
 Python reference model (``model/ede_model.py``) and a self-checking testbench
 (``tb/ede_tb.sv`` with its package ``tb/ede_tb_pkg.sv``). The partitions have no
 benches of their own. The bench runs in Verilator (``--binary --timing``) and in
-the simulator, and uses no DPI and writes no files.
+the simulator, and uses no DPI and writes no files. A second build of the same
+bench adds checkers on the buses between the partitions (section Checkers
+inside the block). It runs on the RTL only.
 
 Reference model
 ---------------
@@ -158,6 +160,55 @@ first ``$error`` unless the run is given ``+verilator+error+limit+N``, so the
 bench prints ``BENCH FAIL`` before its first error too. ``+verbose`` lists
 every fail and status record as it is checked.
 
+Checkers inside the block
+-------------------------
+
+The ports of ``ede_top`` can't show everything that the partitions exchange.
+An abort marker that the comparator sends with no unit in progress, for
+example, closes nothing in the compare partition, so no record changes. We
+therefore check the buses between the partitions as well. The checkers are in
+``tb/ede_tb_inner.svh``, which ``tb/ede_tb.sv`` includes when
+``EDE_INNER_CHECKS`` is defined. They read the groups' ports, the compare
+partition's inputs and one histogram macro by hierarchical name. Those names
+exist only in the RTL, and the sign-off command keeps the design's own bench
+from reaching inside the design, because that bench also runs on the
+netlists. So the checkers run as an extra bench of the channel group's
+sign-off configuration (``[[extra_bench]]`` in ``signoff/ede_group.toml``, with
+the define). That bench counts for coverage and mutants of the channel group,
+on the RTL, and is not run on netlists, at the top's level or at a release.
+The inner buses' encodings are taken from ``rtl/ede_pkg.sv``, which the
+interface specification names for them. Every expectation is the one that the
+scoreboard already builds from the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Bus
+     - Check
+   * - replay bus, pins to each group
+     - Every word sampled at the west pins is on the group's replay bus exactly 4 clk_core edges later (the specification's four registers). A page word keeps its start of page and data, and a known packet arrives as its command with its fields: column and entry of an H-table write, and N-1 and the effective S (at most 32) of a format. Unknown packets, words sampled while ``rst_core_n`` is low and packets sampled before the 8th edge after it rises never reach the group. A word on its way when a reset falls is not judged.
+   * - credits, each group to its pin
+     - Each credit pulse of a group appears at its ``rplG_credit`` pin exactly 3 edges later, and no other pulse does.
+   * - mismatch bus, each group to the compare partition
+     - Valid, kind and data at the compare partition's input are the group's, exactly 2 edges later.
+   * - mismatch stream of each group
+     - The stream is compared item by item with the group's expected stream, which the scoreboard builds with the records: every XOR word of every unit in order (the injected error mask of its capture word), the unit's kind (codeword or spare) and its end on its last word, each dump marker in its place, and each page's status record in every field but the wait count. Units that a page's stop window leaves open may come as a prefix or not at all. An abort marker must come exactly when a unit is in progress, and the aborted page's record exactly two cycles after the abort, with nothing between. A completed page's record must leave in the first cycle after its last word that carries no plain word, and only plain words may pass it. The words compared in a record must equal the words that the stream carried for the page. A dump marker never comes inside a unit, and an aborted page's dumps whose place lies after the abort leave after its record. At the end of the run every expected item must have come.
+
+The extra bench runs every test of the design's bench once, and one more,
+``saturation``, which needs the histogram's macro:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 52 34
+
+   * - Run
+     - What it does and checks
+     - Covers
+   * - ``saturation``
+     - Packets with unknown opcodes 0 and 9 and a format with S = 50 on every link. After the reset has cleared the histograms, bins 0, 7, 200 and 255 of groups 0 to 3 are loaded with 2^32 - 3 in the macro model, and five one-codeword pages of exactly that many failing bits (300 for bin 255) follow on each group. The dump must show 2^32 - 1 in those bins. Two more such pages and a second dump must show 2 in them, so the dump cleared the full bins.
+     - DR-13, section Results stream (saturation), section Replay links (unknown packets)
+
 Runs
 ----
 
@@ -267,6 +318,35 @@ dump into the full log in ``lost_records`` was seen to fail on a copy of the
 bench that holds ``res_ready`` high there: ``group 2: 0 lost-record reports
 during its dump``.
 
+The extra bench of the inner checkers passed all twelve of its runs in
+Verilator on the RTL, with no fault in any checker, and its coverage run gave
+the same 96.1% of lines and 96.0% of branches as the design's own bench.
+Every inner checker was seen to fail on a copy of the RTL with one fault. The
+design's own bench passed on each copy, except where the table says
+otherwise:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Run and message
+   * - ``unit_active`` set after every word, the last one of a unit too
+     - ``lost_sop``: at 711 ns, ``group 0 mismatch stream: abort marker with no unit in progress``
+   * - five registers from the west pins to each group instead of four
+     - ``random``: at 53 ns, ``group 0 replay bus: valid 0 where the pin word packet is due``
+   * - four credit registers instead of three
+     - ``random``: at 38 ns, ``group 0 credit pin is 0, the group's credit 3 edges earlier was 1``
+   * - three mismatch bus registers instead of two
+     - ``random``: at 399 ns, ``group 0 mismatch bus``, the group's first word missing at the compare partition two edges later
+   * - a completed page's record held while no token waits
+     - ``random``: at 1730 ns, ``group 1 mismatch stream: completed page's record held past a free cycle (nothing sent)``; the design's own bench stops only on its watchdog at 56509 ns, when the last page's record never comes
+   * - bits 126 and 127 of every mismatch word swapped
+     - ``random``: at 813 ns, ``group 2 mismatch stream: page 1 word 79 is 80000000000000000000000000000000, 40000000000000000000000000000000 due``
+   * - an aborted page's record three cycles after the abort instead of two
+     - ``lost_sop``: at 2672 ns, ``group 0 mismatch stream: no aborted page's record two cycles after the abort``; the design's own bench was not run on this copy
+   * - histogram bins that wrap instead of saturating
+     - ``saturation``: at 1504 ns, group 0 delivers bin 0 of dump 0 with a count of 2 where 4294967295 is due
+
 Mutants
 -------
 
@@ -275,23 +355,32 @@ control logic, and needs 26 and 14 of them caught. The channel group's
 configuration runs this bench through the top, so each level draws its own
 mutants. The draw follows the RTL's text alone: two runs of the channel
 group's check on the same RTL drew the same mutants and gave the same
-verdicts. On the current RTL:
+verdicts. On the current RTL, each level's ``signoff run signoff/NAME.toml
+--only mutants``, the channel group's with the extra bench of the inner
+checkers, gave:
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Before the last two checks
-     - After
+     - All modules
+     - Control logic
+     - By the design's own bench alone
    * - ``ede_top``
-     - 24 of 30, 20 of 20
-     - 26 of 30, 20 of 20
+     - 26 of 30
+     - 20 of 20
+     - the same
+   * - ``ede_compare``
+     - 28 of 30
+     - 19 of 20
+     - the same
    * - ``ede_group``
-     - 24 of 30, 19 of 20
+     - 25 of 30 (26 needed)
+     - 19 of 20
      - 24 of 30, 19 of 20
 
-The top now meets its bar. The last parts of ``config`` and ``lost_records``
-caught these mutants of the top:
+The top and the compare partition meet their bars. Earlier, the last parts
+of ``config`` and ``lost_records`` caught these mutants of the top:
 
 * Slot 0 of group 0's replay skid marked as holding a word in every cycle.
   The slot then writes its last word again whenever its bank is free, and so
@@ -305,14 +394,22 @@ caught these mutants of the top:
   so a bin is delivered before the report of the bins dropped ahead of it.
   The second round of that part gives groups 0 and 1 the same test.
 
-The channel group still misses its bar by two. None of its survivors can be
-reached by a stimulus that keeps the rules of the interface specification:
+The channel group still misses its bar, now by one. Its mutant check with
+the extra bench of the inner checkers catches 25 of 30 and 19 of 20, and the
+design's own bench alone 24 of 30 (80%), which is the figure that would bind
+at a release. The inner checkers caught one survivor:
 
 * ``unit_active`` set after a unit's last word (the spare-kind term stuck at
   1). The comparator then sends an abort marker for an error right after a
-  unit end, as in ``lost_sop`` where a start of page comes on codeword 1's
-  first word. The compare partition's unit registers are already zero there,
-  so the extra marker closes nothing and no record changes.
+  unit end. The compare partition's unit registers are already zero there, so
+  the extra marker closes nothing and no record changes, but the mismatch
+  stream checker sees the marker. It failed the extra bench's
+  ``resync_stuck`` run at 8612 ns: ``group 0 mismatch stream: abort marker
+  with no unit in progress``.
+
+None of the other survivors can be reached by a stimulus that keeps the rules
+of the interface specification, and the inner checkers don't change that:
+
 * Page-queue ``entry_in_page`` written in every cycle, not only on a push.
   This rewrites only the entry at the tail, which is free unless the queue
   holds all 16 entries. Pages take at most four of them: a page enters the
@@ -322,17 +419,26 @@ reached by a stimulus that keeps the rules of the interface specification:
   waiting dump and resync packets, one more than rule 5 of the interface
   specification allows, since rule 5 counts five places for pages.
 * Ready flag of parity slot 0 set in every cycle in which slot 0 is the slot
-  written last (``parity_done`` stuck at 1 for that slot). Slot 0 then stays
-  ready after the comparator frees it, and is taken as ready when its turn
-  comes round again. That only lets the fetch read the slot sooner, and the
+  written last (``parity_done`` stuck at 1 for that slot). The last slot
+  written resets to 0, so after every core reset slot 0 counts as ready
+  before the first codeword's parity is written, and that codeword is the one
+  that uses slot 0. That only lets the fetch read the slot sooner, and the
   entries it reads are already written: the fetch reaches a codeword's parity
   only after the codeword's last user word has passed the replay buffer, by
   which time the encoder has begun to write the slot, and the fetch then reads
   an entry at most every other cycle while the encoder writes one in every
   cycle that the port is free. We ran forty one-codeword pages whose capture
-  pages led their replay pages by 20 to 59 cycles, which brings the
-  comparator to the parity soonest. With the fault the comparator waited
-  about seven cycles less at slot 0, and every record stayed right.
+  pages led their replay pages by 20 to 59 cycles. On a copy of the RTL with
+  the fault and without the design's assertions, we also ran the first
+  codeword after the power-up reset and after each of seven core resets as a
+  one-codeword page whose capture page led by 0 to 51 cycles, with the inner
+  checkers on. Every record and every mismatch word stayed right, and only
+  the waiting cycles changed (3 to 59 a page without the fault, up to six
+  fewer with it). The specification bounds how long a capture word waits
+  for parity but does not fix it, so no check can tell the two apart. With
+  the design's assertions on, the same copy stops at once on ``parity slot 0
+  written while the comparator still owns it``, but the mutant check runs
+  the RTL without its assertions.
 * Status record's dropped sum without saturation. A page takes the count of
   the single gap marker that aborts it, so the sum is never above that
   marker's own 10-bit count. The saturation that a test can show is the
@@ -469,7 +575,12 @@ Not covered
   group's order, and no run drops one.
 * Page words outside a page, and a partner that breaks rules 2 to 4.
 * Scan shift and the ``shift`` mode. The scan inputs are tied to 0.
-* Histogram saturation at 2^32 - 1, which takes too long to reach in
-  simulation; the model's self-test covers the rule.
+* Histogram saturation at 2^32 - 1 on a netlist or at a release. Only the
+  ``saturation`` run of the inner checkers reaches it, through the macro
+  model of the RTL, and the model's self-test covers the rule.
+* The inner buses on the netlists, at the top's level and in the compare
+  partition's mutant check, whose designs keep none of the names that the
+  checkers read. The capture FIFOs' bus into each group is checked only
+  through the records.
 * The exact value of the wait count, and the cycle-by-cycle parity bound,
   which the RTL's assertion checks.

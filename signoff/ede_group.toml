@@ -67,3 +67,42 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched in the layout"
+
+# Checkers on the buses between the partitions. The design's own bench may
+# not reach inside the design, since it also runs on the netlists, so they
+# run in a second build of the bench on the RTL only.
+[[extra_bench]]
+top = "ede_tb"
+files = [
+  "rtl/ede_sram_256x32.sv",
+  "rtl/ede_sram_256x64.sv",
+  "rtl/ede_compare_lane.sv",
+  "rtl/ede_compare_histogram.sv",
+  "rtl/ede_compare_log.sv",
+  "rtl/ede_compare.sv",
+  "rtl/ede_regfile_64x64.sv",
+  "rtl/ede_sync.sv",
+  "rtl/ede_top_reset.sv",
+  "rtl/ede_top_ingress.sv",
+  "rtl/ede_top_capture_fifo.sv",
+  "rtl/ede_top.sv",
+  "tb/ede_tb_pkg.sv",
+  "tb/ede_tb.sv",
+]
+inc = ["tb"]
+defines = ["EDE_INNER_CHECKS"]
+timescale = "1ps/1fs"
+plusargs = [
+  "+test=random",
+  "+test=config",
+  "+test=core_reset",
+  "+test=cap_reset",
+  "+test=both_resets +verilator+rand+reset+2",
+  "+test=lost_sop",
+  "+test=stall",
+  "+test=spare",
+  "+test=lost_records",
+  "+test=resync_stuck",
+  "+test=workload",
+  "+test=saturation",
+]

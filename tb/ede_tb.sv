@@ -1258,11 +1258,18 @@ module ede_tb;
       if (env[g].credits != CREDITS)
         fail($sformatf("group %0d: partner holds %0d credits at the end, not %0d", g, env[g].credits, CREDITS));
     end
+`ifdef EDE_INNER_CHECKS
+    inner_finish();
+`endif
     $display("%s: %0d records checked, %0d core cycles, %0d errors", test_name, records_seen, core_cycle, errors);
     $display("FIGURE cycles %0d", core_cycle);
     $display("%s", errors == 0 ? "BENCH PASS" : "BENCH FAIL");
     $finish;
   endtask
+
+`ifdef EDE_INNER_CHECKS
+`include "ede_tb_inner.svh"
+`endif
 
   // Watchdog
   initial begin
@@ -1340,6 +1347,9 @@ module ede_tb;
       "lost_records": test_lost_records();
       "resync_stuck": test_resync_stuck();
       "workload": test_workload();
+`ifdef EDE_INNER_CHECKS
+      "saturation": test_saturation();
+`endif
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -117,6 +117,34 @@ package ede_tb_pkg;
     endfunction
   endclass
 
+  // What the group sends on its mismatch stream, in order: units of XOR words, status records, dumps
+  typedef enum int {
+    STREAM_UNIT,
+    STREAM_STATUS,
+    STREAM_DUMP
+  } stream_e;
+
+  class stream_entry;
+    stream_e what;
+    word_t words[$];
+    bit spare;
+    bit certain;
+    bit page_end;
+    int page;
+    int taken;
+    expected status;
+
+    function new(stream_e what_in, int page_in);
+      what = what_in;
+      page = page_in;
+      spare = 0;
+      certain = 0;
+      page_end = 0;
+      taken = 0;
+      status = null;
+    endfunction
+  endclass
+
   function automatic string describe(logic [63:0] r);
     case (r[63:61])
       3'd1: return $sformatf("fail g%0d page %0d cw %0d spare %0d bits %0d first word %0d bit %0d low %h",
@@ -186,6 +214,11 @@ package ede_tb_pkg;
     int kept_compared;
     int kept_dropped;
 
+    // Mismatch stream expectations, kept only when a checker reads them
+    bit stream_tracked;
+    stream_entry stream[$];
+    int fixed_flips;
+
     // Lost records: allowed only while lossy is set
     bit lossy;
     int delivered;
@@ -212,6 +245,8 @@ package ede_tb_pkg;
       pages_checked = 0;
       kept_compared = -1;
       kept_dropped = -1;
+      stream_tracked = 0;
+      fixed_flips = 1;
       lossy = 0;
       delivered = 0;
       lost_reported = 0;
@@ -228,6 +263,7 @@ package ede_tb_pkg;
       for (int b = 0; b < BINS; b++) histogram[b] = 0;
       live = 0;
       last_resync = null;
+      stream.delete();
     endfunction
 
     function link_item packet(word_t word);
@@ -265,6 +301,11 @@ package ede_tb_pkg;
     function void dump();
       link_item item;
       item = packet({4'd4, 124'd0});
+      if (stream_tracked) begin
+        stream_entry entry;
+        entry = new(STREAM_DUMP, page_number);
+        stream.push_back(entry);
+      end
       for (int b = 0; b < BINS; b++) begin
         void'(add_record({3'd3, 2'(id), 8'(b), 3'd0, 8'(dump_number), 8'd0, 32'(histogram[b])}, '1));
         histogram[b] = 0;
@@ -320,6 +361,19 @@ package ede_tb_pkg;
         flips = pick < 10 ? 0 : $urandom_range(1, 40);
       end else if (error_level == 3) begin
         flips = $urandom_range(1, 8);
+      end else if (error_level == 4) begin
+        // exactly fixed_flips distinct bits
+        while (flips < fixed_flips) begin
+          int w;
+          int b;
+          w = $urandom_range(length - 1);
+          b = $urandom_range(127);
+          if (!masks[w][b]) begin
+            masks[w][b] = 1'b1;
+            flips++;
+          end
+        end
+        return;
       end
       for (int f = 0; f < flips; f++) begin
         int w;
@@ -361,6 +415,17 @@ package ede_tb_pkg;
           page_capture.words.push_back(expected_words[i] ^ masks[i]);
           page_capture.sop.push_back(start + i == 0);
         end
+      end
+      // A skipped page sends no words. A unit is certain to be compared whole only when it ends before
+      // the earliest stop.
+      if (stream_tracked && page_live) begin
+        stream_entry unit;
+        unit = new(STREAM_UNIT, page_id);
+        unit.words = masks;
+        unit.spare = is_spare;
+        unit.certain = outcome != PAGE_LOST && outcome != PAGE_OVERFLOW &&
+                       start + expected_words.size() <= stop_low;
+        stream.push_back(unit);
       end
       // where an overflowed page stops is open, so its units are left unchecked
       if (!page_live || outcome == PAGE_LOST || outcome == PAGE_OVERFLOW) return;
@@ -467,6 +532,14 @@ package ede_tb_pkg;
         status.compared_low = page_live ? stop_low : 0;
         status.compared_high = page_live ? stop_high : 0;
         if (page_live && outcome == PAGE_GAP) status.dropped_high = 1;
+      end
+      if (stream_tracked && status != null) begin
+        stream_entry entry;
+        if (page_live && stream.size() > 0 && stream[$].what == STREAM_UNIT && stream[$].page == page_id)
+          stream[$].page_end = 1;
+        entry = new(STREAM_STATUS, page_id);
+        entry.status = status;
+        stream.push_back(entry);
       end
       if (page_live && outcome != PAGE_CLEAN) live = 0;
       page_status = status;
