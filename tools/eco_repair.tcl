@@ -10,3 +10,10 @@ proc eco_repair_timing {setup_margin hold_margin rules keep_logic} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules] -repair_args $repair_args
 }
+
+# Clock trees of a routed database evened out before the timing repair:
+# laypnr's repair_clock_tree reroutes and extracts each round and keeps a
+# round only where it gains, clock by clock.
+proc eco_repair_clock {max_skew rules} {
+  repair_clock_tree -max_skew $max_skew -extract_args [list -ext_model_file $rules]
+}
