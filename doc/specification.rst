@@ -466,7 +466,14 @@ Hold at the partitions' scan inputs is padded after the clock tree and
 mended on the routed database by the ECO step, which times the extracted
 layout against budgets taken again from the routed clock arrivals. The ECO
 times one corner a session (slow, fast, slow), as sign-off does, because the
-register nearest the mean arrival differs when both corners are loaded.
+register nearest the mean arrival differs when both corners are loaded. It
+aims at 25 ps of setup, since sign-off's extraction times the top's clock
+tree about 3% slower than the flow's, and at 5 ps of hold. After its first
+repair it evens the clock trees out on the routed database (a skew aim of
+60 ps), so that the registers on the port paths stay within sign-off's
+window of 5% of the period around the mean arrival; the tree builder left
+14 replay input registers 54 ps early in one base layout. The output ports'
+nets wait for the ECO before any hold padding (``runs/r16-top-clock.rst``).
 
 The results stream runs straight between the compare partition and the
 top's east pins, so its 941 ps are shared three ways. The block's

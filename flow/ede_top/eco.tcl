@@ -35,12 +35,31 @@ puts "eco $::env(ECO_CORNER): before"
 report_worst_slack -max
 report_worst_slack -min
 
-# Margins cover the difference between this extraction and sign-off's, up
-# to 9 ps of setup on the shrunk revision's res_ready. The repair command is
-# the layout tool's own (ECO_REPAIR_TCL).
 source $::env(ECO_REPAIR_TCL)
+
+# Margins cover the difference between this extraction and sign-off's, which
+# times the top's clock tree about 3% slower: on the shrunk revision's
+# res_ready 23 ps of setup, between clocks that part early in the tree. The
+# repair command is the layout tool's own (ECO_REPAIR_TCL).
 set keep_logic [expr {[info exists ::env(SKIP_PIN_SWAP)] && $::env(SKIP_PIN_SWAP)}]
-eco_repair_timing 10 5 $rules $keep_logic
+eco_repair_timing 25 5 $rules $keep_logic
+
+# Clock trees. The tree builder leaves the top's registers spread over about
+# 110 ps at SS, and sign-off holds the registers on port paths within 5% of
+# the period of their mean arrival: in one base layout 14 replay input
+# registers lay 54 ps early. The first session evens the trees out to 60 ps
+# of skew on the routed database (ECO_CLOCK_SKEW) once its timing repair is
+# done: the command keeps a round only where every check that was met stays
+# met, so it changed nothing on a layout that missed setup by 0.3 ps.
+if {[info exists ::env(ECO_CLOCK_SKEW)] && $::env(ECO_CLOCK_SKEW) ne ""} {
+  eco_repair_clock $::env(ECO_CLOCK_SKEW) $rules
+  extract_for_timing $rules $spef
+  read_sdc $::env(ECO_SDC)
+  set_propagated_clock [all_clocks]
+  puts "eco $::env(ECO_CORNER): after the clock trees"
+  report_worst_slack -max
+  report_worst_slack -min
+}
 
 extract_for_timing $rules $spef
 puts "eco $::env(ECO_CORNER): after"

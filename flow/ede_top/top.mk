@@ -126,13 +126,15 @@ top-grt: top-cts
 	$(TOP_LAYOUT) $(TOP_KEEP_NETLIST) grt
 
 # Timing ECO between detailed routing and fill: the slow corner, the fast one,
-# then the slow one again, each in a session of its own (flow/ede_top/eco.tcl).
+# then the slow one again, each in a session of its own (flow/ede_top/eco.tcl);
+# the first evens the clock trees out to TOP_ECO_CLOCK_SKEW ps of skew.
 # The routed database before it is kept as 5_2_route_pre_eco.odb, and a new
 # ECO script starts again from there.
 TOP_ECO_SESSIONS := 1:SS 2:FF 3:SS
+TOP_ECO_CLOCK_SKEW := 60
 TOP_ECO_LIBS_SS = $(call corner_libs,SS) $(LIB_DIR)/fakeregfile_64x64.lib $(TOP_PARTITION_LIBS_SS)
 TOP_ECO_LIBS_FF = $(call corner_libs,FF) $(LIB_DIR)/fakeregfile_64x64.lib $(TOP_PARTITION_LIBS_FF)
-TOP_ECO_SUM = $$(cat flow/ede_top/eco.tcl flow/ede_top/output_nets.tcl | sha1sum | cut -c1-40)
+TOP_ECO_SUM = $$( (cat flow/ede_top/eco.tcl flow/ede_top/output_nets.tcl $(ECO_REPAIR_TCL); echo $(TOP_ECO_SESSIONS) $(TOP_ECO_CLOCK_SKEW)) | sha1sum | cut -c1-40)
 
 top-route: top-cts
 	$(call top_stage_guard,route)
@@ -149,7 +151,8 @@ top-route: top-cts
 		for session in $(TOP_ECO_SESSIONS); do \
 			index=$${session%%:*}; corner=$${session##*:}; output=$(TOP_RESULTS)/5_2_eco_$$index.odb; \
 			if [ $$corner = SS ]; then libs="$(TOP_ECO_LIBS_SS)"; else libs="$(TOP_ECO_LIBS_FF)"; fi; \
-			ECO_CORNER=$$corner ECO_LIBS="$$libs" ECO_ODB_IN=$$input ECO_ODB_OUT=$$output \
+			if [ $$index = 1 ]; then clock_skew=$(TOP_ECO_CLOCK_SKEW); else clock_skew=; fi; \
+			ECO_CORNER=$$corner ECO_CLOCK_SKEW=$$clock_skew ECO_LIBS="$$libs" ECO_ODB_IN=$$input ECO_ODB_OUT=$$output \
 				ECO_SDC=$(TOP_DIR)/func.sdc ECO_LAYERS=$(TOP_ROUTING_LAYERS) PLATFORM_DIR=$(PLATFORM_DIR) \
 				ECO_REPAIR_TCL=$(ECO_REPAIR_TCL) ECO_DONT_USE="$(DONT_USE)" \
 				$(TOP_REVISION_VARS) $(OPENROAD_EXE) -threads $(NUM_CORES) -exit flow/ede_top/eco.tcl \
