@@ -222,7 +222,7 @@ fetch (about 2,900 cells).
 
 Measured at R = 12, the block has these standard-cell counts (taps, fill and
 macros not counted), from the synthesis report, the placed database and the
-final database of run R13:
+final database of run R17 B:
 
 .. list-table::
    :header-rows: 1
@@ -235,23 +235,23 @@ final database of run R13:
    * - ``ede_group`` (each of four)
      - 22,000
      - 26,388
-     - 28,120
-     - 31,302
+     - 28,069
+     - 31,519
    * - ``ede_compare``
      - 19,000
-     - 22,533
-     - 24,246
-     - 26,903
+     - 22,455
+     - 24,264
+     - 26,653
    * - ``ede_top`` (own cells)
      - 12,000
-     - 12,925
-     - 19,368
-     - 35,992
+     - 12,921
+     - 19,321
+     - 35,329
    * - block
      - 119,000
-     - 141,010
-     - 156,094
-     - 188,103
+     - 140,928
+     - 155,861
+     - 188,058
 
 We plan with these counts and pad or cut nothing to meet the estimates. The
 group is over for the capture skid and the expected-word fetch named above.
@@ -260,7 +260,7 @@ fail-count adders are larger than the estimate allowed for. The top's own
 logic is close to its estimate after synthesis. Placement adds the buffers
 of its long buses (the replay and mismatch buses run up to 700 um along the
 strips), and the clock tree and hold repair add the rest: the final top holds
-8,551 hold buffers and 335 clock buffers. Scan flops replace plain flops one
+7,435 hold buffers (``make hold_buffers``). Scan flops replace plain flops one
 for one, so scan adds no cells.
 
 The compare partition
@@ -353,8 +353,13 @@ because the strips' buses need M6. One more M6 pair runs along the partition
 row's north edge, since the rows just above it otherwise hang on 7 um of M5.
 Each capture FIFO gets 0.6 um M5 straps and an M7 pair right over it, placed
 from the FIFOs' positions, because the register files draw about 5.5 mW each
-in their Liberty view and no regular M7 pair crossed them. The routed top
-drops 1.13% on VDD and 1.06% on VSS (``runs/r13-top-signoff.rst``).
+in their Liberty view and no regular M7 pair crossed them. The rows stop
+0.5 um beside a macro, exactly where the core grid's straps stop, so that
+every strap beside a FIFO stands over rows; with rows 1 um away, an M5 strap
+in the gap ran a FIFO's length without touching a rail. The routed base top
+drops 1.11% on VDD and 0.84% on VSS (run R17 B, ``runs/r17-clean-signoff.rst``;
+1.13% and 1.06% before the change). The worst VDD point now lies in the 8 um
+gap between the two FIFOs of G2, at a clock buffer of the capture tree.
 
 Clock plan
 ----------

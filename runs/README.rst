@@ -162,6 +162,60 @@ standard-cell area of the placed level without fill, or the die where noted.
      - none
      - 0
      - compare 98.9 x 129.6 um at 56%; top 786.1 x 196.0 um
+   * - R15 (``r15-model-correlation.rst``)
+     - partition timing models against flat timing
+     - analysis on the R13 and R14 layouts
+     - res_data[10]: sign-off +86.3, flat +2.8 (the sign-off command's reading of output budgets)
+     -
+     -
+     -
+     -
+     - 1,208 port groups compared, none over 5 ps unlisted
+   * - R16 (``r16-top-clock.rst``)
+     - ede_top, both revisions: clock slew bound, trunk repeaters, output padding after routing
+     - routed, GDS
+     - base +16.5, shrunk +13.8 (flow's extraction)
+     - 0
+     - base +12.9, shrunk +14.9 (FF)
+     - 
+     -
+     - tree slew 71 and 76 ps against 80 (was 111 and 142)
+   * - R17 A (``r17-clean-signoff.rst``)
+     - every level, commit ced36a9, clean checkout
+     - whole sign-off, stopped at the shrunk top
+     - top +16.1 (sign-off)
+     - 0
+     - top +12.7
+     - none
+     - 0
+     - top FAIL: 14 port registers 54 ps before the mean at SS
+   * - R17 B (``r17-clean-signoff.rst``)
+     - every level of both revisions, commit 33f31fb, clean checkout
+     - whole sign-off and the project's own checks
+     - top +22.8, shrunk +0.6; group +56.0, compare +100.0, shrunk compare +57.5 (sign-off)
+     - 0
+     - top +11.5, shrunk +12.5; group +4.4, compare +2.0, shrunk compare +9.2 (FF)
+     - none
+     - 0
+     - group OPEN (mutants 25 of 30), tops OPEN (levels), compares PASS; IR top 1.11%, shrunk 1.22%
+   * - R18 (``r18-group-inner-checkers.rst``)
+     - channel group, bench with checkers inside the block
+     - function checks and mutants
+     -
+     -
+     -
+     -
+     -
+     - mutants 25 of 30 (26 needed)
+   * - R19 (``r19-release.rst``)
+     - every level, ``signoff run --release``, commit 33f31fb
+     - release bars
+     -
+     -
+     -
+     -
+     -
+     - group FAIL (mutants 24 of 30), compare and shrunk compare PASS, tops not finished
 
 Bench and mutant runs are in ``r02-bench-first-run.rst``,
 ``r03-sustained-rate.rst`` and ``r04-mutants.rst``.

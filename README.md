@@ -9,63 +9,111 @@ reports failing bits, fail counts, histograms and page status on one results
 stream. It serves 16 NAND channels at 3.6 GT/s as four channel groups, each
 comparing one 128-bit word per 941 ps core cycle.
 
-![Placement of the top](doc/images/ede_top_placed.png)
+![The routed top](doc/images/ede_top_routed.png)
 
-*The base top after global route (run R12 F): the west column and north strip
-hold the replay buses, the south strip the capture FIFO pairs and mismatch
-buses; G0 to G3 and the compare partition form the partition row. The shrunk
-revision: `doc/images/ede_top_shrunk_placed.png`. Routed partitions:
-`doc/images/ede_group_routed.png`, `doc/images/ede_compare_routed.png`. The
-pictures are written by `make top-image` and `make final_image`.*
+*The routed base top (run R17 B, commit 33f31fb): the west column and north
+strip carry the replay buses, the south strip the capture FIFO pairs and the
+mismatch buses; G0 to G3 and the compare partition form the partition row,
+drawn with their own cells and macros. The shrunk revision, a full-resolution
+copy and the routed partitions are in `doc/images/`, written by `make
+images`.*
 
-**Status: not signed off.** Every level of both revisions is routed to a merged GDS and
-has had its whole sign-off run (runs R13 and R14). The compare partition
-passes in both revisions (SIGNOFF PASS). The channel group passes every check
-but mutants (SIGNOFF OPEN: 24 of 30 caught, 26 needed), and the base top
-passes every check but levels, which follows from the group's open run
-(SIGNOFF OPEN). The shrunk top, the late change, misses setup by 1.2 ps at
-`res_ready` into the compare partition, and its levels check follows the
-group's too. The project's own checks (flat timing, clock trees, final-netlist
-equivalence, scan shift, floorplan, targets, pins, reset) pass on both
-revisions. `make signoff` as a whole, from a clean checkout, has not been run
-yet; each of its steps was run on the build that these figures come from.
+**Status: not signed off.** Every level of both revisions is routed to a merged GDS
+and has had its whole sign-off run from a clean checkout of commit `33f31fb`
+(run R17 B). The compare partition passes in both revisions (SIGNOFF PASS).
+The channel group passes every check but mutants (SIGNOFF OPEN: 25 of 30
+caught, 26 needed, after a third attempt with checkers inside the block), and
+both tops pass every check but levels, which follows from the group's open run (SIGNOFF OPEN). The project's own checks pass on both revisions, apart from
+the timing-model correlation, which failed in run R17 B on one port group of
+the shrunk compare partition whose cause was then listed (see run R17 B).
+One fault of the sign-off command stands in the pending list with flat timing
+in its place (section Known faults of the sign-off command).
 
 The RTL is frozen at commit `558234f`; see the specification, section RTL
 freeze. The open items stand in `signoff/pending`.
 
+## Release 1.0
+
+Release 1.0 is both revisions of `ede_top`: the base outline (805.5 x 196.0 um)
+and the shrunk one (786.1 x 196.0 um), whose east strip of 19.44 um goes to
+the fail-memory controller's bitmap port. `make handoff` writes each
+revision's merged GDS, abstract LEF, timing models at SS, FF and TT (one
+corner a session), the netlists and SPEF of the top and of each partition,
+the SDC by mode and a manifest with checksums into `build/handoff/`; the
+integration notes (`doc/integration.rst`) are written for the team that places
+the block. Figures below are from run R17 B, commit `33f31fb`.
+
+**Release 1.0 is not signed off.** The channel group misses the mutant bar
+(25 of 30, 26 needed; at a release the extra bench does not count and the
+group has 24), and both tops follow it through their levels check.
+`signoff run --release` was run on every level of both revisions (run R19):
+the channel group fails on its mutants (24 of 30 at a release), both compare partitions pass, and the tops' release runs had not finished when this was written (their normal runs are open on levels alone).
+
+| Exit criterion | Result | Check |
+|---|---|---|
+| Both revisions pass sign-off at every level from the same netlists | not met: the group and both tops are SIGNOFF OPEN on the group's mutants, the compare partitions pass; the netlists are the same (final netlists equal to the RTL, `make equiv_final`; sign-off's frozen check of the shrunk compare partition and top passes) | R17 B |
+| West, south and north pins match, east pin order holds | met (`make top-pins`); each revision's abstract fits the parent's slot with the same west edge and pins, every pin on its layer and track, and the freed strip is x 786.078 to 805.518 um, full height, 19.44 um wide (`make exit_checks`) | R17 B |
+| Channel-partition GDS identical | met: the `ede_group` cell's geometry is identical layer by layer in the two merged GDS (`make exit_checks`) | R17 B |
+| Sustained run: one word per cycle per group, no FIFO overflow, parity bound | met: 1000 words per 1000 cycles, no overflow, the parity-bound assertion never fails | R17 B |
+| The parent floorplan accepts the shrunk revision | our own check of the abstract in the base slot passes; the parent's acceptance itself is outside this project | R17 B |
+
+Open items, each in `signoff/pending`:
+
+| Row | Figure | Cause |
+|---|---|---|
+| `ede_group:mutants` | 25 of 30 (85% needed), 19 of 20 in control logic | the five survivors need stimuli that the interface rules forbid or change only a wait that the specification leaves free (`doc/verification.rst`) |
+| `ede_top:levels`, `ede_top_shrunk:levels` | the group's run is SIGNOFF OPEN | follows from the row above |
+| `output_budgets` | about 80 ps | `tool:` the sign-off command's reading of output budgets; flat timing stands in |
+
+
 ## Targets and results
 
-Figures are from the sign-off command unless the run column names a make
-target of the project's own.
+Figures are from `make signoff` run from a clean checkout of commit
+`33f31fb` (run R17 B) unless the run column names another run. Sign-off
+figures come from the sign-off command; the others from the make target
+named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 941 ps (1.0625 GHz) at SS, 28 ps setup uncertainty, 5% OCV | sign-off setup slack: group +53.6 ps, compare +78.1 ps, top +16.2 ps; shrunk compare +50.3 ps, shrunk top -1.2 ps at `res_ready` (open) | R13, R14 |
-| Capture clock | 1111 ps (900 MHz) | met at both tops' sign-off | R13 |
-| Hold at FF | met, 8 ps uncertainty | group +5.3 ps, compare +8.8 ps, top +7.7 ps; shrunk compare +2.4 ps, shrunk top +6.6 ps | R13, R14 |
-| Flat timing of the top | met in both modes at SS and FF | base: setup +2.8 ps (SS), hold +7.0 ps (FF); shrunk: +8.2 and +7.2 ps (`make flat_timing`) | R13 |
-| Word rate | one word per cycle per group (`bench_words_per_kcycle` at least 1000) | 1000 | R13 |
-| Parity bound | 160 core cycles from a codeword's first user word | asserted in every bench run, no failure; 153 cycles worst by budget at R = 12 | R03, R13 |
-| FIFO overflow in the sustained run | none | none | R13 |
-| Cells | about 119,000 placed: 22,000 per group, 19,000 compare, 12,000 top | synthesis: group 26,388, compare 22,533; final layouts: group 31,302, compare 26,903, 188,103 standard cells in the whole block | R13 |
-| SRAM macros | 30 | 30 | R13 (`make check_targets`) |
-| Utilization | 48% groups, 47% compare (56% in the shrunk revision) | at placement 48.2%, 47.3% and 56.8%; final, with trees and repair buffers, 49.9%, 49.3% and 58.8% | R13, R14 |
-| Partition outlines | from the utilization | group 157.2 x 129.6 um (core 157.2 x 127.4), compare 118.4 x 129.6 um, shrunk compare 98.9 x 129.6 um | R13, R14 |
-| Channels between partitions | at most 10 um | 8.2 um | R13 |
-| Outline | about 4 times as wide as tall | 805.5 x 196.0 um (4.11); shrunk 786.1 x 196.0 um (4.01) | R13, R14 |
-| Scan chains | at most 400 flops, one clock domain each | 132 chains: group 24 (longest 320), compare 20 (332), top 16 (318); all shift in simulation | R13 |
-| SLVT share | at most 32% | 0% at every level | R13 |
-| Routing layers | M6 in partitions, M7 at the top | as set; sign-off routing checks pass at every level | R13 |
-| Static IR drop | 3% per rail, 1.5% per level | group 0.51%, compare 0.44%, top 1.13% (VSS 1.06%); shrunk compare 0.34%, shrunk top 1.30% | R13 |
-| Clock trees | skew and insertion reported per level | clk_core at SS: group 19.6 ps skew, 239 to 258 ps; compare 10.2 ps, 216 to 224 ps; top with partitions 118 ps, 521 to 620 ps (`make clock_report`) | R13 |
-| Equivalence | final netlists equal to the RTL | every level of both revisions (`make equiv_final`) | R13 |
-| Mutants | 26 of 30, 14 of 20 | top 26 of 30 and 20 of 20; compare 28 of 30; group 24 of 30 and 19 of 20 (open) | R13 |
-| Coverage | 90% of lines and branches | top 97.7% lines, 96.4% branches; group 96.1%, 96.0%; compare 100%, 97.5% | R13 |
+| Core clock | 941 ps (1.0625 GHz) at SS, 28 ps setup uncertainty, 5% OCV | sign-off setup slack: group +56.0 ps, compare +100.0 ps, top +22.8 ps; shrunk compare +57.5 ps, shrunk top +0.6 ps | R17 B |
+| Capture clock | 1111 ps (900 MHz), asynchronous | setup slack at SS in flat timing: base +178.1 ps, shrunk +247.6 ps (`make flat_timing`) | R17 B |
+| Hold at FF | met, 8 ps uncertainty | group +4.4 ps, compare +2.0 ps, top +11.5 ps; shrunk compare +9.2 ps, shrunk top +12.5 ps | R17 B |
+| Flat timing of the top | met in both modes at SS and FF | base: setup +27.1 ps (SS), hold +6.3 ps (FF), no negative slack; shrunk: +16.8 and +6.3 ps (`make flat_timing`) | R17 B |
+| Results stream | 470 ps outside the east pins | the compare partition's pins take 570 ps (the top keeps 100 ps); `res_ready` at sign-off gives setup +22.8 ps in the base and +3.4 ps in the shrunk revision at SS; flat timing holds the outputs (sign-off reads them optimistically, see below) | R17 B |
+| Word rate | one word per cycle per group (`bench_words_per_kcycle` at least 1000) | 1000 | R17 B |
+| Parity bound | 160 core cycles from a codeword's first user word | asserted in every bench run, no failure; 153 cycles worst by budget at R = 12 | R03, R17 B |
+| FIFO overflow in the sustained run | none | none | R17 B |
+| Cells | about 119,000 placed: 22,000 per group, 19,000 compare, 12,000 top | synthesis: group 26,388, compare 22,455, top 12,921; final: group 31,519, compare 26,653, top 35,329 (shrunk 40,021), 188,058 in the base block (specification, section Sizing) | R17 B |
+| SRAM macros | 30 | 30 | R17 B (`make check_targets`) |
+| Utilization | 48% groups, 47% compare (56% in the shrunk revision) | final, with trees and repair buffers: group 49.9%, compare 49.0%, shrunk compare 58.5% | R17 B |
+| Partition outlines | from the utilization, fixed at RTL freeze as a goal | group 157.2 x 129.6 um, compare 118.4 x 129.6 um, shrunk compare 98.9 x 129.6 um; die-area goals met | R17 B |
+| Channels between partitions | at most 10 um | 8.2 um | R17 B |
+| Outline | about 4 times as wide as tall | 805.5 x 196.0 um (4.11); shrunk 786.1 x 196.0 um (4.01) | R17 B |
+| Scan chains | at most 400 flops, one clock domain each | 132 chains: group 24 (longest 320), compare 20 (332), top 16 (318); all shift in simulation (`make scan_sim`) | R17 B |
+| SLVT share | at most 32% | 0% at every level | R17 B |
+| Routing layers | M6 in partitions, M7 at the top | as set; sign-off routing checks pass at every level | R17 B |
+| Static IR drop | 3% per rail, 1.5% per level | group 0.47% VDD / 0.51% VSS, compare 0.60 / 0.68%, top 1.11% / 0.83%; shrunk compare 0.60 / 0.64%, shrunk top 1.22% / 0.84% | R17 B |
+| Clock-tree slew | at most 80 ps at every tree pin (the constraints) | worst at SS: group 64.5 ps, compare 66.9 ps, shrunk compare 68.8 ps, top 79.2 ps, shrunk top 76.0 ps (`make clock_slew`) | R17 B |
+| Clock trees | skew and insertion reported per level | clk_core at SS: group 21.4 ps skew, 237 to 258 ps; compare 11.1 ps, 210 to 221 ps; top with partitions 83.7 ps, 599 to 683 ps; shrunk top 141.6 ps, 529 to 670 ps (`make clock_report`) | R17 B |
+| Timing models | within 5 ps of flat timing per port group, or the cause listed | partitions: worst unlisted 4.9 ps, two groups listed (up to 8.4 ps); hand-off models of both tops: 3.2 ps, resets listed (`make model_correlation`, `make handoff_correlation`) | R17 B |
+| Equivalence | final netlists equal to the RTL | every level of both revisions (`make equiv_final`) | R17 B |
+| Mutants | 85% of all, 70% of control logic | top 26 of 30 and 20 of 20; compare 28 of 30; group 25 of 30 and 19 of 20 (open) | R17 B |
+| Coverage | 90% of lines and branches | top 97.7% lines, 96.4% branches; group 96.1%, 96.0%; compare 100%, 97.5% | R17 B |
 
-The cell counts are well over the requirements' estimates. The channel group
-synthesizes to about 26,400 cells at the smallest accepted R, mostly because
-of its 8-entry capture skid and expected-word fetch, and the top's long strip
-buses take about 13,000 repair and hold buffers.
+The cell counts are over the requirements' estimates, and we plan with them:
+the specification, section Sizing, gives the counts measured at R = 12 and
+the reasons.
+
+## Known faults of the sign-off command
+
+The sign-off command times the top's output budgets, which count from a
+reference register's clock pin (`set_output_delay -reference_pin`), from that
+register's late clock for setup and its early clock for hold, with no
+common-path credit. That is about 80 ps optimistic at every output of the
+top (`runs/r15-model-correlation.rst`). The item stands in `signoff/pending`
+under `output_budgets` with the reason `tool:`, and flat timing (`make
+flat_timing`), which takes the capturing side, stands in for the outputs; it
+is part of `make signoff`.
 
 ## Using it
 
@@ -84,24 +132,33 @@ The full pass runs outside CI:
 
     make signoff                      # every level of both revisions to GDS, then judged
     make signoff_checks               # judge what build/ holds
+    make handoff                      # the views for the parent, both revisions
 
 `make signoff` builds the channel group and the compare partition to GDS with
-their views, the base top, the shrunk compare partition and the shrunk top,
-then runs `signoff run` on all five configurations and the project's own
-checks: floorplan and target checks, a scan shift simulation of every
-partition chain, the four-state reset check, flat timing of both tops, the
-clock-tree report, equivalence of every final netlist with the RTL, and the
-pin comparison of the two revisions. It prints one line a step and fails
-unless every level ends on SIGNOFF PASS and every check passes. Single steps:
+their views, the base top, the shrunk compare partition, the shrunk top and
+the hand-off views of both revisions, then runs `signoff run` on all five
+configurations and the project's own checks: floorplan and target checks, a
+scan shift simulation of every partition chain, the four-state reset check,
+flat timing of both tops, the clock-tree report, the slew at every clock-tree
+pin against the constraints' bound, the partitions' timing models and the
+hand-off models against flat timing, the top's hold buffers by class, the
+late change's exit checks, equivalence of every final netlist with the RTL,
+and the pin comparison of the two revisions. It prints one line a step and
+fails unless every level ends on SIGNOFF PASS and every check passes. Single
+steps:
 
     make synth LEVEL=ede_group        # also ede_compare
     make finish views LEVEL=ede_group # clock tree, routing, GDS, views for the top
     make finish views LEVEL=ede_compare REVISION=shrunk
     make top-finish                   # the base top; TOP_REVISION=shrunk for the other
     make flat_timing clock_report     # own timing checks of the routed levels
+    make clock_slew hold_buffers      # clock-tree slew; the top's hold buffers by class
+    make model_correlation            # partition models against the flat netlists
+    make handoff_correlation exit_checks
     make equiv_final                  # final netlists against the RTL
     make scan_sim LEVEL=ede_group     # shift patterns through every chain
     make check_targets top-pins xcheck
+    make images                       # the pictures in doc/images
     signoff run signoff/ede_group.toml   # a level's whole sign-off run
 
 Results go to `build/`, which may be a link to a cache folder. A layout stage
@@ -112,7 +169,8 @@ of the top is redone when the content of its settings or hooks changes.
 - The sign-off command `signoff` (1.6d), which judges every level through
   `signoff/NAME.toml`; the project writes no check of its own that it makes.
 - OpenROAD-flow-scripts with the asap7 platform in `$FLOW_HOME`, OpenROAD,
-  Verilator 5 and Python 3.
+  Verilator 5, and Python 3 with KLayout's Python module and NumPy (the
+  pictures and the GDS checks).
 - The synthesis, layout, simulation and equivalence tools named in
   `tools/README.rst`, which also says which tool runs each step.
 
@@ -127,9 +185,9 @@ of the top is redone when the content of its settings or hooks changes.
 | `tests/` | test inputs (`tests/cases/`, written by the model) and the four-state reset check |
 | `constraints/` | SDC per level and mode |
 | `flow/` | floorplan generators and plans, flow settings, hooks and the ECO per level |
-| `scripts/` | the floorplan, target, flat timing and clock checks, the scan chain list |
+| `scripts/` | the floorplan, target, flat timing, clock, correlation and hand-off checks, the hand-off views, the scan chain list, the pictures |
 | `tools/` | everything that names a tool |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `designs/` | design descriptions for sign-off |
-| `doc/` | specification, interface specification, verification plan, design review |
+| `doc/` | specification, interface specification, integration notes, verification plan, design review |
 | `runs/` | the run table and a record of each run that decided something |
