@@ -23,8 +23,9 @@ and has had its whole sign-off run from a clean checkout of commit `33f31fb`
 (run R17 B). The compare partition passes in both revisions (SIGNOFF PASS).
 The channel group passes every check but mutants (SIGNOFF OPEN: 25 of 30
 caught, 26 needed, after a third attempt with checkers inside the block), and
-both tops pass every check but levels, which follows from the group's open run (SIGNOFF OPEN). The project's own checks pass on both revisions, apart from
-the timing-model correlation, which failed in run R17 B on one port group of
+both tops pass every check but levels, which follows from the group's open
+run (SIGNOFF OPEN). The project's own checks pass on both revisions, apart
+from the timing-model correlation, which failed in run R17 B on one port group of
 the shrunk compare partition whose cause was then listed (see run R17 B).
 One fault of the sign-off command stands in the pending list with flat timing
 in its place (section Known faults of the sign-off command).
@@ -64,6 +65,23 @@ Open items, each in `signoff/pending`:
 | `ede_group:mutants` | 25 of 30 (85% needed), 19 of 20 in control logic | the five survivors need stimuli that the interface rules forbid or change only a wait that the specification leaves free (`doc/verification.rst`) |
 | `ede_top:levels`, `ede_top_shrunk:levels` | the group's run is SIGNOFF OPEN | follows from the row above |
 | `output_budgets` | about 80 ps | `tool:` the sign-off command's reading of output budgets; flat timing stands in |
+
+Weaknesses found and not mended, with their runs:
+
+- The shrunk top meets setup at sign-off by 0.6 ps (a west input) and 3.4 ps
+  at `res_ready` (R17 B): sign-off's extraction times the top's tree about
+  3% slower than the flow's, and the ECO's 25 ps aim was not reached there.
+- The ECO's clock step evened the base top's tree (192 to 113 ps of skew) but
+  kept no round on the shrunk top, whose flat skew stays at 142 ps at SS
+  (R17 B).
+- 5,920 of the base top's 7,435 hold buffers, in the bus-stage and
+  capture-FIFO classes and mostly on the replay and capture inputs, have over
+  50 ps of hold left once routed: the input ports are padded on pre-route
+  estimates, which the outputs no longer are (R16, R17 B).
+- The top's registers see 600 to 680 ps of clock insertion at SS; the input
+  budgets take the 5% derates on all of it, about 50 ps a bit (R16).
+- The partition models lump the wire behind a pin into its capacitance, which
+  puts weakly driven pins up to 8.7 ps off flat timing (R15, R17 B).
 
 
 ## Targets and results
