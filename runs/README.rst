@@ -215,7 +215,7 @@ standard-cell area of the placed level without fill, or the die where noted.
      -
      -
      -
-     - group FAIL (mutants 24 of 30), compare and shrunk compare PASS, tops not finished
+     - group FAIL (mutants 24 of 30), compare and shrunk compare PASS, top FAIL (levels), shrunk top stopped on a full disk
 
 Bench and mutant runs are in ``r02-bench-first-run.rst``,
 ``r03-sustained-rate.rst`` and ``r04-mutants.rst``.

@@ -28,19 +28,23 @@ an extra bench does not count for mutants.
      - SIGNOFF PASS
      - none
    * - ``ede_top``
-     - not finished
-     - not finished when this record was written
-     - its normal run (R17 B) is open on levels only
+     - 5,535
+     - SIGNOFF FAIL
+     - levels: the channel group's run is open (29 checks passed)
    * - ``ede_top_shrunk``
-     - not finished
-     - not finished when this record was written
-     - its normal run (R17 B) is open on levels only
+     - 1,320, stopped
+     - no verdict
+     - the disk filled during the run: 21 checks had passed (frozen, slack, electrical, ir, lvs and bench among them), sdc and exceptions ended in errors on the full disk, and the command stopped before drc, clocks, mutants and levels
 
 The channel group fails on its mutants alone: 24 of 30 by the design's own
 bench, since the checkers inside the block (R18) run as an extra bench,
 which counts for mutants in a normal run (25 of 30) but not at a release.
 The bar is 85%, 26 of 30, in both. Both compare partitions pass every
-release bar. The tops' release runs had not finished when this record was written; their normal runs are open on levels alone, which a release fails.
+release bar. The base top fails its levels check alone, as its normal run is open on
+it. The shrunk top's release run was lost to a full disk (the release runs,
+the clean build and a CI check shared one cache); it was not run again in
+this session, so the shrunk top has no release verdict. Its normal run (R17
+B) is open on levels alone, which a release fails.
 
 Release 1.0 is therefore not signed off; the README's section Release 1.0
 lists what is open.

@@ -48,7 +48,10 @@ the block. Figures below are from run R17 B, commit `33f31fb`.
 (25 of 30, 26 needed; at a release the extra bench does not count and the
 group has 24), and both tops follow it through their levels check.
 `signoff run --release` was run on every level of both revisions (run R19):
-the channel group fails on its mutants (24 of 30 at a release), both compare partitions pass, and the tops' release runs had not finished when this was written (their normal runs are open on levels alone).
+the channel group fails on its mutants (24 of 30 at a release), both compare
+partitions pass, the base top fails on levels alone, and the shrunk top's
+release run stopped on a full disk with no verdict and was not repeated (its
+normal run is open on levels alone).
 
 | Exit criterion | Result | Check |
 |---|---|---|
