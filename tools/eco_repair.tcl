@@ -13,7 +13,10 @@ proc eco_repair_timing {setup_margin hold_margin rules keep_logic} {
 
 # Clock trees of a routed database evened out before the timing repair:
 # laypnr's repair_clock_tree reroutes and extracts each round and keeps a
-# round only where it gains, clock by clock.
-proc eco_repair_clock {max_skew rules} {
-  repair_clock_tree -max_skew $max_skew -extract_args [list -ext_model_file $rules]
+# round only where it gains, clock by clock. With -max_slew it aims the
+# rounds at that slew on the register clock pins: without it, the shrunk
+# top's clk_core round reached 82 ps at four pins, over the constraints'
+# 80 ps, and was undone.
+proc eco_repair_clock {max_skew max_slew rules} {
+  repair_clock_tree -max_skew $max_skew -max_slew $max_slew -extract_args [list -ext_model_file $rules]
 }
