@@ -473,12 +473,22 @@ layout against budgets taken again from the routed clock arrivals. The ECO
 times one corner a session (slow, fast, slow), as sign-off does, because the
 register nearest the mean arrival differs when both corners are loaded. It
 aims at 25 ps of setup, since sign-off's extraction times the top's clock
-tree about 3% slower than the flow's, and at 5 ps of hold. After its first
-repair it evens the clock trees out on the routed database (a skew aim of
-60 ps), so that the registers on the port paths stay within sign-off's
-window of 5% of the period around the mean arrival; the tree builder left
-14 replay input registers 54 ps early in one base layout. The output ports'
-nets wait for the ECO before any hold padding (``runs/r16-top-clock.rst``).
+tree about 3% slower than the flow's, and at 5 ps of hold. Its first session
+begins by evening the clock trees out on the routed database (a skew aim of
+60 ps, a slew aim of 70 ps at the register clock pins), so that the registers
+on the port paths stay within sign-off's window of 5% of the period around
+the mean arrival; the tree builder left 14 replay input registers 54 ps early
+in one base layout. The timing repair comes after it, so that hold padding is
+sized against the trees that stay.
+
+The data ports' nets, with the repeater chains that placement hangs on the
+inputs, wait for the ECO before any hold padding. The estimates before
+routing put the budgets' reference register up to 90 ps away from where the
+routed layout has it, and the padding that they asked for was not needed:
+in run R17 B the base top carried 5,642 hold buffers on paths from its replay
+and capture inputs, whose worst hold paths had a median of 65 to 76 ps left
+once routed, and the shrunk top carried seven buffers on each ``res_data``
+bit (``runs/r16-top-clock.rst``, ``runs/r20-port-padding.rst``).
 
 The results stream runs straight between the compare partition and the
 top's east pins, so its 941 ps are shared three ways. The block's

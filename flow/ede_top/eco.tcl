@@ -27,9 +27,10 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
-# The output ports' nets were kept out of the repairs before routing
-source [file join [file dirname [info script]] output_nets.tcl]
+# The data ports' nets were kept out of the repairs before routing
+source [file join [file dirname [info script]] port_nets.tcl]
 unset_dont_touch [output_port_nets]
+unset_dont_touch [input_port_nets]
 
 puts "eco $::env(ECO_CORNER): before"
 report_worst_slack -max
@@ -37,22 +38,16 @@ report_worst_slack -min
 
 source $::env(ECO_REPAIR_TCL)
 
-# Margins cover the difference between this extraction and sign-off's, which
-# times the top's clock tree about 3% slower: on the shrunk revision's
-# res_ready 23 ps of setup, between clocks that part early in the tree. The
-# repair command is the layout tool's own (ECO_REPAIR_TCL).
-set keep_logic [expr {[info exists ::env(SKIP_PIN_SWAP)] && $::env(SKIP_PIN_SWAP)}]
-eco_repair_timing 25 5 $rules $keep_logic
-
 # Clock trees. The tree builder leaves the top's registers spread over about
 # 110 ps at SS, and sign-off holds the registers on port paths within 5% of
 # the period of their mean arrival: in one base layout 14 replay input
 # registers lay 54 ps early. The first session evens the trees out to 60 ps
-# of skew on the routed database (ECO_CLOCK_SKEW) once its timing repair is
-# done: the command keeps a round only where every check that was met stays
-# met, so it changed nothing on a layout that missed setup by 0.3 ps.
+# of skew on the routed database (ECO_CLOCK_SKEW) before its timing repair,
+# so that the hold padding of the data ports is sized against the trees that
+# stay: done after the repair, it left the base top with 5,541 hold buffers,
+# against 5,294 with it first (trials of run R20).
 if {[info exists ::env(ECO_CLOCK_SKEW)] && $::env(ECO_CLOCK_SKEW) ne ""} {
-  eco_repair_clock $::env(ECO_CLOCK_SKEW) $rules
+  eco_repair_clock $::env(ECO_CLOCK_SKEW) $::env(ECO_CLOCK_SLEW) $rules
   extract_for_timing $rules $spef
   read_sdc $::env(ECO_SDC)
   set_propagated_clock [all_clocks]
@@ -60,6 +55,13 @@ if {[info exists ::env(ECO_CLOCK_SKEW)] && $::env(ECO_CLOCK_SKEW) ne ""} {
   report_worst_slack -max
   report_worst_slack -min
 }
+
+# Margins cover the difference between this extraction and sign-off's, which
+# times the top's clock tree about 3% slower: on the shrunk revision's
+# res_ready 23 ps of setup, between clocks that part early in the tree. The
+# repair command is the layout tool's own (ECO_REPAIR_TCL).
+set keep_logic [expr {[info exists ::env(SKIP_PIN_SWAP)] && $::env(SKIP_PIN_SWAP)}]
+eco_repair_timing 25 5 $rules $keep_logic
 
 extract_for_timing $rules $spef
 puts "eco $::env(ECO_CORNER): after"

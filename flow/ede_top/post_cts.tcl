@@ -91,14 +91,20 @@ puts "compare inputs: $padded hold buffers"
 set padded [pad_hold [get_pins {g_group*/scan_in[*]}] 25]
 puts "group scan inputs: $padded hold buffers"
 
-# Output ports. At this stage the fast corner's estimate puts the budgets'
-# reference register about 90 ps later than the routed layout does, so hold
-# padding added now on the outputs is not needed later: on the shrunk top it
-# left seven buffers on each res_data bit and 137 ps of setup missing after
-# routing. The output nets stay out of the repairs until the ECO, which pads
-# them on the extracted routed database.
-source [file join [file dirname [info script]] output_nets.tcl]
+# Ports. At this stage the fast corner's estimates differ from the routed
+# layout's by up to 90 ps at the budgets' reference register, and the
+# padding that they ask for is not needed later.
+# - Outputs: padding added here left seven buffers on each res_data bit of
+#   the shrunk top, and 137 ps of setup missing after routing.
+# - Inputs: in run R17 B the base top carried 2,651 hold buffers on paths
+#   from the replay inputs and 2,991 from the capture inputs, added here and
+#   at global routing, and once routed the median of their worst hold paths
+#   had 76 and 65 ps left at FF.
+# The data ports' nets stay out of the repairs until the ECO, which pads them
+# on the extracted routed database.
+source [file join [file dirname [info script]] port_nets.tcl]
 set_dont_touch [output_port_nets]
+set_dont_touch [input_port_nets]
 
 repair_timing_helper
 detailed_placement
