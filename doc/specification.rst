@@ -222,7 +222,7 @@ fetch (about 2,900 cells).
 
 Measured at R = 12, the block has these standard-cell counts (taps, fill and
 macros not counted), from the synthesis report, the placed database and the
-final database of run R17 B:
+final database of run R21:
 
 .. list-table::
    :header-rows: 1
@@ -246,12 +246,12 @@ final database of run R17 B:
      - 12,000
      - 12,921
      - 19,321
-     - 35,329
+     - 32,482
    * - block
      - 119,000
      - 140,928
      - 155,861
-     - 188,058
+     - 185,211
 
 We plan with these counts and pad or cut nothing to meet the estimates. The
 group is over for the capture skid and the expected-word fetch named above.
@@ -260,7 +260,7 @@ fail-count adders are larger than the estimate allowed for. The top's own
 logic is close to its estimate after synthesis. Placement adds the buffers
 of its long buses (the replay and mismatch buses run up to 700 um along the
 strips), and the clock tree and hold repair add the rest: the final top holds
-7,435 hold buffers (``make hold_buffers``). Scan flops replace plain flops one
+4,757 hold buffers (``make hold_buffers``). Scan flops replace plain flops one
 for one, so scan adds no cells.
 
 The compare partition
@@ -357,7 +357,7 @@ in their Liberty view and no regular M7 pair crossed them. The rows stop
 0.5 um beside a macro, exactly where the core grid's straps stop, so that
 every strap beside a FIFO stands over rows; with rows 1 um away, an M5 strap
 in the gap ran a FIFO's length without touching a rail. The routed base top
-drops 1.11% on VDD and 0.84% on VSS (run R17 B, ``runs/r17-clean-signoff.rst``;
+drops 1.11% on VDD and 0.83% on VSS (run R21, ``runs/r21-clean-signoff.rst``;
 1.13% and 1.06% before the change). The worst VDD point now lies in the 8 um
 gap between the two FIFOs of G2, at a clock buffer of the capture tree.
 

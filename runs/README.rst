@@ -216,6 +216,24 @@ standard-cell area of the placed level without fill, or the die where noted.
      -
      -
      - group FAIL (mutants 24 of 30), compare and shrunk compare PASS, top FAIL (levels), shrunk top stopped on a full disk
+   * - R20 (``r20-port-padding.rst``)
+     - ede_top, both revisions: data ports padded on the routed database, the ECO's clock step first; output budgets tried again
+     - routed, GDS; sign-off slack, clocks and electrical
+     - top +26.0, shrunk +18.7 (sign-off)
+     - 0
+     - top +5.9, shrunk +9.9 (FF)
+     - none
+     -
+     - hold buffers 7,435 to 4,757 (base), 7,987 to 7,223 (shrunk)
+   * - R21 (``r21-clean-signoff.rst``)
+     - every level of both revisions, commit fee24ee, clean checkout
+     - whole sign-off and the project's own checks
+     - top +26.0, shrunk +18.7; group +56.0, compare +100.0, shrunk compare +57.5 (sign-off)
+     - 0
+     - top +5.9, shrunk +9.9; group +4.4, compare +2.0, shrunk compare +9.2 (FF)
+     - none
+     - 0
+     - group OPEN (mutants 25 of 30), tops OPEN (levels), compares PASS; IR top 1.11%, shrunk 1.18%
 
 Bench and mutant runs are in ``r02-bench-first-run.rst``,
 ``r03-sustained-rate.rst`` and ``r04-mutants.rst``.

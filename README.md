@@ -11,7 +11,7 @@ comparing one 128-bit word per 941 ps core cycle.
 
 ![The routed top](doc/images/ede_top_routed.png)
 
-*The routed base top (run R17 B, commit 33f31fb): the west column and north
+*The routed base top (run R21, commit fee24ee): the west column and north
 strip carry the replay buses, the south strip the capture FIFO pairs and the
 mismatch buses; G0 to G3 and the compare partition form the partition row,
 drawn with their own cells and macros. The shrunk revision, a full-resolution
@@ -19,16 +19,17 @@ copy and the routed partitions are in `doc/images/`, written by `make
 images`.*
 
 **Status: not signed off.** Every level of both revisions is routed to a merged GDS
-and has had its whole sign-off run from a clean checkout of commit `33f31fb`
-(run R17 B). The compare partition passes in both revisions (SIGNOFF PASS).
+and has had its whole sign-off run from a clean checkout of commit `fee24ee`
+(run R21). The compare partition passes in both revisions (SIGNOFF PASS).
 The channel group passes every check but mutants (SIGNOFF OPEN: 25 of 30
 caught, 26 needed, after a third attempt with checkers inside the block), and
 both tops pass every check but levels, which follows from the group's open
 run (SIGNOFF OPEN). The project's own checks pass on both revisions, apart
-from the timing-model correlation, which failed in run R17 B on one port group of
-the shrunk compare partition whose cause was then listed (see run R17 B).
-One fault of the sign-off command stands in the pending list with flat timing
-in its place (section Known faults of the sign-off command).
+from the hand-off model correlation, which failed in run R21 on the tops'
+scan inputs in shift mode; their cause was then listed, and the check passes
+on the same build (see run R21). One fault of the sign-off command stands in
+the pending list with flat timing in its place (section Known faults of the
+sign-off command).
 
 The RTL is frozen at commit `558234f`; see the specification, section RTL
 freeze. The open items stand in `signoff/pending`.
@@ -42,7 +43,7 @@ revision's merged GDS, abstract LEF, timing models at SS, FF and TT (one
 corner a session), the netlists and SPEF of the top and of each partition,
 the SDC by mode and a manifest with checksums into `build/handoff/`; the
 integration notes (`doc/integration.rst`) are written for the team that places
-the block. Figures below are from run R17 B, commit `33f31fb`.
+the block. Figures below are from run R21, commit `fee24ee`.
 
 **Release 1.0 is not signed off.** The channel group misses the mutant bar
 (25 of 30, 26 needed; at a release the extra bench does not count and the
@@ -67,59 +68,61 @@ Open items, each in `signoff/pending`:
 |---|---|---|
 | `ede_group:mutants` | 25 of 30 (85% needed), 19 of 20 in control logic | the five survivors need stimuli that the interface rules forbid or change only a wait that the specification leaves free (`doc/verification.rst`) |
 | `ede_top:levels`, `ede_top_shrunk:levels` | the group's run is SIGNOFF OPEN | follows from the row above |
-| `output_budgets` | about 80 ps | `tool:` the sign-off command's reading of output budgets; flat timing stands in |
+| `output_budgets` | about 80 ps (R15); 55 to 66 ps at `res_data[10]` when tried again with the command at 1.6d (R20) | `tool:` the sign-off command's reading of output budgets; flat timing stands in |
 
 Weaknesses found and not mended, with their runs:
 
-- The shrunk top meets setup at sign-off by 0.6 ps (a west input) and 3.4 ps
-  at `res_ready` (R17 B): sign-off's extraction times the top's tree about
-  3% slower than the flow's, and the ECO's 25 ps aim was not reached there.
-- The ECO's clock step evened the base top's tree (192 to 113 ps of skew) but
-  kept no round on the shrunk top, whose flat skew stays at 142 ps at SS
-  (R17 B).
-- 5,920 of the base top's 7,435 hold buffers, in the bus-stage and
-  capture-FIFO classes and mostly on the replay and capture inputs, have over
-  50 ps of hold left once routed: the input ports are padded on pre-route
-  estimates, which the outputs no longer are (R16, R17 B).
-- The top's registers see 600 to 680 ps of clock insertion at SS; the input
-  budgets take the 5% derates on all of it, about 50 ps a bit (R16).
-- The partition models lump the wire behind a pin into its capacitance, which
-  puts weakly driven pins up to 8.7 ps off flat timing (R15, R17 B).
-
+- Hold at the data inputs is thin by design: the ECO pads the ports on the
+  routed database to 5 ps, and sign-off reads +5.9 ps at the base top's
+  capture inputs at FF (R21).
+- The shrunk top's `clk_core` keeps 133 ps of skew at SS in flat timing: the
+  ECO's clock step kept one round there (170 to 160 ps in the flow's
+  extraction) and undid the second, which cost setup (R20, R21).
+- 4,043 of the shrunk top's 7,223 hold buffers have over 50 ps of hold left
+  once routed: 2,054 on shift paths (median 155 ps left) and 1,224 on paths
+  from the groups' mismatch outputs, both padded before routing. A shift
+  path shares its net with a functional load, so it can't be held out of the
+  repairs as the ports' nets are. The base has 1,714 such buffers of 4,757
+  (R21).
+- The top's registers see 575 to 720 ps of clock insertion at SS; the input
+  budgets take the 5% derates on all of it, about 50 ps a bit (R16, R21).
+- The timing models lump the wire behind a pin into its capacitance, which
+  puts weakly driven pins up to 8.9 ps off flat timing; the tops' scan inputs
+  in shift mode are listed for it at 5.8 to 7.1 ps (R15, R21).
 
 ## Targets and results
 
 Figures are from `make signoff` run from a clean checkout of commit
-`33f31fb` (run R17 B) unless the run column names another run. Sign-off
+`fee24ee` (run R21) unless the run column names another run. Sign-off
 figures come from the sign-off command; the others from the make target
 named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 941 ps (1.0625 GHz) at SS, 28 ps setup uncertainty, 5% OCV | sign-off setup slack: group +56.0 ps, compare +100.0 ps, top +22.8 ps; shrunk compare +57.5 ps, shrunk top +0.6 ps | R17 B |
-| Capture clock | 1111 ps (900 MHz), asynchronous | setup slack at SS in flat timing: base +178.1 ps, shrunk +247.6 ps (`make flat_timing`) | R17 B |
-| Hold at FF | met, 8 ps uncertainty | group +4.4 ps, compare +2.0 ps, top +11.5 ps; shrunk compare +9.2 ps, shrunk top +12.5 ps | R17 B |
-| Flat timing of the top | met in both modes at SS and FF | base: setup +27.1 ps (SS), hold +6.3 ps (FF), no negative slack; shrunk: +16.8 and +6.3 ps (`make flat_timing`) | R17 B |
-| Results stream | 470 ps outside the east pins | the compare partition's pins take 570 ps (the top keeps 100 ps); `res_ready` at sign-off gives setup +22.8 ps in the base and +3.4 ps in the shrunk revision at SS; flat timing holds the outputs (sign-off reads them optimistically, see below) | R17 B |
-| Word rate | one word per cycle per group (`bench_words_per_kcycle` at least 1000) | 1000 | R17 B |
-| Parity bound | 160 core cycles from a codeword's first user word | asserted in every bench run, no failure; 153 cycles worst by budget at R = 12 | R03, R17 B |
-| FIFO overflow in the sustained run | none | none | R17 B |
-| Cells | about 119,000 placed: 22,000 per group, 19,000 compare, 12,000 top | synthesis: group 26,388, compare 22,455, top 12,921; final: group 31,519, compare 26,653, top 35,329 (shrunk 40,021), 188,058 in the base block (specification, section Sizing) | R17 B |
-| SRAM macros | 30 | 30 | R17 B (`make check_targets`) |
-| Utilization | 48% groups, 47% compare (56% in the shrunk revision) | final, with trees and repair buffers: group 49.9%, compare 49.0%, shrunk compare 58.5% | R17 B |
-| Partition outlines | from the utilization, fixed at RTL freeze as a goal | group 157.2 x 129.6 um, compare 118.4 x 129.6 um, shrunk compare 98.9 x 129.6 um; die-area goals met | R17 B |
-| Channels between partitions | at most 10 um | 8.2 um | R17 B |
-| Outline | about 4 times as wide as tall | 805.5 x 196.0 um (4.11); shrunk 786.1 x 196.0 um (4.01) | R17 B |
-| Scan chains | at most 400 flops, one clock domain each | 132 chains: group 24 (longest 320), compare 20 (332), top 16 (318); all shift in simulation (`make scan_sim`) | R17 B |
-| SLVT share | at most 32% | 0% at every level | R17 B |
-| Routing layers | M6 in partitions, M7 at the top | as set; sign-off routing checks pass at every level | R17 B |
-| Static IR drop | 3% per rail, 1.5% per level | group 0.47% VDD / 0.51% VSS, compare 0.60 / 0.68%, top 1.11% / 0.83%; shrunk compare 0.60 / 0.64%, shrunk top 1.22% / 0.84% | R17 B |
-| Clock-tree slew | at most 80 ps at every tree pin (the constraints) | worst at SS: group 64.5 ps, compare 66.9 ps, shrunk compare 68.8 ps, top 79.2 ps, shrunk top 76.0 ps (`make clock_slew`) | R17 B |
-| Clock trees | skew and insertion reported per level | clk_core at SS: group 21.4 ps skew, 237 to 258 ps; compare 11.1 ps, 210 to 221 ps; top with partitions 83.7 ps, 599 to 683 ps; shrunk top 141.6 ps, 529 to 670 ps (`make clock_report`) | R17 B |
-| Timing models | within 5 ps of flat timing per port group, or the cause listed | partitions: worst unlisted 4.9 ps, two groups listed (up to 8.4 ps); hand-off models of both tops: 3.2 ps, resets listed (`make model_correlation`, `make handoff_correlation`) | R17 B |
-| Equivalence | final netlists equal to the RTL | every level of both revisions (`make equiv_final`) | R17 B |
-| Mutants | 85% of all, 70% of control logic | top 26 of 30 and 20 of 20; compare 28 of 30; group 25 of 30 and 19 of 20 (open) | R17 B |
-| Coverage | 90% of lines and branches | top 97.7% lines, 96.4% branches; group 96.1%, 96.0%; compare 100%, 97.5% | R17 B |
+| Core clock | 941 ps (1.0625 GHz) at SS, 28 ps setup uncertainty, 5% OCV | sign-off setup slack: group +56.0 ps, compare +100.0 ps, top +26.0 ps; shrunk compare +57.5 ps, shrunk top +18.7 ps | R21 |
+| Capture clock | 1111 ps (900 MHz), asynchronous | setup slack at SS in flat timing: base +183.8 ps, shrunk +254.5 ps (`make flat_timing`) | R21 |
+| Hold at FF | met, 8 ps uncertainty | group +4.4 ps, compare +2.0 ps, top +5.9 ps; shrunk compare +9.2 ps, shrunk top +9.9 ps | R21 |
+| Flat timing of the top | met in both modes at SS and FF | base: setup +34.9 ps (SS), hold +5.1 ps (FF), no negative slack; shrunk: +26.8 and +6.3 ps (`make flat_timing`) | R21 |
+| Results stream | 470 ps outside the east pins | the compare partition's pins take 570 ps (the top keeps 100 ps); `res_ready` at sign-off gives setup +67.5 ps in the base and +18.7 ps in the shrunk revision at SS, and hold +16.1 and +13.7 ps at FF; flat timing holds the outputs (sign-off reads them optimistically, see below) | R21 |
+| Word rate | one word per cycle per group (`bench_words_per_kcycle` at least 1000) | 1000 | R21 |
+| Parity bound | 160 core cycles from a codeword's first user word | asserted in every bench run, no failure; 153 cycles worst by budget at R = 12 | R03, R21 |
+| FIFO overflow in the sustained run | none | none | R21 |
+| Cells | about 119,000 placed: 22,000 per group, 19,000 compare, 12,000 top | synthesis: group 26,388, compare 22,455, top 12,921; final: group 31,519, compare 26,653, top 32,482 (shrunk 38,703), 185,211 in the base block (specification, section Sizing) | R21 |
+| SRAM macros | 30 | 30 | R21 (`make check_targets`) |
+| Utilization | 48% groups, 47% compare (56% in the shrunk revision) | final, with trees and repair buffers: group 49.9%, compare 49.0%, shrunk compare 58.5% | R21 |
+| Partition outlines | from the utilization, fixed at RTL freeze as a goal | group 157.2 x 129.6 um, compare 118.4 x 129.6 um, shrunk compare 98.9 x 129.6 um; die-area goals met | R21 |
+| Channels between partitions | at most 10 um | 8.2 um | R21 |
+| Outline | about 4 times as wide as tall | 805.5 x 196.0 um (4.11); shrunk 786.1 x 196.0 um (4.01) | R21 |
+| Scan chains | at most 400 flops, one clock domain each | 132 chains: group 24 (longest 320), compare 20 (332), top 16 (318); all shift in simulation (`make scan_sim`) | R21 |
+| SLVT share | at most 32% | 0% at every level | R21 |
+| Routing layers | M6 in partitions, M7 at the top | as set; sign-off routing checks pass at every level | R21 |
+| Static IR drop | 3% per rail, 1.5% per level | group 0.47% VDD / 0.51% VSS, compare 0.60 / 0.68%, top 1.11% / 0.83%; shrunk compare 0.60 / 0.64%, shrunk top 1.18% / 0.84% | R21 |
+| Clock-tree slew | at most 80 ps at every tree pin (the constraints) | worst at SS: group 64.5 ps, compare 66.9 ps, shrunk compare 68.8 ps, top 77.5 ps, shrunk top 74.4 ps (`make clock_slew`) | R21 |
+| Clock trees | skew and insertion reported per level | clk_core at SS: group 21.4 ps skew, 237 to 258 ps; compare 11.1 ps, 210 to 221 ps; top with partitions 89.0 ps, 575 to 664 ps; shrunk top 133.1 ps, 588 to 720 ps (`make clock_report`) | R21 |
+| Timing models | within 5 ps of flat timing per port group, or the cause listed | partitions: worst unlisted 4.9 ps, two groups listed (up to 8.4 ps); hand-off models of both tops: 4.8 ps, resets and the scan inputs' setup in shift mode listed (up to 7.1 ps) (`make model_correlation`, `make handoff_correlation`) | R21 |
+| Equivalence | final netlists equal to the RTL | every level of both revisions (`make equiv_final`) | R21 |
+| Mutants | 85% of all, 70% of control logic | top 26 of 30 and 20 of 20; compare 28 of 30; group 25 of 30 and 19 of 20 (open) | R21 |
+| Coverage | 90% of lines and branches | top 97.7% lines, 96.4% branches; group 96.1%, 96.0%; compare 100%, 97.5% | R21 |
 
 The cell counts are over the requirements' estimates, and we plan with them:
 the specification, section Sizing, gives the counts measured at R = 12 and
@@ -134,7 +137,10 @@ common-path credit. That is about 80 ps optimistic at every output of the
 top (`runs/r15-model-correlation.rst`). The item stands in `signoff/pending`
 under `output_budgets` with the reason `tool:`, and flat timing (`make
 flat_timing`), which takes the capturing side, stands in for the outputs; it
-is part of `make signoff`.
+is part of `make signoff`. It was tried again with the command at 1.6d on the
+build of run R17 B and gave the same figures: at `res_data[10]` sign-off
+reads 237.5 ps of setup and 164.9 ps of hold at SS where flat timing reads
+171.8 and 110.2 ps (`runs/r20-port-padding.rst`).
 
 ## Using it
 
