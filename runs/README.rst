@@ -234,6 +234,15 @@ standard-cell area of the placed level without fill, or the die where noted.
      - none
      - 0
      - group OPEN (mutants 25 of 30), tops OPEN (levels), compares PASS; IR top 1.11%, shrunk 1.18%
+   * - R22 (``r22-release.rst``)
+     - every level, ``signoff run --release``, commit fee24ee
+     - release bars
+     -
+     -
+     -
+     -
+     -
+     - group FAIL (mutants 24 of 30), compare and shrunk compare PASS, top and shrunk top FAIL (levels only)
 
 Bench and mutant runs are in ``r02-bench-first-run.rst``,
 ``r03-sustained-rate.rst`` and ``r04-mutants.rst``.

@@ -48,19 +48,18 @@ the block. Figures below are from run R21, commit `fee24ee`.
 **Release 1.0 is not signed off.** The channel group misses the mutant bar
 (25 of 30, 26 needed; at a release the extra bench does not count and the
 group has 24), and both tops follow it through their levels check.
-`signoff run --release` was run on every level of both revisions (run R19):
-the channel group fails on its mutants (24 of 30 at a release), both compare
-partitions pass, the base top fails on levels alone, and the shrunk top's
-release run stopped on a full disk with no verdict and was not repeated (its
-normal run is open on levels alone).
+`signoff run --release` was run on every level of both revisions on the
+build of run R21 (run R22): the channel group fails on its mutants (24 of 30
+at a release), both compare partitions pass, and both tops fail on levels
+alone.
 
 | Exit criterion | Result | Check |
 |---|---|---|
-| Both revisions pass sign-off at every level from the same netlists | not met: the group and both tops are SIGNOFF OPEN on the group's mutants, the compare partitions pass; the netlists are the same (final netlists equal to the RTL, `make equiv_final`; sign-off's frozen check of the shrunk compare partition and top passes) | R17 B |
-| West, south and north pins match, east pin order holds | met (`make top-pins`); each revision's abstract fits the parent's slot with the same west edge and pins, every pin on its layer and track, and the freed strip is x 786.078 to 805.518 um, full height, 19.44 um wide (`make exit_checks`) | R17 B |
-| Channel-partition GDS identical | met: the `ede_group` cell's geometry is identical layer by layer in the two merged GDS (`make exit_checks`) | R17 B |
-| Sustained run: one word per cycle per group, no FIFO overflow, parity bound | met: 1000 words per 1000 cycles, no overflow, the parity-bound assertion never fails | R17 B |
-| The parent floorplan accepts the shrunk revision | our own check of the abstract in the base slot passes; the parent's acceptance itself is outside this project | R17 B |
+| Both revisions pass sign-off at every level from the same netlists | not met: the group and both tops are SIGNOFF OPEN on the group's mutants, the compare partitions pass; the netlists are the same (final netlists equal to the RTL, `make equiv_final`; sign-off's frozen check of the shrunk compare partition and top passes) | R21 |
+| West, south and north pins match, east pin order holds | met (`make top-pins`); each revision's abstract fits the parent's slot with the same west edge and pins, every pin on its layer and track, and the freed strip is x 786.078 to 805.518 um, full height, 19.44 um wide (`make exit_checks`) | R21 |
+| Channel-partition GDS identical | met: the `ede_group` cell's geometry is identical layer by layer in the two merged GDS (`make exit_checks`) | R21 |
+| Sustained run: one word per cycle per group, no FIFO overflow, parity bound | met: 1000 words per 1000 cycles, no overflow, the parity-bound assertion never fails | R21 |
+| The parent floorplan accepts the shrunk revision | our own check of the abstract in the base slot passes; the parent's acceptance itself is outside this project | R21 |
 
 Open items, each in `signoff/pending`:
 
