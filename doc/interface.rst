@@ -586,3 +586,465 @@ the 8th ``clk_core`` rising edge on, the first credit is granted at the 8th
 edge or later, and all 512 credits have been granted by the 600th. The capture
 ports accept words from the 12th ``clk_cap`` rising edge after the later of
 the two resets rises. Words offered earlier are dropped.
+
+Ports of the channel group
+--------------------------
+
+The channel group ``ede_group`` is placed four times under ``ede_top``, and
+this section is its own port contract: what the group accepts at its ports and
+what it promises there, at its real capacities. It is written so that a
+testbench can drive one group alone. Where a rule of the block's interface
+above is stricter than the group needs, the group's figure and the margin are
+given in the subsection Capacities against the block's rules.
+
+All ports are on ``clk_core``. We number cycles by the rising edge that starts
+them: an output "in cycle n" holds the value that edge n set, and an input "in
+cycle n" is sampled at edge n+1. Every functional input, ``rst_core_n``
+included, passes one register in the group (the input register), and every
+functional output comes straight from a register.
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 6 72
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk_core``
+     - in
+     - 1
+     - core clock
+   * - ``rst_core_n``
+     - in
+     - 1
+     - synchronous reset, active low, registered once inside the group
+   * - ``rpl_valid``
+     - in
+     - 1
+     - a replay bus word is on ``rpl_cmd`` and ``rpl_data``
+   * - ``rpl_sop``
+     - in
+     - 1
+     - first word of a replay page (only with ``rpl_cmd`` = 0)
+   * - ``rpl_cmd``
+     - in
+     - 3
+     - command of the word, see the table of commands below
+   * - ``rpl_data``
+     - in
+     - 128
+     - page word, or the fields of a command
+   * - ``rpl_credit``
+     - out
+     - 1
+     - one replay credit in each cycle in which it is 1, and 0 in every other cycle
+   * - ``cap_valid``
+     - in
+     - 1
+     - a capture item is on ``cap_tag`` and ``cap_data``
+   * - ``cap_tag``
+     - in
+     - 2
+     - 0 word, 1 word with start of page, 2 gap marker (3 is taken as 0)
+   * - ``cap_data``
+     - in
+     - 128
+     - raw capture word, or in a gap marker the dropped count in bits 9:0 (bits 127:10 are ignored)
+   * - ``cap_ready``
+     - out
+     - 1
+     - flow control toward the capture FIFO, see section Capture side below
+   * - ``mis_valid``
+     - out
+     - 1
+     - a mismatch item is on ``mis_kind`` and ``mis_data``
+   * - ``mis_kind``
+     - out
+     - 3
+     - kind of the item, see the table of kinds below
+   * - ``mis_data``
+     - out
+     - 128
+     - XOR word, status record or zero
+   * - ``scan_en``
+     - in
+     - 1
+     - opens every clock gate of the group; 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     - not used inside the group; 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 24
+     - scan chain inputs; held at 0 in functional mode
+   * - ``scan_out``
+     - out
+     - 24
+     - scan chain outputs; 0 in the RTL
+
+The scan chains are stitched in the layout, so in the RTL ``scan_in`` reaches
+nothing and ``scan_out`` is constant 0. ``scan_en`` must be 0 in functional
+operation, because an open gate lets every accumulator row take a term in
+every cycle and the parity is then wrong.
+
+Replay side
+~~~~~~~~~~~
+
+A replay bus word is taken in each cycle in which ``rpl_valid`` is 1. Its
+``rpl_cmd`` says what it is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 26 52
+
+   * - ``rpl_cmd``
+     - Command
+     - Fields in ``rpl_data``
+     - Effect
+   * - 0
+     - ``RPL_WORD``
+     - the whole word
+     - a page word; it needs a credit
+   * - 1
+     - ``RPL_HTABLE``
+     - ``[70:64]`` column j, ``[63:0]`` entry
+     - writes H-table entry j in the cycle after the command's cycle; a user word j in any later cycle reads the new entry
+   * - 2
+     - ``RPL_FORMAT``
+     - ``[2:0]`` N-1, ``[13:8]`` S (above 32 is taken as 32)
+     - sets the format of the pages that start in any later cycle
+   * - 3
+     - ``RPL_RESYNC``
+     - none
+     - takes a page queue entry and aborts the page in comparison, see section Comparator states below
+   * - 4
+     - ``RPL_DUMP``
+     - none
+     - takes a page queue entry and leaves as a dump marker at its place in the mismatch stream
+   * - 5 to 7
+     - none
+     -
+     - ignored, with no credit returned
+
+Commands need no credit, and every other bit of ``rpl_data`` and ``rpl_sop``
+is ignored with them. Each command may come between pages or between two
+units of a page (after a codeword's user word 127 or before the page's spare
+words). A unit is the 128 user words of one codeword or the S spare words of a
+page. A dump between two units of a page leaves at that unit boundary, and a
+format inside a page applies to the next page only. A command inside a unit is
+outside this contract, because the unit then no longer arrives in consecutive
+cycles.
+
+**Pages.** A page starts with a page word that has ``rpl_sop`` set while no
+page is in progress. Its format (N, S) is the one in force in that cycle, and
+the page then has exactly ``128*N + S`` words. ``rpl_sop`` inside a page is
+ignored. A page word with ``rpl_sop`` clear outside a page is dropped, and its
+credit comes back on ``rpl_credit`` 3 cycles after the word's cycle, or later
+if credits are already pending. Pages are numbered from 0 after each reset (8
+bits, wrapping), skipped pages included.
+
+**Credits.** The group holds a 512-word replay buffer. After a reset it
+grants 512 credits in consecutive cycles, 2 to 513 after the release. It then
+returns credits only in whole units: 128 when it frees the user words of a
+codeword, and S when it frees the spare words of a page. Freed credits and the
+credits of dropped outside words add up in one pending count, and
+``rpl_credit`` is 1 in every cycle while that count is above zero, so credits
+never come faster than one a cycle. A unit's first credit comes 2 cycles after
+the unit is freed when nothing else is pending.
+
+A unit that is compared is freed in the cycle in which the read of its last
+word is issued. At most five tokens (expected words and markers) are
+queued ahead of the comparator, so this cycle comes no earlier than the
+mismatch word of the unit's sixth-last word (user word 122 of a codeword), and
+at least 4 cycles before the mismatch word of its last word. So the first
+credit of a codeword comes at least 2 cycles after the mismatch word of its
+user word 122, and it can come before the mismatch word of user word 127. A
+unit of a skipped or aborted page is freed without being read as soon as all
+of its words are in the buffer, which is 3 cycles after its last word at the
+port at the earliest.
+
+A credit pulse in cycle n entitles the partner to one page word in cycle n or
+later. The partner must start a codeword only when it holds 128 credits and
+the spare words only when it holds S, and send each unit in consecutive
+cycles, because the parity bound below relies on it. Within these rules the
+partner never holds more than 512 credits.
+
+**Overflow.** A page word that arrives while the buffer holds 512 words is
+dropped, and its page is flagged ``replay_overflow``. This happens only when
+the partner sent the word without a credit. The word still takes its place in
+the buffer and is still encoded, so every later unit keeps its position, and
+its unit returns its full credit count when freed. A partner that sent one
+word too many therefore holds 512 credits again once the page has been
+freed. The flagged page is aborted as soon as it is in comparison and the
+comparator is in compare, with no capture word needed (a page started in hunt
+is aborted once the capture start of page has moved the group to compare). In
+wait the page is skipped, with the flag in its record.
+
+**Page queue.** A page's first word, each resync and each dump take one entry
+of a 16-entry queue, in link order. H-table and format commands take none. An
+entry is freed as follows: a page's entry when the group starts reading the
+page, which is once the page before it has been read or discarded to its end
+and taken over by the comparator, a dump's when its marker is queued for the
+comparator at its unit boundary, and a resync's when the comparator is in wait
+with no page in progress. Under the credit rules at most four pages wait in the
+queue, because a fifth would need its first word in the buffer beside four
+whole pages of at least 128 words each, which is 513 words (the page that is
+being read can hold none). The queue therefore always has room for 12 dumps
+and resyncs. The group does not check for more, and a seventeenth entry is
+outside this contract (the RTL asserts ``page queue overflow``).
+
+Capture side
+~~~~~~~~~~~~
+
+``cap_ready`` is not a handshake. The group takes every item in every cycle
+in which ``cap_valid`` is 1, whatever ``cap_ready`` is, into an 8-entry skid
+buffer in front of the comparator. ``cap_ready`` is 1 in a cycle when the skid
+holds at most 2 items in that cycle. The partner may put an item on the port in
+cycle n only if ``cap_ready`` was 1 in cycle n-d, for one fixed delay d from 0
+to 4 cycles. The top's capture FIFO uses d = 3 (it registers ``cap_ready``,
+reads two cycles and registers the item), which fills the skid to at most 7
+items. With d = 4 the skid just fills, and d = 5 overflows it (the RTL
+asserts ``capture skid overflow``). After a reset ``cap_ready`` is 0 in cycle 1
+and 1 from cycle 2, but items are taken from the input at edge 2 on (see
+section Reset of the group).
+
+The comparator takes at most one item a cycle. What happens to an item
+depends on the comparator's state (section The comparator above):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30 28
+
+   * - State
+     - Word (tag 0)
+     - Start of page (tag 1)
+     - Gap marker (tag 2)
+   * - compare
+     - waits until its expected word is there, then compared, or an error if that is the page's first word
+     - waits until its expected word is there, then compared if that is the page's first word, otherwise an error
+     - aborts the page in comparison; with no page, the group goes to wait with no record
+   * - wait
+     - dropped
+     - dropped
+     - dropped
+   * - hunt
+     - dropped
+     - kept, and the group goes to compare with it
+     - dropped, and the group goes to wait
+
+A capture word that arrives before its expected word (its replay page has not
+started, its replay word has not arrived, or its parity is not yet written)
+waits at the comparator's input. The skid then fills and ``cap_ready`` falls,
+and each cycle of waiting in compare is counted in the page's wait field. A
+capture page that lags its replay page costs nothing, because the replay side
+simply stops at 512 words for want of credits. An error in compare is a gap marker, a
+start of page on a word other than the page's first, a page's first word
+without start of page, or a page flagged ``replay_overflow``. The dropped count
+of the gap marker that aborts a page becomes that page's dropped field. A gap
+marker that aborts no page is counted nowhere.
+
+**Parity timing.** The parity of a codeword is ready at most 156 cycles after
+its user word 0 was on ``rpl_data`` (155 after it sat in the input register).
+That is the block's bound of 160 cycles less the top's 4 replay stages, and the
+RTL asserts it in every simulation. The first parity word can reach the
+comparator 3 cycles after the ready, so a capture parity word ``p[0]`` that is
+on the capture port 157 cycles or more after user word 0 of its codeword was on
+the replay port never waits for parity. The exact ready cycle within the bound
+is left free. We measured 140 to 146 cycles after the input register with
+capture running, so a capture stream that runs closer behind replay can see a
+few waiting cycles per codeword, which are legal and counted.
+
+Mismatch stream
+~~~~~~~~~~~~~~~
+
+The group sends at most one item a cycle. Every item is one of these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 36 38
+
+   * - ``mis_kind``
+     - Item
+     - ``mis_data``
+     - Sent for
+   * - 0
+     - ``MIS_WORD``
+     - capture word XOR expected word
+     - every user word, and parity words ``p[0]`` to ``p[R-2]``
+   * - 1
+     - ``MIS_LAST``
+     - capture word XOR expected word
+     - parity word ``p[R-1]``, which ends the codeword unit
+   * - 2
+     - ``MIS_SPARE``
+     - capture word XOR expected word
+     - every spare word but the last
+   * - 3
+     - ``MIS_SPARE_LAST``
+     - capture word XOR expected word
+     - the last spare word, which ends the spare unit
+   * - 4
+     - ``MIS_ABORT``
+     - zero
+     - an abort while a unit is in progress
+   * - 5
+     - ``MIS_DUMP``
+     - zero
+     - a dump command, at its place
+   * - 6
+     - ``MIS_STATUS``
+     - bits 58:0 the page status record, bits 127:59 zero
+     - every page, compared, aborted or skipped
+
+Kind 7 is never sent. The status record's bits 58:0 are those of the page
+status record in section Results stream, bit for bit. The words compared count
+every word that the stream carried for the page, the last word included, and
+for an aborted page the words sent before the abort. The wait count depends on
+timing, and a wait in the cycle in which a record leaves counts toward the next
+page. A unit is in progress from its first XOR word until its last, and only
+its end (kind 1 or 3) or an abort marker closes it.
+
+In every cycle in which ``mis_valid`` is 0, ``mis_kind`` and ``mis_data`` are
+all zero from cycle F3 of the first reset on. The one exception is cycle F2 of
+a later reset (section Reset of the group), in which they can still hold the
+item that the reset cut off.
+
+**Order.** Within a page the items come in capture order: for each codeword
+its 128 user words, then ``p[0]`` to ``p[R-1]``, then the S spare words, then
+the page's status record. Dump markers stand between units at the places of
+their commands. After an abort the comparator does nothing else until the
+aborted page's record has left. Otherwise it handles at most one thing a
+cycle, in this order of priority: a held status record, a status token, a dump
+marker, an abort by resync or overflow, a gap marker, a capture word. So a dump
+that meets an error at the same unit boundary leaves first.
+
+**Records.** The record of a page that is compared to its end is held in the
+cycle in which its last word is compared. It leaves in the first later cycle in
+which no plain word (kind 0 or 2) is sent. Only plain words of the next page
+can pass it: if a unit end, an abort, a dump or another record falls due
+first, the held record goes in that cycle and the comparator takes no capture
+word then. The record of an aborted page leaves exactly 2 cycles after the
+abort marker, with no item in the cycle between. Where no unit was in progress
+no marker is sent, and the record leaves 2 cycles after the cycle that the
+marker would have taken. A dump whose place lies after the abort
+leaves after that record. A skipped page's record leaves once the group has
+discarded the page, which is after its last unit has arrived and the parity
+of its last codeword has been written.
+
+**Latencies.** These hold with nothing else due at the comparator:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Cause, in cycle n
+     - Result
+   * - a capture word at the port whose expected word is queued
+     - its mismatch word in cycle n+3; the start of page that ends hunt takes n+4, and the words right behind it keep that lag until the capture stream pauses
+   * - a gap marker or a misplaced start of page at the port, in compare
+     - abort marker in cycle n+3, record in cycle n+5
+   * - ``RPL_RESYNC`` at the port with a page in comparison in compare
+     - abort marker in cycle n+3, record in cycle n+5
+   * - a page word outside a page at the port
+     - its credit in cycle n+3
+   * - the last word of a completed page on the stream
+     - its record in the first later cycle with no plain word
+
+There is no upper bound on the delay from a capture word to its mismatch word,
+because the word waits for its expected word as long as the replay side takes.
+
+Comparator states
+~~~~~~~~~~~~~~~~~
+
+The states are those of section The comparator above. After a reset the group
+is in wait, and every page that starts there is skipped. A resync aborts the
+page in comparison at once if the comparator is in compare, with the marker
+and record of the table of latencies, even while pages are queued ahead of the
+resync. Those pages are then skipped in wait. When the resync reaches the head
+of the queue with no page in progress, and the comparator's input has then
+been empty for 16 consecutive cycles, the group enters hunt. A capture page must start after that, since a
+start of page that arrives in wait is dropped. With nothing ahead of the
+resync and the capture input empty, the capture port must be idle in the 17
+cycles after the resync's cycle (cycles n+1 to n+17), and the capture page's
+first word can come in cycle n+18. One cycle earlier, or with any capture item
+in those 17 cycles, that start of page is dropped.
+
+Reset of the group
+~~~~~~~~~~~~~~~~~~
+
+``rst_core_n`` passes one register inside the group, and every other register
+resets synchronously from that register's output. Cycle F1 is the cycle that
+starts with the first edge at which ``rst_core_n`` is sampled low, and F2 and
+F3 follow it. Edge 1 is the first edge at which ``rst_core_n`` is sampled high
+again, and it starts cycle 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Ports
+     - During and after a reset
+   * - ``rpl_credit``, ``cap_ready``, ``mis_valid``
+     - unchanged in cycle F1, 0 from cycle F2 until the release
+   * - ``mis_kind``, ``mis_data``
+     - zero from cycle F3 on
+   * - replay and capture inputs
+     - those at the first low edge and later are lost, except that an ``RPL_HTABLE`` at the first low edge is still written; those at edge 1 are ignored, and those at edge 2 and later are taken
+   * - ``rpl_credit`` after the release
+     - 0 in cycle 1, then 512 credits in cycles 2 to 513
+   * - ``cap_ready`` after the release
+     - 0 in cycle 1, 1 from cycle 2
+
+``rst_core_n`` must be low at 6 consecutive edges. The longest chain to clear
+is the snapshot bank of the back-substitution. It holds five parity entries,
+a snapshot in cycle F1 can still load it, and it is cleared only by shifting
+zeros while the reset holds its clock gate open. With 5 edges the bank keeps
+an entry, and the next codeword's parity is wrong (the RTL asserts ``snapshot
+into a bank that is not clear``). The rest of the group clears within two
+edges of the internal reset.
+
+After a reset the format is N = 1 and S = 0, pages are numbered from 0
+again, 512 credits are granted again, and the comparator is in wait. The H
+table is a RAM and keeps its entries. A page in progress on either side is
+forgotten and gets no record. Its later replay words have no start of page, so
+they are dropped as outside words and their credits are returned. The link
+partner must therefore zero its credit count while ``rst_core_n`` is low and
+ignore the pulse of cycle F1. Capture items held in the group are lost, and
+later capture words are dropped until a resync has brought the group to hunt.
+
+Capacities against the block's rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - The group
+     - The block's rule, and the margin
+   * - page queue
+     - 16 entries, at most 4 pages waiting, so 12 dumps and resyncs
+     - rule 5 of section Replay links allows 11 and counts five places for pages: margin 1 entry
+   * - dump spacing
+     - no limit of its own, since a dump takes one queue entry and one cycle of the stream
+     - 1,400 cycles, which protect the compare partition
+   * - capture flow control
+     - delay d from ``cap_ready`` to ``cap_valid`` up to 4 cycles, skid of 8
+     - the top's FIFO has d = 3 and fills 7: margin 1 item
+   * - resync
+     - with an empty queue and an empty capture input, capture idle for 17 cycles after the resync and the first capture word 18 cycles after it, with no idle time needed before it
+     - capture idle 200 cycles before it and the next capture page 200 cycles after it: margin 182 cycles after, and all 200 before
+   * - reset length
+     - ``rst_core_n`` low at 6 edges
+     - 16 cycles of each clock: margin 10 cycles
+   * - parity bound
+     - 156 cycles from ``rpl_data``, 140 to 146 measured
+     - 160 cycles from the west pins, less 4 top stages: no margin at the group's port
+   * - first packet after a reset
+     - taken at edge 2
+     - the block takes packets from its 8th edge, because the top's reset chain is longer

@@ -74,8 +74,8 @@ Weaknesses found and not mended, with their runs:
 - Hold at the data inputs is thin by design: the ECO pads the ports on the
   routed database to 5 ps, and sign-off reads +5.9 ps at the base top's
   capture inputs at FF (R21).
-- The shrunk top's `clk_core` keeps 133 ps of skew at SS in flat timing: the
-  ECO's clock step kept one round there (170 to 160 ps in the flow's
+- The shrunk top's `clk_core` skew of 133 ps at SS is what is left after the
+  ECO's clock step: it kept one round there (170 to 160 ps in the flow's
   extraction) and undid the second, which cost setup (R20, R21).
 - 4,043 of the shrunk top's 7,223 hold buffers have over 50 ps of hold left
   once routed: 2,054 on shift paths (median 155 ps left) and 1,224 on paths
@@ -83,8 +83,14 @@ Weaknesses found and not mended, with their runs:
   path shares its net with a functional load, so it can't be held out of the
   repairs as the ports' nets are. The base has 1,714 such buffers of 4,757
   (R21).
-- The top's registers see 575 to 720 ps of clock insertion at SS; the input
-  budgets take the 5% derates on all of it, about 50 ps a bit (R16, R21).
+- The top's clock trees miss two of the specification's targets (section
+  Clock plan). The skew between a partition's registers and the top's is
+  89.0 ps in the base top and 133.1 ps in the shrunk one at SS, where the
+  target is at most 60 ps. The insertion delay of the top's registers reaches
+  664 ps (base) and 720 ps (shrunk) at SS, above the planned 500 to 600 ps.
+  The skew comes out of the partition port paths' margin, which still closes
+  (flat timing, R21), and the input budgets take the 5% derates on the whole
+  insertion, about 50 ps of hold a bit (R16, R21).
 - The timing models lump the wire behind a pin into its capacitance, which
   puts weakly driven pins up to 8.9 ps off flat timing; the tops' scan inputs
   in shift mode are listed for it at 5.8 to 7.1 ps (R15, R21).
@@ -117,7 +123,7 @@ named.
 | Routing layers | M6 in partitions, M7 at the top | as set; sign-off routing checks pass at every level | R21 |
 | Static IR drop | 3% per rail, 1.5% per level | group 0.47% VDD / 0.51% VSS, compare 0.60 / 0.68%, top 1.11% / 0.83%; shrunk compare 0.60 / 0.64%, shrunk top 1.18% / 0.84% | R21 |
 | Clock-tree slew | at most 80 ps at every tree pin (the constraints) | worst at SS: group 64.5 ps, compare 66.9 ps, shrunk compare 68.8 ps, top 77.5 ps, shrunk top 74.4 ps (`make clock_slew`) | R21 |
-| Clock trees | skew and insertion reported per level | clk_core at SS: group 21.4 ps skew, 237 to 258 ps; compare 11.1 ps, 210 to 221 ps; top with partitions 89.0 ps, 575 to 664 ps; shrunk top 133.1 ps, 588 to 720 ps (`make clock_report`) | R21 |
+| Clock trees | skew between a partition's registers and the top's at most 60 ps; insertion of the top's registers about 500 to 600 ps at SS; registers on port paths within 30 ps of the mean (specification, section Clock plan) | clk_core at SS: group 21.4 ps skew, 237 to 258 ps; compare 11.1 ps, 210 to 221 ps; top with partitions **89.0 ps skew, 575 to 664 ps (both missed)**; shrunk top **133.1 ps, 588 to 720 ps (both missed)**; port registers within 29.5 ps (base) and 25.6 ps (shrunk) of the mean (met) (`make clock_report`) | R21 |
 | Timing models | within 5 ps of flat timing per port group, or the cause listed | partitions: worst unlisted 4.9 ps, two groups listed (up to 8.4 ps); hand-off models of both tops: 4.8 ps, resets and the scan inputs' setup in shift mode listed (up to 7.1 ps) (`make model_correlation`, `make handoff_correlation`) | R21 |
 | Equivalence | final netlists equal to the RTL | every level of both revisions (`make equiv_final`) | R21 |
 | Mutants | 85% of all, 70% of control logic | top 26 of 30 and 20 of 20; compare 28 of 30; group 25 of 30 and 19 of 20 (open) | R21 |
