@@ -35,44 +35,30 @@
   "sync": true
  },
  "bench": {
-  "top": "ede_tb",
+  "top": "ede_group_tb",
   "files": [
-   "rtl/ede_sram_256x32.sv",
-   "rtl/ede_sram_256x64.sv",
-   "rtl/ede_compare_lane.sv",
-   "rtl/ede_compare_histogram.sv",
-   "rtl/ede_compare_log.sv",
-   "rtl/ede_compare.sv",
-   "rtl/ede_regfile_64x64.sv",
-   "rtl/ede_sync.sv",
-   "rtl/ede_top_reset.sv",
-   "rtl/ede_top_ingress.sv",
-   "rtl/ede_top_capture_fifo.sv",
-   "rtl/ede_top.sv",
    "tb/ede_tb_pkg.sv",
-   "tb/ede_tb.sv"
+   "tb/ede_group_tb_pkg.sv",
+   "tb/ede_group_tb.sv"
   ],
   "inc": [],
   "data": [
    "tests/cases"
   ],
   "timescale": "1ps/1fs",
-  "seconds": 4,
+  "seconds": 2,
   "plusargs": [
    "+test=random",
    "+test=random +seed=2",
    "+test=config",
+   "+test=limits",
+   "+test=abort",
+   "+test=capture",
    "+test=core_reset",
-   "+test=cap_reset",
-   "+test=both_resets +verilator+rand+reset+2",
-   "+test=lost_sop",
-   "+test=stall",
    "+test=spare",
-   "+test=lost_records",
-   "+test=resync_stuck",
+   "+test=pages",
    "+test=workload"
-  ],
-  "instance": "dut.g_group[0].u_group"
+  ]
  },
  "spec": "doc/specification.rst",
  "model": "model/ede_model.py",

@@ -68,9 +68,9 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched in the layout"
 
-# Checkers on the buses between the partitions. The design's own bench may
-# not reach inside the design, since it also runs on the netlists, so they
-# run in a second build of the bench on the RTL only.
+# The top's bench with its checkers on the buses between the partitions, as
+# a second bench of the group. The checkers reach inside the top, so this
+# build runs on the RTL only.
 [[extra_bench]]
 top = "ede_tb"
 files = [
