@@ -67,6 +67,7 @@ include flow/images.mk
 include flow/handoff.mk
 include flow/equiv.mk
 include flow/signoff.mk
+include flow/faults.mk
 
 RTL := $(RTL_DIR)/ede_pkg.sv $(filter-out %/ede_pkg.sv,$(wildcard $(RTL_DIR)/*.sv))
 CONSTRAINTS := constraints/$(LEVEL)

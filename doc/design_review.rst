@@ -4,19 +4,22 @@ Design review record
 The plan was reviewed before design work against the requirements alone, and
 a second review of the plan followed. Each row gives the failing case that was
 shown, its severity, the fix that the specification now carries, and the test
-or run that covers it. The bench runs are those of ``tb/ede_tb.sv`` and are
-described in ``doc/verification.rst``.
+or run that covers it. The bench runs are those of the top's bench
+(``tb/ede_tb.sv``) and, where marked "group", of the channel group's own bench
+at its ports (``tb/ede_group_tb.sv``). The verification plan describes both.
 
-At the last recorded sign-off runs (``runs/r13-top-signoff.rst``) every bench
-run named below passed on the RTL and on the synthesized netlists, with the
-parity-bound assertion live, and the sustained run gave 1000 words per 1000
-cycles with no FIFO overflow. The strip cuts of DR-7 and DR-8 were measured
-at the routed top's global route (``runs/r12-top-grid-and-eco.rst``, run D)
-with no overflow. The pin comparison between revisions (DR-15) passes on the
-placed layouts of both revisions (``runs/r14-shrunk-revision.rst``). DR-13's
-saturation is reached by the bench's ``saturation`` run, which preloads bins
-of the histogram macro's model near the top, on the RTL only (see the
-verification plan, section Checkers inside the block).
+At the last recorded sign-off runs (``runs/r13-top-signoff.rst``) every run of
+the top's bench named below passed on the RTL and on the synthesized netlists,
+with the parity-bound assertion live, and the sustained run gave 1000 words
+per 1000 cycles with no FIFO overflow. The group bench's runs named below
+passed on the group's RTL and netlists in run R23. The strip cuts of DR-7 and
+DR-8 were measured at the routed top's global route
+(``runs/r12-top-grid-and-eco.rst``, run D) with no overflow. The pin
+comparison between revisions (DR-15) passes on the placed layouts of both
+revisions (``runs/r14-shrunk-revision.rst``). DR-13's saturation is reached by
+the bench's ``saturation`` run, which preloads bins of the histogram macro's
+model near the top, on the RTL only (see the verification plan, section
+Checkers inside the block).
 
 First review
 ------------
@@ -34,12 +37,12 @@ First review
      - With the replay buffer full, credits came back one per freed word at the capture pace, so codeword k+4 arrived spread over about 150 cycles and its parity was ready after 171 cycles (197 with spare words), against 160.
      - serious
      - Credits return in whole replay units; the partner starts a unit only when it holds enough credits and sends it in consecutive cycles.
-     - ``workload`` with the parity-bound assertion; ``spare``
+     - ``workload`` with the parity-bound assertion; ``spare``; group: the credit check of every run, ``limits`` (full buffer with zero credits)
    * - DR-2
      - An H-table packet followed at once by page 0 on all links applied after about 260 cycles through a shared decoder, while column 127 of codeword 0 was read at cycle 198.
      - serious
      - One decoder per link; group writes travel in their word's slot on the group's replay bus; the page format travels with the page in a descriptor queue; histogram commands travel as markers in the mismatch stream.
-     - ``config``
+     - ``config``; group ``config``, ``limits`` (all 16 page-queue entries)
    * - DR-3
      - Four 65-word packets arriving together left about 195 words waiting in a shared decoder with no bounded queue.
      - serious
@@ -49,17 +52,17 @@ First review
      - In the snapshot cycle, the terms of the next codeword's word 0 went into the old sums and its rows were then marked empty.
      - serious
      - Rows that the incoming word hits are loaded with its terms; only the others are marked empty.
-     - ``config`` (H tables whose column 0 hits rows that no later column hits), every run with back-to-back codewords
+     - ``config`` (H tables whose column 0 hits rows that no later column hits), every run with back-to-back codewords; group ``config``
    * - DR-5
      - A capture reset in mid-page shifted the rest of the page by the dropped words; a lost start of page paired capture page k with replay page k-1 for good; a word could be taken at a pin and dropped before the FIFO.
      - serious
      - Gap markers in the FIFO, abort and resync rules, and one release signal for the capture input registers and the FIFO write side.
-     - ``cap_reset``, ``lost_sop``, ``both_resets``
+     - ``cap_reset``, ``lost_sop``, ``both_resets``; group ``abort``
    * - DR-6
      - After a core reset the engine granted 512 credits while the partner still held 412.
      - serious
      - rst_core_n zeroes the partner's count (interface rule); credits start a stated time after release; a word into a full buffer is dropped, counted and flagged.
-     - ``core_reset``
+     - ``core_reset``; group ``core_reset``, ``limits`` (overflow by one word and by a codeword)
    * - DR-7
      - The FIFO macros block M1 to M4, and a 32 um south strip gave about 350 tracks for at least 387 bits.
      - serious
@@ -74,17 +77,17 @@ First review
      - Capture delivers 847 words per 1,000 core cycles, so no port-level rate could show one word a cycle.
      - serious
      - Status records carry words compared and waiting cycles; the figure is words over words plus waits for the slowest group.
-     - ``workload``
+     - ``workload``; group ``workload``, and the status records of every group run with their waiting cycles
    * - DR-10
      - Giving writes priority on the parity store stalled the comparator up to R/2 cycles; giving reads priority cost the bound up to 10 cycles.
      - minor
      - Reads first; the bound's budget includes the held writes.
-     - ``workload``, parity-bound assertion
+     - ``workload``, parity-bound assertion; group ``capture`` (pages that wait for their parity in every slot)
    * - DR-11
      - A gated register took its synchronous reset only while its gate was open.
      - minor
      - Reset is ORed into every gate's enable.
-     - ``core_reset``
+     - ``core_reset``; group ``core_reset`` (resets at user words 2, 70 and 127 and during the parity write-back)
    * - DR-12
      - With ready registered on both sides, up to four beats were in flight when res_ready fell.
      - minor
@@ -119,7 +122,7 @@ First review
      - A skid that wrote its held words in order overflowed at the capture pace during a back-to-back fill.
      - minor
      - It writes whichever held word is in the free bank.
-     - ``workload`` replay fill
+     - ``workload`` replay fill; group ``config`` (a command between every two units with capture pauses)
    * - DR-19
      - Pin counts were off (528 west pins, 521 parity-store pins).
      - minor
@@ -142,7 +145,7 @@ Second review
      - The snapshot waited for the next codeword's word 0, so with spare words after a codeword parity came 32 cycles late (180 against 160), and the last codeword of a read never got parity.
      - serious
      - The snapshot is taken in the cycle after column 127 accumulates, whatever follows.
-     - ``spare`` (N = 1, S = 32, and the last page of a read)
+     - ``spare`` (N = 1, S = 32, and the last page of a read); group ``spare``
    * - SR-2
      - With N = 1 and S = 32, sending after every credit split codeword 5 over about 246 cycles, so parity came after about 267.
      - serious
@@ -152,17 +155,17 @@ Second review
      - With the buffer full and the capture page cut short, the group returned no credits, and a resync needed one.
      - serious
      - Configuration packets take no credit, and a resync aborts a page in comparison.
-     - ``resync_stuck``
+     - ``resync_stuck``; group ``abort`` (a page cut short and aborted by a resync)
    * - SR-4
      - A gap bit on the first word after a write-side reset aborted the first good page after a resync, and the bit could not tell a loss before the resync from one after it.
      - serious
      - The gap is a FIFO entry of its own written at the first chance; the group starts in wait after a core reset; any gap read after the resync aborts.
-     - ``cap_reset``, ``both_resets``, ``lost_sop``
+     - ``cap_reset``, ``both_resets``, ``lost_sop``; group ``abort``
    * - SR-5
      - Failing bits in spare words had no defined place in the results.
      - serious
      - A page's spare words form a unit with its own fail record, flagged spare, and leave the histogram alone.
-     - ``spare``
+     - ``spare``; group ``spare``
    * - SR-6
      - During a stalled dump, a codeword after the command landed in the old or the new histogram depending on its fail count.
      - serious

@@ -758,15 +758,16 @@ never come faster than one a cycle. A unit's first credit comes 2 cycles after
 the unit is freed when nothing else is pending.
 
 A unit that is compared is freed in the cycle in which the read of its last
-word is issued. At most five tokens (expected words and markers) are
-queued ahead of the comparator, so this cycle comes no earlier than the
-mismatch word of the unit's sixth-last word (user word 122 of a codeword), and
-at least 4 cycles before the mismatch word of its last word. So the first
-credit of a codeword comes at least 2 cycles after the mismatch word of its
-user word 122, and it can come before the mismatch word of user word 127. A
-unit of a skipped or aborted page is freed without being read as soon as all
-of its words are in the buffer, which is 3 cycles after its last word at the
-port at the earliest.
+word is issued. At most five tokens (expected words and markers) are queued
+ahead of the comparator, so this cycle comes no earlier than the mismatch word
+of the unit's sixth-last word (user word 122 of a codeword), and at least 4
+cycles before the mismatch word of its last word. So the first credit of a
+codeword comes at least 2 cycles after the mismatch word of its user word 122,
+and it can come before the mismatch word of user word 127. A unit of a skipped
+or aborted page is freed without being read as soon as all of its words are in
+the buffer, which is 3 cycles after its last word at the port at the earliest.
+Units are freed in link order, and no unit is freed earlier than 3 cycles
+after its last word was on the port.
 
 A credit pulse in cycle n entitles the partner to one page word in cycle n or
 later. The partner must start a codeword only when it holds 128 credits and
@@ -801,17 +802,19 @@ outside this contract (the RTL asserts ``page queue overflow``).
 Capture side
 ~~~~~~~~~~~~
 
-``cap_ready`` is not a handshake. The group takes every item in every cycle
-in which ``cap_valid`` is 1, whatever ``cap_ready`` is, into an 8-entry skid
+``cap_ready`` is not a handshake. The group takes every item in every cycle in
+which ``cap_valid`` is 1, whatever ``cap_ready`` is, into an 8-entry skid
 buffer in front of the comparator. ``cap_ready`` is 1 in a cycle when the skid
-holds at most 2 items in that cycle. The partner may put an item on the port in
-cycle n only if ``cap_ready`` was 1 in cycle n-d, for one fixed delay d from 0
-to 4 cycles. The top's capture FIFO uses d = 3 (it registers ``cap_ready``,
-reads two cycles and registers the item), which fills the skid to at most 7
-items. With d = 4 the skid just fills, and d = 5 overflows it (the RTL
-asserts ``capture skid overflow``). After a reset ``cap_ready`` is 0 in cycle 1
-and 1 from cycle 2, but items are taken from the input at edge 2 on (see
-section Reset of the group).
+holds at most 2 items in that cycle. An item on the port in cycle n is counted
+in the skid from cycle n+2. The partner may put an item on the port in cycle n
+only if ``cap_ready`` was 1 in cycle n-d, for one fixed delay d from 0 to 4
+cycles, which the partner changes only while it sends nothing. The top's
+capture FIFO uses d = 3 (it registers ``cap_ready``, reads two cycles and
+registers the item), which fills the skid to at most 7 items. With d = 4 the
+skid just fills, and d = 5 overflows it (the RTL asserts ``capture skid
+overflow``). After a reset ``cap_ready`` is 0 in cycle 1 and 1 from cycle 2,
+but items are taken from the input at edge 2 on (see section Reset of the
+group).
 
 The comparator takes at most one item a cycle. What happens to an item
 depends on the comparator's state (section The comparator above):
@@ -905,9 +908,10 @@ Kind 7 is never sent. The status record's bits 58:0 are those of the page
 status record in section Results stream, bit for bit. The words compared count
 every word that the stream carried for the page, the last word included, and
 for an aborted page the words sent before the abort. The wait count depends on
-timing, and a wait in the cycle in which a record leaves counts toward the next
-page. A unit is in progress from its first XOR word until its last, and only
-its end (kind 1 or 3) or an abort marker closes it.
+timing, and a wait in the cycle in which a record leaves counts toward the
+next page. The cycle in which the group leaves hunt is not counted as a wait.
+A unit is in progress from its first XOR word until its last, and only its end
+(kind 1 or 3) or an abort marker closes it.
 
 In every cycle in which ``mis_valid`` is 0, ``mis_kind`` and ``mis_data`` are
 all zero from cycle F3 of the first reset on. The one exception is cycle F2 of
@@ -967,12 +971,15 @@ page in comparison at once if the comparator is in compare, with the marker
 and record of the table of latencies, even while pages are queued ahead of the
 resync. Those pages are then skipped in wait. When the resync reaches the head
 of the queue with no page in progress, and the comparator's input has then
-been empty for 16 consecutive cycles, the group enters hunt. A capture page must start after that, since a
-start of page that arrives in wait is dropped. With nothing ahead of the
-resync and the capture input empty, the capture port must be idle in the 17
-cycles after the resync's cycle (cycles n+1 to n+17), and the capture page's
-first word can come in cycle n+18. One cycle earlier, or with any capture item
-in those 17 cycles, that start of page is dropped.
+been empty for 16 consecutive cycles, the group enters hunt. A capture page
+must start after that, since a start of page that arrives in wait is dropped.
+With nothing ahead of the resync and the capture input empty, and the group
+already in wait, the capture port must be idle in the 17 cycles after the
+resync's cycle (cycles n+1 to n+17), and the capture page's first word can
+come in cycle n+18. One cycle earlier, or with any capture item in those 17
+cycles, that start of page is dropped. If the group is still in compare after
+a completed page, it takes one more cycle to reach wait, and the first word
+can come in cycle n+19.
 
 Reset of the group
 ~~~~~~~~~~~~~~~~~~
@@ -1037,8 +1044,8 @@ Capacities against the block's rules
      - delay d from ``cap_ready`` to ``cap_valid`` up to 4 cycles, skid of 8
      - the top's FIFO has d = 3 and fills 7: margin 1 item
    * - resync
-     - with an empty queue and an empty capture input, capture idle for 17 cycles after the resync and the first capture word 18 cycles after it, with no idle time needed before it
-     - capture idle 200 cycles before it and the next capture page 200 cycles after it: margin 182 cycles after, and all 200 before
+     - with an empty queue and an empty capture input, capture idle after the resync and the first capture word 18 cycles after it (19 if the group is in compare after a completed page), with no idle time needed before it
+     - capture idle 200 cycles before it and the next capture page 200 cycles after it: margin 181 cycles after, and all 200 before
    * - reset length
      - ``rst_core_n`` low at 6 edges
      - 16 cycles of each clock: margin 10 cycles

@@ -1,14 +1,17 @@
 Verification
 ============
 
-We verify Maewo-EDE at its top level, through the ports of ``ede_top``.
-Two pieces were written from the interface specification, not from the RTL: a
-Python reference model (``model/ede_model.py``) and a self-checking testbench
-(``tb/ede_tb.sv`` with its package ``tb/ede_tb_pkg.sv``). The partitions have no
-benches of their own. The bench runs in Verilator (``--binary --timing``) and in
-the simulator, and uses no DPI and writes no files. A second build of the same
-bench adds checkers on the buses between the partitions (section Checkers
-inside the block). It runs on the RTL only.
+We verify Maewo-EDE at its top level, through the ports of ``ede_top``, and
+the channel group also at its own ports. Two pieces were written from the
+interface specification, not from the RTL: a Python reference model
+(``model/ede_model.py``) and a self-checking testbench (``tb/ede_tb.sv`` with
+its package ``tb/ede_tb_pkg.sv``). The channel group has a bench of its own,
+written from the specification's port contract of the group (section Bench of
+the channel group), and the compare partition has none. The top's bench runs
+in Verilator (``--binary --timing``) and in the simulator, and uses no DPI and
+writes no files. A second build of the same bench adds checkers on the buses
+between the partitions (section Checkers inside the block). It runs on the RTL
+only.
 
 Reference model
 ---------------
@@ -320,10 +323,10 @@ during its dump``.
 
 The extra bench of the inner checkers passed all twelve of its runs in
 Verilator on the RTL, with no fault in any checker, and its coverage run gave
-the same 96.1% of lines and 96.0% of branches as the design's own bench.
-Every inner checker was seen to fail on a copy of the RTL with one fault. The
-design's own bench passed on each copy, except where the table says
-otherwise:
+the same 96.1% of lines and 96.0% of branches as the top's bench without
+them. Every inner checker was seen to fail on a copy of the RTL with one
+fault. The top's bench without the checkers passed on each copy, except where
+the table says otherwise:
 
 .. list-table::
    :header-rows: 1
@@ -339,25 +342,300 @@ otherwise:
    * - three mismatch bus registers instead of two
      - ``random``: at 399 ns, ``group 0 mismatch bus``, the group's first word missing at the compare partition two edges later
    * - a completed page's record held while no token waits
-     - ``random``: at 1730 ns, ``group 1 mismatch stream: completed page's record held past a free cycle (nothing sent)``; the design's own bench stops only on its watchdog at 56509 ns, when the last page's record never comes
+     - ``random``: at 1730 ns, ``group 1 mismatch stream: completed page's record held past a free cycle (nothing sent)``; the top's bench without the checkers stops only on its watchdog at 56509 ns, when the last page's record never comes
    * - bits 126 and 127 of every mismatch word swapped
      - ``random``: at 813 ns, ``group 2 mismatch stream: page 1 word 79 is 80000000000000000000000000000000, 40000000000000000000000000000000 due``
    * - an aborted page's record three cycles after the abort instead of two
-     - ``lost_sop``: at 2672 ns, ``group 0 mismatch stream: no aborted page's record two cycles after the abort``; the design's own bench was not run on this copy
+     - ``lost_sop``: at 2672 ns, ``group 0 mismatch stream: no aborted page's record two cycles after the abort``; the top's bench without the checkers was not run on this copy
    * - histogram bins that wrap instead of saturating
      - ``saturation``: at 1504 ns, group 0 delivers bin 0 of dump 0 with a count of 2 where 4294967295 is due
+
+Bench of the channel group
+--------------------------
+
+The channel group has a self-checking bench of its own at its ports,
+``tb/ede_group_tb.sv`` with its package ``tb/ede_group_tb_pkg.sv``, written
+from the interface specification's section Ports of the channel group. It is
+the group's design bench, so sign-off runs it on the RTL and on the group's
+synthesized and final netlists. The top's bench with its inner checkers stays
+an extra bench of the group on the RTL. The group bench drives one
+``ede_group`` with no parameter override, reaches nothing inside it, uses no
+DPI and writes no files. From the top's package it takes only the word type,
+the random word, the rotation and the size constants, and ``clk_core`` runs
+at 941 ps.
+
+Two drivers act at the falling edge of each core cycle. The replay partner
+counts its credits from each reset, starts a codeword only with 128 credits
+and the spare words only with S, sends each unit in consecutive cycles, and
+puts commands only between units or pages. The capture sender puts an item on
+the port in cycle n only if ``cap_ready`` was 1 in cycle n-d, where the delay
+d (0 to 4) changes only while the port is idle. Either side can be held or
+paused, and the partner can break a rule on purpose, for example with a page
+word sent without a credit or outside a page. As it builds the stimulus, the
+package also builds the mismatch stream that the group must send: every XOR
+word (the error mask put on the capture word), every unit end, the abort and
+dump markers, and each page's status record.
+
+Checks
+~~~~~~
+
+Every output is checked in every cycle once the reset has acted:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Output
+     - Check
+   * - ``mis_valid``, ``mis_kind``, ``mis_data``
+     - Items in order, with their kind and every data bit. Abort and dump markers carry zero data, a status record is zero above bit 58, and kind 7 never comes. While ``mis_valid`` is 0, kind and data are zero (cycle F2 of a reset excepted). Every status field is exact: page, N, S, words compared and dropped, every flag, and the waiting cycles of every completed page that the skid model covers. A held record must leave in the first free cycle and an aborted page's record exactly 2 cycles after the abort. An XOR word comes at least 3 cycles after its capture word, the first word after hunt exactly 4 cycles after it, aborts 3 cycles and records 5 cycles after their cause unless another item went first.
+   * - ``rpl_credit``
+     - 0 in cycle 1 and 1 in cycles 2 to 513 after a release. After that the credits granted must stay below a bound set by the earliest cycle in which each unit can be freed, and above one set by the units known to be freed. An outside word's credit comes exactly 3 cycles after its cycle.
+   * - ``cap_ready``
+     - Equal to an exact model of the skid's occupancy whenever every item in the skid is one that will be compared. That covers over 97% of the cycles in most runs and 58 to 70% in ``limits`` and ``abort``.
+   * - every output, in reset
+     - ``rpl_credit``, ``cap_ready`` and ``mis_valid`` are 0 from cycle F2, ``mis_kind`` and ``mis_data`` zero from F3.
+   * - ``scan_out``
+     - Not checked. ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0.
+
+Each run has a watchdog of 200 us and a limit of 40,000 cycles for each drain,
+and prints ``FIGURE cycles``. A run's last line is ``BENCH PASS`` or ``BENCH
+FAIL``, as in the top's bench.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - What it does and reaches
+   * - ``random``
+     - Random pages with N from 1 to 8 and S from 0 to 63 (so S above 32 is clamped), four H tables, commands between units including the ignored commands 5 to 7, ``rpl_sop`` set inside pages, ``cap_tag`` 3, replay gaps, capture pauses and a random delay d. A second run uses ``+seed=2``.
+   * - ``config``
+     - H-table and format writes and a dump between codewords, the table of DR-4, pages back to back, a codeword held back for 100 cycles, one command between every two units while the capture pauses, and the sparse and dense tables.
+   * - ``limits``
+     - 512 words held with zero credits for 600 cycles. All 16 page-queue entries, with a dump inside a page at the head. Overflow by one word, then by a whole codeword, whose page is skipped with the flag. Words outside a page.
+   * - ``abort``
+     - Missing and misplaced start of page, inside a unit and at unit boundaries. Gap markers with counts 0, 1, 9, 517 and 1023, one right after a unit's end. Dumps before, at and after an error. A page cut short by the device and aborted by a resync. Gap markers in hunt and in compare with no page, the resync timing boundary, and a dump and a second resync during hunt.
+   * - ``capture``
+     - Capture ahead of replay by 0 to 400 cycles at every d from 0 to 4, which fills the skid to exactly 8. Twelve one-codeword pages that wait for their parity in every slot. Capture 700 cycles behind replay, and pauses in 40% of the cycles.
+   * - ``core_reset``
+     - Resets of 6 low edges in mid compare, at user words 2, 70 and 127, during the parity write-back and during the credit grant, and two in a row. An H-table write at edge 1 must be ignored and a format at edge 2 taken.
+   * - ``spare``
+     - Pages with S = 32 back to back, formats of S = 45 and 63 (both taken as 32), 1, 5 and 6, a page with N = 8 and S = 32, and dumps.
+   * - ``pages``
+     - 270 short pages, so the page number, the replay buffer and the parity slots wrap.
+   * - ``workload``
+     - 9 pages back to back with one capture word every cycle at d = 3. Prints ``FIGURE words_per_kcycle``.
+
+The limits of the contract and the runs that reach them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Limit
+     - Run
+   * - replay buffer full, partner with zero credits
+     - ``limits`` (600 cycles)
+   * - page queue full, 16 entries
+     - ``limits``
+   * - units and pages back to back
+     - ``config``, ``spare``, ``workload``
+   * - H-table, format and dump commands between units
+     - ``config``, ``random``
+   * - capture ahead of replay, skid full at d = 4
+     - ``capture``
+   * - capture behind replay, buffer full
+     - ``capture``, ``limits``
+   * - aborts and gap markers, counts up to 1023
+     - ``abort``
+   * - first capture word after a resync (n+18 from wait, n+19 from compare)
+     - ``abort``
+   * - resets of the minimum 6 edges, mid page and back to back
+     - ``core_reset``
+   * - replay overflow, by one word and by a whole codeword
+     - ``limits``
+   * - page words outside a page
+     - ``limits``
+   * - S above 32
+     - ``random``, ``spare``
+   * - page number wrap at 256
+     - ``pages``
+
+``workload`` gives 997 words per 1000 cycles, not 1000. It sends a capture
+word in every cycle, faster than the real stream's 0.847 words per core cycle.
+A page's status record then takes a cycle of its own when no idle cycle is
+free, which lifts the skid to 3 items and drops ``cap_ready`` long enough to
+leave a 3-cycle bubble about every other page. The top's figure counts only
+waiting cycles at the real 900 MHz capture rate, and reads 1000.
+
+What the bench does not check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The credit lower bound tightens only at a unit's last word on the stream and
+  at a skipped page's record, so a credit that comes late can go unnoticed for
+  a while.
+* The waiting cycles of aborted pages, and ``cap_ready`` in the cycles in which
+  the skid holds an item that will be dropped.
+* A skipped page's record is timed only against the arrival of its last unit.
+* Outputs in cycle F1 of a reset are not modelled.
+* Only the 941 ps period is run.
+* In Verilator the message for a status record that differs prints both
+  records' fields wrongly, because its format string is a concatenation, so
+  it does not show which field differs.
+
+The bench also keeps away from three cases that the contract leaves open: a
+unit shorter than 6 words has no stated bound on when it is freed, a resync
+in hunt after a page has been taken over, and a gap marker after a page has
+started but before its first word is compared. The overflow rules should also
+bound the excess below 512 words.
+
+What the bench found in the contract
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The contract first let the first capture word come 18 cycles after a resync
+in every case. That holds only when the resync finds the group in wait. After
+a completed page the group needs one more cycle to reach wait, so a first word
+at n+18 is dropped. A test of exactly that failed at 8126 ns with ``cap_ready
+is 1 with 3 items in the skid``, and n+19 worked. The contract now gives n+19
+from compare, and ``abort`` tests n+18 and n+17 (dropped) from wait and n+19
+from compare.
+
+The bench also relied on five facts of the RTL that the contract did not
+state, and which it now states: a capture item is counted in the skid from
+cycle n+2, the cycle that leaves hunt is not a wait, units are freed in link
+order, no unit is freed earlier than 3 cycles after its last word was on the
+port, and d changes only while the port is idle.
+
+Results of the group bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All ten runs pass on the RTL, in 0.39 s together in Verilator, and the whole
+bench check with its build takes 29 s. In run R23 they passed on the
+synthesized and final netlists (20 of 20, from three random starts and from
+all ones), and the bench alone reached 98.5% of the group's lines and 97.9% of
+its branches. What it leaves uncovered is a status token that reaches the
+comparator in compare, the violations counter that only the assertions read,
+the unknown queue entry type, one branch of a dump inside a page with the token
+FIFO full, and both skid slots blocked in one cycle, which looks unreachable.
+The runs also passed from Verilator seeds 2 to 16 with a random start state.
+
+``make group_faults`` plants each fault of ``tests/cases/ede_group_faults.txt`` alone
+in a copy of the RTL, builds the bench without the design's assertions, and
+runs all ten runs. It first requires every run to pass on the unmodified RTL,
+and fails unless every fault fails at least one run. Its last run caught all
+29:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 46
+
+   * - Fault
+     - Runs that fail
+     - First failure
+   * - bit 0 of every XOR word taken from the capture word alone
+     - all
+     - ``random`` at 232 ns: ``page 0 word 2 is 00000000000000000000000000000001, 00000000000000000000000000000000 due``
+   * - a codeword's last parity word sent as kind 0
+     - all
+     - ``random`` at 365 ns: ``kind 0 at word 139 of a codeword unit of page 0 with 140 words due``
+   * - the last spare word sent as kind 2
+     - all
+     - ``random`` at 1212 ns: ``kind 2 at word 17 of a spare unit of page 0 with 18 words due``
+   * - no abort marker ever sent
+     - ``limits``, ``abort``
+     - ``limits`` at 4439 ns: ``status record inside a unit``
+   * - dump marker one unit boundary late
+     - ``random``, ``random +seed=2``, ``config``, ``limits``, ``abort``
+     - ``random`` at 1352 ns: ``dump marker where codeword unit of page 1 at word 0 of 140 is due``
+   * - words compared one too many in every record
+     - all
+     - ``random`` at 1219 ns: ``status record``
+   * - ``skipped`` flag never set
+     - ``limits``, ``abort``
+     - ``limits`` at 4448 ns: ``status record``
+   * - ``gap`` flag never set
+     - ``limits``, ``abort``
+     - ``limits`` at 4439 ns: ``status record``
+   * - bit 0 of the dropped count lost
+     - ``limits``, ``abort``
+     - ``limits`` at 4439 ns: ``status record``
+   * - bit 0 of the record's S inverted
+     - all
+     - ``random`` at 1219 ns: ``status record``
+   * - each waiting cycle counted twice
+     - all
+     - ``random`` at 2195 ns: ``status record``
+   * - a completed page's record held while no capture item waits
+     - all
+     - ``random`` at 1219 ns: ``completed page's record held past a free cycle (nothing sent)``
+   * - ``mis_kind`` 1 whenever ``mis_valid`` is 0
+     - all
+     - ``random`` at 3 ns: ``mis_kind or mis_data not zero in reset``
+   * - one credit lost from every freed unit
+     - all
+     - ``random`` at 1462 ns: ``no credit with 1545 credits granted and 1554 due``
+   * - 513 credits granted after a reset
+     - all
+     - ``random`` at 1470 ns: ``credit 1555 after the release, with 1042 words freed at most``
+   * - no credit for a word outside a page
+     - ``limits``
+     - ``limits`` at 5111 ns: ``no credit with 2563 credits granted and 2566 due``
+   * - ``cap_ready`` threshold at 3 items in the skid instead of 2
+     - all but ``random +seed=2``
+     - ``random`` at 17847 ns: ``cap_ready is 1 with 3 items in the skid``
+   * - even parity words without the running sum of the chain
+     - all
+     - ``random`` at 354 ns: ``page 0 word 130 is 6b680e95769e153dbdf4540fa4c3b7d4, 00000000000000000000000000000000 due``
+   * - bit 6 of the H-table column inverted
+     - all
+     - ``random`` at 352 ns: ``page 0 word 128 is ff6c2e68fb6d9345b818d4972af98fd7, 00000000000000000000000000000000 due``
+   * - S above 32 taken as 31
+     - ``random``, ``random +seed=2``, ``spare``
+     - ``random`` at 2728 ns: ``credit 2725 after the release, with 2212 words freed at most``
+   * - hunt entered after 15 empty cycles instead of 16
+     - ``abort``
+     - ``abort`` at 8197 ns: ``XOR word with no capture word sent for it``
+   * - a resync that does not abort the page in comparison
+     - ``abort``
+     - ``abort`` at 6155 ns: ``status record inside a unit``
+   * - ``mis_valid`` set during reset
+     - ``core_reset``
+     - ``core_reset`` at 1306 ns: ``mis_valid is not 0 in reset``
+   * - replay words taken during reset
+     - ``core_reset``
+     - ``core_reset`` at 1594 ns: ``page 0 word 129 is 041b72d13e4bd7839fad6a27d10d1f02, 00000000000000000000000000000000 due``
+   * - page number wrapping at 128
+     - ``pages``
+     - ``pages`` at 17928 ns: ``status record``
+   * - dump commands ignored
+     - ``random``, ``random +seed=2``, ``config``, ``limits``, ``abort``, ``spare``, ``pages``
+     - ``random`` at 1489 ns: ``word of kind 0 00000000000000000000000000000000 where dump marker before page 2 is due``
+   * - ``cap_ready`` ignoring the pop of its cycle
+     - all
+     - ``random`` at 230 ns: ``cap_ready is 0 with 2 items in the skid``
+   * - an extra credit pulse for every word outside a page
+     - ``limits``
+     - ``limits`` at 5229 ns: ``credit 2567 after the release, with 2054 words freed at most``
+   * - no waiting cycles counted while a record is held
+     - all but ``random +seed=2`` and ``abort``
+     - ``random`` at 18837 ns: ``status record``
+
 
 Mutants
 -------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 more in
-control logic, and needs 26 and 14 of them caught. The channel group's
-configuration runs this bench through the top, so each level draws its own
-mutants. The draw follows the RTL's text alone: two runs of the channel
-group's check on the same RTL drew the same mutants and gave the same
-verdicts. On the current RTL, each level's ``signoff run signoff/NAME.toml
---only mutants``, the channel group's with the extra bench of the inner
-checkers, gave:
+control logic, and needs 26 and 14 of them caught. The compare partition's
+configuration runs the top's bench through the top, and the channel group's
+runs its own bench, so each level draws its own mutants. The draw follows the
+RTL's text alone: two runs of the channel group's check on the same RTL drew
+the same mutants and gave the same verdicts. In run R23, the whole sign-off
+run of each level (the channel group's with the top's bench and its inner
+checkers as an extra bench) gave:
 
 .. list-table::
    :header-rows: 1
@@ -375,12 +653,12 @@ checkers, gave:
      - 19 of 20
      - the same
    * - ``ede_group``
-     - 25 of 30 (26 needed)
+     - 26 of 30
      - 19 of 20
-     - 24 of 30, 19 of 20
+     - the same
 
-The top and the compare partition meet their bars. Earlier, the last parts
-of ``config`` and ``lost_records`` caught these mutants of the top:
+Every level meets its bars. Earlier, the last parts of ``config`` and
+``lost_records`` caught these mutants of the top:
 
 * Slot 0 of group 0's replay skid marked as holding a word in every cycle.
   The slot then writes its last word again whenever its bank is free, and so
@@ -394,63 +672,47 @@ of ``config`` and ``lost_records`` caught these mutants of the top:
   so a bin is delivered before the report of the bins dropped ahead of it.
   The second round of that part gives groups 0 and 1 the same test.
 
-The channel group still misses its bar, now by one. Its mutant check with
-the extra bench of the inner checkers catches 25 of 30 and 19 of 20, and the
-design's own bench alone 24 of 30 (80%), which is the figure that would bind
-at a release. The inner checkers caught one survivor:
+The channel group's figures come from its own bench, which catches every
+mutant of the group that the top's bench caught. The extra bench adds none.
+The group bench catches two more, both in its ``limits`` run:
 
 * ``unit_active`` set after a unit's last word (the spare-kind term stuck at
   1). The comparator then sends an abort marker for an error right after a
-  unit end. The compare partition's unit registers are already zero there, so
-  the extra marker closes nothing and no record changes, but the mismatch
-  stream checker sees the marker. It failed the extra bench's
-  ``resync_stuck`` run at 8612 ns: ``group 0 mismatch stream: abort marker
-  with no unit in progress``.
-
-None of the other survivors can be reached by a stimulus that keeps the rules
-of the interface specification, and the inner checkers don't change that:
-
+  unit's end, which the bench sees as an abort marker with no unit in
+  progress. Before, only the inner checkers of the top's bench caught it.
 * Page-queue ``entry_in_page`` written in every cycle, not only on a push.
-  This rewrites only the entry at the tail, which is free unless the queue
-  holds all 16 entries. Pages take at most four of them: a page enters the
-  queue with its first word and leaves it when the walk starts it, so every
-  queued page but the last has all its words in the 512-word replay buffer,
-  beside the words of the page being walked. A full queue therefore needs 12
-  waiting dump and resync packets, one more than rule 5 of the interface
-  specification allows, since rule 5 counts five places for pages.
+  This rewrites the entry at the tail, which is in use only when the queue
+  holds all 16 entries. ``limits`` fills the queue with a dump inside a page
+  at its head, and the dump's marker then comes at the wrong place.
+
+On a copy of the RTL with each of these changes, ``limits`` failed first
+(``abort marker with no unit in progress`` and ``word of kind 0 ... where dump
+marker before page 2 is due``), and ``abort`` also failed on the first.
+
+None of the group's survivors can be reached by a stimulus that keeps the
+contract of the interface specification's section Ports of the channel group:
+
 * Ready flag of parity slot 0 set in every cycle in which slot 0 is the slot
-  written last (``parity_done`` stuck at 1 for that slot). The last slot
-  written resets to 0, so after every core reset slot 0 counts as ready
-  before the first codeword's parity is written, and that codeword is the one
-  that uses slot 0. That only lets the fetch read the slot sooner, and the
-  entries it reads are already written: the fetch reaches a codeword's parity
-  only after the codeword's last user word has passed the replay buffer, by
-  which time the encoder has begun to write the slot, and the fetch then reads
-  an entry at most every other cycle while the encoder writes one in every
-  cycle that the port is free. We ran forty one-codeword pages whose capture
-  pages led their replay pages by 20 to 59 cycles. On a copy of the RTL with
-  the fault and without the design's assertions, we also ran the first
-  codeword after the power-up reset and after each of seven core resets as a
-  one-codeword page whose capture page led by 0 to 51 cycles, with the inner
-  checkers on. Every record and every mismatch word stayed right, and only
-  the waiting cycles changed (3 to 59 a page without the fault, up to six
-  fewer with it). The specification bounds how long a capture word waits
-  for parity but does not fix it, so no check can tell the two apart. With
-  the design's assertions on, the same copy stops at once on ``parity slot 0
-  written while the comparator still owns it``, but the mutant check runs
-  the RTL without its assertions.
+  written last (``parity_done`` stuck at 1 for that slot). The encoder always
+  writes an entry before the fetch reads it. With capture 20 cycles ahead of
+  replay right after power-up, entry 0 was written 4 cycles before its read.
+  Only the waiting cycles change, and the contract leaves the ready cycle free
+  within 156 cycles, so no check can tell the two apart. Earlier runs of the
+  top's bench on a copy with this fault, with capture up to 59 cycles ahead
+  and after each of seven core resets, showed the same. With the design's
+  assertions on, that copy stops at once on ``parity slot 0 written while the
+  comparator still owns it``, but the mutant check runs the RTL without its
+  assertions.
 * Status record's dropped sum without saturation. A page takes the count of
-  the single gap marker that aborts it, so the sum is never above that
-  marker's own 10-bit count. The saturation that a test can show is the
-  FIFO's, which ``lost_sop`` checks at 1023.
-* ``status_pending`` stuck at 0 in the abort logic. The record of an aborted
-  page is due two cycles after the abort, when the group is in wait, where no
-  abort is raised, so the term never changes the abort.
-* ``stage3_hit`` of the encoder without its reset: as ``stage2_hit`` at the
-  top below, it is clear after the third reset cycle.
-* ``spare_unit_here`` without its sign term (``!unit_gap[10]`` stuck at 1).
-  The free pointer never passes the written pointer, because a dropped replay
-  word still takes its place, so the sign bit is never set.
+  only the one gap marker that aborts it, so the sum is never above that
+  marker's own 10-bit count of at most 1023.
+* ``status_pending`` stuck at 0 in the abort logic. In the cycle where it
+  counts, the comparator is in wait, where no abort is raised.
+* ``stage3_hit`` of the encoder without its reset. It is clear by the third
+  edge of a reset, and the contract requires 6 low edges.
+* ``spare_unit_here`` without its sign term (``!unit_gap[10]`` stuck at 1),
+  in control logic. The sign bit would need more than 1024 words sent without
+  credits, more than the 11-bit pointers can hold.
 
 The survivors of the top, none of which breaks a rule of the interface
 specification at the ports:
@@ -573,14 +835,18 @@ Not covered
 * Records that find their group's queue of eight full. For those the
   interface specification does not place the lost-record report in the
   group's order, and no run drops one.
-* Page words outside a page, and a partner that breaks rules 2 to 4.
+* Page words outside a page, and a partner that breaks rules 2 to 4, at the
+  top's ports. The group's own bench sends both words outside a page and
+  words without a credit at the group's ports (``limits``).
 * Scan shift and the ``shift`` mode. The scan inputs are tied to 0.
 * Histogram saturation at 2^32 - 1 on a netlist or at a release. Only the
   ``saturation`` run of the inner checkers reaches it, through the macro
   model of the RTL, and the model's self-test covers the rule.
 * The inner buses on the netlists, at the top's level and in the compare
   partition's mutant check, whose designs keep none of the names that the
-  checkers read. The capture FIFOs' bus into each group is checked only
+  checkers read. The group's own bench checks the group's ports on the
+  group's netlists, so what stays unchecked there is the top's side of those
+  buses. At the top, the capture FIFOs' bus into each group is checked only
   through the records.
 * The exact value of the wait count, and the cycle-by-cycle parity bound,
   which the RTL's assertion checks.
