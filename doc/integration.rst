@@ -12,8 +12,10 @@ compare partition is the same in both, down to the channel groups' GDS.
 These notes are written for the team that places the block, powers it and
 times the paths to its pins. The ports and their protocols are specified in
 the interface specification, and the structure and floorplan in the
-specification. The block is not signed off yet; the README gives its status
-and the open items.
+specification. Release 1.1 is signed off at every level of both revisions,
+on the same layouts and hand-off files as release 1.0; the README gives its
+runs and the open items. The figures below are those of the layouts of run
+R21, which the clean build of run R23 reproduced.
 
 Hand-off files
 --------------
@@ -413,11 +415,16 @@ must hold every strap at that supply.
    * - IR drop within a partition, worst rail
      - group 0.51%, compare 0.68%
      - group 0.51%, compare 0.64%
-   * - power of the block (the bench's sustained run, TT)
-     - 247.6 mW
-     - 251.0 mW
+   * - power of the block (the sustained runs, TT), run R23
+     - 264.7 mW
+     - 268.1 mW
 
-The requirements count 1.5 mW for each of the 22 single-port SRAMs (16 in
+Sign-off counts each channel group with the power of its own bench's
+sustained run, 35.6 mW at one capture word every cycle, and the rest of the
+block with the top's bench at the real capture rate. With the groups at the
+top's own run, as in run R21, the block took 247.6 mW (base) and 251.0 mW
+(shrunk), so the figure above is an upper estimate. The requirements count
+1.5 mW for each of the 22 single-port SRAMs (16 in
 the groups, 6 in the compare partition) and 2.0 mW for each of the 8
 two-clock FIFO register files, 49 mW of macro power in all.
 

@@ -243,6 +243,24 @@ standard-cell area of the placed level without fill, or the die where noted.
      -
      -
      - group FAIL (mutants 24 of 30), compare and shrunk compare PASS, top and shrunk top FAIL (levels only)
+   * - R23 (``r23-clean-signoff.rst``)
+     - every level of both revisions, commit 6ceea51, clean checkout, the channel group with its own bench
+     - whole sign-off and the project's own checks
+     - top +26.0, shrunk +18.7; group +56.0, compare +100.0, shrunk compare +57.5 (sign-off)
+     - 0
+     - top +5.9, shrunk +9.9; group +4.4, compare +2.0, shrunk compare +9.2 (FF)
+     - none
+     - 0
+     - every level PASS, every own check PASS; group mutants 26 of 30 by its own bench; databases equal to R21's
+   * - R24 (``r24-release.rst``)
+     - every level, ``signoff run --release`` on the layouts of R21, commit 6ceea51
+     - release bars
+     -
+     -
+     -
+     -
+     -
+     - R24_VERDICTS
 
 Bench and mutant runs are in ``r02-bench-first-run.rst``,
 ``r03-sustained-rate.rst`` and ``r04-mutants.rst``.

@@ -27,8 +27,8 @@ ede_compare_shrunk,setup_slack_ns,0.057509
 ede_compare_shrunk,synth_cells,22455
 ede_compare_shrunk,timed_endpoints,27282
 ede_compare_shrunk,wire_length_um,176764
-ede_group,bench_cycles,13731
-ede_group,bench_words_per_kcycle,1000
+ede_group,bench_cycles,9536
+ede_group,bench_words_per_kcycle,997
 ede_group,cell_area_um2,5202.36
 ede_group,core_area_um2,20039.7
 ede_group,die_area_um2,20379.3
@@ -36,7 +36,7 @@ ede_group,excepted_endpoints,0
 ede_group,exceptions,2
 ede_group,hold_slack_ns,0.004406
 ede_group,period_ns,0.941
-ede_group,power_mw,31.3187
+ede_group,power_mw,35.6009
 ede_group,setup_slack_ns,0.056047
 ede_group,synth_cells,26388
 ede_group,timed_endpoints,32240
@@ -51,7 +51,7 @@ ede_top,exceptions,13
 ede_top,hold_slack_ns,0.005883
 ede_top,max_delays_ns,12.823
 ede_top,period_ns,0.941
-ede_top,power_mw,247.586
+ede_top,power_mw,264.715
 ede_top,setup_slack_ns,0.025959
 ede_top,synth_cells,12921
 ede_top,timed_endpoints,25232
@@ -66,7 +66,7 @@ ede_top_shrunk,exceptions,13
 ede_top_shrunk,hold_slack_ns,0.009922
 ede_top_shrunk,max_delays_ns,12.823
 ede_top_shrunk,period_ns,0.941
-ede_top_shrunk,power_mw,251.002
+ede_top_shrunk,power_mw,268.131
 ede_top_shrunk,setup_slack_ns,0.018721
 ede_top_shrunk,synth_cells,12921
 ede_top_shrunk,timed_endpoints,25232

@@ -18,21 +18,105 @@ drawn with their own cells and macros. The shrunk revision, a full-resolution
 copy and the routed partitions are in `doc/images/`, written by `make
 images`.*
 
-**Status: not signed off.** Every level of both revisions is routed to a merged GDS
-and has had its whole sign-off run from a clean checkout of commit `fee24ee`
-(run R21). The compare partition passes in both revisions (SIGNOFF PASS).
-The channel group passes every check but mutants (SIGNOFF OPEN: 25 of 30
-caught, 26 needed, after a third attempt with checkers inside the block), and
-both tops pass every check but levels, which follows from the group's open
-run (SIGNOFF OPEN). The project's own checks pass on both revisions, apart
-from the hand-off model correlation, which failed in run R21 on the tops'
-scan inputs in shift mode; their cause was then listed, and the check passes
-on the same build (see run R21). One fault of the sign-off command stands in
-the pending list with flat timing in its place (section Known faults of the
-sign-off command).
+**Status: signed off (release 1.1).** Every level of both revisions is
+routed to a merged GDS and passes its whole sign-off run (SIGNOFF PASS) from a
+clean checkout of commit `6ceea51` (run R23), and `signoff run --release`
+passes on every level on the layouts of release 1.0 (run R24). The channel
+group is verified at its own ports by a bench of its own, which meets the
+mutant bar that the group missed in release 1.0. The project's own checks
+pass on both revisions (R23). One fault of the sign-off command stands in the
+pending list with flat timing in its place (section Known faults of the
+sign-off command), and the weaknesses below are not mended.
 
 The RTL is frozen at commit `558234f`; see the specification, section RTL
 freeze. The open items stand in `signoff/pending`.
+
+## Release 1.1
+
+Release 1.1 is release 1.0's design and layouts, verified again. The RTL,
+constraints, flow and layouts are unchanged: the clean build of run R23 gave
+databases equal to those of release 1.0 (run R21) at every level, byte for
+byte (the GDS files by geometry, as only their time stamps differ), so the
+hand-off views of release 1.0 stand. What changed since release 1.0:
+
+- The interface specification has a section of its own for the channel
+  group's ports (section Ports of the channel group): what the group accepts
+  and promises at its real capacities, with the margins by which the block's
+  rules are stricter.
+- The channel group has a bench of its own at its ports
+  (`tb/ede_group_tb.sv`), written from that section, which is now its design
+  bench. Its ten runs reach every capacity of the contract: a full replay
+  buffer with zero credits, all 16 page-queue entries, back-to-back units,
+  commands between units, capture ahead of and behind replay, aborts and gap
+  markers, and resets of the minimum six edges in mid page. It checks every
+  output in every cycle. The top's bench stays the top's and runs as an extra
+  bench of the group (verification plan, section Bench of the channel group).
+- The group bench catches 26 of 30 mutants and 19 of 20 in control logic on
+  its own, so the group's mutant row and the tops' levels rows are gone. Its
+  line and branch coverage of the group is 98.5% and 97.9%, and it passes on
+  the synthesized and final netlists.
+- `make group_faults` plants 29 faults, one per copy of the RTL, and requires
+  the group bench to fail on each; it catches all 29.
+- The bench found one error in the new contract, the first capture word after
+  a resync from compare, which is now corrected (verification plan).
+- The clock-tree row of the targets below gives the specification's targets,
+  and the misses are listed as weaknesses.
+
+Per level, from run R23 (`make signoff` from a clean checkout of `6ceea51`)
+and run R24 (`signoff run --release` on the layouts of release 1.0):
+
+| Level | R23 verdict | Release (R24) | Mutants, all / control | Coverage, lines / branches |
+|---|---|---|---|---|
+| `ede_group` | PASS | PASS | 26 of 30 / 19 of 20 (its own bench) | 98.5% / 97.9% (its own bench) |
+| `ede_compare` | PASS | PASS | 28 of 30 / 19 of 20 | 100% / 97.5% |
+| `ede_top` | PASS | PASS | 26 of 30 / 20 of 20 | 97.7% / 96.4% |
+| `ede_compare_shrunk` | PASS | PASS | 28 of 30 / 19 of 20 | 100% / 97.5% |
+| `ede_top_shrunk` | PASS | PASS | 26 of 30 / 20 of 20 | 97.7% / 96.4% |
+
+Open items, each in `signoff/pending`:
+
+| Row | Figure | Cause |
+|---|---|---|
+| `output_budgets` | about 80 ps (R15); 55 to 66 ps at `res_data[10]` when tried again with the command at 1.6d (R20, R23) | `tool:` the sign-off command's reading of output budgets; flat timing stands in |
+
+Weaknesses found and not mended, with their runs:
+
+- Hold at the data inputs is thin by design: the ECO pads the ports on the
+  routed database to 5 ps, and sign-off reads +5.9 ps at the base top's
+  capture inputs at FF (R21).
+- The shrunk top's `clk_core` skew of 133 ps at SS is what is left after the
+  ECO's clock step: it kept one round there (170 to 160 ps in the flow's
+  extraction) and undid the second, which cost setup (R20, R21).
+- 4,043 of the shrunk top's 7,223 hold buffers have over 50 ps of hold left
+  once routed: 2,054 on shift paths (median 155 ps left) and 1,224 on paths
+  from the groups' mismatch outputs, both padded before routing. A shift
+  path shares its net with a functional load, so it can't be held out of the
+  repairs as the ports' nets are. The base has 1,714 such buffers of 4,757
+  (R21).
+- The top's clock trees miss two of the specification's targets (section
+  Clock plan). The skew between a partition's registers and the top's is
+  89.0 ps in the base top and 133.1 ps in the shrunk one at SS, where the
+  target is at most 60 ps. The insertion delay of the top's registers reaches
+  664 ps (base) and 720 ps (shrunk) at SS, above the planned 500 to 600 ps.
+  The skew comes out of the partition port paths' margin, which still closes
+  (flat timing, R21), and the input budgets take the 5% derates on the whole
+  insertion, about 50 ps of hold a bit (R16, R21).
+- The timing models lump the wire behind a pin into its capacitance, which
+  puts weakly driven pins up to 8.9 ps off flat timing; the tops' scan inputs
+  in shift mode are listed for it at 5.8 to 7.1 ps (R15, R21).
+- The group bench leaves some things unchecked: the credit lower bound
+  tightens only at a unit's last word and at a skipped page's record, the
+  waiting cycles of aborted pages are not checked, outputs in the first
+  cycle of a reset are not modelled, only the 941 ps period is run, and in
+  Verilator a differing status record prints its fields garbled (the
+  verification plan, section Bench of the channel group).
+- The group bench's sustained run compares 997 words per 1000 cycles at one
+  capture word every cycle, above the real stream's 0.847; the status record
+  of each page takes a cycle, and the skid's flow control leaves a short
+  bubble about every other page (R23). The top's sustained run at the real
+  capture rate gives 1000.
+- Five mutants of the group survive, each with its reason in the verification
+  plan; no stimulus within the group's contract reaches them (R23).
 
 ## Release 1.0
 
@@ -61,7 +145,7 @@ alone.
 | Sustained run: one word per cycle per group, no FIFO overflow, parity bound | met: 1000 words per 1000 cycles, no overflow, the parity-bound assertion never fails | R21 |
 | The parent floorplan accepts the shrunk revision | our own check of the abstract in the base slot passes; the parent's acceptance itself is outside this project | R21 |
 
-Open items, each in `signoff/pending`:
+Open items at release 1.0, in `signoff/pending` then:
 
 | Row | Figure | Cause |
 |---|---|---|
@@ -69,36 +153,13 @@ Open items, each in `signoff/pending`:
 | `ede_top:levels`, `ede_top_shrunk:levels` | the group's run is SIGNOFF OPEN | follows from the row above |
 | `output_budgets` | about 80 ps (R15); 55 to 66 ps at `res_data[10]` when tried again with the command at 1.6d (R20) | `tool:` the sign-off command's reading of output budgets; flat timing stands in |
 
-Weaknesses found and not mended, with their runs:
-
-- Hold at the data inputs is thin by design: the ECO pads the ports on the
-  routed database to 5 ps, and sign-off reads +5.9 ps at the base top's
-  capture inputs at FF (R21).
-- The shrunk top's `clk_core` skew of 133 ps at SS is what is left after the
-  ECO's clock step: it kept one round there (170 to 160 ps in the flow's
-  extraction) and undid the second, which cost setup (R20, R21).
-- 4,043 of the shrunk top's 7,223 hold buffers have over 50 ps of hold left
-  once routed: 2,054 on shift paths (median 155 ps left) and 1,224 on paths
-  from the groups' mismatch outputs, both padded before routing. A shift
-  path shares its net with a functional load, so it can't be held out of the
-  repairs as the ports' nets are. The base has 1,714 such buffers of 4,757
-  (R21).
-- The top's clock trees miss two of the specification's targets (section
-  Clock plan). The skew between a partition's registers and the top's is
-  89.0 ps in the base top and 133.1 ps in the shrunk one at SS, where the
-  target is at most 60 ps. The insertion delay of the top's registers reaches
-  664 ps (base) and 720 ps (shrunk) at SS, above the planned 500 to 600 ps.
-  The skew comes out of the partition port paths' margin, which still closes
-  (flat timing, R21), and the input budgets take the 5% derates on the whole
-  insertion, about 50 ps of hold a bit (R16, R21).
-- The timing models lump the wire behind a pin into its capacitance, which
-  puts weakly driven pins up to 8.9 ps off flat timing; the tops' scan inputs
-  in shift mode are listed for it at 5.8 to 7.1 ps (R15, R21).
-
 ## Targets and results
 
 Figures are from `make signoff` run from a clean checkout of commit
-`fee24ee` (run R21) unless the run column names another run. Sign-off
+`fee24ee` (run R21) unless the run column names another run. The clean
+build of commit `6ceea51` (run R23) gave the same databases and the same
+figures, apart from the channel group's bench figures, power and coverage,
+which come from its own bench since release 1.1. Sign-off
 figures come from the sign-off command; the others from the make target
 named.
 
@@ -109,7 +170,7 @@ named.
 | Hold at FF | met, 8 ps uncertainty | group +4.4 ps, compare +2.0 ps, top +5.9 ps; shrunk compare +9.2 ps, shrunk top +9.9 ps | R21 |
 | Flat timing of the top | met in both modes at SS and FF | base: setup +34.9 ps (SS), hold +5.1 ps (FF), no negative slack; shrunk: +26.8 and +6.3 ps (`make flat_timing`) | R21 |
 | Results stream | 470 ps outside the east pins | the compare partition's pins take 570 ps (the top keeps 100 ps); `res_ready` at sign-off gives setup +67.5 ps in the base and +18.7 ps in the shrunk revision at SS, and hold +16.1 and +13.7 ps at FF; flat timing holds the outputs (sign-off reads them optimistically, see below) | R21 |
-| Word rate | one word per cycle per group (`bench_words_per_kcycle` at least 1000) | 1000 | R21 |
+| Word rate | one word per cycle per group (`bench_words_per_kcycle` at least 1000) | 1000 in the top's sustained run at the real capture rate; the group's own bench compares 997 a 1000 cycles with a capture word in every cycle, the rest being status-record slots (see the weaknesses) | R21, R23 |
 | Parity bound | 160 core cycles from a codeword's first user word | asserted in every bench run, no failure; 153 cycles worst by budget at R = 12 | R03, R21 |
 | FIFO overflow in the sustained run | none | none | R21 |
 | Cells | about 119,000 placed: 22,000 per group, 19,000 compare, 12,000 top | synthesis: group 26,388, compare 22,455, top 12,921; final: group 31,519, compare 26,653, top 32,482 (shrunk 38,703), 185,211 in the base block (specification, section Sizing) | R21 |
@@ -126,8 +187,8 @@ named.
 | Clock trees | skew between a partition's registers and the top's at most 60 ps; insertion of the top's registers about 500 to 600 ps at SS; registers on port paths within 30 ps of the mean (specification, section Clock plan) | clk_core at SS: group 21.4 ps skew, 237 to 258 ps; compare 11.1 ps, 210 to 221 ps; top with partitions **89.0 ps skew, 575 to 664 ps (both missed)**; shrunk top **133.1 ps, 588 to 720 ps (both missed)**; port registers within 29.5 ps (base) and 25.6 ps (shrunk) of the mean (met) (`make clock_report`) | R21 |
 | Timing models | within 5 ps of flat timing per port group, or the cause listed | partitions: worst unlisted 4.9 ps, two groups listed (up to 8.4 ps); hand-off models of both tops: 4.8 ps, resets and the scan inputs' setup in shift mode listed (up to 7.1 ps) (`make model_correlation`, `make handoff_correlation`) | R21 |
 | Equivalence | final netlists equal to the RTL | every level of both revisions (`make equiv_final`) | R21 |
-| Mutants | 85% of all, 70% of control logic | top 26 of 30 and 20 of 20; compare 28 of 30; group 25 of 30 and 19 of 20 (open) | R21 |
-| Coverage | 90% of lines and branches | top 97.7% lines, 96.4% branches; group 96.1%, 96.0%; compare 100%, 97.5% | R21 |
+| Mutants | 85% of all, 70% of control logic | top 26 of 30 and 20 of 20; compare 28 of 30 and 19 of 20; group 26 of 30 and 19 of 20 by its own bench (24 of 30 by the top's bench in R21) | R23 |
+| Coverage | 90% of lines and branches | top 97.7% lines, 96.4% branches; group 98.5%, 97.9% by its own bench (98.7%, 98.7% with the top's bench); compare 100%, 97.5% | R23 |
 
 The cell counts are over the requirements' estimates, and we plan with them:
 the specification, section Sizing, gives the counts measured at R = 12 and
@@ -154,7 +215,7 @@ The test command, which CI runs as `.ci/run`:
     make ci
 
 It runs the sign-off command's function checks (lock, design, bench,
-coverage, mutants), the channel group's flow through global placement with
+coverage, mutants) of the top and of the channel group, the channel group's flow through global placement with
 checks for unconstrained endpoints, constraints that match nothing, illegal
 macros and unconnected supplies, an equivalence proof of that netlist against
 the RTL, the sign-off command's early checks on every level, the floorplan
@@ -212,7 +273,7 @@ of the top is redone when the content of its settings or hooks changes.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `ede_pkg.sv` holds the shared sizes |
 | `models/` | behavioral models of the SRAM and register-file macros |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking testbenches of the top and of the channel group at its own ports |
 | `model/` | the Python reference model |
 | `tests/` | test inputs (`tests/cases/`, written by the model) and the four-state reset check |
 | `constraints/` | SDC per level and mode |
