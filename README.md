@@ -73,6 +73,12 @@ and run R24 (`signoff run --release` on the layouts of release 1.0):
 | `ede_compare_shrunk` | PASS | PASS | 28 of 30 / 19 of 20 | 100% / 97.5% |
 | `ede_top_shrunk` | PASS | PASS | 26 of 30 / 20 of 20 | 97.7% / 96.4% |
 
+With these runs the one exit criterion that release 1.0 missed, sign-off of
+both revisions at every level from the same netlists, is met; the others
+stand as release 1.0 gives them, on the same layouts. The project's own
+checks all pass in R23, the hand-off correlation included (616 groups and
+checks, none over 5 ps unlisted).
+
 Open items, each in `signoff/pending`:
 
 | Row | Figure | Cause |
@@ -251,6 +257,7 @@ steps:
     make equiv_final                  # final netlists against the RTL
     make scan_sim LEVEL=ede_group     # shift patterns through every chain
     make check_targets top-pins xcheck
+    make group_faults                 # planted faults that the group's bench must catch
     make images                       # the pictures in doc/images
     signoff run signoff/ede_group.toml   # a level's whole sign-off run
 
