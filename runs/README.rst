@@ -260,7 +260,7 @@ standard-cell area of the placed level without fill, or the die where noted.
      -
      -
      -
-     - R24_VERDICTS
+     - every level PASS: group, compare and shrunk compare, top and shrunk top
 
 Bench and mutant runs are in ``r02-bench-first-run.rst``,
 ``r03-sustained-rate.rst`` and ``r04-mutants.rst``.
