@@ -26,6 +26,10 @@ LAYOUT_VARS = OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(NUM_CORES)
 # Repair of a routed database, for the top's timing ECO
 ECO_REPAIR_TCL := $(CURDIR)/$(TOOLS_DIR)/eco_repair.tcl
 
+# Routing layers of the top's clock spine and the options of the trees under
+# its taps
+CLOCK_TREE_TCL := $(CURDIR)/$(TOOLS_DIR)/clock_tree.tcl
+
 # Simulation, in four states from an unknown start
 SIM_EXE ?= poppy
 sim_command = $(SIM_EXE) sim --top $(1) --timescale 1ps/100fs --threads 1 --build-threads $(NUM_CORES) $(2)
