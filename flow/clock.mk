@@ -130,3 +130,61 @@ hold_buffers:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(NUM_CORES) hold_buffer_sessions
 	@$(PYTHON) scripts/hold_buffers.py --dir $(HOLD_DIR) --revisions $(HOLD_REVISIONS) --stages $(HOLD_STAGES) \
 		--corners $(HOLD_CORNERS) > $(HOLD_DIR)/hold_buffers.txt; status=$$?; cat $(HOLD_DIR)/hold_buffers.txt; exit $$status
+
+# Clock trees of both routed tops, sink by sink: where each partition pin and
+# each strip's registers sit in the tree, the arrivals at SS and FF, and the
+# tree's estimate at the tree stage and at global routing against the routed
+# tree at each partition pin. One session a revision and corner for the flat
+# dump, one a revision for the places, one a revision and stage for the pins.
+DIAG_DIR ?= $(CLOCK_BUILD)/clock_diagnosis
+DIAG_REVISIONS ?= base shrunk
+DIAG_CORNERS ?= SS FF
+DIAG_STAGES ?= 4_cts 5_1_grt 6_final
+DIAG_COMPARE_base := compare
+DIAG_COMPARE_shrunk := compare_shrunk
+DIAG_TOP_base := top
+DIAG_TOP_shrunk := top_shrunk
+
+DIAG_TREE_STEMS = $(foreach revision,$(DIAG_REVISIONS),$(foreach corner,$(DIAG_CORNERS),$(DIAG_DIR)/$(revision).tree.$(corner)))
+DIAG_PLACE_STEMS = $(foreach revision,$(DIAG_REVISIONS),$(DIAG_DIR)/$(revision).places)
+DIAG_PIN_STEMS = $(foreach revision,$(DIAG_REVISIONS),$(foreach stage,$(DIAG_STAGES),$(DIAG_DIR)/$(revision).pins.$(stage)))
+
+.PHONY: clock_diagnosis clock_diagnosis_sessions
+clock_diagnosis_sessions: $(addsuffix .status,$(DIAG_TREE_STEMS) $(DIAG_PLACE_STEMS) $(DIAG_PIN_STEMS))
+
+diag_word = $(word $(1),$(subst ., ,$(notdir $*)))
+
+$(DIAG_DIR)/%.status:
+	@case $(call diag_word,2) in \
+	tree) \
+		STA_CORNER=$(call diag_word,3) STA_LIBS_$(call diag_word,3)="$(call corner_libs,$(call diag_word,3)) $(CLOCK_MACRO_LIBS)" \
+		STA_NETLISTS="$(strip $(call clock_netlists,$(DIAG_TOP_$(call diag_word,1))))" \
+		STA_TOP_SPEF=$(CLOCK_RESULTS_$(DIAG_TOP_$(call diag_word,1)))/6_final.spef \
+		STA_PARTITION_SPEFS="$(strip $(call clock_partition_spefs,$(DIAG_TOP_$(call diag_word,1))))" \
+		STA_SDC="constraints/ede_top/common.sdc constraints/ede_top/func.sdc" \
+		CLOCK_DUMP_PINS=$(DIAG_DIR)/$*.pins.csv \
+		$(OPENROAD_EXE) -threads 1 -exit scripts/clock_tree_dump.tcl > $(DIAG_DIR)/$*.log 2>&1; echo $$? > $@ ;; \
+	places) \
+		CLOCK_ODB=$(CLOCK_RESULTS_$(DIAG_TOP_$(call diag_word,1)))/6_final.odb \
+		CLOCK_DUMP_PLACES=$(DIAG_DIR)/$*.csv CLOCK_DUMP_WIRES=$(DIAG_DIR)/$(call diag_word,1).wires.csv \
+		$(OPENROAD_EXE) -threads 1 -exit scripts/clock_tree_odb.tcl > $(DIAG_DIR)/$*.log 2>&1; echo $$? > $@ ;; \
+	pins) \
+		CLOCK_ODB=$(CLOCK_RESULTS_$(DIAG_TOP_$(call diag_word,1)))/$(call diag_word,3).odb \
+		CLOCK_SPEF=$(if $(filter 6_final,$(call diag_word,3)),$(CLOCK_RESULTS_$(DIAG_TOP_$(call diag_word,1)))/6_final.spef) \
+		CLOCK_LIBS="$(strip $(call hold_libs,SS,$(call diag_word,1)))" PLATFORM_DIR=$(PLATFORM_DIR) \
+		CLOCK_SDC="constraints/ede_top/common.sdc constraints/ede_top/func.sdc" CLOCK_ROWS=$(DIAG_DIR)/$*.csv \
+		$(OPENROAD_EXE) -threads 1 -exit scripts/clock_stage_pins.tcl > $(DIAG_DIR)/$*.log 2>&1; echo $$? > $@ ;; \
+	esac
+
+clock_diagnosis:
+	rm -rf $(DIAG_DIR)
+	mkdir -p $(DIAG_DIR)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(NUM_CORES) clock_diagnosis_sessions
+	@failed=0; for status in $(DIAG_DIR)/*.status; do \
+		if [ "$$(cat $$status)" != 0 ]; then echo "FAIL  $$(basename $$status .status), see $${status%.status}.log"; failed=1; fi; \
+	done; [ $$failed = 0 ]
+	$(PYTHON) scripts/clock_diagnosis.py --dir $(DIAG_DIR) --revisions $(DIAG_REVISIONS) --corners $(DIAG_CORNERS) \
+		--stages $(DIAG_STAGES) --group-lib $(CLOCK_BUILD)/ede_group/views/ede_group_SS.lib \
+		--compare-lib-base $(CLOCK_BUILD)/ede_compare/views/ede_compare_SS.lib \
+		--compare-lib-shrunk $(CLOCK_BUILD)/ede_compare_shrunk/views/ede_compare_SS.lib \
+		> $(DIAG_DIR)/clock_diagnosis.txt; status=$$?; cat $(DIAG_DIR)/clock_diagnosis.txt; exit $$status
