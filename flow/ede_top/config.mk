@@ -49,18 +49,27 @@ export PLACE_DENSITY = 0.55
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/ede_top/scan_stitch.tcl
 
-# Clock tree: the partitions' clock latencies come with their timing models,
-# which the tree builder balances against. The SDC is read again once the
-# tree is built, so that the port budgets count from the registers' mean
-# clock arrival.
-# The tree builder keeps the compare partition's clock pin early, since
-# res_data still counts from the ideal clock while it builds. Once the budgets
-# count from the registers' mean arrival that costs res_ready, so the hook
-# delays that pin until the partition's registers line up with the top's.
+# Clock tree: clk_core's spine is laid down before the tree builder runs
+# (clock_spine.tcl), which then builds only the register clusters below its
+# taps and the clk_cap tree. After the tree the SDC is read again, so that the
+# port budgets count from the registers' mean clock arrival, and the taps and
+# the partition pins are aligned with the partitions' timing models
+# (post_cts.tcl).
+export PRE_CTS_TCL = $(TOP_ROOT)/flow/ede_top/clock_spine.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_ROOT)/flow/ede_top/post_cts.tcl
+export TOP_GROUP_LIB_SS = $(filter %/ede_group_SS.lib,$(TOP_PARTITION_LIBS_SS))
 export TOP_COMPARE_LIB_SS = $(filter %/ede_compare_SS.lib,$(TOP_PARTITION_LIBS_SS))
-export HOLD_SLACK_MARGIN = 10
+# Skew bound of the trees that the builder hangs under the register taps, ps
+export TOP_CLUSTER_SKEW = 20
+
+# Hold is repaired on the routed database only (the ECO in top.mk). Padding
+# added on estimates at the tree stage and at global routing kept over 50 ps
+# of hold once routed on 1,466 of the base top's bus-stage and scan buffers
+# and 3,717 of the shrunk top's (runs R25, R26). This margin keeps those
+# stages' repair off hold; the partitions' inputs are still padded after the
+# tree (post_cts.tcl).
+export HOLD_SLACK_MARGIN = -1000
 
 # Routing: M7 is the top's own, and carries nothing east-west
 export MIN_ROUTING_LAYER = M2

@@ -56,12 +56,13 @@ if {[info exists ::env(ECO_CLOCK_SKEW)] && $::env(ECO_CLOCK_SKEW) ne ""} {
   report_worst_slack -min
 }
 
-# Margins cover the difference between this extraction and sign-off's, which
-# times the top's clock tree about 3% slower: on the shrunk revision's
-# res_ready 23 ps of setup, between clocks that part early in the tree. The
-# repair command is the layout tool's own (ECO_REPAIR_TCL).
+# Margins (ECO_SETUP_MARGIN, ECO_HOLD_MARGIN, ps) cover the difference
+# between this extraction and sign-off's, which times the top's clock tree
+# about 3% slower: on the shrunk revision's res_ready 23 ps of setup, between
+# clocks that part early in the tree. The repair command is the layout tool's
+# own (ECO_REPAIR_TCL).
 set keep_logic [expr {[info exists ::env(SKIP_PIN_SWAP)] && $::env(SKIP_PIN_SWAP)}]
-eco_repair_timing 25 5 $rules $keep_logic
+eco_repair_timing $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $rules $keep_logic
 
 extract_for_timing $rules $spef
 puts "eco $::env(ECO_CORNER): after"

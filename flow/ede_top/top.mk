@@ -46,7 +46,7 @@ TOP_LAYOUT = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
 	TOP_FLOORPLAN_DIR=$(TOP_FLOORPLAN_DIR) TOP_ROOT=$(CURDIR) \
 	TOP_PARTITION_LEFS="$(TOP_GROUP_LEF) $(TOP_COMPARE_LEF)" \
 	TOP_PARTITION_LIBS_SS="$(TOP_PARTITION_LIBS_SS)" TOP_PARTITION_LIBS_FF="$(TOP_PARTITION_LIBS_FF)" \
-	TOP_PARTITION_GDS="$(TOP_PARTITION_GDS)" \
+	TOP_PARTITION_GDS="$(TOP_PARTITION_GDS)" CLOCK_TREE_TCL=$(CLOCK_TREE_TCL) \
 	DONT_USE_CELLS="$(DONT_USE)" FLOW_FREE_TEST_PINS=1 $(TOP_REVISION_VARS) $(LAYOUT_VARS)
 
 .PHONY: top-synth top-plan top-floorplan top-place top-cts top-grt top-route top-finish top-def top-cuts top-image top-pins
@@ -91,7 +91,7 @@ $(TOP_BASE_SCAN_ORDER): $(TOP_DIR)/base/results/3_place.odb scripts/scan_chains.
 TOP_STAGE_INPUTS_floorplan = flow/ede_top/config.mk flow/ede_top/macro_place.tcl flow/ede_top/scan_swap.tcl \
 	flow/ede_top/pdn.tcl $(TOP_FLOORPLAN_FILES)
 TOP_STAGE_INPUTS_place = flow/ede_top/scan_stitch.tcl
-TOP_STAGE_INPUTS_cts = flow/ede_top/post_cts.tcl flow/ede_top/port_nets.tcl
+TOP_STAGE_INPUTS_cts = flow/ede_top/clock_spine.tcl flow/ede_top/post_cts.tcl flow/ede_top/port_nets.tcl $(CLOCK_TREE_TCL)
 TOP_STAGE_INPUTS_route = flow/ede_top/post_global_route.tcl
 TOP_STAGE_RESULTS_floorplan = 2_* 3_* 4_* 5_* 6_*
 TOP_STAGE_RESULTS_place = 3_* 4_* 5_* 6_*
@@ -133,9 +133,11 @@ top-grt: top-cts
 TOP_ECO_SESSIONS := 1:SS 2:FF 3:SS
 TOP_ECO_CLOCK_SKEW := 60
 TOP_ECO_CLOCK_SLEW := 70
+TOP_ECO_SETUP_MARGIN := 40
+TOP_ECO_HOLD_MARGIN := 8
 TOP_ECO_LIBS_SS = $(call corner_libs,SS) $(LIB_DIR)/fakeregfile_64x64.lib $(TOP_PARTITION_LIBS_SS)
 TOP_ECO_LIBS_FF = $(call corner_libs,FF) $(LIB_DIR)/fakeregfile_64x64.lib $(TOP_PARTITION_LIBS_FF)
-TOP_ECO_SUM = $$( (cat flow/ede_top/eco.tcl flow/ede_top/port_nets.tcl $(ECO_REPAIR_TCL); echo $(TOP_ECO_SESSIONS) $(TOP_ECO_CLOCK_SKEW) $(TOP_ECO_CLOCK_SLEW)) | sha1sum | cut -c1-40)
+TOP_ECO_SUM = $$( (cat flow/ede_top/eco.tcl flow/ede_top/port_nets.tcl $(ECO_REPAIR_TCL); echo $(TOP_ECO_SESSIONS) $(TOP_ECO_CLOCK_SKEW) $(TOP_ECO_CLOCK_SLEW) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN)) | sha1sum | cut -c1-40)
 
 top-route: top-cts
 	$(call top_stage_guard,route)
@@ -153,7 +155,8 @@ top-route: top-cts
 			index=$${session%%:*}; corner=$${session##*:}; output=$(TOP_RESULTS)/5_2_eco_$$index.odb; \
 			if [ $$corner = SS ]; then libs="$(TOP_ECO_LIBS_SS)"; else libs="$(TOP_ECO_LIBS_FF)"; fi; \
 			if [ $$index = 1 ]; then clock_skew=$(TOP_ECO_CLOCK_SKEW); else clock_skew=; fi; \
-			ECO_CORNER=$$corner ECO_CLOCK_SKEW=$$clock_skew ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_LIBS="$$libs" ECO_ODB_IN=$$input ECO_ODB_OUT=$$output \
+			ECO_CORNER=$$corner ECO_CLOCK_SKEW=$$clock_skew ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) \
+				ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_LIBS="$$libs" ECO_ODB_IN=$$input ECO_ODB_OUT=$$output \
 				ECO_SDC=$(TOP_DIR)/func.sdc ECO_LAYERS=$(TOP_ROUTING_LAYERS) PLATFORM_DIR=$(PLATFORM_DIR) \
 				ECO_REPAIR_TCL=$(ECO_REPAIR_TCL) ECO_DONT_USE="$(DONT_USE)" \
 				$(TOP_REVISION_VARS) $(OPENROAD_EXE) -threads $(NUM_CORES) -exit flow/ede_top/eco.tcl \
