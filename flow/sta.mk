@@ -87,6 +87,10 @@ flat_timing:
 STA_CLOCK_STEMS = $(foreach level,$(STA_LEVELS),$(foreach mode,$(STA_MODES),$(foreach corner,$(STA_CORNERS), \
 	$(STA_DIR)/clock_$(level)_$(mode)_$(corner))))
 
+# Targets of the top's clock plan (specification, section Clock plan)
+clock_report: export CLOCK_SKEW_TARGET := 60
+clock_report: export CLOCK_INSERTION_RANGE := 400 500
+clock_report: export CLOCK_PORT_WINDOW := 30
 clock_report:
 	mkdir -p $(STA_DIR)
 	rm -f $(STA_DIR)/clock_*
@@ -102,6 +106,9 @@ clock_report:
 		for stem in $(STA_CLOCK_STEMS); do \
 			[ -f $$stem.rows ] && sed -n 's/^insertion //p' $$stem.rows || echo "$$(basename $$stem) no result"; \
 		done; \
+		echo; \
+		echo "Targets of the top's clock plan"; \
+		cat $(STA_DIR)/clock_ede_top_*.rows 2>/dev/null | sed -n 's/^target //p'; \
 		echo; \
 		cat $(STA_DIR)/clock_*.rows 2>/dev/null | grep '^failed' || true; \
 	} > $(STA_DIR)/clock_report.txt

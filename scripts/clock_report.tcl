@@ -87,6 +87,95 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
   }
 }
 
+# Targets of the top's clock plan. The top's own registers are those outside
+# the partitions; the registers on port paths are those that a data port
+# (replay, capture, results) reaches or is reached from without another
+# register between. Scan, test and reset pins reach nearly every register and
+# are left out.
+proc in_partition {pin} {
+  regexp {^(g_group\[[0-9]+\]\.u_group|u_compare)/} [get_full_name $pin]
+}
+proc top_register_arrivals {pins} {
+  set arrivals [dict create]
+  foreach pin $pins {
+    set cell [get_property $pin instance]
+    if {[in_partition $pin] || [get_property $cell is_clock_gate]} {
+      continue
+    }
+    if {[get_property $pin is_register_clock] || [get_property $pin is_clock]} {
+      dict set arrivals [get_full_name $cell] [arrival $pin]
+    }
+  }
+  return $arrivals
+}
+if {$level eq "ede_top"} {
+  foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    set arrivals [top_register_arrivals [dict get $tree $clock]]
+    set values [dict values $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+
+    # Registers on port paths, each within the window of the mean
+    set port_registers {}
+    foreach port [get_ports -filter "direction == input" {rpl* cap* res*}] {
+      foreach endpoint [get_fanout -from $port -endpoints_only -flat] {
+        lappend port_registers [get_full_name [get_property $endpoint instance]]
+      }
+    }
+    foreach port [get_ports -filter "direction == output" {rpl* cap* res*}] {
+      foreach startpoint [get_fanin -to $port -startpoints_only -flat] {
+        if {[get_property $startpoint direction] ne "input"} {
+          lappend port_registers [get_full_name [get_property $startpoint instance]]
+        }
+      }
+    }
+    set worst 0
+    set worst_register ""
+    set counted 0
+    foreach register [lsort -unique $port_registers] {
+      if {![dict exists $arrivals $register]} continue
+      incr counted
+      set offset [expr {abs([dict get $arrivals $register] - $mean)}]
+      if {$offset > $worst} {
+        set worst $offset
+        set worst_register $register
+      }
+    }
+    set window $::env(CLOCK_PORT_WINDOW)
+    lappend rows [format "target %-11s %-6s %-6s %-8s port registers: %d, worst %.1f ps from the mean (%s), at most %s %s" \
+      $level $mode $corner $clock $counted $worst $worst_register $window [expr {$worst <= $window ? "met" : "MISSED"}]]
+    if {$worst > $window} {
+      lappend failures "$clock port register $worst_register lies [format %.1f $worst] ps from the mean, over $window"
+    }
+    if {$clock ne "clk_core" || $corner ne "SS"} {
+      continue
+    }
+
+    # Skew between any partition's registers and the top's, and the
+    # insertion of the top's registers
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set every [lmap pin [dict get $tree $clock] {
+      set cell [get_property $pin instance]
+      if {[get_property $cell is_clock_gate] || !([get_property $pin is_register_clock] || [get_property $pin is_clock])} continue
+      arrival $pin
+    }]
+    set skew [expr {[tcl::mathfunc::max {*}$every] - [tcl::mathfunc::min {*}$every]}]
+    lassign $::env(CLOCK_INSERTION_RANGE) range_low range_high
+    set skew_limit $::env(CLOCK_SKEW_TARGET)
+    lappend rows [format "target %-11s %-6s %-6s %-8s skew of all registers: %.1f ps, at most %s %s" \
+      $level $mode $corner $clock $skew $skew_limit [expr {$skew <= $skew_limit ? "met" : "MISSED"}]]
+    lappend rows [format "target %-11s %-6s %-6s %-8s insertion of the top's registers: %.1f to %.1f ps, within %s to %s %s" \
+      $level $mode $corner $clock $low $high $range_low $range_high \
+      [expr {$low >= $range_low && $high <= $range_high ? "met" : "MISSED"}]]
+    if {$skew > $skew_limit} {
+      lappend failures "$clock skew [format %.1f $skew] ps over $skew_limit"
+    }
+    if {$low < $range_low || $high > $range_high} {
+      lappend failures "$clock insertion of the top's registers [format %.1f $low] to [format %.1f $high] ps outside $range_low to $range_high"
+    }
+  }
+}
+
 set out [open $::env(STA_ROWS) w]
 puts $out [join $rows \n]
 foreach failure $failures {
