@@ -96,7 +96,9 @@ clock_slew:
 	exit $$failed
 
 # Hold buffers of both tops at each stage of their layout, by the class of
-# path they pad. The last stage is also timed at both corners, with the test
+# path they pad. It fails where over a tenth of a top's hold buffers keep more
+# than 50 ps of hold at every corner, or where the shrunk top carries over a
+# tenth more than the base. The last stage is also timed at both corners, with the test
 # pins free as in the flow, for the worst hold path through each buffer: the
 # final database on its SPEF, an earlier one on placement estimates.
 HOLD_DIR ?= $(CLOCK_BUILD)/hold_buffers
@@ -129,7 +131,7 @@ hold_buffers:
 	mkdir -p $(HOLD_DIR)
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(NUM_CORES) hold_buffer_sessions
 	@$(PYTHON) scripts/hold_buffers.py --dir $(HOLD_DIR) --revisions $(HOLD_REVISIONS) --stages $(HOLD_STAGES) \
-		--corners $(HOLD_CORNERS) > $(HOLD_DIR)/hold_buffers.txt; status=$$?; cat $(HOLD_DIR)/hold_buffers.txt; exit $$status
+		--corners $(HOLD_CORNERS) --surplus-share 0.10 --revision-ratio 1.10 > $(HOLD_DIR)/hold_buffers.txt; status=$$?; cat $(HOLD_DIR)/hold_buffers.txt; exit $$status
 
 # Clock trees of both routed tops, sink by sink: where each partition pin and
 # each strip's registers sit in the tree, the arrivals at SS and FF, and the

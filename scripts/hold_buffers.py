@@ -76,6 +76,7 @@ def final_table(revision, final, timings, corners):
               f"{'starts':<44} cells")
     lines.append(header)
     patterns = {}
+    totals = [0, 0]
     for name in CLASSES:
         rows = [row for row in final.values() if row[2] == name]
         if not rows:
@@ -106,6 +107,8 @@ def final_table(revision, final, timings, corners):
                 surplus += 1
             key = (pattern(worst[3][STRUCTURE_FIELDS + 6]), pattern(worst[3][STRUCTURE_FIELDS + 7]))
             patterns.setdefault(name, collections.Counter())[key] += 1
+        totals[0] += len(rows)
+        totals[1] += surplus
         at = " ".join(f"{corner}:{count}" for corner, count in sorted(limiting.items()))
         start_text = " ".join(f"{kind}:{count}" for kind, count in starts.most_common())
         cell_text = " ".join(f"{cell}:{count}" for cell, count in cells.most_common(3))
@@ -118,7 +121,7 @@ def final_table(revision, final, timings, corners):
     for name in CLASSES:
         for (start, end), count in patterns.get(name, collections.Counter()).most_common(3):
             lines.append(f"  {CLASS_NAMES[name]:<17} {count:>6}  {start} -> {end}")
-    return lines
+    return lines, totals
 
 
 def main():
@@ -127,9 +130,14 @@ def main():
     parser.add_argument("--revisions", nargs="+", required=True)
     parser.add_argument("--stages", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--surplus-share", type=float, required=True,
+                        help="largest share of a top's hold buffers that may keep the surplus")
+    parser.add_argument("--revision-ratio", type=float, required=True,
+                        help="largest ratio of a later revision's hold buffers to the first one's")
     arguments = parser.parse_args()
 
     failed = []
+    counts = {}
     for revision in arguments.revisions:
         try:
             lists = {stage: read_list(arguments.dir / f"{revision}.{stage}.txt", False) for stage in arguments.stages}
@@ -140,8 +148,26 @@ def main():
             continue
         print("\n".join(stage_table(revision, arguments.stages, lists)))
         print()
-        print("\n".join(final_table(revision, lists[arguments.stages[-1]], timings, arguments.corners)))
+        lines, (count, surplus) = final_table(revision, lists[arguments.stages[-1]], timings, arguments.corners)
+        print("\n".join(lines))
         print()
+        counts[revision] = count
+        share = surplus / count if count else 0
+        verdict = "met" if share <= arguments.surplus_share else "MISSED"
+        print(f"target {revision}: {surplus} of {count} hold buffers keep over {SURPLUS_PS} ps "
+              f"({100 * share:.1f}%), at most {100 * arguments.surplus_share:.0f}% {verdict}")
+        if verdict != "met":
+            failed.append(f"{revision}: {100 * share:.1f}% of the hold buffers keep over {SURPLUS_PS} ps")
+        print()
+    first = arguments.revisions[0]
+    for revision in arguments.revisions[1:]:
+        if first in counts and revision in counts:
+            ratio = counts[revision] / counts[first]
+            verdict = "met" if ratio <= arguments.revision_ratio else "MISSED"
+            print(f"target {revision}: {counts[revision]} hold buffers against {counts[first]} in {first} "
+                  f"({ratio:.2f}), at most {arguments.revision_ratio:.2f} {verdict}")
+            if verdict != "met":
+                failed.append(f"{revision}: {ratio:.2f} times the hold buffers of {first}")
     for failure in failed:
         print(f"failed: {failure}")
     return 1 if failed else 0
