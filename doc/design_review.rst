@@ -171,3 +171,81 @@ Second review
      - serious
      - Codeword updates wait until the dump has finished.
      - ``stall`` (dump under a results stall)
+
+Review of the top's clock plan
+------------------------------
+
+The designed clock structure of the tops (specification, section Clock plan)
+replaced the tree builder's own tree for release 1.2. Its plan was reviewed
+against the requirements alone before the structure was built into the
+release flow. The figures in Covered by are those of run R26.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-1
+     - 80 ps at SS does not keep register clock pins within 60 ps at TT: at the plan's ratio of 1.185 it allows 67.5 ps there.
+     - serious
+     - The plan no longer claims it. The register pins at TT are held by sign-off's own clock check; the 80 ps bound stands for every tree pin, and the ECO aims its clock step at 70 ps on register pins.
+     - sign-off ``clocks`` on both tops; ``make clock_slew``
+   * - CR-2
+     - The budget table's pin arrivals did not fit the stated register arrivals, the range was derived for the base revision only, and the compare node's own south tap could be later than the compare partition.
+     - serious
+     - The budgets are the routed figures of both revisions, and the range is derived from the latest item of either, taps of the end nodes included.
+     - ``make clock_report`` insertion row at SS, both tops
+   * - CR-3
+     - Alignment, estimate error and a cluster's spread could put a port register 33 ps from the mean, over the 30 ps target; sign-off's window was stated two ways.
+     - minor
+     - Sign-off's window is stated once (5% of the period each way: 47 ps for ``clk_core``, 56 ps for ``clk_cap``); the project's 30 ps target is measured at every corner and mode.
+     - ``make clock_report`` port-register rows
+   * - CR-4
+     - The ECO's skew aim of 60 ps cannot move registers that sit 54 ps early as a group.
+     - serious
+     - Port registers are placed by the alignment on cluster means at the tree stage, and measured against the mean at every corner after routing; the ECO's step is described as what it is, an evening of skew.
+     - ``make clock_report`` port-register rows
+   * - CR-5
+     - The skew budget's parts summed to 64 ps, not 55, and left out OCV and per-item errors.
+     - minor
+     - The budget is given per item around the target, and the targets are stated as nominal arrivals (midway between early and late); OCV is carried by the timing budgets that sign-off checks.
+     - ``make clock_report`` skew row; sign-off ``slack``
+   * - CR-6
+     - The top's 100 ps share of the results stream left out OCV on the spine (about 23 ps) and put the compare partition's alignment at 10 ps where the plan's own parts give 28.5 ps.
+     - minor
+     - The share is recomputed with both, which leaves about 22 ps of margin; the partition uses about 220 of its 343 ps.
+     - sign-off ``slack`` at ``res_*``
+   * - CR-7
+     - ``make clock_report`` would read the SS insertion range at FF and the port window only at SS.
+     - minor
+     - Insertion and skew are read at SS, the port window at every corner, in both modes.
+     - ``make clock_report``
+   * - CR-8
+     - Shift hold does not depend on the period, and scan hops between clusters need padding.
+     - minor
+     - Stated: the flow times hold with ``scan_en`` free, so the ECO's fast session pads shift hops, and sign-off checks shift mode at FF. The capture-domain chains (128 to 131) hold only ``clk_cap`` flops.
+     - sign-off ``slack`` in shift mode; ``make scan_sim``
+   * - CR-9
+     - FF skew has no bound.
+     - minor
+     - None: hold is repaired and checked at FF against the real arrivals; the FF skew is measured and listed.
+     - ``make clock_report``; sign-off ``slack`` at FF
+   * - CR-10
+     - Halving M6 and M7 resistance prices every wire on those layers, not only the spine's.
+     - minor
+     - The values are restored before any repair; the halving only serves the alignment's clock arrivals, and its error on the taps is measured.
+     - ``make clock_diagnosis``
+   * - CR-11
+     - The hold cost per input bit left out the register's offset from the reference.
+     - minor
+     - Corrected.
+     - specification
+   * - CR-12
+     - Tap count, merge direction, node spacing, the compare insertion and the trim of pins without delay buffers were stated wrongly or not at all.
+     - minor
+     - Corrected; a pin without delay buffers has no trim, and its residual is stated.
+     - specification

@@ -367,52 +367,178 @@ Clock plan
 ``clk_core`` enters on the north edge at x = 347.1 um, between G1 and G2,
 and ``clk_cap`` right below it on the south edge. Each partition takes its
 clock on its own north edge, 48 um from its west edge, so its pin faces the
-north strip where the trunk runs. The top's tree is built by the flow's tree
-builder from the port, with these sinks:
+north strip. The top's ``clk_core`` tree is a designed structure, laid down
+by ``flow/ede_top/clock_spine.tcl`` before the tree builder runs and aligned
+with the partitions' timing models by ``flow/ede_top/post_cts.tcl`` right
+after it. ``clk_cap`` keeps the builder's own tree in the south strip.
+
+Structure
+~~~~~~~~~
+
+The spine runs along the middle of the north strip. A root buffer stands at
+the clock port, and one node buffer (BUFx24) stands above each partition's
+clock pin. The nodes west of the port form one chain and those east of it
+another, each node driving the next one out::
+
+    port -> root -> G1 node -> repeater -> G0 node
+                 -> G2 node -> G3 node -> compare node
+
+The root is 114 um from the G1 node and 52 um from the G2 node, and the
+nodes are 166 um apart. A node inside a chain drives its own loads through a
+local buffer, so the chain's net carries only the next node and one input.
+The west chain's outer segment has a repeater halfway, because it runs past
+the replay inputs' bus stages, whose wires put 12 fF of coupling on its
+168 um (of 27 fF) and took the G0 node's input to 79 to 92 ps of slew; the
+east segments couple under 1 fF and stay near 62 ps.
+
+Each node drives its partition's clock pin straight below it and up to two
+register taps. The north tap stands beside the node and takes the top's
+registers north of the partition row's middle whose x is nearest that node.
+The south tap stands in the south strip and takes the rest, FIFO read clocks
+included. It is fed by a drop driver beside the node, so the 160 um drop
+across the row on M7 does not load the spine. A cluster of fewer than 16
+sinks joins the nearest cluster on its own side (by node, the first found on
+a tie). In both revisions this leaves nine taps: the compare node's few
+north sinks join G3's north tap. The tree builder then builds a tree under
+each tap, without timing-driven skew and with at most 20 ps of skew in each.
+
+The spine's nets run on M6 and M7 only, under a rule of double width and
+spacing. The script finds the port, the partitions, their pins, the strips
+and the sinks by query, so both outlines take the same script.
+
+Alignment
+~~~~~~~~~
+
+Nodes nearer the port arrive earlier, and each cluster's tree takes its own
+time, so the items below the spine do not arrive together by themselves.
+After the tree is built, a trial global route prices every item at SS,
+midway between early and late: a partition as its pin's arrival plus the
+insertion delay of its timing model, a register tap as the mean arrival over
+every fifth register below it. The latest item sets the target. Each other
+item takes BUFx4 delay buffers in front of its pin or tap (about 30 ps each)
+while it is more than half a buffer short. Then its delay buffers, and a
+register tap itself, are sized one at a time to bring the item nearest the
+target (BUFx2 to BUFx12 for delay buffers, BUFx8 to BUFx16f for a tap, which
+drives a whole cluster). A pin that took no delay buffer keeps its residual,
+up to half a buffer. The compare partition's pin is an item like the groups',
+so its alignment with the top's registers is part of the tree.
+
+The trial route's estimate put the partition pins 14 to 35 ps later than the
+routed layout did. Pricing M6 and M7 at half their resistance brought it
+within 13 ps, so the alignment uses that, and restores the layers' values
+before any repair. Extraction gives the spine's M6 wires 13.4 ohm/um, about
+the layer's own value, so the halving calibrates the estimate; it is not a
+property of the wire. It prices every M6 and M7 wire alike, and the register
+taps' estimate came out about 10 ps later than routed (run R26).
+
+Budgets
+~~~~~~~
+
+Late arrivals at SS in the routed layouts of run R26 (ps, base / shrunk):
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
-     - Sinks
-     - Placed in
-   * - ``clk_core``
-     - the five partition clock pins, each with the insertion delay of its
-       timing model (about 255 ps in a group and 215 ps in the compare
-       partition at SS)
-     - partition row
-   * - ``clk_core``
-     - the replay bus stages and credit returns, the mismatch bus stages, the
-       FIFOs' read sides, the ingress units and the reset logic (about 3,900
-       registers and the eight FIFO read clocks)
-     - north strip, south strip, west column
-   * - ``clk_cap``
-     - the capture input registers and the FIFOs' write sides (1,249 sinks)
-     - south strip
+   * - Point
+     - Arrival
+     - Reason
+   * - root input
+     - 14 / 14
+     - the port's driver
+   * - G2 and G1 node inputs
+     - 63, 70 / 64, 72
+     - one BUFx24 driving 166 um of M6
+   * - west repeater, G3 node
+     - 127, 124 / 132, 126
+     - second stage
+   * - G0 node, compare node
+     - 180, 197 / 187, 199
+     - chains' ends
+   * - partition pins, delay buffers included
+     - 213 to 275 / 214 to 253
+     - each pin meets the latest item
+   * - register taps' inputs
+     - 289 to 378 / 303 to 384
+     - each tap meets the latest item
 
-The builder balances a partition pin against the top's registers with the
-pin's insertion delay, so the partitions' own registers land near the top's.
-The compare partition's pin then gets delay buffers until its registers
-(pin arrival plus the model's insertion) meet the mean arrival of the top's
-registers, because the results stream's budgets count from that mean and
-the partition's pin comes out early otherwise.
+Midway between early and late, the partitions' registers then sit at 427 to
+467 ps (base) and 428 to 465 ps (shrunk), and the top's registers at 435 to
+475 ps and 446 to 484 ps. The latest item without delay is a chain's end: the
+compare partition (its pin at the third stage plus 216 or 232 ps of its own
+tree) or the G0 partition behind the repeater. Both come to about 450 ps in
+either revision, and every other item is delayed to them. The top's
+registers spread around that target by the alignment's residual and their
+clusters' own skew, so the target range for their insertion is 400 to
+500 ps at SS.
 
-After the tree is built, every trunk longer than 100 um gets a repeater.
-The builder left trunks of 120 to 130 um between the strips and the channels,
-which reached 88 to 142 ps of slew at the next buffer. Routing the trunks on
-M5 to M7 instead lowered that to 88 ps but moved the tree's estimated delays
-far enough from the routed ones that the compare partition's pin alignment
-came out 134 ps off (``runs/r16-top-clock.rst``).
+The skew of 60 ps between any partition's registers and the top's is shared
+as follows. Each part is a register's distance from the common target.
 
-The constraints bound the slew on every clock path to 80 ps. Sign-off holds
-the register clock pins to 60 ps at TT, and the tree's slews at SS are about
-1.2 times those at TT in this library (64 against 54 ps in a group), so 80 ps
-at SS keeps the pins within that with margin and also bounds the buffers'
-inputs, which sign-off does not. ``make clock_slew`` reads the slew at every
-pin of every clock tree at SS, FF and TT in both modes and fails where one
-is over.
+.. list-table::
+   :header-rows: 1
 
-Targets at SS, with the figures of the final layouts in the README:
+   * - Part
+     - Budget
+   * - half the spread inside a group's own tree (compare: 11 ps)
+     - 11 ps
+   * - half the spread inside a cluster tree
+     - 10 ps
+   * - an item's mean against the target after the trim
+     - 5 ps, 15 ps at a pin without delay buffers
+   * - the estimate against the routed tree
+     - 13 ps
+
+The worst pair of registers, one on each side of the target, thus lies up to
+2 x (11 + 5 + 13) = 58 ps apart, or 60 ps where a cluster's spread stands for
+a group's. These are nominal arrivals, midway between early and late, as
+``make clock_report`` takes them. OCV acts on the paths between the
+registers, and the timing budgets carry it: the partitions' ports keep 213 ps
+at SS between their two 350 ps budgets, which covers 60 ps of skew and
+0.1 x 390 = 39 ps of OCV on the spine's branches.
+
+At FF the same structure gives 220 to 290 ps, and the skew comes out 61 to
+64 ps, a little over the SS figure, because the spine's wire delay scales
+less from SS to FF than the cells' delay. Hold is repaired at FF against the
+real arrivals and checked there by sign-off, so the FF skew is measured and
+listed but has no bound. In scan shift the same tree runs at 10 ns. Setup has
+no concern at that period, but hold does not depend on it: the flow times
+hold with ``scan_en`` free, so the shift hops between clusters are padded by
+the ECO's fast session, and sign-off checks shift mode at FF. The
+capture-domain chains (128 to 131) hold only ``clk_cap`` flops, so no chain
+crosses between the two trees.
+
+Input budgets count from a reference register's clock pin, which the timer
+treats as source latency, so no common-path credit applies and the 5% early
+and late derates act on the whole insertion delay: about 45 ps at SS and
+25 ps at FF on every input bit, where release 1.1's tree, at 575 to 720 ps,
+gave about 63 and 35 ps. Each bit also pays its capturing register's offset
+from the reference, up to 15 ps here. Release 1.1's larger hold counts came
+mostly from padding added on estimates before routing (run R25), and hold
+is now repaired on the routed database only.
+
+The results stream's budget counts from the mean arrival of the top's
+registers. The compare partition's registers meet that mean within the
+parts above (5 + 13 + 5.5 = 23.5 ps at most), and the spine's branch to its
+pin carries 0.1 x 234 = 23 ps of OCV against the mean, so the top's 100 ps
+of the 941 ps (section Timing) keeps about 8 ps of margin once its port
+buffer and wire are counted. The partition itself uses about 220 of its
+343 ps, so its side keeps about 120 ps.
+
+The ECO's first session evens the routed trees out to a skew aim of 60 ps
+and a slew aim of 70 ps at register clock pins. With the designed tree this
+moves the items by a few picoseconds at most; it does not recentre a
+cluster, and the registers on port paths are placed by the alignment.
+
+Targets and checks
+~~~~~~~~~~~~~~~~~~
+
+The constraints bound the slew on every clock path to 80 ps, at every tree
+pin, corner and mode, which ``make clock_slew`` reads on the final layouts
+and fails where one is over. This bounds the buffers' inputs, which sign-off
+does not. Sign-off holds the register clock pins to 60 ps at TT in its own
+clock check; the SS to TT ratio of this library (about 1.2) lets a pin at
+80 ps at SS reach 67 ps at TT, so the 80 ps bound alone does not keep that,
+and the ECO aims the register pins at 70 ps at SS.
 
 .. list-table::
    :header-rows: 1
@@ -421,31 +547,32 @@ Targets at SS, with the figures of the final layouts in the README:
      - Target
      - Reason
    * - clock-path slew
-     - at most 80 ps at every tree pin, every corner
+     - at most 80 ps at every tree pin, every corner and mode
      - as above
-   * - registers on port paths
-     - within 30 ps of the mean arrival at every corner
-     - sign-off's window for port budgets
+   * - registers on data-port paths
+     - within 30 ps of the mean arrival of the top's registers, every corner
+       and mode
+     - sign-off allows 5% of the period each way (47 ps for ``clk_core``,
+       56 ps for ``clk_cap``); 30 ps keeps margin for the ECO
    * - skew between a partition's registers and the top's
-     - at most 60 ps
+     - at most 60 ps at SS
      - the partition ports are registered on both sides with 350 ps each,
        so skew comes out of the port paths' margin
    * - insertion delay of the top's registers
-     - as low as the partitions allow, about 500 to 600 ps
-     - the partitions' own trees take about 255 ps, and the top's tree
-       reaches the far partition pins in about 260 ps
+     - 400 to 500 ps at SS
+     - the chains' ends plus the partitions' own trees
 
-The insertion delay is what costs hold buffers. Input budgets count from a
-reference register's clock pin, which the timer treats as source latency, so
-no common-path credit applies and the 5% early and late derates act on the
-whole insertion delay: about 54 ps at SS and 33 ps at FF on every input bit,
-against about 40 ps of port buffer and wire. That is why most of the top's
-hold buffers sit on the replay and capture inputs (``make hold_buffers``).
-A tree with the partitions on a trunk of their own and the top's registers
-on another was tried at the tree stage (``runs/r16-top-clock.rst``); it did
-not lower the top's registers below about 400 ps, and without balancing the
-two trees it added hold misses at the partition ports, so the stock tree with
-its slew bound and trunk layers stays.
+``make clock_report`` reads the skew of all ``clk_core`` registers and the
+insertion of the top's own registers at SS in both modes of both tops, and
+the registers on the replay, capture and results ports' paths against the
+mean at SS and FF in both modes, and fails where a target is missed.
+
+Release 1.1 used the builder's own tree from the port, with the partition
+pins as sinks carrying their models' insertion and a delay chain added to
+the compare pin afterwards. Its insertion reached 575 to 720 ps, with 89 and
+133 ps of skew, because the builder laid an H-tree over the whole die that
+took seven to ten buffers to the partition pins and balanced them 65 ps
+apart (``runs/r25-top-clock-diagnosis.rst``).
 
 Timing
 ------
@@ -455,11 +582,13 @@ setup uncertainty 28 ps, hold uncertainty 8 ps and 5% OCV. Macros have a
 single typical view and get a 10% derate. Cells are RVT and LVT, with SLVT
 only where repair needs it, for at most 32% of cells.
 
-At the top, the compare partition's clock pin is delayed by the tree until its
-registers meet the mean arrival of the top's own registers. Its insertion
-delay (about 220 ps) is shorter than a group's (about 260 ps), and without the
-delay ``res_ready``, whose budget counts from that mean arrival, missed by
-296 ps (``runs/r08-top-with-views.rst``, ``runs/r10-top-to-gds.rst``).
+At the top, the compare partition's registers are aligned with the top's own
+registers by the clock tree (section Clock plan). Its insertion delay (216 ps
+in the base revision, 232 ps in the shrunk one) is shorter than a group's
+(256 ps), and without the alignment
+``res_ready``, whose budget counts from the mean arrival of the top's
+registers, missed by 296 ps (``runs/r08-top-with-views.rst``,
+``runs/r10-top-to-gds.rst``).
 
 Port budgets count from the mean clock arrival of the top's own registers.
 In the top's sign-off the partitions are timing models, so their registers
@@ -467,19 +596,23 @@ are not in that mean. Flat timing of the top (``make flat_timing``) leaves
 them out of it too. Counted with them, the mean lay 17 ps later at SS in run
 R12 B, and a west input then missed setup by 1.8 ps in flat timing.
 
-Hold at the partitions' scan inputs is padded after the clock tree and
-mended on the routed database by the ECO step, which times the extracted
+Hold is repaired on the routed database only. The tree stage pads just the
+partitions' inputs (``res_ready`` and the scan inputs), and everything else is
+padded by the ECO step, which times the extracted
 layout against budgets taken again from the routed clock arrivals. The ECO
 times one corner a session (slow, fast, slow), as sign-off does, because the
 register nearest the mean arrival differs when both corners are loaded. It
-aims at 25 ps of setup, since sign-off's extraction times the top's clock
-tree about 3% slower than the flow's, and at 5 ps of hold. Its first session
-begins by evening the clock trees out on the routed database (a skew aim of
-60 ps, a slew aim of 70 ps at the register clock pins), so that the registers
-on the port paths stay within sign-off's window of 5% of the period around
-the mean arrival; the tree builder left 14 replay input registers 54 ps early
-in one base layout. The timing repair comes after it, so that hold padding is
-sized against the trees that stay.
+aims at 40 ps of setup, since sign-off's extraction times the top's clock
+tree about 3% slower than the flow's and release 1.1's flat timing of the
+base top had 34.9 ps, and at 8 ps of hold, since sign-off read the base top's
+input hold 1 ps above the ECO's own figure. Its first session
+begins by evening the clock trees out on the routed database (section Clock
+plan), and the timing repair comes after it, so that hold padding is sized
+against the trees that stay. Until release 1.1 the tree stage and global
+routing also repaired hold, against estimates that put the builder's
+clusters up to 90 ps further apart than the routed trees, and over a third
+of those buffers kept more than 50 ps of hold once routed
+(``runs/r25-top-clock-diagnosis.rst``).
 
 The data ports' nets, with the repeater chains that placement hangs on the
 inputs, wait for the ECO before any hold padding. The estimates before
@@ -495,9 +628,10 @@ top's east pins, so its 941 ps are shared three ways. The block's
 specification gives 470 ps outside the east pins, for ``res_ready`` in and
 ``res_valid`` and ``res_data`` out. The top keeps 100 ps for its port buffer
 (about 25 ps at SS), its wires between the east edge and the partition's
-pins (up to 60 um, about 20 ps), and the alignment of the partition's clock
-pin with the top's registers, which the delay buffers set to within half a
-buffer (15 ps); the rest is margin for hold padding and the ECO. The compare
+pins (up to 60 um, about 20 ps), the alignment of the partition's registers with
+the top's (up to 23.5 ps) and the OCV on the spine's branch to the
+partition's pin (about 23 ps); the rest, about 8 ps, is margin for hold
+padding and the ECO. The compare
 partition's constraints therefore put 570 ps outside its ``res_*`` pins, and
 it keeps 941 - 28 - 570 = 343 ps for its own path from the pin to a register
 or from a register to the pin. Its ``res_ready`` path drives the enables of
