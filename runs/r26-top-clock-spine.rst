@@ -1,0 +1,168 @@
+R26: a designed clock spine for the tops, and hold repair after routing
+=======================================================================
+
+Run R25 showed that the tree builder's own tree, not the partitions, set the
+tops' insertion delay, and that the estimates before routing balanced the
+partition pins 65 ps apart and padded hold for skew that routing removed.
+These trials replaced it with a designed structure (specification, section
+Clock plan) and moved hold repair after routing. Each trial ran the tops from
+the floorplan to the final GDS on the partitions of release 1.1, in a build
+folder of its own, and was judged with ``make flat_timing clock_report
+clock_diagnosis hold_buffers``; the later ones also with ``make clock_slew``
+and ``signoff run --only slack,clocks,electrical,power,ir``. Skew and
+insertion are at SS, midway between early and late, over all ``clk_core``
+registers, partitions' included.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Skew, base / shrunk (ps)
+     - Hold buffers (over 50 ps left)
+     - Flat setup, base / shrunk (ps)
+   * - release 1.1
+     - the builder's tree
+     - 89.0 / 133.1
+     - 4,757 (36%) / 7,223 (56%)
+     - 34.9 / 26.8
+   * - A
+     - an H-tree of eight leaves along the north strip, a pin driver and a
+       register tap at each leaf; tree stage only
+     - (partitions' registers estimated at 600 to 625 ps)
+     - -
+     - -
+   * - B
+     - a chain of node buffers from the port above the partition pins, taps
+       in both strips, alignment on the trial route
+     - 62.5 / 47.6
+     - 3,650 / 3,628
+     - 37.3 / 31.9
+   * - B2
+     - the last delay buffer sized to the target
+     - 59.3 / 45.9
+     - 4,282 / 3,637
+     - 32.0 / 46.7
+   * - B3
+     - the ECO aims at 40 ps of setup and 8 ps of hold
+     - 59.3 / 47.6
+     - 4,486 (23%) / 4,006 (19%)
+     - 40.1 / 45.9
+   * - C
+     - no hold repair before routing
+     - 60.4 / 50.8
+     - 3,877 (6.1%) / 3,584 (5.5%)
+     - 42.7 / 41.5
+   * - C2
+     - every delay buffer and the tap sized
+     - 58.9 / 52.9
+     - 3,498 (6.9%) / 3,516 (5.8%)
+     - 38.2 / 43.9
+   * - D
+     - local buffers inside the chains; taps sized among strong cells only
+     - 47.4 / 53.5
+     - 3,403 / 3,544
+     - 42.1 / 39.1
+   * - E
+     - a repeater on the west chain's outer segment
+     - 47.8 / 55.3
+     - 3,396 (7.5%) / 3,646 (6.7%)
+     - 40.2 / 39.5
+
+A, the H-tree, gives every leaf the same path, but seven buffers from the
+port to a partition pin at 50 to 65 ps each at SS. After alignment the
+partitions' registers came to 600 to 625 ps at the tree stage, no lower than
+release 1.1's, so it was not routed.
+
+B puts a node buffer above each partition pin and chains them outwards from
+the port, three stages to the far pins. Its alignment first chased the
+latest item upwards (each 30 ps buffer overshot, and the overshooting item
+became the new target); a fixed target taken before any buffer is added
+mended that. The trial route priced the partition pins 14 to 35 ps later than
+the routed layout: pricing M6 and M7 at half their resistance brought that
+within 13 ps. Extraction gives the spine's M6 wire 13.4 ohm/um, the layer's
+own value, so the halving is a calibration of the estimate. The trial's net
+names also carried brackets from the partition names (``g_group[0]``), and
+sign-off's parasitic reader stopped on them; names are now made of letters,
+digits and underscores. B2's finer trim moved the base top's worst flat setup
+down to 32.0 ps, below release 1.1's, on a replay input whose hold padding
+the ECO had set against setup; B3's ECO aims of 40 ps of setup and 8 ps of
+hold took it to 40.1 ps.
+
+B3 still carried a fifth of its hold buffers with over 50 ps left, almost
+all added at the tree stage and at global routing on register-to-register
+paths. C leaves hold to the ECO on the routed database, apart from the
+partitions' inputs: the share fell to 6%, and the buffers by 13% (base) and
+11% (shrunk).
+
+C2 failed ``make clock_slew``: the G0 node's input reached 83 ps (base) and
+89 ps (shrunk), and the trim had sized a register tap down to a weak buffer, whose
+cluster tree then reached 98 ps. D drives each inner node's own loads
+through a local buffer, so the chain's nets carry only the next node, and
+sizes taps only among BUFx8 to BUFx16f. The G0 node's input still came to 79
+and 92 ps. Its 168 um segment carries 12 fF of coupling of 27 fF in all,
+from the replay inputs' bus stages beside it in the north strip, where the
+east segments, as long, carry under 1 fF and reach 62 ps. E adds a repeater
+halfway along that segment, and passes.
+
+Trial E, the release flow
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Shrunk
+   * - skew at SS (all ``clk_core`` registers)
+     - 47.8 ps
+     - 55.3 ps
+   * - top's registers at SS
+     - 435.1 to 475.0 ps
+     - 446.1 to 483.5 ps
+   * - partitions' registers at SS
+     - 427.2 to 466.9 ps
+     - 428.2 to 465.2 ps
+   * - skew at FF
+     - 61.0 ps
+     - 64.0 ps
+   * - registers on data-port paths, worst from the mean
+     - 11.8 ps (``clk_core``, FF)
+     - 15.4 ps (``clk_core``, SS)
+   * - hold buffers, over 50 ps left
+     - 3,396, 256 (7.5%)
+     - 3,646, 243 (6.7%)
+   * - flat timing, setup at SS / hold at FF
+     - +40.2 / +6.3 ps
+     - +39.5 / +6.3 ps
+   * - power of the top's own cells at TT (sign-off, partitions at release
+       1.0's activity)
+     - 67.47 mW, clock tree 3.56 mW (release 1.1: 67.64, 3.31)
+     - 70.27 mW, clock tree 3.63 mW (release 1.1: 71.09, 3.47)
+
+Hold buffers by class after the change (base / shrunk): bus stages
+1,075 / 1,419, capture FIFOs 1,872 / 1,791, scan 384 / 362, top outputs 47 /
+57, resets 14 / 15, partition inputs 4 / 2. Of those with over 50 ps left,
+most are bus stages (196 / 162) and top outputs (47 / 57). The top outputs
+are the ``res_data`` and scan-output buffers, all of which keep over 50 ps
+(median 63 and 66 ps at FF), as in release 1.1; why the ECO's fast session
+adds them was not traced.
+
+The power figures above are the sign-off command's, with each partition at
+the power of release 1.0's reports, so that they compare with release 1.1's
+on the same partitions; the release figures follow in run R27. The clock
+tree draws 0.25 and 0.16 mW more than the builder's, mostly in its leaf
+buffers and the BUFx24 nodes, and the hold buffers 0.43 and 0.45 mW less.
+
+Not done
+--------
+
+- No second structure was routed for comparison beyond A to E; the H-tree
+  was judged at the tree stage only.
+- The estimate's calibration (half resistance on M6 and M7) also prices the
+  strips' single-width M6 wires low during the alignment. The register taps
+  came out about 10 ps earlier routed than estimated, within the skew budget.
+- The compare node's few north sinks join G3's north tap, 166 um away.
