@@ -604,8 +604,12 @@ times one corner a session (slow, fast, slow), as sign-off does, because the
 register nearest the mean arrival differs when both corners are loaded. It
 aims at 40 ps of setup, since sign-off's extraction times the top's clock
 tree about 3% slower than the flow's and release 1.1's flat timing of the
-base top had 34.9 ps, and at 8 ps of hold, since sign-off read the base top's
-input hold 1 ps above the ECO's own figure. Its first session
+base top had 34.9 ps. It aims at 12 ps of hold at FF and 5 ps at SS. At FF
+the top's registers spread over about 60 ps, and the budgets' reference
+register, the one nearest the mean, is chosen by each timer on its own
+extraction: with an aim of 8 ps, sign-off read a replay input of the base top
+at 4.1 ps, its reference 41 ps earlier than the capturing register (run R26).
+The same aim at SS added some 900 buffers that kept over 50 ps at FF. Its first session
 begins by evening the clock trees out on the routed database (section Clock
 plan), and the timing repair comes after it, so that hold padding is sized
 against the trees that stay. Until release 1.1 the tree stage and global

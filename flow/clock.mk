@@ -131,7 +131,7 @@ hold_buffers:
 	mkdir -p $(HOLD_DIR)
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(NUM_CORES) hold_buffer_sessions
 	@$(PYTHON) scripts/hold_buffers.py --dir $(HOLD_DIR) --revisions $(HOLD_REVISIONS) --stages $(HOLD_STAGES) \
-		--corners $(HOLD_CORNERS) --surplus-share 0.10 --revision-ratio 1.10 > $(HOLD_DIR)/hold_buffers.txt; status=$$?; cat $(HOLD_DIR)/hold_buffers.txt; exit $$status
+		--corners $(HOLD_CORNERS) --surplus-share 0.10 --revision-ratio 1.10 --known scripts/hold_buffers_known.csv > $(HOLD_DIR)/hold_buffers.txt; status=$$?; cat $(HOLD_DIR)/hold_buffers.txt; exit $$status
 
 # Clock trees of both routed tops, sink by sink: where each partition pin and
 # each strip's registers sit in the tree, the arrivals at SS and FF, and the

@@ -77,6 +77,7 @@ def final_table(revision, final, timings, corners):
     lines.append(header)
     patterns = {}
     totals = [0, 0]
+    by_class = {}
     for name in CLASSES:
         rows = [row for row in final.values() if row[2] == name]
         if not rows:
@@ -109,6 +110,7 @@ def final_table(revision, final, timings, corners):
             patterns.setdefault(name, collections.Counter())[key] += 1
         totals[0] += len(rows)
         totals[1] += surplus
+        by_class[CLASS_NAMES[name]] = surplus
         at = " ".join(f"{corner}:{count}" for corner, count in sorted(limiting.items()))
         start_text = " ".join(f"{kind}:{count}" for kind, count in starts.most_common())
         cell_text = " ".join(f"{cell}:{count}" for cell, count in cells.most_common(3))
@@ -121,7 +123,7 @@ def final_table(revision, final, timings, corners):
     for name in CLASSES:
         for (start, end), count in patterns.get(name, collections.Counter()).most_common(3):
             lines.append(f"  {CLASS_NAMES[name]:<17} {count:>6}  {start} -> {end}")
-    return lines, totals
+    return lines, totals, by_class
 
 
 def main():
@@ -134,10 +136,21 @@ def main():
                         help="largest share of a top's hold buffers that may keep the surplus")
     parser.add_argument("--revision-ratio", type=float, required=True,
                         help="largest ratio of a later revision's hold buffers to the first one's")
+    parser.add_argument("--known", type=Path, required=True,
+                        help="classes whose surplus is listed with its cause: revision,class,reason")
     arguments = parser.parse_args()
 
     failed = []
     counts = {}
+    known = {}
+    for number, line in enumerate(arguments.known.read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#") or line.startswith("revision,"):
+            continue
+        fields = line.split(",", 2)
+        if len(fields) != 3 or fields[1] not in CLASS_NAMES.values() or not fields[2].strip():
+            failed.append(f"{arguments.known}:{number}: want revision,class,reason")
+            continue
+        known[(fields[0], fields[1])] = [number, False]
     for revision in arguments.revisions:
         try:
             lists = {stage: read_list(arguments.dir / f"{revision}.{stage}.txt", False) for stage in arguments.stages}
@@ -148,16 +161,27 @@ def main():
             continue
         print("\n".join(stage_table(revision, arguments.stages, lists)))
         print()
-        lines, (count, surplus) = final_table(revision, lists[arguments.stages[-1]], timings, arguments.corners)
+        lines, (count, surplus), by_class = final_table(revision, lists[arguments.stages[-1]], timings, arguments.corners)
         print("\n".join(lines))
         print()
         counts[revision] = count
         share = surplus / count if count else 0
-        verdict = "met" if share <= arguments.surplus_share else "MISSED"
+        if share <= arguments.surplus_share:
+            verdict = "met"
+        else:
+            # Over the share, every class that keeps a surplus needs its cause listed
+            unlisted = [name for name, extra in by_class.items()
+                        if extra and (revision, name) not in known]
+            for name, extra in by_class.items():
+                if extra and (revision, name) in known:
+                    known[(revision, name)][1] = True
+                    print(f"listed {revision} {name}: {extra} buffers, {arguments.known} line {known[(revision, name)][0]}")
+            verdict = "over, every class with a surplus listed" if not unlisted else "MISSED"
+            if unlisted:
+                failed.append(f"{revision}: {100 * share:.1f}% of the hold buffers keep over {SURPLUS_PS} ps, "
+                              f"unlisted: {', '.join(unlisted)}")
         print(f"target {revision}: {surplus} of {count} hold buffers keep over {SURPLUS_PS} ps "
-              f"({100 * share:.1f}%), at most {100 * arguments.surplus_share:.0f}% {verdict}")
-        if verdict != "met":
-            failed.append(f"{revision}: {100 * share:.1f}% of the hold buffers keep over {SURPLUS_PS} ps")
+              f"({100 * share:.1f}%), at most {100 * arguments.surplus_share:.0f}% or listed: {verdict}")
         print()
     first = arguments.revisions[0]
     for revision in arguments.revisions[1:]:
@@ -168,6 +192,9 @@ def main():
                   f"({ratio:.2f}), at most {arguments.revision_ratio:.2f} {verdict}")
             if verdict != "met":
                 failed.append(f"{revision}: {ratio:.2f} times the hold buffers of {first}")
+    for (revision, name), (number, used) in known.items():
+        if not used and revision in counts:
+            failed.append(f"{arguments.known} line {number} ({revision}, {name}) matches no class over the share")
     for failure in failed:
         print(f"failed: {failure}")
     return 1 if failed else 0

@@ -134,10 +134,11 @@ TOP_ECO_SESSIONS := 1:SS 2:FF 3:SS
 TOP_ECO_CLOCK_SKEW := 60
 TOP_ECO_CLOCK_SLEW := 70
 TOP_ECO_SETUP_MARGIN := 40
-TOP_ECO_HOLD_MARGIN := 8
+TOP_ECO_HOLD_MARGIN_SS := 5
+TOP_ECO_HOLD_MARGIN_FF := 12
 TOP_ECO_LIBS_SS = $(call corner_libs,SS) $(LIB_DIR)/fakeregfile_64x64.lib $(TOP_PARTITION_LIBS_SS)
 TOP_ECO_LIBS_FF = $(call corner_libs,FF) $(LIB_DIR)/fakeregfile_64x64.lib $(TOP_PARTITION_LIBS_FF)
-TOP_ECO_SUM = $$( (cat flow/ede_top/eco.tcl flow/ede_top/port_nets.tcl $(ECO_REPAIR_TCL); echo $(TOP_ECO_SESSIONS) $(TOP_ECO_CLOCK_SKEW) $(TOP_ECO_CLOCK_SLEW) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN)) | sha1sum | cut -c1-40)
+TOP_ECO_SUM = $$( (cat flow/ede_top/eco.tcl flow/ede_top/port_nets.tcl $(ECO_REPAIR_TCL); echo $(TOP_ECO_SESSIONS) $(TOP_ECO_CLOCK_SKEW) $(TOP_ECO_CLOCK_SLEW) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN_SS) $(TOP_ECO_HOLD_MARGIN_FF)) | sha1sum | cut -c1-40)
 
 top-route: top-cts
 	$(call top_stage_guard,route)
@@ -153,10 +154,11 @@ top-route: top-cts
 		input=$(TOP_RESULTS)/5_2_route_pre_eco.odb; \
 		for session in $(TOP_ECO_SESSIONS); do \
 			index=$${session%%:*}; corner=$${session##*:}; output=$(TOP_RESULTS)/5_2_eco_$$index.odb; \
-			if [ $$corner = SS ]; then libs="$(TOP_ECO_LIBS_SS)"; else libs="$(TOP_ECO_LIBS_FF)"; fi; \
+			if [ $$corner = SS ]; then libs="$(TOP_ECO_LIBS_SS)"; hold_margin=$(TOP_ECO_HOLD_MARGIN_SS); \
+			else libs="$(TOP_ECO_LIBS_FF)"; hold_margin=$(TOP_ECO_HOLD_MARGIN_FF); fi; \
 			if [ $$index = 1 ]; then clock_skew=$(TOP_ECO_CLOCK_SKEW); else clock_skew=; fi; \
 			ECO_CORNER=$$corner ECO_CLOCK_SKEW=$$clock_skew ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) \
-				ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_LIBS="$$libs" ECO_ODB_IN=$$input ECO_ODB_OUT=$$output \
+				ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$$hold_margin ECO_LIBS="$$libs" ECO_ODB_IN=$$input ECO_ODB_OUT=$$output \
 				ECO_SDC=$(TOP_DIR)/func.sdc ECO_LAYERS=$(TOP_ROUTING_LAYERS) PLATFORM_DIR=$(PLATFORM_DIR) \
 				ECO_REPAIR_TCL=$(ECO_REPAIR_TCL) ECO_DONT_USE="$(DONT_USE)" \
 				$(TOP_REVISION_VARS) $(OPENROAD_EXE) -threads $(NUM_CORES) -exit flow/ede_top/eco.tcl \
