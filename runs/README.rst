@@ -271,14 +271,14 @@ standard-cell area of the placed level without fill, or the die where noted.
      -
      - skew 89.0 / 133.1 ps at SS set by G1 against G2 and the compare partition; the builder's estimate off by up to 72 ps at the pins
    * - R26 (``r26-top-clock-spine.rst``)
-     - both tops, trials A to E of the designed clock spine and of hold repair after routing
+     - both tops, trials A to G of the designed clock spine, of hold repair after routing and of the ECO's hold aims
      - routed (A: tree stage)
-     - flat +40.2 / +39.5 (E)
+     - sign-off +37.4 / +40.0 (G)
      - 0
-     - flat +6.3 / +6.3 (E)
+     - sign-off +7.3 / +12.0 (G)
      - 0
      -
-     - E: skew 47.8 / 55.3 ps, top's registers 435 to 484 ps, hold buffers 3,396 / 3,646
+     - G: skew 47.8 / 55.3 ps, top's registers 435 to 484 ps, hold buffers 3,776 / 4,028
 
 Bench and mutant runs are in ``r02-bench-first-run.rst``,
 ``r03-sustained-rate.rst`` and ``r04-mutants.rst``.

@@ -71,6 +71,16 @@ Trials
      - 47.8 / 55.3
      - 3,396 (7.5%) / 3,646 (6.7%)
      - 40.2 / 39.5
+   * - F
+     - the ECO aims at 12 ps of hold in every session
+     - 47.9 / 55.3
+     - 4,302 (10.8%) / 4,066 (26.7%)
+     - 42.3 / 43.5
+   * - G
+     - the ECO aims at 12 ps of hold at FF and 5 ps at SS
+     - 47.8 / 55.3
+     - 3,776 (8.1%) / 4,028 (21.3%)
+     - 40.8 / 43.5
 
 A, the H-tree, gives every leaf the same path, but seven buffers from the
 port to a partition pin at 50 to 65 ps each at SS. After alignment the
@@ -108,7 +118,28 @@ from the replay inputs' bus stages beside it in the north strip, where the
 east segments, as long, carry under 1 fF and reach 62 ps. E adds a repeater
 halfway along that segment, and passes.
 
-Trial E, the release flow
+E passed every own check, but sign-off read the base top's hold at FF at
++4.1 ps, below release 1.1's +5.9 ps, on ``rpl2_data[103]``. Its budget's
+reference register was a capture FIFO register under G3's south tap, 41 ps
+earlier at FF than the capturing replay register under G0's north tap; the
+ECO's own timing had chosen another reference near the mean and read the
+path above its 8 ps aim. At FF the top's registers spread over about 60 ps,
+as the alignment is made at SS. F raised the ECO's hold aim to 12 ps: the
+sign-off hold came to +14.3 and +13.0 ps, but the SS sessions added some 900
+buffers that kept over 50 ps at FF, and the base top's power rose to
+247.78 mW against release 1.1's 247.61 mW (partitions as in release 1.0).
+G keeps 12 ps at FF and 5 ps at SS: sign-off reads +7.3 and +12.0 ps of hold,
++37.4 and +40.0 ps of setup, and 247.57 and 250.32 mW. In the shrunk top 21%
+of the hold buffers keep over 50 ps, mostly on the replay inputs (667 of
+1,492 bus-stage buffers, median 50 ps left), where the ECO's reference at FF
+and this check's differ in the same way; ``scripts/hold_buffers_known.csv``
+lists them with the cause.
+
+A power recovery step after global routing was also tried on G; the
+flow's stock step stops in its power report when both corners are loaded,
+and was left out.
+
+Trial G, the release flow
 -------------------------
 
 .. list-table::
@@ -122,10 +153,10 @@ Trial E, the release flow
      - 55.3 ps
    * - top's registers at SS
      - 435.1 to 475.0 ps
-     - 446.1 to 483.5 ps
+     - 446.1 to 483.6 ps
    * - partitions' registers at SS
      - 427.2 to 466.9 ps
-     - 428.2 to 465.2 ps
+     - 428.2 to 465.6 ps
    * - skew at FF
      - 61.0 ps
      - 64.0 ps
@@ -133,35 +164,42 @@ Trial E, the release flow
      - 11.8 ps (``clk_core``, FF)
      - 15.4 ps (``clk_core``, SS)
    * - hold buffers, over 50 ps left
-     - 3,396, 256 (7.5%)
-     - 3,646, 243 (6.7%)
+     - 3,776, 304 (8.1%)
+     - 4,028, 859 (21.3%)
    * - flat timing, setup at SS / hold at FF
-     - +40.2 / +6.3 ps
-     - +39.5 / +6.3 ps
+     - +40.8 / +6.3 ps
+     - +43.5 / +6.3 ps
+   * - sign-off, setup at SS / hold at FF
+     - +37.4 / +7.3 ps
+     - +40.0 / +12.0 ps
    * - power of the top's own cells at TT (sign-off, partitions at release
        1.0's activity)
-     - 67.47 mW, clock tree 3.56 mW (release 1.1: 67.64, 3.31)
-     - 70.27 mW, clock tree 3.63 mW (release 1.1: 71.09, 3.47)
+     - 67.62 mW, clock tree 3.56 mW, hold buffers 1.14 mW (release 1.1:
+       67.64, 3.31, 1.48)
+     - 70.41 mW, clock tree 3.63 mW, hold buffers 1.28 mW (release 1.1:
+       71.09, 3.47, 1.62)
 
 Hold buffers by class after the change (base / shrunk): bus stages
-1,075 / 1,419, capture FIFOs 1,872 / 1,791, scan 384 / 362, top outputs 47 /
-57, resets 14 / 15, partition inputs 4 / 2. Of those with over 50 ps left,
-most are bus stages (196 / 162) and top outputs (47 / 57). The top outputs
-are the ``res_data`` and scan-output buffers, all of which keep over 50 ps
-(median 63 and 66 ps at FF), as in release 1.1; why the ECO's fast session
+1,194 / 1,492, capture FIFOs 2,025 / 1,944, scan 483 / 506, top outputs 56 /
+69, resets 14 / 15, partition inputs 4 / 2. Of those with over 50 ps left,
+most are bus stages (220 / 667), scan (15 / 108) and top outputs (56 / 69).
+The top outputs are the ``res_data`` and scan-output buffers, all of which
+keep over 50 ps (median 65 and 68 ps at FF), as in release 1.1; why the ECO
 adds them was not traced.
 
 The power figures above are the sign-off command's, with each partition at
 the power of release 1.0's reports, so that they compare with release 1.1's
 on the same partitions; the release figures follow in run R27. The clock
 tree draws 0.25 and 0.16 mW more than the builder's, mostly in its leaf
-buffers and the BUFx24 nodes, and the hold buffers 0.43 and 0.45 mW less.
+buffers and the BUFx24 nodes, and the hold buffers 0.34 mW less in both, so
+the base top's own power falls by only 0.02 mW and the shrunk top's by
+0.68 mW.
 
 Not done
 --------
 
-- No second structure was routed for comparison beyond A to E; the H-tree
-  was judged at the tree stage only.
+- No structure other than the chain was routed; the H-tree was judged at
+  the tree stage only.
 - The estimate's calibration (half resistance on M6 and M7) also prices the
   strips' single-width M6 wires low during the alignment. The register taps
   came out about 10 ps earlier routed than estimated, within the skew budget.
