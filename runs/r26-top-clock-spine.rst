@@ -195,6 +195,22 @@ buffers and the BUFx24 nodes, and the hold buffers 0.34 mW less in both, so
 the base top's own power falls by only 0.02 mW and the shrunk top's by
 0.68 mW.
 
+Own checks on G
+---------------
+
+``make clock_slew``, ``make clock_report`` (every target met), ``make
+model_correlation`` (1,208 groups and checks, none over 5 ps), ``make
+handoff`` with ``make handoff_correlation`` (616, none over 5 ps), ``make
+exit_checks`` and ``make top-pins`` pass on G. On E the model correlation had
+found 23 port groups of the base top at SS up to 19.6 ps apart. The budgets'
+reference register is the top register nearest the mean arrival, and the
+model and flat views had picked different ones, whose clock paths shared
+different lengths of the spine with the partitions' (the common-path credit
+differed by that much). Those groups were listed with that cause, and on G,
+whose hold buffers moved the mean a little, both views pick the same
+register again and the list entries matched nothing, so they were taken out.
+The check stays sensitive to that choice.
+
 Not done
 --------
 
