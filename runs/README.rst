@@ -279,6 +279,24 @@ standard-cell area of the placed level without fill, or the die where noted.
      - 0
      -
      - G: skew 47.8 / 55.3 ps, top's registers 435 to 484 ps, hold buffers 3,776 / 4,028
+   * - R27 (``r27-clean-signoff.rst``)
+     - every level of both revisions, commit 49de71f, clean checkout, release 1.2
+     - whole sign-off and the project's own checks
+     - top +37.4, shrunk +40.0; group +56.0, compare +100.0, shrunk compare +57.5 (sign-off)
+     - 0
+     - top +7.3, shrunk +12.0; group +4.4, compare +2.0, shrunk compare +9.2 (FF)
+     - none
+     - 0
+     - every level PASS, every own check PASS; skew 47.8 / 55.3 ps; partitions' databases equal to R21's
+   * - R28 (``r28-release.rst``)
+     - every level, ``signoff run --release``, release 1.2
+     - release bars
+     -
+     -
+     -
+     -
+     -
+     - every level PASS
 
 Bench and mutant runs are in ``r02-bench-first-run.rst``,
 ``r03-sustained-rate.rst`` and ``r04-mutants.rst``.

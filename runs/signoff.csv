@@ -43,31 +43,31 @@ ede_group,timed_endpoints,32240
 ede_group,wire_length_um,214325
 ede_top,bench_cycles,13731
 ede_top,bench_words_per_kcycle,1000
-ede_top,cell_area_um2,4073.07
+ede_top,cell_area_um2,4018.19
 ede_top,core_area_um2,154004
 ede_top,die_area_um2,157898
 ede_top,excepted_endpoints,2916
 ede_top,exceptions,13
-ede_top,hold_slack_ns,0.005883
+ede_top,hold_slack_ns,0.007283
 ede_top,max_delays_ns,12.823
 ede_top,period_ns,0.941
-ede_top,power_mw,264.715
-ede_top,setup_slack_ns,0.025959
+ede_top,power_mw,264.697
+ede_top,setup_slack_ns,0.037354
 ede_top,synth_cells,12921
 ede_top,timed_endpoints,25232
-ede_top,wire_length_um,676291
+ede_top,wire_length_um,672575
 ede_top_shrunk,bench_cycles,13731
 ede_top_shrunk,bench_words_per_kcycle,1000
-ede_top_shrunk,cell_area_um2,4637.62
+ede_top_shrunk,cell_area_um2,4157.97
 ede_top_shrunk,core_area_um2,150277
 ede_top_shrunk,die_area_um2,154087
 ede_top_shrunk,excepted_endpoints,2916
 ede_top_shrunk,exceptions,13
-ede_top_shrunk,hold_slack_ns,0.009922
+ede_top_shrunk,hold_slack_ns,0.012049
 ede_top_shrunk,max_delays_ns,12.823
 ede_top_shrunk,period_ns,0.941
-ede_top_shrunk,power_mw,268.131
-ede_top_shrunk,setup_slack_ns,0.018721
+ede_top_shrunk,power_mw,267.449
+ede_top_shrunk,setup_slack_ns,0.039984
 ede_top_shrunk,synth_cells,12921
 ede_top_shrunk,timed_endpoints,25232
-ede_top_shrunk,wire_length_um,770503
+ede_top_shrunk,wire_length_um,763557

@@ -11,29 +11,119 @@ comparing one 128-bit word per 941 ps core cycle.
 
 ![The routed top](doc/images/ede_top_routed.png)
 
-*The routed base top (run R21, commit fee24ee): the west column and north
-strip carry the replay buses, the south strip the capture FIFO pairs and the
-mismatch buses; G0 to G3 and the compare partition form the partition row,
-drawn with their own cells and macros. The shrunk revision, a full-resolution
+*The routed base top (run R27, commit 49de71f): the west column and north
+strip carry the replay buses and the clock spine, whose drops cross the
+partition row on M7 to the south strip, which carries the capture FIFO pairs
+and the mismatch buses; G0 to G3 and the compare partition form the partition
+row, drawn with their own cells and macros. The shrunk revision, a full-resolution
 copy and the routed partitions are in `doc/images/`, written by `make
 images`.*
 
-**Status: signed off (release 1.1).** Every level of both revisions is
+**Status: signed off (release 1.2).** Every level of both revisions is
 routed to a merged GDS and passes its whole sign-off run (SIGNOFF PASS) from a
-clean checkout of commit `6ceea51` (run R23), and `signoff run --release`
-passes on every level on the layouts of release 1.0 (run R24). The channel
-group is verified at its own ports by a bench of its own, which meets the
-mutant bar that the group missed in release 1.0. The project's own checks
-pass on both revisions (R23). One fault of the sign-off command stands in the
-pending list with flat timing in its place (section Known faults of the
-sign-off command), and the weaknesses below are not mended.
+clean checkout (run R27), and `signoff run --release` passes on every level
+(run R28). The tops' clock trees now meet the specification's clock plan,
+and their hold repair is done on the routed database. The project's own
+checks pass on both revisions (R27). One fault of the sign-off command stands
+in the pending list with flat timing in its place (section Known faults of
+the sign-off command), and the weaknesses below are not mended.
 
 The RTL is frozen at commit `558234f`; see the specification, section RTL
 freeze. The open items stand in `signoff/pending`.
 
+## Release 1.2
+
+Release 1.2 gives both tops a clock tree designed from the floorplan and
+moves their hold repair after routing. The RTL, constraints, partitions and
+testbenches are those of release 1.1: the channel group's and both compare
+partitions' databases are equal to release 1.1's, byte for byte (run R27).
+
+- The top's `clk_core` tree is a spine in the north strip, a chain of node
+  buffers from the port above each partition's clock pin, with register taps
+  in both strips and a tree under each tap (specification, section Clock
+  plan). At the tree stage every partition pin and every tap is delayed to
+  the latest of them, each partition counted with its timing model's
+  insertion, so the compare partition's alignment is part of the tree. The
+  plan had a design review of its own (`doc/design_review.rst`, CR-1 to CR-12).
+- Hold is repaired on the routed database only, apart from the partitions'
+  inputs; the ECO aims at 12 ps of hold at FF and 5 ps at SS, and at 40 ps of
+  setup.
+- `make clock_report` fails where a target of the clock plan is missed, and
+  `make hold_buffers` where over a tenth of a top's hold buffers keep more
+  than 50 ps of hold without a listed cause. `make clock_diagnosis` reads the
+  trees sink by sink (runs R25, R26).
+
+Before and after, release 1.1 from runs R21 and R23 (commit `6ceea51`),
+release 1.2 from run R27 (commit 49de71f), base / shrunk:
+
+| Figure | Release 1.1 | Release 1.2 | Target |
+|---|---|---|---|
+| skew of all `clk_core` registers, SS | 89.0 / 133.1 ps | 47.8 / 55.3 ps | at most 60 ps |
+| insertion of the top's registers, SS | 575 to 664 / 588 to 720 ps | 435 to 475 / 446 to 484 ps | 400 to 500 ps |
+| registers on data-port paths, worst from the mean | 29.5 / 25.6 ps | 11.8 / 15.0 ps | at most 30 ps |
+| clock-tree slew, worst at SS | 77.5 / 74.4 ps | 66.9 / 72.2 ps | at most 80 ps |
+| hold buffers | 4,757 / 7,223 | 3,776 / 4,028 | shrunk within 10% of base |
+| of which over 50 ps of hold left | 1,714 (36%) / 4,043 (56%) | 304 (8.1%) / 859 (21.3%, listed) | under 10%, or listed with the cause |
+| sign-off setup at SS | +26.0 / +18.7 ps | +37.4 / +40.0 ps | no lower |
+| sign-off hold at FF | +5.9 / +9.9 ps | +7.3 / +12.0 ps | no lower |
+| flat timing, setup SS / hold FF | +34.9, +5.1 / +26.8, +6.3 ps | +40.8, +6.3 / +43.5, +6.3 ps | no lower |
+| power at TT (sign-off) | 264.7 / 268.1 mW | 264.7 / 267.4 mW (264.697 against 264.715, 267.449 against 268.131) | lower |
+| IR drop of the top, worst rail | 1.11% / 1.18% | 1.00% / 0.86% | at most 1.5% |
+| cells of the top | 32,482 / 38,703 | 32,374 / 33,425 | shrunk within 10% of base |
+
+The base top's power falls by only 0.02 mW: the designed tree draws 0.25 mW
+more than the builder's (3.56 against 3.31 mW, mostly its leaf buffers and
+the BUFx24 nodes) and the hold buffers 0.34 mW less. The shrunk top's falls
+by 0.68 mW. Per level, from run R27 and run R28:
+
+| Level | R27 verdict | Release (R28) |
+|---|---|---|
+| `ede_group` | PASS (28 passed) | PASS |
+| `ede_compare` | PASS (28 passed) | PASS |
+| `ede_top` | PASS (29 passed) | PASS |
+| `ede_compare_shrunk` | PASS (29 passed) | PASS |
+| `ede_top_shrunk` | PASS (30 passed) | PASS |
+
+Every own check of `make signoff` passes in R27, among them `make
+clock_report` with every target of the clock plan, `make clock_slew`, `make
+hold_buffers`, the model and hand-off correlation and the exit checks. The
+databases of the channel group and both compare partitions equal release
+1.1's, and the pins and the group's GDS still match between revisions.
+
+Open items, each in `signoff/pending`:
+
+| Row | Figure | Cause |
+|---|---|---|
+| `output_budgets` | at `res_data[10]` sign-off reads 60.8 ps of setup and 50.7 ps of hold more optimistically than flat timing (R27) | `tool:` the sign-off command's reading of output budgets; flat timing stands in |
+
+Weaknesses found and not mended, with their runs:
+
+- At FF the top's registers spread over about 60 ps (skew 61.0 and 64.0 ps),
+  because the tree is aligned at SS and the spine's wire delay scales less
+  than its cells'. The budgets' reference register, the one nearest the mean,
+  is then a choice that moves input hold by tens of picoseconds between
+  timers: the ECO aims at 12 ps of hold at FF so that sign-off keeps +7.3 ps,
+  and 859 of the shrunk top's 4,028 hold buffers keep over 50 ps on the
+  replay inputs for the same reason (listed in
+  `scripts/hold_buffers_known.csv`) (R26, R27).
+- The base top's power is lower than release 1.1's by 0.02 mW only; the
+  designed tree costs 0.25 mW more than the builder's (R26, R27).
+- The model correlation depends on which register each view takes as the
+  budgets' reference; one trial layout put 23 port groups up to 19.6 ps
+  apart for that reason alone (R26).
+- The output buffers of `res_data` and of the scan outputs all keep over
+  50 ps of hold, and why the ECO adds them was not traced (R25, R26).
+- The alignment's estimate is calibrated by halving M6 and M7 resistance for
+  every wire, not only the spine's (R26).
+- Input hold is padded to an aim, not more: +7.3 ps in the base top (R27).
+- The timing models lump pin wire (up to 8.9 ps), and the group bench's gaps,
+  its sustained figure of 997 and its five surviving mutants stand as release
+  1.1 lists them.
+
 ## Release 1.1
 
-Release 1.1 is release 1.0's design and layouts, verified again. The RTL,
+Release 1.1 is release 1.0's design and layouts, verified again; commit
+`6ceea51` rebuilds it. The RTL,
 constraints, flow and layouts are unchanged: the clean build of run R23 gave
 databases equal to those of release 1.0 (run R21) at every level, byte for
 byte (the GDS files by geometry, as only their time stamps differ), so the
@@ -85,7 +175,9 @@ Open items, each in `signoff/pending`:
 |---|---|---|
 | `output_budgets` | about 80 ps (R15); 55 to 66 ps at `res_data[10]` when tried again with the command at 1.6d (R20, R23) | `tool:` the sign-off command's reading of output budgets; flat timing stands in |
 
-Weaknesses found and not mended, with their runs:
+Weaknesses found and not mended in release 1.1, with their runs (release
+1.2 mends the clock-tree skew and insertion and the hold buffers kept from
+padding before routing):
 
 - Hold at the data inputs is thin by design: the ECO pads the ports on the
   routed database to 5 ps, and sign-off reads +5.9 ps at the base top's
@@ -162,24 +254,25 @@ Open items at release 1.0, in `signoff/pending` then:
 ## Targets and results
 
 Figures are from `make signoff` run from a clean checkout of commit
-`fee24ee` (run R21) unless the run column names another run. The clean
-build of commit `6ceea51` (run R23) gave the same databases and the same
-figures, apart from the channel group's bench figures, power and coverage,
-which come from its own bench since release 1.1. Sign-off
+`49de71f` (run R27, release 1.2) where the run column says R27, and from
+earlier runs where it names one: the partitions' databases are those of
+release 1.0 (run R21) and 1.1 (run R23), byte for byte, and the channel
+group's bench figures, power and coverage come from its own bench since
+release 1.1. Sign-off
 figures come from the sign-off command; the others from the make target
 named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 941 ps (1.0625 GHz) at SS, 28 ps setup uncertainty, 5% OCV | sign-off setup slack: group +56.0 ps, compare +100.0 ps, top +26.0 ps; shrunk compare +57.5 ps, shrunk top +18.7 ps | R21 |
-| Capture clock | 1111 ps (900 MHz), asynchronous | setup slack at SS in flat timing: base +183.8 ps, shrunk +254.5 ps (`make flat_timing`) | R21 |
-| Hold at FF | met, 8 ps uncertainty | group +4.4 ps, compare +2.0 ps, top +5.9 ps; shrunk compare +9.2 ps, shrunk top +9.9 ps | R21 |
-| Flat timing of the top | met in both modes at SS and FF | base: setup +34.9 ps (SS), hold +5.1 ps (FF), no negative slack; shrunk: +26.8 and +6.3 ps (`make flat_timing`) | R21 |
-| Results stream | 470 ps outside the east pins | the compare partition's pins take 570 ps (the top keeps 100 ps); `res_ready` at sign-off gives setup +67.5 ps in the base and +18.7 ps in the shrunk revision at SS, and hold +16.1 and +13.7 ps at FF; flat timing holds the outputs (sign-off reads them optimistically, see below) | R21 |
+| Core clock | 941 ps (1.0625 GHz) at SS, 28 ps setup uncertainty, 5% OCV | sign-off setup slack: group +56.0 ps, compare +100.0 ps, top +37.4 ps; shrunk compare +57.5 ps, shrunk top +40.0 ps | R27 |
+| Capture clock | 1111 ps (900 MHz), asynchronous | setup slack at SS in flat timing: base +191.2 ps, shrunk +236.1 ps (`make flat_timing`) | R27 |
+| Hold at FF | met, 8 ps uncertainty | group +4.4 ps, compare +2.0 ps, top +7.3 ps; shrunk compare +9.2 ps, shrunk top +12.0 ps | R27 |
+| Flat timing of the top | met in both modes at SS and FF | base: setup +40.8 ps (SS), hold +6.3 ps (FF), no negative slack; shrunk: +43.5 and +6.3 ps (`make flat_timing`) | R27 |
+| Results stream | 470 ps outside the east pins | the compare partition's pins take 570 ps (the top keeps 100 ps); `res_ready` at sign-off gives setup +37.4 ps in the base revision at SS and hold +34.6 ps at FF; flat timing holds the outputs (sign-off reads them optimistically, see below) | R27 |
 | Word rate | one word per cycle per group (`bench_words_per_kcycle` at least 1000) | 1000 in the top's sustained run at the real capture rate; the group's own bench compares 997 a 1000 cycles with a capture word in every cycle, the rest being status-record slots (see the weaknesses) | R21, R23 |
 | Parity bound | 160 core cycles from a codeword's first user word | asserted in every bench run, no failure; 153 cycles worst by budget at R = 12 | R03, R21 |
 | FIFO overflow in the sustained run | none | none | R21 |
-| Cells | about 119,000 placed: 22,000 per group, 19,000 compare, 12,000 top | synthesis: group 26,388, compare 22,455, top 12,921; final: group 31,519, compare 26,653, top 32,482 (shrunk 38,703), 185,211 in the base block (specification, section Sizing) | R21 |
+| Cells | about 119,000 placed: 22,000 per group, 19,000 compare, 12,000 top | synthesis: group 26,388, compare 22,455, top 12,921; final: group 31,519, compare 26,653, top 32,374 (shrunk 33,425), 185,103 in the base block (specification, section Sizing) | R27 |
 | SRAM macros | 30 | 30 | R21 (`make check_targets`) |
 | Utilization | 48% groups, 47% compare (56% in the shrunk revision) | final, with trees and repair buffers: group 49.9%, compare 49.0%, shrunk compare 58.5% | R21 |
 | Partition outlines | from the utilization, fixed at RTL freeze as a goal | group 157.2 x 129.6 um, compare 118.4 x 129.6 um, shrunk compare 98.9 x 129.6 um; die-area goals met | R21 |
@@ -188,11 +281,11 @@ named.
 | Scan chains | at most 400 flops, one clock domain each | 132 chains: group 24 (longest 320), compare 20 (332), top 16 (318); all shift in simulation (`make scan_sim`) | R21 |
 | SLVT share | at most 32% | 0% at every level | R21 |
 | Routing layers | M6 in partitions, M7 at the top | as set; sign-off routing checks pass at every level | R21 |
-| Static IR drop | 3% per rail, 1.5% per level | group 0.47% VDD / 0.51% VSS, compare 0.60 / 0.68%, top 1.11% / 0.83%; shrunk compare 0.60 / 0.64%, shrunk top 1.18% / 0.84% | R21 |
-| Clock-tree slew | at most 80 ps at every tree pin (the constraints) | worst at SS: group 64.5 ps, compare 66.9 ps, shrunk compare 68.8 ps, top 77.5 ps, shrunk top 74.4 ps (`make clock_slew`) | R21 |
-| Clock trees | skew between a partition's registers and the top's at most 60 ps; insertion of the top's registers about 500 to 600 ps at SS; registers on port paths within 30 ps of the mean (specification, section Clock plan) | clk_core at SS: group 21.4 ps skew, 237 to 258 ps; compare 11.1 ps, 210 to 221 ps; top with partitions **89.0 ps skew, 575 to 664 ps (both missed)**; shrunk top **133.1 ps, 588 to 720 ps (both missed)**; port registers within 29.5 ps (base) and 25.6 ps (shrunk) of the mean (met) (`make clock_report`) | R21 |
-| Timing models | within 5 ps of flat timing per port group, or the cause listed | partitions: worst unlisted 4.9 ps, two groups listed (up to 8.4 ps); hand-off models of both tops: 4.8 ps, resets and the scan inputs' setup in shift mode listed (up to 7.1 ps) (`make model_correlation`, `make handoff_correlation`) | R21 |
-| Equivalence | final netlists equal to the RTL | every level of both revisions (`make equiv_final`) | R21 |
+| Static IR drop | 3% per rail, 1.5% per level | group 0.47% VDD / 0.51% VSS, compare 0.60 / 0.68%, top 1.00% / 0.84%; shrunk compare 0.60 / 0.64%, shrunk top 0.86% / 0.84% | R27 |
+| Clock-tree slew | at most 80 ps at every tree pin (the constraints) | worst at SS: group 64.5 ps, compare 66.9 ps, shrunk compare 68.8 ps, top 66.9 ps (inside the compare partition), shrunk top 72.2 ps (`make clock_slew`) | R27 |
+| Clock trees | skew between a partition's registers and the top's at most 60 ps at SS; insertion of the top's registers 400 to 500 ps at SS; registers on data-port paths within 30 ps of the mean at every corner (specification, section Clock plan) | clk_core at SS: group 21.4 ps skew, 237 to 258 ps; compare 11.1 ps, 210 to 221 ps; top with partitions 47.8 ps skew, top's registers 435 to 475 ps; shrunk top 55.3 ps, 446 to 484 ps; port registers within 11.8 ps (base) and 15.0 ps (shrunk) of the mean (`make clock_report`, which fails on a miss) | R27 |
+| Timing models | within 5 ps of flat timing per port group, or the cause listed | partitions: worst unlisted 5.0 ps, two groups listed (up to 5.8 ps); hand-off models of both tops: 4.7 ps, resets listed (`make model_correlation`, `make handoff_correlation`) | R27 |
+| Equivalence | final netlists equal to the RTL | every level of both revisions (`make equiv_final`) | R27 |
 | Mutants | 85% of all, 70% of control logic | top 26 of 30 and 20 of 20; compare 28 of 30 and 19 of 20; group 26 of 30 and 19 of 20 by its own bench (24 of 30 by the top's bench in R21) | R23 |
 | Coverage | 90% of lines and branches | top 97.7% lines, 96.4% branches; group 98.5%, 97.9% by its own bench (98.7%, 98.7% with the top's bench); compare 100%, 97.5% | R23 |
 
@@ -212,7 +305,9 @@ flat_timing`), which takes the capturing side, stands in for the outputs; it
 is part of `make signoff`. It was tried again with the command at 1.6d on the
 build of run R17 B and gave the same figures: at `res_data[10]` sign-off
 reads 237.5 ps of setup and 164.9 ps of hold at SS where flat timing reads
-171.8 and 110.2 ps (`runs/r20-port-padding.rst`).
+171.8 and 110.2 ps (`runs/r20-port-padding.rst`). On the layouts of release
+1.2 (run R27) it reads 239.9 and 155.7 ps there, where flat timing reads
+179.1 and 105.0 ps, 60.8 and 50.7 ps less.
 
 ## Using it
 
@@ -252,6 +347,7 @@ steps:
     make top-finish                   # the base top; TOP_REVISION=shrunk for the other
     make flat_timing clock_report     # own timing checks of the routed levels
     make clock_slew hold_buffers      # clock-tree slew; the top's hold buffers by class
+    make clock_diagnosis              # the tops' clock trees sink by sink
     make model_correlation            # partition models against the flat netlists
     make handoff_correlation exit_checks
     make equiv_final                  # final netlists against the RTL
