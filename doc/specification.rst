@@ -222,7 +222,8 @@ fetch (about 2,900 cells).
 
 Measured at R = 12, the block has these standard-cell counts (taps, fill and
 macros not counted), from the synthesis report, the placed database and the
-final database of run R21:
+final database of run R21, and for the top's final count run R27 (release
+1.2; 32,482 in release 1.1):
 
 .. list-table::
    :header-rows: 1
@@ -246,12 +247,12 @@ final database of run R21:
      - 12,000
      - 12,921
      - 19,321
-     - 32,482
+     - 32,374
    * - block
      - 119,000
      - 140,928
      - 155,861
-     - 185,211
+     - 185,103
 
 We plan with these counts and pad or cut nothing to meet the estimates. The
 group is over for the capture skid and the expected-word fetch named above.
@@ -260,7 +261,7 @@ fail-count adders are larger than the estimate allowed for. The top's own
 logic is close to its estimate after synthesis. Placement adds the buffers
 of its long buses (the replay and mismatch buses run up to 700 um along the
 strips), and the clock tree and hold repair add the rest: the final top holds
-4,757 hold buffers (``make hold_buffers``). Scan flops replace plain flops one
+3,776 hold buffers (``make hold_buffers``, run R27; 4,757 in release 1.1). Scan flops replace plain flops one
 for one, so scan adds no cells.
 
 The compare partition
