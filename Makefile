@@ -55,6 +55,18 @@ MACROS := $(MACROS_$(LEVEL))
 MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
+# Finished layouts that the own checks and the hand-off read: the release
+# (the spare-cell base with the compare partitions' ECO, the default) or the
+# base (LAYOUT_SET=base). Each folder holds results/, views/ and final/.
+LAYOUT_SET ?= release
+FINAL_STAGE = $(if $(filter base,$(LAYOUT_SET)),spares,eco)
+FINAL_BUILD = $(abspath $(BUILD_DIR))
+FINAL_GROUP = $(FINAL_BUILD)/ede_group/spares
+FINAL_COMPARE_base = $(FINAL_BUILD)/ede_compare/$(FINAL_STAGE)
+FINAL_COMPARE_shrunk = $(FINAL_BUILD)/ede_compare_shrunk/$(FINAL_STAGE)
+FINAL_TOP_base = $(FINAL_BUILD)/ede_top/base/$(FINAL_STAGE)
+FINAL_TOP_shrunk = $(FINAL_BUILD)/ede_top/shrunk/$(FINAL_STAGE)
+
 include $(TOOLS_DIR)/tools.mk
 include flow/ede_top/top.mk
 include flow/ci.mk
@@ -68,11 +80,13 @@ include flow/handoff.mk
 include flow/equiv.mk
 include flow/signoff.mk
 include flow/faults.mk
+include flow/spares.mk
+include flow/eco.mk
 
 RTL := $(RTL_DIR)/ede_pkg.sv $(filter-out %/ede_pkg.sv,$(wildcard $(RTL_DIR)/*.sv))
 CONSTRAINTS := constraints/$(LEVEL)
 
-.PHONY: all synth plan floorplan place cts global_route route check_floorplan image final_image views finish partitions partitions_shrunk clean
+.PHONY: all synth plan floorplan place cts global_route route check_floorplan image final_image views finish spares partitions partitions_shrunk clean
 all: place
 
 # Constraints of a mode, read where they stand: the flow keeps a copy of the
@@ -160,6 +174,13 @@ finish: route
 	$(LAYOUT) $(KEEP_NETLIST) finish
 	mkdir -p $(LEVEL_DIR)/final
 	ln -sf ../results/6_final.gds $(LEVEL_DIR)/final/$(LEVEL).gds
+
+# Spare cells in the finished layout, and their views
+spares: finish
+	$(call spare_stage,$(LEVEL_DIR),$(LEVEL),$(SLOW_LIBS) $(MACRO_LIBS),M2-M6,$(LAYOUT) $(KEEP_NETLIST))
+	ln -sf ../results/6_final.gds $(LEVEL_DIR)/spares/final/$(LEVEL).gds
+	$(MAKE) --no-print-directory views LEVEL=$(LEVEL) REVISION=$(REVISION) \
+		VIEWS_DIR=$(LEVEL_DIR)/spares/views VIEW_ODB=$(LEVEL_DIR)/spares/results/6_final.odb
 
 # Checks and pictures of the placed design
 PLACED_DEF := $(RESULTS)/3_place.def

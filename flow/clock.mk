@@ -15,11 +15,11 @@ CLOCK_LEVEL_compare_shrunk := ede_compare
 CLOCK_LEVEL_top := ede_top
 CLOCK_LEVEL_top_shrunk := ede_top
 
-CLOCK_RESULTS_group = $(CLOCK_BUILD)/ede_group/results
-CLOCK_RESULTS_compare = $(CLOCK_BUILD)/ede_compare/results
-CLOCK_RESULTS_compare_shrunk = $(CLOCK_BUILD)/ede_compare_shrunk/results
-CLOCK_RESULTS_top = $(CLOCK_BUILD)/ede_top/base/results
-CLOCK_RESULTS_top_shrunk = $(CLOCK_BUILD)/ede_top/shrunk/results
+CLOCK_RESULTS_group = $(FINAL_GROUP)/results
+CLOCK_RESULTS_compare = $(FINAL_COMPARE_base)/results
+CLOCK_RESULTS_compare_shrunk = $(FINAL_COMPARE_shrunk)/results
+CLOCK_RESULTS_top = $(FINAL_TOP_base)/results
+CLOCK_RESULTS_top_shrunk = $(FINAL_TOP_shrunk)/results
 
 CLOCK_COMPARE_top := compare
 CLOCK_COMPARE_top_shrunk := compare_shrunk
@@ -105,24 +105,28 @@ HOLD_DIR ?= $(CLOCK_BUILD)/hold_buffers
 HOLD_REVISIONS ?= base shrunk
 HOLD_STAGES ?= 3_place 4_cts 5_1_grt 5_2_route_pre_eco 5_2_eco_1 5_2_eco_2 5_2_eco_3 6_final
 HOLD_CORNERS ?= SS FF
-HOLD_COMPARE_base := ede_compare
-HOLD_COMPARE_shrunk := ede_compare_shrunk
+HOLD_COMPARE_base = $(FINAL_COMPARE_base)
+HOLD_COMPARE_shrunk = $(FINAL_COMPARE_shrunk)
 
 HOLD_SESSIONS = $(foreach revision,$(HOLD_REVISIONS),$(foreach stage,$(HOLD_STAGES),$(HOLD_DIR)/$(revision).$(stage).txt) \
 	$(foreach corner,$(HOLD_CORNERS),$(HOLD_DIR)/$(revision).$(lastword $(HOLD_STAGES)).$(corner).txt))
 
 hold_session = $(word $(1),$(subst ., ,$*))
+
+# The stages of the layout come from the top's own results, the last from the
+# finished layout that the checks read
+hold_stage_results = $(if $(filter 6_final,$(2)),$(FINAL_TOP_$(1))/results,$(CLOCK_BUILD)/ede_top/$(1)/results)
 hold_libs = $(call corner_libs,$(1)) $(LIB_DIR)/fakeregfile_64x64.lib \
-	$(CLOCK_BUILD)/ede_group/views/ede_group_$(1).lib $(CLOCK_BUILD)/$(HOLD_COMPARE_$(2))/views/ede_compare_$(1).lib
+	$(FINAL_GROUP)/views/ede_group_$(1).lib $(HOLD_COMPARE_$(2))/views/ede_compare_$(1).lib
 
 hold_buffer_sessions: $(HOLD_SESSIONS)
 
 $(HOLD_DIR)/%.txt:
-	@HOLD_ODB=$(CLOCK_BUILD)/ede_top/$(call hold_session,1)/results/$(call hold_session,2).odb HOLD_OUT=$@.part \
+	@HOLD_ODB=$(call hold_stage_results,$(call hold_session,1),$(call hold_session,2))/$(call hold_session,2).odb HOLD_OUT=$@.part \
 		$(if $(call hold_session,3),HOLD_LIBS="$(strip $(call hold_libs,$(call hold_session,3),$(call hold_session,1)))" \
 		HOLD_SDC="constraints/ede_top/common.sdc constraints/ede_top/func.sdc" FLOW_FREE_TEST_PINS=1 \
 		PLATFORM_DIR=$(PLATFORM_DIR) $(if $(filter 6_final,$(call hold_session,2)), \
-		HOLD_SPEF=$(CLOCK_BUILD)/ede_top/$(call hold_session,1)/results/6_final.spef)) \
+		HOLD_SPEF=$(FINAL_TOP_$(call hold_session,1))/results/6_final.spef)) \
 		$(OPENROAD_EXE) -threads 1 -exit scripts/hold_buffers.tcl > $(HOLD_DIR)/$*.log 2>&1 \
 		&& mv $@.part $@ || echo "no result for $*, see $(HOLD_DIR)/$*.log"
 
@@ -171,7 +175,7 @@ $(DIAG_DIR)/%.status:
 		CLOCK_DUMP_PLACES=$(DIAG_DIR)/$*.csv CLOCK_DUMP_WIRES=$(DIAG_DIR)/$(call diag_word,1).wires.csv \
 		$(OPENROAD_EXE) -threads 1 -exit scripts/clock_tree_odb.tcl > $(DIAG_DIR)/$*.log 2>&1; echo $$? > $@ ;; \
 	pins) \
-		CLOCK_ODB=$(CLOCK_RESULTS_$(DIAG_TOP_$(call diag_word,1)))/$(call diag_word,3).odb \
+		CLOCK_ODB=$(call hold_stage_results,$(call diag_word,1),$(call diag_word,3))/$(call diag_word,3).odb \
 		CLOCK_SPEF=$(if $(filter 6_final,$(call diag_word,3)),$(CLOCK_RESULTS_$(DIAG_TOP_$(call diag_word,1)))/6_final.spef) \
 		CLOCK_LIBS="$(strip $(call hold_libs,SS,$(call diag_word,1)))" PLATFORM_DIR=$(PLATFORM_DIR) \
 		CLOCK_SDC="constraints/ede_top/common.sdc constraints/ede_top/func.sdc" CLOCK_ROWS=$(DIAG_DIR)/$*.csv \
@@ -186,7 +190,7 @@ clock_diagnosis:
 		if [ "$$(cat $$status)" != 0 ]; then echo "FAIL  $$(basename $$status .status), see $${status%.status}.log"; failed=1; fi; \
 	done; [ $$failed = 0 ]
 	$(PYTHON) scripts/clock_diagnosis.py --dir $(DIAG_DIR) --revisions $(DIAG_REVISIONS) --corners $(DIAG_CORNERS) \
-		--stages $(DIAG_STAGES) --group-lib $(CLOCK_BUILD)/ede_group/views/ede_group_SS.lib \
-		--compare-lib-base $(CLOCK_BUILD)/ede_compare/views/ede_compare_SS.lib \
-		--compare-lib-shrunk $(CLOCK_BUILD)/ede_compare_shrunk/views/ede_compare_SS.lib \
+		--stages $(DIAG_STAGES) --group-lib $(FINAL_GROUP)/views/ede_group_SS.lib \
+		--compare-lib-base $(FINAL_COMPARE_base)/views/ede_compare_SS.lib \
+		--compare-lib-shrunk $(FINAL_COMPARE_shrunk)/views/ede_compare_SS.lib \
 		> $(DIAG_DIR)/clock_diagnosis.txt; status=$$?; cat $(DIAG_DIR)/clock_diagnosis.txt; exit $$status

@@ -11,11 +11,11 @@ CORRELATION_TRACE ?=
 # Routed levels of each revision. The shrunk revision has its own compare
 # partition and top, and the base channel group.
 CORRELATION_BUILD = $(abspath $(BUILD_DIR))
-CORRELATION_GROUP = $(CORRELATION_BUILD)/ede_group
-CORRELATION_COMPARE_base = $(CORRELATION_BUILD)/ede_compare
-CORRELATION_COMPARE_shrunk = $(CORRELATION_BUILD)/ede_compare_shrunk
-CORRELATION_TOP_base = $(CORRELATION_BUILD)/ede_top/base/results
-CORRELATION_TOP_shrunk = $(CORRELATION_BUILD)/ede_top/shrunk/results
+CORRELATION_GROUP = $(FINAL_GROUP)
+CORRELATION_COMPARE_base = $(FINAL_COMPARE_base)
+CORRELATION_COMPARE_shrunk = $(FINAL_COMPARE_shrunk)
+CORRELATION_TOP_base = $(FINAL_TOP_base)/results
+CORRELATION_TOP_shrunk = $(FINAL_TOP_shrunk)/results
 CORRELATION_TOP_SPEF_base ?= $(CORRELATION_TOP_base)/6_final.spef
 CORRELATION_TOP_SPEF_shrunk ?= $(CORRELATION_TOP_shrunk)/6_final.spef
 

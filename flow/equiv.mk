@@ -15,9 +15,15 @@ EQUIV_REMOVED := scan_out
 EQUIV_PHYSICAL_CELLS := TAPCELL* DECAP* FILLER*
 
 # Levels
-EQUIV_ODB_ede_group ?= $(abspath $(BUILD_DIR))/ede_group/results/6_final.odb
-EQUIV_ODB_ede_compare ?= $(abspath $(BUILD_DIR))/ede_compare/results/6_final.odb
-EQUIV_ODB_ede_top ?= $(TOP_RESULTS)/6_final.odb
+EQUIV_ODB_ede_group ?= $(FINAL_GROUP)/results/6_final.odb
+EQUIV_ODB_ede_compare ?= $(FINAL_COMPARE_base)/results/6_final.odb
+EQUIV_ODB_ede_top ?= $(FINAL_TOP_base)/results/6_final.odb
+
+# The release's compare partition carries the change, whose RTL is the
+# patched copy
+EQUIV_RTL_ede_group = $(RTL)
+EQUIV_RTL_ede_compare = $(if $(filter base,$(LAYOUT_SET)),$(RTL),$(ECO_RTL))
+EQUIV_RTL_ede_top = $(RTL)
 
 EQUIV_CLOCKS_ede_group := clk_core
 EQUIV_CLOCKS_ede_compare := clk_core
@@ -55,7 +61,7 @@ $(addprefix equiv_run_,$(EQUIV_LEVELS)): equiv_run_%:
 		ODB_IN=$(EQUIV_ODB_$*) NETLIST_OUT=$(EQUIV_FINAL_DIR)/$*/in/netlist.v \
 			NETLIST_REMOVE_PORTS="$(addsuffix *,$(EQUIV_REMOVED))" NETLIST_REMOVE_CELLS="$(EQUIV_PHYSICAL_CELLS)" \
 			$(OPENROAD_EXE) -exit flow/common/write_netlist.tcl; \
-		$(call equiv_reference,$*,$(EQUIV_FINAL_DIR)/$*/in/reference.v,$(RTL),$(EQUIV_LIBS_$*),$(EQUIV_REMOVED),$(EQUIV_BOXES_$*)); \
+		$(call equiv_reference,$*,$(EQUIV_FINAL_DIR)/$*/in/reference.v,$(EQUIV_RTL_$*),$(EQUIV_LIBS_$*),$(EQUIV_REMOVED),$(EQUIV_BOXES_$*)); \
 		$(call equiv_command,$(EQUIV_FINAL_DIR)/$*,$*,$(EQUIV_LIBS_$*),$(EQUIV_CLOCKS_$*),$(EQUIV_HELD)) \
 	) > $(EQUIV_FINAL_DIR)/$*/run.log 2>&1; \
 	status=$$?; \

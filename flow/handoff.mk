@@ -26,9 +26,9 @@ HANDOFF_TRACE ?=
 
 # Sources of a revision: its top, the channel group's one database and its
 # own compare partition
-handoff_top = $(abspath $(BUILD_DIR))/ede_top/$(1)/results
-handoff_group = $(abspath $(BUILD_DIR))/ede_group
-handoff_compare = $(abspath $(BUILD_DIR))/ede_compare$(if $(filter shrunk,$(1)),_shrunk)
+handoff_top = $(FINAL_TOP_$(1))/results
+handoff_group = $(FINAL_GROUP)
+handoff_compare = $(FINAL_COMPARE_$(1))
 handoff_level_results = $(if $(filter ede_top,$(2)),$(call handoff_top,$(1)),$(call handoff_$(subst ede_,,$(2)),$(1))/results)
 
 # Libraries of a session: the kit's cells, the FIFO macros and both

@@ -15,7 +15,7 @@ layout_image = $(PYTHON) scripts/layout_image.py --gds $(1)/6_final.gds --def $(
 # The top: its own cells dotted over its wires, since they are sparse there
 IMAGE_TOP_OPTIONS = --metals 2,3,4,5,6,7 --supply-metals 7 --cells-over-wires \
 	--label 'ede_group=G{index}' --label 'ede_compare=compare' --label 'fakeregfile_64x64=FIFO'
-image_top_abstracts = $(IMAGE_BUILD)/ede_group/views/ede_group.lef $(IMAGE_BUILD)/$(1)/views/ede_compare.lef
+image_top_abstracts = $(FINAL_GROUP)/views/ede_group.lef $(1)/views/ede_compare.lef
 
 # The partitions: thin wires over the cells, so that the logic shows through
 IMAGE_PARTITION_OPTIONS = --size 1000 --metals 3,4,5,6 --supply-metals 5,6 --wire-width 0.25 \
@@ -26,13 +26,13 @@ IMAGE_PARTITION_OPTIONS = --size 1000 --metals 3,4,5,6 --supply-metals 5,6 --wir
 .PHONY: images
 images:
 	mkdir -p $(IMAGES_DIR)
-	$(call layout_image,$(IMAGE_BUILD)/ede_top/base/results,$(IMAGES_DIR)/ede_top_routed.png, \
-		$(call image_top_abstracts,ede_compare),--size 1600 $(IMAGE_TOP_OPTIONS))
-	$(call layout_image,$(IMAGE_BUILD)/ede_top/base/results,$(IMAGES_DIR)/ede_top_routed_detail.png, \
-		$(call image_top_abstracts,ede_compare),--size 4000 --label-size 48 --legend-size 28 $(IMAGE_TOP_OPTIONS))
-	$(call layout_image,$(IMAGE_BUILD)/ede_top/shrunk/results,$(IMAGES_DIR)/ede_top_shrunk_routed.png, \
-		$(call image_top_abstracts,ede_compare_shrunk),--size 1600 $(IMAGE_TOP_OPTIONS))
-	$(call layout_image,$(IMAGE_BUILD)/ede_group/results,$(IMAGES_DIR)/ede_group_routed.png,,$(IMAGE_PARTITION_OPTIONS))
-	$(call layout_image,$(IMAGE_BUILD)/ede_compare/results,$(IMAGES_DIR)/ede_compare_routed.png,,$(IMAGE_PARTITION_OPTIONS))
-	$(call layout_image,$(IMAGE_BUILD)/ede_compare_shrunk/results,$(IMAGES_DIR)/ede_compare_shrunk_routed.png,, \
+	$(call layout_image,$(FINAL_TOP_base)/results,$(IMAGES_DIR)/ede_top_routed.png, \
+		$(call image_top_abstracts,$(FINAL_COMPARE_base)),--size 1600 $(IMAGE_TOP_OPTIONS))
+	$(call layout_image,$(FINAL_TOP_base)/results,$(IMAGES_DIR)/ede_top_routed_detail.png, \
+		$(call image_top_abstracts,$(FINAL_COMPARE_base)),--size 4000 --label-size 48 --legend-size 28 $(IMAGE_TOP_OPTIONS))
+	$(call layout_image,$(FINAL_TOP_shrunk)/results,$(IMAGES_DIR)/ede_top_shrunk_routed.png, \
+		$(call image_top_abstracts,$(FINAL_COMPARE_shrunk)),--size 1600 $(IMAGE_TOP_OPTIONS))
+	$(call layout_image,$(FINAL_GROUP)/results,$(IMAGES_DIR)/ede_group_routed.png,,$(IMAGE_PARTITION_OPTIONS))
+	$(call layout_image,$(FINAL_COMPARE_base)/results,$(IMAGES_DIR)/ede_compare_routed.png,,$(IMAGE_PARTITION_OPTIONS))
+	$(call layout_image,$(FINAL_COMPARE_shrunk)/results,$(IMAGES_DIR)/ede_compare_shrunk_routed.png,, \
 		$(IMAGE_PARTITION_OPTIONS))

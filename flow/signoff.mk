@@ -25,13 +25,13 @@ endef
 signoff_passed = tail -1 $(SIGNOFF_RUN_DIR)/$(1).log | grep -q "^SIGNOFF PASS"
 
 # The shrunk revision's own checks take its compare partition and top
-SHRUNK_STA = STA_DIR=$(SHRUNK_BUILD)/sta_shrunk STA_TOP_RESULTS=$(SHRUNK_BUILD)/ede_top/shrunk/results \
-	STA_COMPARE_RESULTS=$(SHRUNK_BUILD)/ede_compare_shrunk/results
+SHRUNK_STA = STA_DIR=$(SHRUNK_BUILD)/sta_shrunk STA_TOP_RESULTS=$(FINAL_TOP_shrunk)/results \
+	STA_COMPARE_RESULTS=$(FINAL_COMPARE_shrunk)/results
 SHRUNK_EQUIV = EQUIV_FINAL_DIR=$(SHRUNK_BUILD)/equiv_shrunk EQUIV_LEVELS="ede_compare ede_top" \
-	EQUIV_ODB_ede_compare=$(SHRUNK_BUILD)/ede_compare_shrunk/results/6_final.odb \
-	EQUIV_ODB_ede_top=$(SHRUNK_BUILD)/ede_top/shrunk/results/6_final.odb
-SHRUNK_TARGETS = TARGETS_TOP_DEF=$(SHRUNK_BUILD)/ede_top/shrunk/results/6_final.def \
-	TARGETS_COMPARE_DEF=$(SHRUNK_BUILD)/ede_compare_shrunk/results/6_final.def PARTITIONS=flow/partitions_shrunk.json
+	EQUIV_ODB_ede_compare=$(FINAL_COMPARE_shrunk)/results/6_final.odb \
+	EQUIV_ODB_ede_top=$(FINAL_TOP_shrunk)/results/6_final.odb
+SHRUNK_TARGETS = TARGETS_TOP_DEF=$(FINAL_TOP_shrunk)/results/6_final.def \
+	TARGETS_COMPARE_DEF=$(FINAL_COMPARE_shrunk)/results/6_final.def PARTITIONS=flow/partitions_shrunk.json
 
 .PHONY: signoff signoff_build signoff_checks
 

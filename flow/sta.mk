@@ -1,9 +1,9 @@
 # Flat timing of the top and clock-tree report of every routed level: make flat_timing, make clock_report
 
 STA_DIR ?= $(abspath $(BUILD_DIR))/sta
-STA_TOP_RESULTS ?= $(TOP_RESULTS)
-STA_GROUP_RESULTS ?= $(abspath $(BUILD_DIR))/ede_group/results
-STA_COMPARE_RESULTS ?= $(abspath $(BUILD_DIR))/ede_compare/results
+STA_TOP_RESULTS ?= $(FINAL_TOP_base)/results
+STA_GROUP_RESULTS ?= $(FINAL_GROUP)/results
+STA_COMPARE_RESULTS ?= $(FINAL_COMPARE_base)/results
 STA_MODES := func shift
 STA_CORNERS := SS FF
 STA_LEVELS := ede_group ede_compare ede_top

@@ -9,9 +9,9 @@ TARGETS_TOP_STAGES := 3_place 5_1_grt 5_route 6_final
 TARGETS_PARTITION_STAGES := 3_place 6_final
 targets_def = $(or $(lastword $(wildcard $(foreach stage,$(2),$(1)/$(stage).def))),$(1)/$(firstword $(2)).def)
 
-TARGETS_TOP_DEF ?= $(call targets_def,$(TOP_RESULTS),$(TARGETS_TOP_STAGES))
-TARGETS_GROUP_DEF ?= $(call targets_def,$(abspath $(BUILD_DIR))/ede_group/results,$(TARGETS_PARTITION_STAGES))
-TARGETS_COMPARE_DEF ?= $(call targets_def,$(abspath $(BUILD_DIR))/ede_compare/results,$(TARGETS_PARTITION_STAGES))
+TARGETS_TOP_DEF ?= $(call targets_def,$(FINAL_TOP_base)/results,$(TARGETS_TOP_STAGES))
+TARGETS_GROUP_DEF ?= $(call targets_def,$(FINAL_GROUP)/results,$(TARGETS_PARTITION_STAGES))
+TARGETS_COMPARE_DEF ?= $(call targets_def,$(FINAL_COMPARE_base)/results,$(TARGETS_PARTITION_STAGES))
 
 .PHONY: check_targets
 check_targets:

@@ -3,6 +3,12 @@ design = "designs/ede_compare.json"
 
 [files]
 synth = "build/ede_compare/synth/ede_compare.v"
-def = "build/ede_compare/results/6_final.def"
-gds = "build/ede_compare/results/6_final.gds"
+def = "build/ede_compare/spares/results/6_final.def"
+gds = "build/ede_compare/spares/results/6_final.gds"
 
+
+# Spare cells go into the finished layout without moving any of its cells
+[frozen]
+start = "build/ede_compare/results/6_final.def"
+keep = ["placement", "pins", "outline", "ports"]
+reason = "spare cells are added to the finished layout of release 1.2; no cell of it moves"

@@ -1,16 +1,15 @@
-# Shrunk revision of the late change: the same netlist in the narrower outline
+# Shrunk revision of the late change: the same netlist in the narrower
+# outline, with the spare cells of this release
 include = "signoff/ede_compare.common.toml"
 design = "designs/ede_compare.json"
 
 [files]
 synth = "build/ede_compare/synth/ede_compare.v"
-def = "build/ede_compare_shrunk/results/6_final.def"
-gds = "build/ede_compare_shrunk/results/6_final.gds"
+def = "build/ede_compare_shrunk/spares/results/6_final.def"
+gds = "build/ede_compare_shrunk/spares/results/6_final.gds"
 
-# The netlist, its scan chains and the ports are those of the base layout
-# after placement; only buffers and sizes may differ. Later base steps rebuilt
-# some cones of logic, which this revision does not.
+# Spare cells go into the finished layout without moving any of its cells
 [frozen]
-start = "build/ede_compare/results/3_place.def"
-keep = ["logic", "ports"]
-reason = "the late change keeps the netlists and constraints frozen and redoes only the compare partition's layout"
+start = "build/ede_compare_shrunk/results/6_final.def"
+keep = ["placement", "pins", "outline", "ports"]
+reason = "spare cells are added to the finished layout of release 1.2; no cell of it moves"

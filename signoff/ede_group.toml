@@ -3,8 +3,8 @@ design = "designs/ede_group.json"
 
 [files]
 synth = "build/ede_group/synth/ede_group.v"
-def = "build/ede_group/results/6_final.def"
-gds = "build/ede_group/results/6_final.gds"
+def = "build/ede_group/spares/results/6_final.def"
+gds = "build/ede_group/spares/results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -106,3 +106,9 @@ plusargs = [
   "+test=workload",
   "+test=saturation",
 ]
+
+# Spare cells go into the finished layout without moving any of its cells
+[frozen]
+start = "build/ede_group/results/6_final.def"
+keep = ["placement", "pins", "outline", "ports"]
+reason = "spare cells are added to the finished layout of release 1.2; no cell of it moves"

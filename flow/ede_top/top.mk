@@ -49,7 +49,7 @@ TOP_LAYOUT = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
 	TOP_PARTITION_GDS="$(TOP_PARTITION_GDS)" CLOCK_TREE_TCL=$(CLOCK_TREE_TCL) \
 	DONT_USE_CELLS="$(DONT_USE)" FLOW_FREE_TEST_PINS=1 $(TOP_REVISION_VARS) $(LAYOUT_VARS)
 
-.PHONY: top-synth top-plan top-floorplan top-place top-cts top-grt top-route top-finish top-def top-cuts top-image top-pins
+.PHONY: top-synth top-plan top-floorplan top-place top-cts top-grt top-route top-finish top-spares top-def top-cuts top-image top-pins
 
 # Constraints: the shared part, then the mode
 $(TOP_DIR)/%.sdc: constraints/ede_top/common.sdc constraints/ede_top/%.sdc
@@ -129,7 +129,8 @@ top-grt: top-cts
 # then the slow one again, each in a session of its own (flow/ede_top/eco.tcl);
 # the first evens the clock trees out to TOP_ECO_CLOCK_SKEW ps of skew.
 # The routed database before it is kept as 5_2_route_pre_eco.odb, and a new
-# ECO script starts again from there.
+# ECO script starts again from there. A routed database made again by the
+# flow is newer than the ECO's mark, and takes the ECO again.
 TOP_ECO_SESSIONS := 1:SS 2:FF 3:SS
 TOP_ECO_CLOCK_SKEW := 60
 TOP_ECO_CLOCK_SLEW := 70
@@ -149,7 +150,7 @@ top-route: top-cts
 		cd $(TOP_RESULTS) && rm -f 5_2_eco.done 5_3_* 5_route* 6_*; \
 	fi
 	$(TOP_LAYOUT) $(TOP_KEEP_NETLIST) $(TOP_RESULTS)/5_2_route.odb
-	@if [ ! -f $(TOP_RESULTS)/5_2_eco.done ]; then \
+	@if [ ! -f $(TOP_RESULTS)/5_2_eco.done ] || [ $(TOP_RESULTS)/5_2_route.odb -nt $(TOP_RESULTS)/5_2_eco.done ]; then \
 		cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_eco.odb; \
 		input=$(TOP_RESULTS)/5_2_route_pre_eco.odb; \
 		for session in $(TOP_ECO_SESSIONS); do \
@@ -177,6 +178,13 @@ top-route: top-cts
 top-finish: top-route
 	test -n "$(TOP_PARTITION_GDS)" || (echo "the partitions have no final GDS yet"; exit 1)
 	$(TOP_LAYOUT) $(TOP_KEEP_NETLIST) finish
+
+# Spare cells in the finished top, whose GDS then takes the partitions with
+# their spares
+TOP_SPARE_GDS = $(TOP_PARTITION_BUILD)/ede_group/spares/final/ede_group.gds $(TOP_COMPARE_BUILD)/spares/final/ede_compare.gds
+
+top-spares: top-finish
+	$(call spare_stage,$(TOP_BUILD),ede_top,$(TOP_ECO_LIBS_SS),$(TOP_ROUTING_LAYERS),$(TOP_LAYOUT) $(TOP_KEEP_NETLIST),TOP_PARTITION_GDS="$(TOP_SPARE_GDS)")
 
 # Placed DEF, for the early sign-off run and the pin comparison
 TOP_PLACED_DEF = $(TOP_RESULTS)/3_place.def
