@@ -27,7 +27,8 @@ The model takes R, the number of accumulator rows, from ``--rows`` (12 when
 it is not given). ``python3 model/ede_model.py --selftest`` checks it against
 cases worked by hand: rotation direction, the dual-diagonal chain of parity
 words, cancelling terms, invalid fields, the record layouts, an aborted and a
-skipped page, bin 255 and saturation, and the dump number, all at R = 16, and
+skipped page, the bin of each fail count on both sides of the bin boundaries,
+saturation, and the dump number, all at R = 16, and
 the row numbering, the invalid row field 3 and the codeword length at R = 12.
 ``--rows 12 --write-cases tests/cases`` writes the bench's inputs, each with a
 first line naming that command:
@@ -92,7 +93,8 @@ A test builds pages unit by unit, so packets can go between codewords. Each
 codeword is encoded by the bench's own encoder with the table in force when the
 codeword is built. The encoder is checked against the known answer from
 ``tests/cases`` before any traffic. Bit errors are injected per unit: none, a
-few bits, up to 80, 200 to 320, or three inverted words. The expected records
+few bits, up to 80, 200 to 320, or three pairs of neighbouring inverted words
+(mostly 768 bits). The expected records
 are appended to the group's queue as the page is built:
 
 * a fail record for each finished unit with failing bits, with the failing
@@ -209,7 +211,7 @@ The extra bench runs every test of the design's bench once, and one more,
      - What it does and checks
      - Covers
    * - ``saturation``
-     - Packets with unknown opcodes 0 and 9 and a format with S = 50 on every link. After the reset has cleared the histograms, bins 0, 7, 200 and 255 of groups 0 to 3 are loaded with 2^32 - 3 in the macro model, and five one-codeword pages of exactly that many failing bits (300 for bin 255) follow on each group. The dump must show 2^32 - 1 in those bins. Two more such pages and a second dump must show 2 in them, so the dump cleared the full bins.
+     - Packets with unknown opcodes 0 and 9 and a format with S = 50 on every link. After the reset has cleared the histograms, bins 0, 7, 200 and 255 of groups 0 to 3 are loaded with 2^32 - 3 in the macro model, and five one-codeword pages follow on each group with 0, 15, 400 and 510 failing bits, which land in those bins. The dump must show 2^32 - 1 in those bins. Two more such pages and a second dump must show 2 in them, so the dump cleared the full bins.
      - DR-13, section Results stream (saturation), section Replay links (unknown packets)
 
 Runs
@@ -244,8 +246,8 @@ Runs
      - ``res_ready`` toggling every cycle with most codewords failing, then low for 1500 cycles and high for 40, with a dump on group 1 issued during a low stretch between pages, then low 200 and high 20 during a dump on group 2.
      - DR-12, section Results stream
    * - ``spare``
-     - N = 1, S = 32 pages back to back, a format packet with S = 45 (taken as 32), S = 1, bit errors in spare words, and dumps that must not count spare units. The last page has no page after it.
-     - DR-1 (parity bound assertion), spare units
+     - N = 1, S = 32 pages back to back, a format packet with S = 45 (taken as 32), S = 1, bit errors in spare words, and dumps that must not count spare units. The last page has no page after it. Then the histogram's bin boundaries (section Histogram bins from release 1.3).
+     - DR-1 (parity bound assertion), spare units, histogram bins
    * - ``lost_records``
      - ``res_ready`` low for 9,000 cycles and high for 300, over about 40,000 cycles, while every codeword and spare unit fails: 130 pages of N = 1, S = 1 on groups 0 to 2 and 45 pages of N = 2, S = 0 on group 3. Each group must lose records and report them (about 90 on groups 0 to 2 and 18 on group 3 at seed 1), the reported counts must match the records that did not come, and a final dump with ``res_ready`` high must show every codeword. Then two rounds, 1,400 cycles apart: two groups dump with ``res_ready`` low, which fills the log, and the other two dump 700 cycles later into the full log. ``res_ready`` then goes high in 20% of the cycles. The bins of the second pair keep coming while the log frees one place at a time, so each lost-record report must come before the next bin delivered and count exactly the bins dropped before it. Each group of the pair must send at least two reports (42 to 52 at seed 1). Groups 2 and 3 lose bins in the first round, groups 0 and 1 in the second.
      - section Results stream (lost records)
@@ -732,6 +734,162 @@ specification at the ports:
   the same word goes to the same entry half a clk_cap cycle early, before the
   write pointer that announces it has moved.
 
+Histogram bins from release 1.3
+-------------------------------
+
+From release 1.3 each histogram bin counts two fail counts (interface
+specification, section Results stream). The change is made in metal on the
+base layouts of the compare partition, so the base RTL and bench stay as they
+are. The change to the RTL, the bench and the model stands in one patch that
+``make eco-source`` applies to a copy of the sources, and the change's own
+sign-off configurations (``signoff/ede_top_eco.toml`` and
+``signoff/ede_compare_eco.toml``) run the patched bench on the patched RTL.
+
+The patch changes the bench in four places:
+
+* The scoreboard and the reference model put a codeword with b failing bits
+  in bin b / 2, and in bin 255 from 510 bits on.
+* The heaviest errors of the random traffic invert three pairs of neighbouring
+  words, mostly 768 bits, where they inverted three words. Three words (384
+  bits) now land in bin 192, and the random runs would never reach bin 255.
+  The pairs take the same random draws as the single words did, so every
+  other part of the stimulus is as before. This matters because the top's
+  mutant that holds slot 0 of group 0's replay skid (section Mutants) is
+  caught by the exact gaps of ``config`` alone. A first try with five single
+  words moved the draws, that mutant survived, and the top fell to 25 of 30.
+* ``spare`` ends with the bin boundaries below. The design's bench already has
+  the twelve runs that sign-off allows, and ``spare`` is the run about what the
+  histogram counts.
+* ``saturation`` fills bins 0, 7, 200 and 255 with codewords of 0, 15, 400 and
+  510 failing bits. The 300 bits that it used for bin 255 now land in bin 150.
+
+For the bin boundaries, each group sends one page of one codeword with an
+exact number of failing bits (distinct bits at random places), and then every
+group dumps its histogram, in four rounds. Each codeword is therefore alone in
+its dump, and all 256 bin records of the dump are compared in every field.
+Before each dump the bench also checks that its own histogram holds the
+codeword in the bin of this table, which is typed in from the specification:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Failing bits
+     - Bin
+   * - 0, 1
+     - 0
+   * - 2, 3
+     - 1
+   * - 254, 255
+     - 127
+   * - 256
+     - 128
+   * - 509
+     - 254
+   * - 510, 511, 512
+     - 255
+   * - 1024, 2048, 4096, 8192, 16384
+     - 255
+
+Bins 0, 127, 128 and 254 give every bit of the bin number both values, and the
+odd counts show that the lowest bit of the count is ignored. The counts from
+512 up are powers of two, so each one sets a single bit of the count above
+bit 8 and leaves bits 1 to 8 at zero. A design that misses any one of those
+bits in its test for bin 255 puts that codeword in bin 0.
+
+Seen to fail
+~~~~~~~~~~~~
+
+We built the design's bench with the patch's bench and model changes on the
+unchanged base RTL, in Verilator, seed 1. All twelve runs fail, between 32
+(``both_resets``) and 125 (``config``) record mismatches each with errors let
+through, because random codewords with 1 to 4 failing bits already land in
+other bins at the first dump. ``spare`` stops first at 2411 ns with ``group 0
+record mismatch``, ``bin 0 dump 0 count 3`` where ``count 4`` is due. Let run
+on, its bin boundaries differ in 7 of the 16 cases (1, 2, 3, 254, 255, 256 and
+509 failing bits). The other nine give the same bin under both rules. The
+model's self-test, run with the old rule, fails 10 of its cases, for example
+``FAIL 256 failing bits in bin 128: got 0xff, want 0x80``.
+
+Mutants of the new logic
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's mutant check drew no mutant on the changed line in either
+configuration. The draw follows each expression's text, and the top drew the
+same 50 mutants as the base top's last sign-off run. So we planted twelve
+faults of the new line ourselves, each chosen at run time in one build of a
+scratch copy of the patched RTL, and ran ``spare`` on each, with errors let
+through to see what the bin boundaries catch alone. Every fault failed the run, and every one
+also failed in the bin boundaries:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 24 30
+
+   * - Fault on the ``hist_bin`` line
+     - First failure of ``spare``
+     - Bin-boundary cases that fail
+   * - the old rule
+     - 2411 ns, first dump
+     - 7 (1 to 509 bits)
+   * - the test for bin 255 always false
+     - 3209 ns, first dump
+     - 6 (512 to 16384 bits)
+   * - the test for bin 255 always true
+     - 2411 ns, first dump
+     - 8 (every count below 510)
+   * - bit 9 of the count left out of the test
+     - 3209 ns, first dump
+     - 1 (512 bits)
+   * - bit 14 of the count left out of the test
+     - 14959 ns, bin boundaries
+     - 1 (16384 bits)
+   * - bits 9 and 10 left out of the test
+     - 3209 ns, first dump
+     - 2 (512 and 1024 bits)
+   * - bit 7 of the bin stuck at 0
+     - 2458 ns, first dump
+     - 4 (256 to 511 bits)
+   * - bit 0 of the bin stuck at 0
+     - 2411 ns, first dump
+     - 6
+   * - bit 4 of the bin inverted
+     - 2411 ns, first dump
+     - 10
+   * - bin taken from count bits 9 to 2
+     - 2411 ns, first dump
+     - 8
+   * - bit 0 of the bin taken from bit 0 of the count
+     - 2968 ns, first dump
+     - 5
+   * - 254 in place of 255
+     - 3446 ns, first dump
+     - 6 (512 bits and up)
+
+Only the 16384-bit case catches the fault in bit 14, since no random codeword
+comes near that many failing bits.
+
+Runs of the change
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Result
+   * - ``signoff/ede_top_eco.toml``, checks lock, design, bench, coverage and mutants, 2026-12-27
+     - SIGNOFF PARTIAL, every check run passed. 12 of 12 runs pass, ``words_per_kcycle`` 1000. Lines 97.73%, branches 96.43%. Mutants 26 of 30 and 20 of 20, with the four survivors of the base top. The replay-skid mutant counted as a hang of ``spare``, although ``spare`` passes on it when repeated, and ``config`` fails on it at 5588 ns as in the base
+   * - ``signoff/ede_compare_eco.toml``, checks lock, design, bench, coverage and mutants, 2026-12-27
+     - SIGNOFF PARTIAL, every check run passed. 12 of 12 runs pass. Lines 100%, branches 97.49%. Mutants 28 of 30 (one set aside by rule) and 19 of 20, with the three survivors of the base partition
+   * - ``signoff/ede_top.toml``, check bench, 2026-12-27
+     - SIGNOFF PARTIAL, the bench passed on the unchanged sources, 12 of 12 runs
+   * - the top's bench with the inner checkers (the channel group's extra bench) on the patched sources, Verilator, 2026-12-27
+     - 12 of 12 runs pass with no fault of any checker, ``saturation`` among them. With the old rule planted in the RTL, ``saturation`` fails at 2074 ns, where group 1's bin 7 shows 4294967293 and 4294967295 is due
+
+The change's sign-off configurations don't run the bench with the inner
+checkers, which is an extra bench of the channel group only, so ``saturation``
+runs there only by hand as above.
+
 What the results can't show
 ---------------------------
 
@@ -841,7 +999,9 @@ Not covered
 * Scan shift and the ``shift`` mode. The scan inputs are tied to 0.
 * Histogram saturation at 2^32 - 1 on a netlist or at a release. Only the
   ``saturation`` run of the inner checkers reaches it, through the macro
-  model of the RTL, and the model's self-test covers the rule.
+  model of the RTL, and the model's self-test covers the rule. For the
+  histogram-bin change it was run by hand, since the change's sign-off
+  configurations don't run the inner checkers.
 * The inner buses on the netlists, at the top's level and in the compare
   partition's mutant check, whose designs keep none of the names that the
   checkers read. The group's own bench checks the group's ports on the
