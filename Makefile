@@ -177,7 +177,7 @@ finish: route
 
 # Spare cells in the finished layout, and their views
 spares: finish
-	$(call spare_stage,$(LEVEL_DIR),$(LEVEL),$(SLOW_LIBS) $(MACRO_LIBS),M2-M6,$(LAYOUT) $(KEEP_NETLIST))
+	$(call spare_stage,$(LEVEL_DIR),$(LEVEL)$(if $(SHRUNK),_shrunk),$(SLOW_LIBS) $(MACRO_LIBS),M2-M6,$(LAYOUT) $(KEEP_NETLIST))
 	ln -sf ../results/6_final.gds $(LEVEL_DIR)/spares/final/$(LEVEL).gds
 	$(MAKE) --no-print-directory views LEVEL=$(LEVEL) REVISION=$(REVISION) \
 		VIEWS_DIR=$(LEVEL_DIR)/spares/views VIEW_ODB=$(LEVEL_DIR)/spares/results/6_final.odb

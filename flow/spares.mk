@@ -9,17 +9,19 @@
 SPARE_TCL := flow/common/spares.tcl
 SPARE_PITCH_ede_group := 32
 SPARE_PITCH_ede_compare := 30
+SPARE_PITCH_ede_compare_shrunk := 26
 SPARE_PITCH_ede_top := 72
 SPARE_HALO := 2
 SPARE_FILL_CELLS := $(foreach vt,L R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
 	$(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
 
-# The stage runs again when its script, its settings or the finished layout
-# under it change.
-# $(1) level folder, $(2) level, $(3) libraries, $(4) routing layers,
-# $(5) the flow's command for the level, $(6) its settings for the stage
+# The stage runs again when its script, its settings, the finished layout
+# under it or the files it merges change.
+# $(1) level folder, $(2) level and revision, $(3) libraries, $(4) routing
+# layers, $(5) the flow's command for the level, $(6) its settings for the
+# stage, $(7) the partitions' GDS that the top's GDS takes
 define spare_stage
-@sum=$$( (cat $(SPARE_TCL); echo $(SPARE_PITCH_$(2)) $(SPARE_HALO); sha1sum < $(1)/results/6_final.odb) | sha1sum | cut -c1-40); \
+@sum=$$( (cat $(SPARE_TCL); echo $(SPARE_PITCH_$(2)) $(SPARE_HALO); cat $(1)/results/6_final.odb $(7) | sha1sum) | sha1sum | cut -c1-40); \
 if [ "$$sum" != "$$(cat $(1)/spares/spares.stamp 2>/dev/null)" ]; then \
 	rm -rf $(1)/spares; \
 	mkdir -p $(1)/spares/results $(1)/spares/logs $(1)/spares/reports $(1)/spares/final; \
@@ -31,6 +33,7 @@ if [ "$$sum" != "$$(cat $(1)/spares/spares.stamp 2>/dev/null)" ]; then \
 		|| { tail -20 $(1)/spares/logs/5_4_spares.log; exit 1; }; \
 	grep "^spares:" $(1)/spares/logs/5_4_spares.log; \
 	cp $(1)/results/6_final.sdc $(1)/spares/results/6_1_fill.sdc; \
+	cp $(1)/results/6_final.sdc $(1)/spares/results/6_final.sdc; \
 	$(5) WORK_HOME=$(1)/spares RESULTS_DIR=$(1)/spares/results LOG_DIR=$(1)/spares/logs \
 		REPORTS_DIR=$(1)/spares/reports OBJECTS_DIR=$(1)/spares/objects $(6) do-6_report do-gds \
 		> $(1)/spares/logs/6_spares_finish.log 2>&1 || { tail -20 $(1)/spares/logs/6_spares_finish.log; exit 1; }; \

@@ -184,7 +184,7 @@ top-finish: top-route
 TOP_SPARE_GDS = $(TOP_PARTITION_BUILD)/ede_group/spares/final/ede_group.gds $(TOP_COMPARE_BUILD)/spares/final/ede_compare.gds
 
 top-spares: top-finish
-	$(call spare_stage,$(TOP_BUILD),ede_top,$(TOP_ECO_LIBS_SS),$(TOP_ROUTING_LAYERS),$(TOP_LAYOUT) $(TOP_KEEP_NETLIST),TOP_PARTITION_GDS="$(TOP_SPARE_GDS)")
+	$(call spare_stage,$(TOP_BUILD),ede_top,$(TOP_ECO_LIBS_SS),$(TOP_ROUTING_LAYERS),$(TOP_LAYOUT) $(TOP_KEEP_NETLIST),TOP_PARTITION_GDS="$(TOP_SPARE_GDS)",$(TOP_SPARE_GDS))
 
 # Placed DEF, for the early sign-off run and the pin comparison
 TOP_PLACED_DEF = $(TOP_RESULTS)/3_place.def
