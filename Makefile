@@ -55,17 +55,17 @@ MACROS := $(MACROS_$(LEVEL))
 MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
-# Finished layouts that the own checks and the hand-off read: the release
-# (the spare-cell base with the compare partitions' ECO, the default) or the
-# base (LAYOUT_SET=base). Each folder holds results/, views/ and final/.
-LAYOUT_SET ?= release
-FINAL_STAGE = $(if $(filter base,$(LAYOUT_SET)),spares,eco)
+# Finished layouts that the own checks and the hand-off read: the release,
+# which is the spare-cell base with the compare partitions' ECO (LAYOUT_SET=eco,
+# the default), or the spare-cell base itself (LAYOUT_SET=spares). Each
+# folder holds results/, views/ and final/.
+LAYOUT_SET ?= eco
 FINAL_BUILD = $(abspath $(BUILD_DIR))
 FINAL_GROUP = $(FINAL_BUILD)/ede_group/spares
-FINAL_COMPARE_base = $(FINAL_BUILD)/ede_compare/$(FINAL_STAGE)
-FINAL_COMPARE_shrunk = $(FINAL_BUILD)/ede_compare_shrunk/$(FINAL_STAGE)
-FINAL_TOP_base = $(FINAL_BUILD)/ede_top/base/$(FINAL_STAGE)
-FINAL_TOP_shrunk = $(FINAL_BUILD)/ede_top/shrunk/$(FINAL_STAGE)
+FINAL_COMPARE_base = $(FINAL_BUILD)/ede_compare/$(LAYOUT_SET)
+FINAL_COMPARE_shrunk = $(FINAL_BUILD)/ede_compare_shrunk/$(LAYOUT_SET)
+FINAL_TOP_base = $(FINAL_BUILD)/ede_top/base/$(LAYOUT_SET)
+FINAL_TOP_shrunk = $(FINAL_BUILD)/ede_top/shrunk/$(LAYOUT_SET)
 
 include $(TOOLS_DIR)/tools.mk
 include flow/ede_top/top.mk

@@ -1,17 +1,22 @@
 # Every level of both revisions from its sources to GDS, then the sign-off
 # command and the project's own checks, outside CI:
 #
-#   make signoff                    rebuild, then judge
-#   make signoff_checks             judge what build/ holds
+#   make signoff                    rebuild, then judge the release: the
+#                                   spare-cell base with the compare
+#                                   partitions' ECO
+#   make signoff_spares             rebuild, then judge the spare-cell base
+#   make signoff_checks             judge what build/ holds (LAYOUT_SET=eco or spares)
 #
-# Each step writes its log under build/signoff_run/ and prints one line. The
-# steps go on after a failure, and the target fails unless every level ends
-# on SIGNOFF PASS and every own check passes.
+# Each step writes its log under build/signoff_run/SET/ and prints one line.
+# The steps go on after a failure, and the target fails unless every level
+# ends on SIGNOFF PASS and every own check passes.
 
-SIGNOFF_RUN_DIR = $(abspath $(BUILD_DIR))/signoff_run
+SIGNOFF_RUN_DIR = $(abspath $(BUILD_DIR))/signoff_run/$(LAYOUT_SET)
 SIGNOFF_CORES ?= $(NUM_CORES)
 SIGNOFF_PARTITIONS := ede_group ede_compare
-SIGNOFF_CONFIGS := ede_group ede_compare ede_top ede_compare_shrunk ede_top_shrunk
+SIGNOFF_CONFIGS_spares := ede_group ede_compare ede_top ede_compare_shrunk ede_top_shrunk
+SIGNOFF_CONFIGS_eco := ede_group ede_compare_eco ede_top_eco ede_compare_shrunk_eco ede_top_shrunk_eco
+SIGNOFF_LATE_CHANGE := ede_compare_late_change ede_top_late_change
 SHRUNK_BUILD = $(abspath $(BUILD_DIR))
 
 # One judged step: its log, its time and its verdict line
@@ -24,6 +29,10 @@ endef
 
 signoff_passed = tail -1 $(SIGNOFF_RUN_DIR)/$(1).log | grep -q "^SIGNOFF PASS"
 
+# The late change's own frozen check runs alone, so its verdict is PARTIAL
+# and the check's own line decides.
+frozen_passed = grep -q "^PASS  frozen" $(SIGNOFF_RUN_DIR)/$(1).log
+
 # The shrunk revision's own checks take its compare partition and top
 SHRUNK_STA = STA_DIR=$(SHRUNK_BUILD)/sta_shrunk STA_TOP_RESULTS=$(FINAL_TOP_shrunk)/results \
 	STA_COMPARE_RESULTS=$(FINAL_COMPARE_shrunk)/results
@@ -33,35 +42,49 @@ SHRUNK_EQUIV = EQUIV_FINAL_DIR=$(SHRUNK_BUILD)/equiv_shrunk EQUIV_LEVELS="ede_co
 SHRUNK_TARGETS = TARGETS_TOP_DEF=$(FINAL_TOP_shrunk)/results/6_final.def \
 	TARGETS_COMPARE_DEF=$(FINAL_COMPARE_shrunk)/results/6_final.def PARTITIONS=flow/partitions_shrunk.json
 
-.PHONY: signoff signoff_build signoff_checks
+.PHONY: signoff signoff_spares signoff_build signoff_checks
 
 signoff: signoff_build
-	$(MAKE) --no-print-directory signoff_checks
+	$(MAKE) --no-print-directory signoff_checks LAYOUT_SET=eco
+
+signoff_spares: signoff_build
+	$(MAKE) --no-print-directory signoff_checks LAYOUT_SET=spares
 
 # Partitions to GDS and their views, then the top on those views; the shrunk
 # revision redoes the compare partition and the top from the same netlists.
-# The hand-off views of both revisions come last.
+# Spare cells go into every finished layout, the compare partitions take the
+# change on their spares, and the tops' GDS takes them. The hand-off views of
+# both revisions come last.
 signoff_build:
 	for level in $(SIGNOFF_PARTITIONS); do \
-		$(MAKE) --no-print-directory synth floorplan place finish views check_floorplan LEVEL=$$level || exit 1; \
+		$(MAKE) --no-print-directory synth floorplan place finish views check_floorplan spares LEVEL=$$level || exit 1; \
 	done
-	$(MAKE) --no-print-directory top-finish top-def
-	$(MAKE) --no-print-directory floorplan place finish views LEVEL=ede_compare REVISION=shrunk
-	$(MAKE) --no-print-directory top-finish top-def TOP_REVISION=shrunk
+	$(MAKE) --no-print-directory top-finish top-def top-spares
+	$(MAKE) --no-print-directory floorplan place finish views spares LEVEL=ede_compare REVISION=shrunk
+	$(MAKE) --no-print-directory top-finish top-def top-spares TOP_REVISION=shrunk
+	$(MAKE) --no-print-directory eco LEVEL=ede_compare
+	$(MAKE) --no-print-directory eco LEVEL=ede_compare REVISION=shrunk
+	$(MAKE) --no-print-directory top-eco
+	$(MAKE) --no-print-directory top-eco TOP_REVISION=shrunk
 	$(MAKE) --no-print-directory handoff
 
 # The partitions' runs come first: a top's levels check reads their reports.
+# Scan chains are flushed on the finished netlists of the set.
 signoff_checks:
 	@rm -rf $(SIGNOFF_RUN_DIR)
 	@mkdir -p $(SIGNOFF_RUN_DIR)
 	@failed=""; \
-	$(foreach config,$(SIGNOFF_CONFIGS), \
+	$(foreach config,$(SIGNOFF_CONFIGS_$(LAYOUT_SET)), \
 		$(call signoff_step,signoff_$(config),signoff run signoff/$(config).toml -j $(SIGNOFF_CORES) --record,$(call signoff_passed,signoff_$(config)))) \
+	$(foreach config,$(SIGNOFF_LATE_CHANGE), \
+		$(call signoff_step,frozen_$(config),signoff run signoff/$(config).toml --only frozen -j $(SIGNOFF_CORES),$(call frozen_passed,frozen_$(config)))) \
 	$(foreach level,$(SIGNOFF_PARTITIONS), \
-		$(call signoff_step,floorplan_$(level),$(MAKE) --no-print-directory check_floorplan LEVEL=$(level),true) \
-		$(call signoff_step,scan_sim_$(level),$(MAKE) --no-print-directory scan_sim LEVEL=$(level),true)) \
+		$(call signoff_step,floorplan_$(level),$(MAKE) --no-print-directory check_floorplan LEVEL=$(level),true)) \
 	$(call signoff_step,floorplan_ede_compare_shrunk,$(MAKE) --no-print-directory check_floorplan LEVEL=ede_compare REVISION=shrunk,true) \
-	$(call signoff_step,scan_sim_ede_compare_shrunk,$(MAKE) --no-print-directory scan_sim LEVEL=ede_compare REVISION=shrunk,true) \
+	$(call signoff_step,scan_sim_ede_group,$(MAKE) --no-print-directory scan_sim LEVEL=ede_group $(call scan_final,$(FINAL_GROUP)),true) \
+	$(call signoff_step,scan_sim_ede_compare,$(MAKE) --no-print-directory scan_sim LEVEL=ede_compare $(call scan_final,$(FINAL_COMPARE_base)),true) \
+	$(call signoff_step,scan_sim_ede_compare_shrunk,$(MAKE) --no-print-directory scan_sim LEVEL=ede_compare REVISION=shrunk $(call scan_final,$(FINAL_COMPARE_shrunk)),true) \
+	$(call signoff_step,spare_report,$(MAKE) --no-print-directory spare_report,true) \
 	$(call signoff_step,xcheck,$(MAKE) --no-print-directory xcheck,true) \
 	$(call signoff_step,check_targets,$(MAKE) --no-print-directory check_targets,true) \
 	$(call signoff_step,check_targets_shrunk,$(MAKE) --no-print-directory check_targets $(SHRUNK_TARGETS),true) \
@@ -78,4 +101,6 @@ signoff_checks:
 	$(call signoff_step,equiv_final,$(MAKE) --no-print-directory equiv_final,true) \
 	$(call signoff_step,equiv_final_shrunk,$(MAKE) --no-print-directory equiv_final $(SHRUNK_EQUIV),true) \
 	if [ -n "$$failed" ]; then echo "not signed off:$$failed"; exit 1; fi; \
-	echo "signed off: every level of both revisions SIGNOFF PASS, every own check passed"
+	echo "signed off ($(LAYOUT_SET)): every level of both revisions SIGNOFF PASS, every own check passed"
+
+scan_final = SCAN_DESIGN=$(1)/results/6_final.odb SCAN_DIR=$(1)/scan

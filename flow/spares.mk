@@ -42,7 +42,7 @@ fi
 endef
 
 # The spares of every finished layout of a set, by type: placed, used and
-# free, and the reach of each type over the rows. In the base set every point
+# free, and the reach of each type over the rows. In the spare-cell base every point
 # of the rows must lie within the specification's reach of a spare of each
 # type.
 SPARE_TYPES := INVx1 INVx2 BUFx2 BUFx4 NAND2x1 NAND2x2 NOR2x1 NOR2x2 AND2x2 AND2x4 OR2x2 OR2x4 \
@@ -57,7 +57,7 @@ SPARE_REPORT_DIR = $(abspath $(BUILD_DIR))/spare_report/$(LAYOUT_SET)
 # $(1) name, $(2) finished layout folder, $(3) LEFs of its blocks, $(4) reach
 spare_report_step = $(PYTHON) scripts/spare_report.py --def $(2)/results/6_final.def $(addprefix --lef ,$(3)) \
 	--types $(subst $(space),$(comma),$(SPARE_TYPES)) --halo $(SPARE_HALO) --level $(1) \
-	$(if $(filter base,$(LAYOUT_SET)),--reach $(4)) > $(SPARE_REPORT_DIR)/$(1).txt || failed="$$failed $(1)";
+	$(if $(filter spares,$(LAYOUT_SET)),--reach $(4)) > $(SPARE_REPORT_DIR)/$(1).txt || failed="$$failed $(1)";
 
 space := $(subst ,, )
 comma := ,
