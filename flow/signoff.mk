@@ -6,6 +6,7 @@
 #                                   partitions' ECO
 #   make signoff_spares             rebuild, then judge the spare-cell base
 #   make signoff_checks             judge what build/ holds (LAYOUT_SET=eco or spares)
+#   make signoff_configs, own_checks  either half of it
 #
 # Each step writes its log under build/signoff_run/SET/ and prints one line.
 # The steps go on after a failure, and the target fails unless every level
@@ -42,7 +43,7 @@ SHRUNK_EQUIV = EQUIV_FINAL_DIR=$(SHRUNK_BUILD)/equiv_shrunk EQUIV_LEVELS="ede_co
 SHRUNK_TARGETS = TARGETS_TOP_DEF=$(FINAL_TOP_shrunk)/results/6_final.def \
 	TARGETS_COMPARE_DEF=$(FINAL_COMPARE_shrunk)/results/6_final.def PARTITIONS=flow/partitions_shrunk.json
 
-.PHONY: signoff signoff_spares signoff_build signoff_checks
+.PHONY: signoff signoff_spares signoff_build signoff_checks signoff_configs own_checks
 
 signoff: signoff_build
 	$(MAKE) --no-print-directory signoff_checks LAYOUT_SET=eco
@@ -73,11 +74,26 @@ signoff_build:
 signoff_checks:
 	@rm -rf $(SIGNOFF_RUN_DIR)
 	@mkdir -p $(SIGNOFF_RUN_DIR)
+	@$(MAKE) --no-print-directory signoff_configs own_checks -k; \
+	failed=$$(grep -h '^FAIL' $(SIGNOFF_RUN_DIR)/summary.txt | awk '{print $$2}' | tr '\n' ' '); \
+	if [ -n "$$failed" ]; then echo "not signed off: $$failed"; exit 1; fi; \
+	echo "signed off ($(LAYOUT_SET)): every level of both revisions SIGNOFF PASS, every own check passed"
+
+# The sign-off command on every configuration of the set, and the late
+# change's frozen checks
+signoff_configs:
+	@mkdir -p $(SIGNOFF_RUN_DIR)
 	@failed=""; \
 	$(foreach config,$(SIGNOFF_CONFIGS_$(LAYOUT_SET)), \
 		$(call signoff_step,signoff_$(config),signoff run signoff/$(config).toml -j $(SIGNOFF_CORES) --record,$(call signoff_passed,signoff_$(config)))) \
 	$(foreach config,$(SIGNOFF_LATE_CHANGE), \
 		$(call signoff_step,frozen_$(config),signoff run signoff/$(config).toml --only frozen -j $(SIGNOFF_CORES),$(call frozen_passed,frozen_$(config)))) \
+	test -z "$$failed"
+
+# The project's own checks of the set
+own_checks:
+	@mkdir -p $(SIGNOFF_RUN_DIR)
+	@failed=""; \
 	$(foreach level,$(SIGNOFF_PARTITIONS), \
 		$(call signoff_step,floorplan_$(level),$(MAKE) --no-print-directory check_floorplan LEVEL=$(level),true)) \
 	$(call signoff_step,floorplan_ede_compare_shrunk,$(MAKE) --no-print-directory check_floorplan LEVEL=ede_compare REVISION=shrunk,true) \
@@ -100,7 +116,6 @@ signoff_checks:
 	$(call signoff_step,hold_buffers,$(MAKE) --no-print-directory hold_buffers,true) \
 	$(call signoff_step,equiv_final,$(MAKE) --no-print-directory equiv_final,true) \
 	$(call signoff_step,equiv_final_shrunk,$(MAKE) --no-print-directory equiv_final $(SHRUNK_EQUIV),true) \
-	if [ -n "$$failed" ]; then echo "not signed off:$$failed"; exit 1; fi; \
-	echo "signed off ($(LAYOUT_SET)): every level of both revisions SIGNOFF PASS, every own check passed"
+	test -z "$$failed"
 
 scan_final = SCAN_DESIGN=$(1)/results/6_final.odb SCAN_DIR=$(1)/scan
