@@ -139,6 +139,12 @@ def main():
                 points.append(numpy.stack([xs[start:stop], ys[start:stop]], axis=1))
     points = numpy.concatenate(points) if points else numpy.zeros((0, 2))
 
+    physical = ("FILLER", "DECAP", "TAPCELL")
+    standard = [name for name, (master, *_) in components.items()
+                if master not in sizes and not master.startswith(physical)]
+    ties = [name for name in standard if SPARE.match(name) and "_tie_" in name]
+    print(f"cells {args.level}: {len(standard)} standard cells without fill, decap and taps, "
+          f"{len(spares)} of them spares and {len(ties)} tie cells of spares")
     print(f"spares {args.level}: {len(spares)} cells in {len(clusters)} clusters, "
           f"{len(points)} sample points on {len(rows)} rows")
     print(f"{'type':10s} {'placed':>6s} {'used':>5s} {'free':>5s} {'reach_um':>9s} {'reach_free_um':>13s}")
