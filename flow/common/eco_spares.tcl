@@ -18,6 +18,7 @@ set_propagated_clock [all_clocks]
 
 # Patch from scripts/eco_patch.py: eco_gates, eco_rewires, eco_alternatives
 source $::env(ECO_PATCH)
+
 set report [open $::env(ECO_REPORT) w]
 proc note {text} {
   puts "eco: $text"
@@ -45,6 +46,7 @@ foreach gate $eco_gates {
 
 # Free spares: every input on a spare tie net
 set free {}
+set tie_of {}
 foreach inst [$block getInsts] {
   if {![string match spare_* [$inst getName]]} {
     continue
@@ -63,6 +65,7 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [string match spare_*_low_* [$net getName]]} {
       incr tied
+      dict set tie_of [$inst getName] [[$iterm getMTerm] getName] [$net getName]
     }
   }
   if {$inputs > 0 && $tied == $inputs} {
@@ -80,6 +83,29 @@ proc centre {inst} {
 
 proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Nearest free spare of a type, and its distance
+proc nearest_spare {type point} {
+  if {![dict exists $::free $type]} {
+    return ""
+  }
+  set best ""
+  foreach candidate [dict get $::free $type] {
+    set length [distance [centre $candidate] $point]
+    if {$best eq "" || $length < $best_length} {
+      set best $candidate
+      set best_length $length
+    }
+  }
+  if {$best eq ""} {
+    return ""
+  }
+  return [list $best $best_length]
+}
+
+proc take_spare {type spare} {
+  dict set ::free $type [lsearch -all -inline -not -exact [dict get $::free $type] $spare]
 }
 
 # Where a base net starts: its driving cell, or its port
@@ -155,6 +181,7 @@ foreach gate $eco_gates {
 # drives only other new gates is drawn to the spares already taken for them.
 set used {}
 set spare_of {}
+set middle_of {}
 foreach gate [lreverse $eco_gates] {
   lassign $gate name type output pins
   set points {}
@@ -179,20 +206,40 @@ foreach gate [lreverse $eco_gates] {
   }
   set middle [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
 
-  if {![dict exists $free $type] || [llength [dict get $free $type]] == 0} {
+  set choice [nearest_spare $type $middle]
+  if {$choice eq ""} {
     error "eco: no free $type left for $name"
   }
-  set best ""
-  foreach candidate [dict get $free $type] {
-    set length [distance [centre $candidate] $middle]
-    if {$best eq "" || $length < $best_length} {
-      set best $candidate
-      set best_length $length
-    }
-  }
-  dict set free $type [lsearch -all -inline -not -exact [dict get $free $type] $best]
+  lassign $choice best best_length
+  take_spare $type $best
   dict set spare_of $output $best
+  dict set middle_of $output $middle
   lappend used [list $type [$best getName] $name [ord::dbu_to_microns $best_length]]
+}
+
+# A pin onto another net, both nets noted for the report
+proc move_pin {iterm net} {
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    lappend ::touched [$old getName]
+    $iterm disconnect
+  }
+  if {$net ne "NULL"} {
+    lappend ::touched [$net getName]
+    $iterm connect $net
+  }
+}
+
+# End of an incremental session: global and detailed route of the touched
+# nets, then the wiring check. Returns 1 when the router left no violation.
+proc route_edits {} {
+  global_route -end_incremental
+  detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 1
+  set faults [check_wiring]
+  if {$faults > 0} {
+    error "eco: $faults wiring faults after routing"
+  }
+  return [expr {[file size $::env(ECO_DRC_REPORT)] == 0}]
 }
 
 global_route -start_incremental
@@ -214,10 +261,7 @@ foreach gate $eco_gates {
     } else {
       set target [nearest_net $net [centre $spare]]
     }
-    set iterm [$spare findITerm $pin]
-    lappend touched [[$iterm getNet] getName] [$target getName]
-    $iterm disconnect
-    $iterm connect $target
+    move_pin [$spare findITerm $pin] $target
   }
   $spare setDoNotTouch 1
 }
@@ -231,21 +275,303 @@ foreach rewire $eco_rewires {
   } else {
     set target [nearest_net $net [centre $inst]]
   }
-  set iterm [$inst findITerm $pin]
-  lappend touched [[$iterm getNet] getName] [$target getName]
-  $iterm disconnect
-  $iterm connect $target
+  move_pin [$inst findITerm $pin] $target
 }
-set touched [lsort -unique $touched]
 
-# Routing
-global_route -end_incremental
-detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 1
-set faults [check_wiring]
-if {$faults > 0} {
-  error "eco: $faults wiring faults after routing"
+set drc_clean [route_edits]
+
+# Timing on extracted wires, read again after every edit
+proc read_wires {} {
+  set spef [file rootname $::env(ODB_OUT)].spef
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  read_spef -corner ss $spef
+  read_spef -corner ff $spef
 }
-set drc_clean [expr {[file size $::env(ECO_DRC_REPORT)] == 0}]
+
+# Pins of the new paths: outputs of the used spares and repair buffers, and
+# the rewired base pins
+proc new_pins {} {
+  set pins {}
+  dict for {output spare} $::spare_of {
+    lappend pins [get_pins [$spare getName]/Y]
+  }
+  foreach buffer $::repair_buffers {
+    lappend pins [get_pins [lindex $buffer 0]/Y]
+  }
+  foreach rewire $::eco_rewires {
+    lassign $rewire instance pin net
+    lappend pins [get_pins [[$::block findInst $instance] getName]/$pin]
+  }
+  return $pins
+}
+
+# Worst path to each endpoint of the new paths, worst first
+proc new_path_ends {corner delay} {
+  return [find_timing_paths -path_delay $delay -through [new_pins] -scenes $corner \
+    -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+}
+
+# For each corner and check: worst slack, endpoint count and the endpoints
+# under the margin
+proc timing_summary {} {
+  set summary {}
+  foreach corner {ss ff} {
+    foreach {check delay} {setup max hold min} {
+      set ends [new_path_ends $corner $delay]
+      set margin [expr {$check eq "setup" ? $::setup_margin : $::hold_margin}]
+      set worst ""
+      if {[llength $ends] > 0} {
+        set worst [get_property [lindex $ends 0] slack]
+      }
+      set short {}
+      foreach end $ends {
+        if {[get_property $end slack] < $margin} {
+          lappend short [get_full_name [get_property $end endpoint]]
+        }
+      }
+      dict set summary "$corner $check" [list $worst [llength $ends] $short]
+    }
+  }
+  return $summary
+}
+
+proc short_count {summary check} {
+  set count 0
+  foreach corner {ss ff} {
+    incr count [llength [lindex [dict get $summary "$corner $check"] 2]]
+  }
+  return $count
+}
+
+proc worst_slack {pin corner delay} {
+  set ends [find_timing_paths -path_delay $delay -to $pin -scenes $corner]
+  if {[llength $ends] == 0} {
+    return ""
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+
+# Margins of the new paths in ps, held at both corners
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
+set repair_buffers {}
+read_wires
+set timing_before [timing_summary]
+
+# Setup repair: a patch gate on a path under the setup margin moves to a free
+# spare of its function that is nearer to the middle of its pins, or stronger
+# and no farther. One pass only, since the spares are few.
+set moves {}
+set gate_of_spare {}
+dict for {output spare} $spare_of {
+  dict set gate_of_spare [$spare getName] $output
+}
+set slow_gates {}
+foreach corner {ss ff} {
+  foreach end [new_path_ends $corner max] {
+    if {[get_property $end slack] >= $setup_margin} {
+      break
+    }
+    foreach point [get_property $end points] {
+      set inst [[sta::sta_to_db_pin [get_property $point pin]] getInst]
+      if {[dict exists $gate_of_spare [$inst getName]]} {
+        lappend slow_gates [dict get $gate_of_spare [$inst getName]]
+      }
+    }
+  }
+}
+set slow_gates [lsort -unique $slow_gates]
+
+foreach output $slow_gates {
+  set spare [dict get $spare_of $output]
+  set middle [dict get $middle_of $output]
+  set type [string range [[$spare getMaster] getName] 0 end-[string length $eco_library_suffix]]
+  regexp {^(.*)x([0-9]+)$} $type -> function drive
+  set length [distance [centre $spare] $middle]
+  set best ""
+  dict for {other cells} $free {
+    if {![regexp {^(.*)x([0-9]+)$} $other -> other_function other_drive] ||
+        $other_function ne $function || $other_drive < $drive} {
+      continue
+    }
+    foreach candidate $cells {
+      set candidate_length [distance [centre $candidate] $middle]
+      if {$candidate_length > $length || ($candidate_length == $length && $other_drive == $drive)} {
+        continue
+      }
+      if {$best eq "" || $candidate_length < $best_length ||
+          ($candidate_length == $best_length && $other_drive > $best_drive)} {
+        set best $candidate
+        set best_type $other
+        set best_length $candidate_length
+        set best_drive $other_drive
+      }
+    }
+  }
+  if {$best ne ""} {
+    take_spare $best_type $best
+    dict lappend free $type $spare
+    lappend moves [list $output $spare $best $best_type $best_length]
+  }
+}
+
+if {[llength $moves] > 0} {
+  global_route -start_incremental
+  foreach move $moves {
+    lassign $move output spare best best_type best_length
+    $spare setDoNotTouch 0
+    $best setDoNotTouch 0
+    move_pin [$best findITerm Y] [$block findNet $output]
+    move_pin [$spare findITerm Y] NULL
+    dict for {pin tie} [dict get $tie_of [$spare getName]] {
+      set iterm [$spare findITerm $pin]
+      if {[[$iterm getNet] getName] eq $tie} {
+        continue
+      }
+      move_pin [$best findITerm $pin] [$iterm getNet]
+      move_pin $iterm [$block findNet $tie]
+    }
+    $spare setDoNotTouch 1
+    $best setDoNotTouch 1
+    dict set spare_of $output $best
+    set used [lmap item $used {
+      expr {[lindex $item 1] eq [$spare getName] ?
+        [list $best_type [$best getName] [lindex $item 2] [ord::dbu_to_microns $best_length]] : $item}
+    }]
+  }
+  set drc_clean [expr {[route_edits] && $drc_clean}]
+  read_wires
+}
+set timing_moved [timing_summary]
+
+# Hold repair: a free BUFx2, else BUFx4, nearest to the register goes in
+# front of its data pin, for every endpoint under the hold margin at either
+# corner. Both sizes sit in every cluster, within 5 um of each other, so a
+# BUFx4 is taken only where its cluster is nearer than any with a BUFx2 left.
+# Endpoints whose setup is already under its margin are left alone, and the
+# whole step is skipped while setup is short, since buffers only add delay.
+# A buffer brings the register's base paths under the margin too, so a later
+# round can add a second buffer in front of the first.
+set hold_rounds 3
+set skipped {}
+set hold_nets 0
+set cluster_size [ord::microns_to_dbu 5]
+for {set round 1} {$round <= $hold_rounds && $drc_clean && [short_count $timing_moved setup] == 0} {incr round} {
+  set short {}
+  foreach corner {ss ff} {
+    foreach end [new_path_ends $corner min] {
+      set slack [get_property $end slack]
+      if {$slack >= $hold_margin} {
+        break
+      }
+      set name [get_full_name [get_property $end endpoint]]
+      if {![dict exists $short $name] || $slack < [lindex [dict get $short $name] 1]} {
+        dict set short $name [list [get_property $end endpoint] $slack]
+      }
+    }
+  }
+
+  set plan {}
+  foreach {name item} [lsort -real -stride 2 -index {1 1} $short] {
+    lassign $item pin slack
+    if {[dict exists $skipped $name]} {
+      continue
+    }
+    if {[$pin is_top_level_port]} {
+      dict set skipped $name "an output port"
+      continue
+    }
+    set setup [worst_slack $pin ss max]
+    if {$setup ne "" && $setup < $setup_margin} {
+      dict set skipped $name [format "setup at SS already %.1f ps" $setup]
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set point [centre [$iterm getInst]]
+    set small [nearest_spare BUFx2 $point]
+    set large [nearest_spare BUFx4 $point]
+    if {$small eq "" && $large eq ""} {
+      dict set skipped $name "no free buffer"
+      continue
+    }
+    if {$large eq "" || ($small ne "" && [lindex $small 1] <= [lindex $large 1] + $cluster_size)} {
+      set type BUFx2
+      set spare [lindex $small 0]
+    } else {
+      set type BUFx4
+      set spare [lindex $large 0]
+    }
+    take_spare $type $spare
+    lappend plan [list $iterm $spare $type $name $pin $slack]
+  }
+  if {[llength $plan] == 0} {
+    break
+  }
+
+  global_route -start_incremental
+  foreach item $plan {
+    lassign $item iterm spare type name pin slack
+    set net [odb::dbNet_create $block eco_hold_net_[incr hold_nets]]
+    $spare setDoNotTouch 0
+    move_pin [$spare findITerm A] [$iterm getNet]
+    move_pin [$spare findITerm Y] $net
+    move_pin $iterm $net
+    $spare setDoNotTouch 1
+    lappend repair_buffers [list [$spare getName] $type $name $pin $slack $round]
+  }
+  set drc_clean [expr {[route_edits] && $drc_clean}]
+  read_wires
+
+  # A buffer whose endpoint ends under the setup margin, mostly one from a
+  # far cluster, comes out again and the endpoint is not tried again. Every
+  # buffered endpoint is checked, since a later round's wires can shift an
+  # earlier one by a few ps.
+  set last {}
+  foreach buffer $repair_buffers {
+    dict set last [lindex $buffer 2] $buffer
+  }
+  set undo {}
+  dict for {name buffer} $last {
+    set pin [lindex $buffer 3]
+    foreach corner {ss ff} {
+      set setup [worst_slack $pin $corner max]
+      if {$setup ne "" && $setup < $setup_margin} {
+        lappend undo $buffer
+        dict set skipped $name [format "[lindex $buffer 0] took setup at %s to %.1f ps" \
+          [string toupper $corner] $setup]
+        break
+      }
+    }
+  }
+  if {[llength $undo] == 0} {
+    continue
+  }
+  global_route -start_incremental
+  foreach buffer $undo {
+    lassign $buffer spare_name type name pin
+    set spare [$block findInst $spare_name]
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    $spare setDoNotTouch 0
+    move_pin $iterm [[$spare findITerm A] getNet]
+    move_pin [$spare findITerm A] [$block findNet [dict get $tie_of $spare_name A]]
+    move_pin [$spare findITerm Y] NULL
+    $spare setDoNotTouch 1
+    odb::dbNet_destroy $net
+    dict lappend free $type $spare
+    set repair_buffers [lsearch -all -inline -not -index 0 -exact $repair_buffers $spare_name]
+  }
+  set drc_clean [expr {[route_edits] && $drc_clean}]
+  read_wires
+}
+set timing_after [timing_summary]
+set touched [lsort -unique [lmap name $touched {
+  expr {[$block findNet $name] eq "NULL" ? [continue] : $name}
+}]]
+
+write_db $::env(ODB_OUT)
+write_verilog [file rootname $::env(ODB_OUT)].v
 
 # Spares by type and name
 note "Spares used: [llength $used]"
@@ -273,8 +599,8 @@ foreach net [$block getNets] {
   }
 }
 set moved [lsort [lmap name $rerouted {expr {$name in $touched ? [continue] : $name}}]]
-note "Nets rerouted: [llength $rerouted], of which [llength $touched] joined or left by the patch\
-  and [llength $moved] moved by the router"
+note "Nets rerouted: [llength $rerouted], of which [expr {[llength $rerouted] - [llength $moved]}]\
+  joined or left by the patch and [llength $moved] moved by the router"
 
 # Layers of the patch's nets
 set lengths {}
@@ -313,44 +639,47 @@ foreach layer [lsort [dict keys $lengths]] {
 note "Vias of the patch's nets: [lsort -stride 2 -index 0 $vias]"
 note "Routing violations: [expr {$drc_clean ? "none" : "see $::env(ECO_DRC_REPORT)"}]"
 
-write_db $::env(ODB_OUT)
-write_verilog [file rootname $::env(ODB_OUT)].v
-
-# Timing of the new paths at both corners, on extracted wires: every path
-# through a used spare's output or a rewired pin
-set spef [file rootname $::env(ODB_OUT)].spef
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $spef
-read_spef -corner ss $spef
-read_spef -corner ff $spef
-
-set through {}
-foreach item $used {
-  lappend through [get_pins [[$block findInst [lindex $item 1]] getName]/Y]
+# Slacks before and after repair
+proc summary_line {summary key} {
+  lassign [dict get $summary $key] worst count short
+  if {$worst eq ""} {
+    return [format "%8s %4s %5s" - - -]
+  }
+  return [format "%8.1f %4d %5d" $worst $count [llength $short]]
 }
-foreach rewire $eco_rewires {
-  lassign $rewire instance pin net
-  lappend through [get_pins [[$block findInst $instance] getName]/$pin]
+note "Timing of the paths through [llength [new_pins]] new or rewired pins and repair buffers,\
+  margins setup $setup_margin ps and hold $hold_margin ps"
+note "                     routed                 setup repair            hold repair"
+note "               worst ends under        worst ends under        worst ends under"
+foreach key {{ss setup} {ss hold} {ff setup} {ff hold}} {
+  note [format "  %-10s %s    %s    %s" $key [summary_line $timing_before $key] \
+    [summary_line $timing_moved $key] [summary_line $timing_after $key]]
 }
-note "Timing of the paths through [llength $through] new or rewired pins"
+
+note "Setup repair, gates moved: [llength $moves]"
+foreach move $moves {
+  lassign $move output spare best best_type best_length
+  note [format "  %s from %s to %s, %.2f um from the middle of its pins" \
+    $output [$spare getName] [$best getName] [ord::dbu_to_microns $best_length]]
+}
+
+note "Hold repair, buffers: [llength $repair_buffers]"
+if {[llength $repair_buffers] > 0} {
+  note "  spare                round  hold before  hold after SS/FF  setup after SS  endpoint"
+}
+foreach buffer $repair_buffers {
+  lassign $buffer spare type name pin slack round
+  note [format "  %-20s %5d %10.1f %8.1f /%7.1f %14.1f  %s" $spare $round $slack \
+    [worst_slack $pin ss min] [worst_slack $pin ff min] [worst_slack $pin ss max] $name]
+}
+dict for {name reason} $skipped {
+  note "  no buffer for $name: $reason"
+}
+
 foreach corner {ss ff} {
-  foreach {check delay} {setup max hold min} {
-    set ends [find_timing_paths -path_delay $delay -through $through -scenes $corner \
-      -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
-    if {[llength $ends] == 0} {
-      note [format "  %s %-5s no constrained path" $corner $check]
-      continue
-    }
-    set worst [get_property [lindex $ends 0] slack]
-    set failing 0
-    foreach end $ends {
-      if {[get_property $end slack] < 0} {
-        incr failing
-      }
-    }
-    note [format "  %s %-5s worst slack %8.1f ps over %d endpoints, %d negative" \
-      $corner $check $worst [llength $ends] $failing]
-    report_checks -path_delay $delay -through $through -scenes $corner -format full_clock -fields {fanout capacitance slew}
+  foreach delay {max min} {
+    report_checks -path_delay $delay -through [new_pins] -scenes $corner -format full_clock \
+      -fields {fanout capacitance slew}
   }
 }
 
@@ -358,7 +687,7 @@ note "Base nets taken among equal ones, by the nearest source: [llength $equal_c
 foreach choice $equal_choices {
   note "  $choice"
 }
-note "Nets joined or left by the patch:"
+note "Nets joined or left by the patch and its repair:"
 foreach name $touched {
   note "  $name"
 }
@@ -366,8 +695,29 @@ note "Nets moved by the router:"
 foreach name $moved {
   note "  $name"
 }
+
+# Endpoints still under a margin
+set failing {}
+dict for {key item} $timing_after {
+  foreach name [lindex $item 2] {
+    lappend failing "$name ($key)"
+  }
+}
+if {[llength $failing] > 0} {
+  note "Endpoints under their margin after repair: [llength $failing]"
+  foreach name $failing {
+    note "  $name"
+  }
+}
 close $report
 
 if {!$drc_clean} {
   error "eco: routing violations are left, see $::env(ECO_DRC_REPORT)"
+}
+if {[llength $failing] > 0} {
+  set shown [lrange $failing 0 9]
+  if {[llength $failing] > 10} {
+    lappend shown "and [expr {[llength $failing] - 10}] more in $::env(ECO_REPORT)"
+  }
+  error "eco: [llength $failing] endpoints under their margin after repair: [join $shown {, }]"
 }
