@@ -9,7 +9,7 @@
 SPARE_TCL := flow/common/spares.tcl
 SPARE_PITCH_ede_group := 32
 SPARE_PITCH_ede_compare := 30
-SPARE_PITCH_ede_compare_shrunk := 26
+SPARE_PITCH_ede_compare_shrunk := 30
 SPARE_PITCH_ede_top := 72
 SPARE_HALO := 2
 SPARE_FILL_CELLS := $(foreach vt,L R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
@@ -45,8 +45,8 @@ endef
 # free, and the reach of each type over the rows. In the spare-cell base every point
 # of the rows must lie within the specification's reach of a spare of each
 # type.
-SPARE_TYPES := INVx1 INVx2 BUFx2 BUFx4 NAND2x1 NAND2x2 NOR2x1 NOR2x2 AND2x2 AND2x4 OR2x2 OR2x4 \
-	AO21x1 AO21x2 XOR2x1 XOR2x2 SDFHx1
+SPARE_TYPES := INVx1 INVx2 BUFx2 BUFx4 NAND2x1 NAND2x2 NOR2x1 NOR2x2 NAND3x1 AND2x2 AND2x4 OR2x2 OR2x4 \
+	AO21x1 AO21x2 AO22x1 AO22x2 OAI22x1 XOR2x1 XOR2x2 SDFHx1
 SPARE_REACH_partition := 42
 SPARE_REACH_top := 85
 SPARE_LEFS_group = $(foreach macro,$(MACROS_ede_group),$(PLATFORM_DIR)/lef/$(macro).lef)

@@ -105,7 +105,7 @@ def main():
         match = SPARE.match(name)
         if not match or "_tie_" in name:
             continue
-        kind = match.group(3)
+        kind = re.sub(r"_ASAP7_75t_[LRS]$", "", master)
         used = any(not TIE_NET.match(net) for net in connected.get(name, []))
         spares[name] = (kind, x, y, used)
         clusters.setdefault((match.group(1), match.group(2)), set()).add(kind)
@@ -148,7 +148,7 @@ def main():
     print(f"spares {args.level}: {len(spares)} cells in {len(clusters)} clusters, "
           f"{len(points)} sample points on {len(rows)} rows")
     print(f"{'type':10s} {'placed':>6s} {'used':>5s} {'free':>5s} {'reach_um':>9s} {'reach_free_um':>13s}")
-    for kind in types:
+    for kind in dict.fromkeys(types):
         placed = [(x, y, used) for k, x, y, used in spares.values() if k == kind]
         used = sum(1 for _, _, u in placed if u)
         reach = reach_free = float("nan")

@@ -10,7 +10,10 @@ synth = "build/ede_compare/synth/ede_compare.v"
 def = "build/ede_compare_shrunk/spares/results/6_final.def"
 gds = "build/ede_compare_shrunk/spares/results/6_final.gds"
 
+# The spare flops of this release are registers that the base revision
+# after placement lacks; they are tied and drive nothing.
 [frozen]
 start = "build/ede_compare/results/3_place.def"
 keep = ["logic", "ports"]
 reason = "the late change keeps the netlists and constraints frozen and redoes only the compare partition's layout"
+except = ["spare_*_SDFHx1"]

@@ -17,7 +17,10 @@ gds = "build/ede_compare_shrunk/spares/final/ede_compare.gds"
 lib = { slow = "build/ede_compare_shrunk/spares/views/ede_compare_SS.lib", fast = "build/ede_compare_shrunk/spares/views/ede_compare_FF.lib", typical = "build/ede_compare_shrunk/spares/views/ede_compare_TT.lib" }
 report = "build/signoff/ede_compare_shrunk/report.json"
 
+# The spare flops of this release are registers that the base revision
+# after placement lacks; they are tied and drive nothing.
 [frozen]
 start = "build/ede_top/base/results/3_place.def"
 keep = ["logic", "ports", "pin_order"]
 reason = "the late change keeps the netlists and constraints frozen and moves only the east edge"
+except = ["spare_*_SDFHx1"]

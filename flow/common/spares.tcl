@@ -17,10 +17,14 @@ read_sdc $::env(SPARE_SDC)
 set_propagated_clock [all_clocks]
 remove_fillers
 
+# The mix of a cluster; AND2x2 and OR2x2 come twice, since the terms of
+# control logic take them most
 set spare_types {
-  INVx1 INVx2 BUFx2 BUFx4 NAND2x1 NAND2x2 NOR2x1 NOR2x2
-  AND2x2 AND2x4 OR2x2 OR2x4 AO21x1 AO21x2 XOR2x1 XOR2x2 SDFHx1
+  INVx1 INVx2 BUFx2 BUFx4 NAND2x1 NAND2x2 NOR2x1 NOR2x2 NAND3x1
+  AND2x2 AND2x2 AND2x4 OR2x2 OR2x2 OR2x4
+  AO21x1 AO21x2 AO22x1 AO22x2 OAI22x1 XOR2x1 XOR2x2 SDFHx1
 }
+set tie_fanout 16
 set tie_master TIELOx1
 set library_suffix _ASAP7_75t_R
 set pitch [ord::microns_to_dbu $::env(SPARE_PITCH)]
@@ -114,33 +118,47 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# Clusters: the cells, then a tie cell for the gates and one for the rest
+# Clusters: the cells, and tie cells that take their inputs 16 at most
 set low [$db findMaster $tie_master$library_suffix]
 set spares {}
+set ties {}
+set tie_nets {}
 foreach site $sites {
   lassign $site row column x y
   set prefix spare_${row}_${column}
-  set ties {}
-  foreach group {gates rest} {
-    set tie [odb::dbInst_create $block $low ${prefix}_tie_$group]
-    set net [odb::dbNet_create $block ${prefix}_low_$group]
-    [$tie findITerm L] connect $net
-    $tie setLocation $x $y
-    $tie setPlacementStatus PLACED
-    dict set ties $group $net
-  }
+  set tie_count 0
+  set loads $tie_fanout
+  set net NULL
   foreach type $spare_types {
-    set inst [odb::dbInst_create $block [master_of $type] ${prefix}_$type]
-    set group [expr {[lsearch {AO21x1 AO21x2 XOR2x1 XOR2x2 SDFHx1} $type] >= 0 ? "rest" : "gates"}]
+    set name ${prefix}_$type
+    set copy 1
+    while {[$block findInst $name] ne "NULL"} {
+      incr copy
+      set name ${prefix}_${type}_$copy
+    }
+    set inst [odb::dbInst_create $block [master_of $type] $name]
+    set inputs {}
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
-      if {[$mterm getSigType] in {POWER GROUND}} {
-        continue
-      }
-      if {[$mterm getIoType] eq "INPUT"} {
-        $iterm connect [dict get $ties $group]
+      if {[$mterm getSigType] ni {POWER GROUND} && [$mterm getIoType] eq "INPUT"} {
+        lappend inputs $iterm
       }
     }
+    if {$loads + [llength $inputs] > $tie_fanout} {
+      incr tie_count
+      set tie [odb::dbInst_create $block $low ${prefix}_tie_$tie_count]
+      set net [odb::dbNet_create $block ${prefix}_low_$tie_count]
+      [$tie findITerm L] connect $net
+      $tie setLocation $x $y
+      $tie setPlacementStatus PLACED
+      lappend ties $tie
+      lappend tie_nets $net
+      set loads 0
+    }
+    foreach iterm $inputs {
+      $iterm connect $net
+    }
+    incr loads [llength $inputs]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     lappend spares $inst
@@ -158,6 +176,10 @@ global_connect
 global_route -end_incremental
 detailed_route -output_drc $::env(SPARE_DRC_REPORT) -verbose 1
 set_dont_touch $spares
+set_dont_touch $ties
+foreach net $tie_nets {
+  $net setDoNotTouch 1
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
