@@ -16,7 +16,7 @@ SIGNOFF_RUN_DIR = $(abspath $(BUILD_DIR))/signoff_run/$(LAYOUT_SET)
 SIGNOFF_CORES ?= $(NUM_CORES)
 SIGNOFF_PARTITIONS := ede_group ede_compare
 SIGNOFF_CONFIGS_spares := ede_group ede_compare ede_top ede_compare_shrunk ede_top_shrunk
-SIGNOFF_CONFIGS_eco := ede_group ede_compare_eco ede_top_eco ede_compare_shrunk_eco ede_top_shrunk_eco
+SIGNOFF_CONFIGS_eco := ede_group_eco ede_compare_eco ede_top_eco ede_compare_shrunk_eco ede_top_shrunk_eco
 SIGNOFF_LATE_CHANGE := ede_compare_late_change ede_top_late_change
 SHRUNK_BUILD = $(abspath $(BUILD_DIR))
 

@@ -6,14 +6,6 @@ synth = "$top_build/synth/ede_top.v"
 def = "$top_build/$revision/spares/results/6_final.def"
 gds = "$top_build/$revision/$layout/results/6_final.gds"
 
-# Partitions: the channel group is the same in both revisions
-[[macro]]
-name = "ede_group"
-lef = "build/ede_group/spares/views/ede_group.lef"
-gds = "build/ede_group/spares/final/ede_group.gds"
-lib = { slow = "build/ede_group/spares/views/ede_group_SS.lib", fast = "build/ede_group/spares/views/ede_group_FF.lib", typical = "build/ede_group/spares/views/ede_group_TT.lib" }
-report = "build/signoff/ede_group/report.json"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/ede_top/common.sdc", "constraints/ede_top/func.sdc"]

@@ -8,6 +8,14 @@ top_build = "build/ede_top"
 revision = "base"
 layout = "eco"
 
+# Partitions: the channel group is the same in both revisions
+[[macro]]
+name = "ede_group"
+lef = "build/ede_group/spares/views/ede_group.lef"
+gds = "build/ede_group/spares/final/ede_group.gds"
+lib = { slow = "build/ede_group/spares/views/ede_group_SS.lib", fast = "build/ede_group/spares/views/ede_group_FF.lib", typical = "build/ede_group/spares/views/ede_group_TT.lib" }
+report = "build/signoff/ede_group_eco/report.json"
+
 [[macro]]
 name = "ede_compare"
 lef = "build/ede_compare/eco/views/ede_compare.lef"
