@@ -25,6 +25,7 @@ class LibertyCell:
     def __init__(self, name):
         self.name = name
         self.pins = {}            # pin -> direction
+        self.capacitance = {}     # input pin -> fF
         self.functions = {}       # output pin -> expression text
         self.buses = {}           # bus -> (direction, bus type)
         self.bits = {}            # bus -> bit names, MSB first
@@ -119,6 +120,8 @@ def close_group(stack, cell, types):
         for name in argument.split(","):
             name = name.strip()
             cell.pins[name] = direction
+            if direction == "input" and "capacitance" in attributes:
+                cell.capacitance[name] = float(attributes["capacitance"])
             if direction == "output" and "function" in attributes:
                 cell.functions[name] = attributes["function"]
     elif kind == "bus":
@@ -815,14 +818,32 @@ def local_values(base, new, point, base_rewired, base_extra, limit, seed):
 # Mapping of a Liberty function onto the spare types
 
 SPARE_PINS = {
-    "INV": ["A"], "BUF": ["A"], "NAND2": ["A", "B"], "NOR2": ["A", "B"],
-    "AND2": ["A", "B"], "OR2": ["A", "B"], "AO21": ["A1", "A2", "B"], "XOR2": ["A", "B"],
+    "INV": ["A"], "BUF": ["A"], "NAND2": ["A", "B"], "NOR2": ["A", "B"], "NAND3": ["A", "B", "C"],
+    "AND2": ["A", "B"], "OR2": ["A", "B"], "AO21": ["A1", "A2", "B"], "AO22": ["A1", "A2", "B1", "B2"],
+    "OAI22": ["A1", "A2", "B1", "B2"], "XOR2": ["A", "B"],
 }
 SPARE_SIZES = {
-    "INV": ("x1", "x2"), "BUF": ("x2", "x4"), "NAND2": ("x1", "x2"), "NOR2": ("x1", "x2"),
-    "AND2": ("x2", "x4"), "OR2": ("x2", "x4"), "AO21": ("x1", "x2"), "XOR2": ("x1", "x2"),
+    "INV": ("x1", "x2"), "BUF": ("x2", "x4"), "NAND2": ("x1", "x2"), "NOR2": ("x1", "x2"), "NAND3": ("x1",),
+    "AND2": ("x2", "x4"), "OR2": ("x2", "x4"), "AO21": ("x1", "x2"), "AO22": ("x1", "x2"),
+    "OAI22": ("x1",), "XOR2": ("x1", "x2"),
 }
 SPARE_OUTPUT = "Y"
+
+# Word-wide values of the spare types for the planner. The self-check takes
+# the functions from Liberty instead.
+SPARE_VALUES = {
+    "INV": lambda m, a: m ^ a,
+    "BUF": lambda m, a: a,
+    "NAND2": lambda m, a, b: m ^ (a & b),
+    "NOR2": lambda m, a, b: m ^ (a | b),
+    "NAND3": lambda m, a, b, c: m ^ (a & b & c),
+    "AND2": lambda m, a, b: a & b,
+    "OR2": lambda m, a, b: a | b,
+    "AO21": lambda m, a1, a2, b: (a1 & a2) | b,
+    "AO22": lambda m, a1, a2, b1, b2: (a1 & a2) | (b1 & b2),
+    "OAI22": lambda m, a1, a2, b1, b2: m ^ ((a1 | a2) & (b1 | b2)),
+    "XOR2": lambda m, a, b: a ^ b,
+}
 
 
 def truth_table(tree, variables):
@@ -1009,6 +1030,8 @@ class Mapper:
         kind = node[0]
         if not inverted:
             return self.build(node, inputs, output)
+        if kind == "const":
+            return self.build(("const", 1 - node[1]), inputs, output)
         if kind == "lit":
             net = inputs[node[1]]
             return patch.gate("INV" if node[2] else "BUF", [net], output)
@@ -1017,10 +1040,19 @@ class Mapper:
             if len(children) == 2 and all(child[0] == "lit" and not child[2] for child in children):
                 nets = [inputs[child[1]] for child in children]
                 return patch.gate("OR2" if kind == "and" else "AND2", nets, output)
+            if kind == "and" and len(children) == 2 and all(self.two_sum(child) for child in children):
+                nets = [inputs[literal[1]] for child in children for literal in child[1]]
+                return patch.gate("OAI22", nets, output)
+            if kind == "and" and len(children) == 3:
+                return patch.gate("NAND3", [self.build(child, inputs) for child in children], output)
             if not (kind == "or" and any(child[0] == "and" and len(child[1]) == 2 for child in children)):
                 nets = self.reduce(kind, [self.build(child, inputs) for child in children])
                 return patch.gate("NAND2" if kind == "and" else "NOR2", nets, output)
         return patch.gate("INV", [self.build(node, inputs)], output)
+
+    @staticmethod
+    def two_sum(node):
+        return node[0] == "or" and len(node[1]) == 2 and all(child[0] == "lit" and child[2] for child in node[1])
 
     def reduce(self, kind, nets):
         spare = "AND2" if kind == "and" else "OR2"
@@ -1039,14 +1071,23 @@ class Mapper:
             if node[2]:
                 return net if output is None else patch.gate("BUF", [net], output)
             return patch.inverted(net, output)
+        # A spare with its inputs left tied gives a constant: NAND2 a 1, AND2 a 0
         if kind == "const":
-            raise PatchError("a new gate computes a constant; no spare type ties off")
+            return patch.gate("NAND2" if node[1] else "AND2", [None, None], output)
         children = node[1]
         if len(children) == 2 and all(child[0] == "lit" and not child[2] for child in children):
             nets = [inputs[child[1]] for child in children]
             return patch.gate("NOR2" if kind == "and" else "NAND2", nets, output)
         if kind == "or":
             products = [child for child in children if child[0] == "and" and len(child[1]) == 2]
+            if len(products) >= 2:
+                first, second = products[:2]
+                rest = [child for child in children if child is not first and child is not second]
+                nets = [self.build(literal, inputs) for literal in first[1] + second[1]]
+                if not rest:
+                    return patch.gate("AO22", nets, output)
+                rest_node = rest[0] if len(rest) == 1 else ("or", rest)
+                return patch.gate("OR2", [patch.gate("AO22", nets), self.build(rest_node, inputs)], output)
             if products:
                 product = products[0]
                 rest = [child for child in children if child is not product]
@@ -1081,6 +1122,12 @@ class Patch:
         self.gates.append([f"{self.prefix}_cell_{self.cells}", spare, list(nets), output])
         return output
 
+    def driver(self, net):
+        for gate in self.gates:
+            if gate[3] == net:
+                return gate
+        return None
+
     def inverted(self, net, output=None):
         if output is None and net in self.inverters:
             return self.inverters[net]
@@ -1095,6 +1142,8 @@ class Patch:
             used = {net for gate in self.gates for net in gate[2]} | set(self.rewires.values())
             kept = [gate for gate in self.gates if gate[3] in used]
             if len(kept) == len(self.gates):
+                outputs = {gate[3] for gate in kept}
+                self.inverters = {net: inverse for net, inverse in self.inverters.items() if inverse in outputs}
                 return
             self.gates = kept
 
@@ -1132,6 +1181,7 @@ class Planner:
         self.needed = set()
         self.exact_points = 0
         self.random_points = []
+        self.buffered = {}
 
         clock_nets = set()
         for name, cell in base.registers.items():
@@ -1589,16 +1639,48 @@ class Planner:
                 self.patch.rewires[(instance, pin)] = signal
         self.lift()
         self.patch.sweep()
+        self.bound_loads()
+        self.patch.sweep()
 
     # A base net whose loads all take one new signal: its driver is given new
-    # inputs instead, where the signals for them are built already, so that
-    # the net keeps its loads and wires.
+    # inputs instead, so that the net keeps its loads and wires. Repair
+    # buffers and inverters are drivers like any other, so a buffer tree is
+    # climbed to its root one level at a time.
 
     def signal_value(self, signal):
+        if signal in self.origin and self.built.get(self.origin[signal]) == signal:
+            return self.new_values[self.origin[signal]]
+        gate = self.patch.driver(signal)
+        if gate is not None:
+            values = [0 if net is None else self.signal_value(net) for net in gate[2]]
+            if any(value is None for value in values):
+                return None
+            return SPARE_VALUES[gate[1]](self.mask, *values)
         if signal in self.origin:
-            value = self.new_values[self.origin[signal]]
-            return value if self.built.get(self.origin[signal]) == signal else None
+            return None
         return self.base_values.get(signal)
+
+    def complement(self, signal):
+        """A net that carries the complement of signal already, or None."""
+        gate = self.patch.driver(signal)
+        if gate is not None:
+            return gate[2][0] if gate[1] == "INV" else None
+        for net, inverse in self.patch.inverters.items():
+            if inverse == signal:
+                return net
+        driver = self.base.drivers.get(signal)
+        if driver is None or driver[0] in self.base.spares or self.base.kind(driver[0]) != "logic":
+            return None
+        cell, pins = self.base.netlist.instances[driver[0]]
+        tree = parse_expression(self.base.cells[cell].functions[driver[1]])
+        if tree[0] == "not" and tree[1][0] == "var" and (driver[0], tree[1][1]) not in self.patch.rewires:
+            return pins.get(tree[1][1])
+        return None
+
+    def feeds(self, net, target):
+        """Whether net depends on target in the base as patched so far."""
+        extra = {gate[3]: (None, [name for name in gate[2] if name is not None]) for gate in self.patch.gates}
+        return Reach(self.base, {target}, self.patch.rewires, extra)(net)
 
     def lift(self):
         base = self.base
@@ -1618,15 +1700,24 @@ class Planner:
                 if len(base.cells[cell].output_pins()) != 1:
                     continue
                 signal = signals.pop()
-                choice = self.reinput(driver[0], driver[1], signal)
+
+                # A lift pays where it takes fewer rewires, counting a gate
+                # as two: one that the lift frees or one that it adds
+                saved = len(rewired)
+                uses = sum(name == signal for gate in self.patch.gates for name in gate[2])
+                if self.patch.driver(signal) is not None and uses == 0 \
+                        and sum(value == signal for value in self.patch.rewires.values()) == len(rewired):
+                    saved += 2
+                choice = self.reinput(driver[0], driver[1], signal, saved)
                 if choice is None:
                     continue
                 for key in rewired:
                     del self.patch.rewires[key]
                 for pin, new_net in choice.items():
-                    signal = self.build(new_net)
-                    if signal != pins.get(pin):
-                        self.patch.rewires[(driver[0], pin)] = signal
+                    if isinstance(new_net, tuple):
+                        new_net = self.patch.inverted(new_net[1])
+                    if new_net != pins.get(pin):
+                        self.patch.rewires[(driver[0], pin)] = new_net
                     else:
                         self.patch.rewires.pop((driver[0], pin), None)
                 lifted = True
@@ -1634,10 +1725,12 @@ class Planner:
             if not lifted:
                 return
 
-    def reinput(self, instance, output, signal):
-        """Inputs for a base gate, from nets built already or in the base,
-        under which it gives the value of signal: {pin: new net} to rewire,
-        or None."""
+    def reinput(self, instance, output, signal, saved):
+        """Inputs for a base gate under which it gives the value of signal:
+        {pin: net} to rewire, or None. Nets built already or found in the
+        base near the signal's origin come first, then the signal itself and
+        its complement, so that a base buffer or inverter can be fed. A
+        complement that needs a new inverter is ("invert", signal)."""
         base = self.base
         cell, pins = base.netlist.instances[instance]
         inputs, function = base.function(cell, output)
@@ -1646,8 +1739,15 @@ class Planner:
             return None
         origin = self.origin.get(signal)
         cone = self.cone(origin, depth=3, limit=40) if origin else []
-        free = [net for net in cone
-                if self.built.get(net) != signal and (net in self.built or self.build_cost(net) == 0)]
+        choices = {}
+        for net in cone:
+            if self.built.get(net) != signal and (net in self.built or self.build_cost(net) == 0):
+                choices.setdefault(self.build(net), self.new_values[net])
+        choices.setdefault(signal, target)
+        inverse = self.complement(signal)
+        choices.setdefault(inverse if inverse is not None else ("invert", signal), self.mask ^ target)
+        choices = list(choices.items())
+
         present = []
         for pin in inputs:
             current = self.patch.rewires.get((instance, pin), pins.get(pin, "1'b0"))
@@ -1655,16 +1755,52 @@ class Planner:
             if value is None:
                 return None
             present.append(value)
-        choices = [(net, self.new_values[net]) for net in free]
+        loops = {}
         for count in range(1, len(inputs) + 1):
             for chosen in itertools.combinations(range(len(inputs)), count):
                 for combination in itertools.product(choices, repeat=count):
+                    cost = count + 2 * sum(isinstance(net, tuple) for net, _ in combination)
+                    if cost > saved:
+                        continue
                     arguments = list(present)
                     for position, (_, value) in zip(chosen, combination):
                         arguments[position] = value
-                    if function(*arguments, self.mask) == target:
-                        return {inputs[position]: net for position, (net, _) in zip(chosen, combination)}
+                    if function(*arguments, self.mask) != target:
+                        continue
+                    for net, _ in combination:
+                        source = net[1] if isinstance(net, tuple) else net
+                        if source not in loops:
+                            loops[source] = self.feeds(source, pins[output])
+                    if any(loops[net[1] if isinstance(net, tuple) else net] for net, _ in combination):
+                        continue
+                    return {inputs[position]: net for position, (net, _) in zip(chosen, combination)}
         return None
+
+    # A base driver gains at most a few pins, so that its slew and its other
+    # paths stay near their signed-off figures. Above that a spare buffer
+    # takes the new loads.
+
+    def bound_loads(self):
+        limit = self.options.max_added_loads
+        outputs = {gate[3] for gate in self.patch.gates}
+        added = collections.defaultdict(list)
+        for key, net in self.patch.rewires.items():
+            if net not in outputs:
+                added[net].append(key)
+        for gate in self.patch.gates:
+            for index, net in enumerate(gate[2]):
+                if net is not None and net not in outputs:
+                    added[net].append((gate, index))
+        for net, loads in sorted(added.items()):
+            if len(loads) <= limit:
+                continue
+            buffer = self.patch.gate("BUF", [net])
+            for load in loads:
+                if isinstance(load[0], list):
+                    load[0][2][load[1]] = buffer
+                else:
+                    self.patch.rewires[load] = buffer
+            self.buffered[net] = len(loads)
 
 
 # Spare types: what is free in the layout, and stand-ins where a type runs
@@ -1687,19 +1823,26 @@ def free_spares(base, suffix):
             driver = base.drivers.get(pins.get(pin, ""))
             ties.append(driver is not None and driver[0] in base.spares
                         and base.cells[base.netlist.instances[driver[0]][0]].functions.get(driver[1]) == "0")
-        if ties and all(ties):
+        # A spare whose tied output has loads serves as a constant
+        outputs = [pins[pin] for pin in library_cell.output_pins() if pin in pins]
+        if ties and all(ties) and not any(base.loads.get(net) for net in outputs):
             free[cell[:-len(suffix)]] += 1
     return free
 
 
+# Pins of a stand-in: an input of the replaced gate by position, None for a
+# tie, "out" for the output of the step before, or "s0", "s1" for a step.
 STAND_INS = {
-    "AND2": [[("AO21", (0, 1, None))], [("NAND2", (0, 1)), ("INV", ("out",))]],
-    "OR2": [[("AO21", (0, 0, 1))], [("NOR2", (0, 1)), ("INV", ("out",))]],
-    "INV": [[("NOR2", (0, None))], [("NAND2", (0, 0))]],
+    "AND2": [[("AO21", (0, 1, None))], [("AO22", (0, 1, None, None))], [("NAND2", (0, 1)), ("INV", ("out",))]],
+    "OR2": [[("AO21", (0, 0, 1))], [("AO22", (0, 0, 1, 1))], [("NOR2", (0, 1)), ("INV", ("out",))]],
+    "INV": [[("NOR2", (0, None))], [("NAND2", (0, 0))], [("NAND3", (0, 0, 0))]],
     "BUF": [[("OR2", (0, None))], [("AND2", (0, 0))], [("XOR2", (0, None))], [("AO21", (0, 0, None))]],
-    "NAND2": [[("AND2", (0, 1)), ("INV", ("out",))]],
+    "NAND2": [[("NAND3", (0, 1, 1))], [("AND2", (0, 1)), ("INV", ("out",))]],
     "NOR2": [[("OR2", (0, 1)), ("INV", ("out",))]],
-    "AO21": [[("AND2", (0, 1)), ("OR2", ("out", 2))]],
+    "NAND3": [[("AND2", (0, 1)), ("NAND2", ("out", 2))]],
+    "AO21": [[("AO22", (0, 1, 2, 2))], [("AND2", (0, 1)), ("OR2", ("out", 2))]],
+    "AO22": [[("AND2", (0, 1)), ("AO21", (2, 3, "out"))]],
+    "OAI22": [[("OR2", (0, 1)), ("OR2", (2, 3)), ("NAND2", ("s0", "s1"))]],
 }
 
 
@@ -1730,11 +1873,12 @@ def fit_to_spares(patch, free):
         gate = min((gate for gate in patch.gates if gate[1] == stem), key=lambda gate: loads[gate[3]])
         patch.gates.remove(gate)
         nets, output = gate[2], gate[3]
-        previous = None
+        steps = []
         for step, (kind, pins) in enumerate(option):
             last = step == len(option) - 1
-            inputs = [None if pin is None else previous if pin == "out" else nets[pin] for pin in pins]
-            previous = patch.gate(kind, inputs, output if last else None)
+            inputs = [None if pin is None else steps[-1] if pin == "out"
+                      else steps[int(pin[1:])] if isinstance(pin, str) else nets[pin] for pin in pins]
+            steps.append(patch.gate(kind, inputs, output if last else None))
         made[f"{stem} as {' + '.join(kind for kind, _ in option)}"] += 1
 
 
@@ -1743,8 +1887,8 @@ def size_gates(patch, free):
     loads = patch.loads()
     left = collections.Counter(free)
     for gate in sorted(patch.gates, key=lambda gate: -loads[gate[3]]):
-        small, large = SPARE_SIZES[gate[1]]
-        order = (large, small) if loads[gate[3]] > 4 else (small, large)
+        sizes = SPARE_SIZES[gate[1]]
+        order = sizes[::-1] if loads[gate[3]] > 4 else sizes
         for size in order:
             if left[gate[1] + size] > 0:
                 left[gate[1] + size] -= 1
@@ -1879,6 +2023,27 @@ def write_tcl(path, patch, alternatives, suffix):
         handle.write("}\n")
 
 
+def added_loads(patch, base, cells, suffix):
+    """Pins and input capacitance that each base net gains and loses."""
+    outputs = {gate[3] for gate in patch.gates}
+    figures = collections.defaultdict(lambda: [0, 0, 0.0])
+    for (instance, pin), net in patch.rewires.items():
+        cell, pins = base.netlist.instances[instance]
+        old = pins.get(pin)
+        if old is not None:
+            figures[old][1] += 1
+        if net not in outputs:
+            figures[net][0] += 1
+            figures[net][2] += cells[cell].capacitance.get(pin, 0.0)
+    for name, spare, nets, output, size in patch.gates:
+        cell = cells.get(spare + size + suffix)
+        for pin, net in zip(SPARE_PINS[spare], nets):
+            if net is not None and net not in outputs:
+                figures[net][0] += 1
+                figures[net][2] += cell.capacitance.get(pin, 0.0) if cell else 0.0
+    return {net: figure for net, figure in figures.items() if figure[0]}
+
+
 def group_name(name):
     return re.sub(r"\[\d+\]", "[*]", name)
 
@@ -1905,6 +2070,17 @@ def write_summary(path, options, report):
     for (instance, pin), net in sorted(patch.rewires.items()):
         old = base.netlist.instances[instance][1].get(pin)
         lines.append(f"  {instance}/{pin}: {old} -> {net}")
+    lines.append("")
+    gained = report["gained"]
+    lines.append(f"Base nets that gain loads: {len(gained)} (at most {options.max_added_loads} pins each, "
+                 f"more go behind a spare buffer)")
+    lines.append(f"  {'gained':>6} {'lost':>4} {'fF':>6}  net (driver)")
+    for net, (more, fewer, capacitance) in sorted(gained.items(), key=lambda item: (-item[1][0], item[0])):
+        driver = base.drivers.get(net)
+        source = f"{driver[0]}/{driver[1]}" if driver else "port"
+        lines.append(f"  {more:6d} {fewer:4d} {capacitance:6.2f}  {net} ({source})")
+    for net, count in sorted(report["buffered"].items()):
+        lines.append(f"  {count} new loads of {net} behind a spare buffer")
     lines.append("")
     alternatives = report["alternatives"]
     lines.append(f"Reused base nets: {len(alternatives)}")
@@ -1950,6 +2126,8 @@ def main():
     parser.add_argument("--library-suffix", default="_ASAP7_75t_R")
     parser.add_argument("--data-pin", default="D")
     parser.add_argument("--depth", type=int, default=4, help="levels of base logic searched for a pin to rewire")
+    parser.add_argument("--max-added-loads", type=int, default=4,
+                        help="pins that a base net may gain; more go behind a spare buffer")
     parser.add_argument("--bits", type=int, default=65536, help="random words' width")
     parser.add_argument("--exhaustive", type=int, default=20,
                         help="cones with at most this many inputs are compared over every combination")
@@ -2020,7 +2198,8 @@ def main():
     write_summary(options.summary, options, {
         "changed": changed, "random_differing": random_differing, "suspects": suspects,
         "patch": patch, "free": free, "stand_ins": stand_ins, "base": base, "alternatives": alternatives,
-        "loads": loads, "corrupted": corrupted, "failures": failures, "points": points,
+        "loads": loads, "gained": added_loads(patch, base, cells, options.library_suffix),
+        "buffered": planner.buffered, "corrupted": corrupted, "failures": failures, "points": points,
         "affected": affected, "exact": exact, "sampled": sampled})
     types = collections.Counter(gate[1] + gate[4] for gate in patch.gates)
     print(f"eco_patch: {len(changed)} changed registers, {len(patch.gates)} new gates "
