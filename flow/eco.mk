@@ -48,26 +48,42 @@ ECO_PATCH_ARGS = --liberty $(SLOW_LIBS) $(MACRO_LIBS) --top $(LEVEL) --hold scan
 	--inserted-port 'scan_out*' --new $(ECO_NETLIST)
 ECO_SCRIPTS := scripts/eco_patch.py flow/common/eco_spares.tcl
 
+# Aims of the change in ps: setup of its new paths at SS and FF, their hold
+# at FF and at SS, and how far the whole design's setup WNS at SS and hold
+# WNS at FF may fall below the base. A base net gains at most
+# ECO_MAX_ADDED_LOADS pins from the patch.
+ECO_SETUP_MARGIN ?= 40
+ECO_HOLD_MARGIN ?= 12
+ECO_HOLD_MARGIN_SS ?= 5
+ECO_DESIGN_DROP ?= 3
+ECO_MAX_ADDED_LOADS ?= 4
+ECO_SETTINGS = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_HOLD_MARGIN_SS) $(ECO_DESIGN_DROP) $(ECO_MAX_ADDED_LOADS)
+
 .PHONY: eco eco-layout
 eco: eco-layout
 	ln -sf ../results/6_final.gds $(ECO_LEVEL_DIR)/final/$(LEVEL).gds
 	$(MAKE) --no-print-directory views LEVEL=$(LEVEL) REVISION=$(REVISION) \
 		VIEWS_DIR=$(ECO_LEVEL_DIR)/views VIEW_ODB=$(ECO_LEVEL_DIR)/results/6_final.odb
 
-# The stage runs again when its scripts, the base or the new netlist change.
+# The stage runs again when its scripts, aims, the base or the new netlist
+# change.
 eco-layout: $(ECO_NETLIST)
 	test "$(LEVEL)" = ede_compare || (echo "the change is in the compare partition only"; exit 1)
-	@sum=$$( (cat $(ECO_SCRIPTS); sha1sum < $(ECO_BASE_DIR)/results/6_final.odb; sha1sum < $(ECO_NETLIST)) | sha1sum | cut -c1-40); \
+	@sum=$$( (cat $(ECO_SCRIPTS); echo $(ECO_SETTINGS); sha1sum < $(ECO_BASE_DIR)/results/6_final.odb; \
+		sha1sum < $(ECO_NETLIST)) | sha1sum | cut -c1-40); \
 	if [ "$$sum" != "$$(cat $(ECO_LEVEL_DIR)/eco.stamp 2>/dev/null)" ]; then \
 		rm -rf $(ECO_LEVEL_DIR); \
 		mkdir -p $(ECO_LEVEL_DIR)/results $(ECO_LEVEL_DIR)/logs $(ECO_LEVEL_DIR)/reports $(ECO_LEVEL_DIR)/final; \
-		$(PYTHON) scripts/eco_patch.py $(ECO_PATCH_ARGS) --base $(ECO_BASE_DIR)/results/6_final.v \
+		$(PYTHON) scripts/eco_patch.py $(ECO_PATCH_ARGS) --max-added-loads $(ECO_MAX_ADDED_LOADS) \
+			--base $(ECO_BASE_DIR)/results/6_final.v \
 			--tcl $(ECO_LEVEL_DIR)/patch.tcl --summary $(ECO_LEVEL_DIR)/patch.txt > $(ECO_LEVEL_DIR)/logs/eco_patch.log 2>&1 \
 			|| { tail -20 $(ECO_LEVEL_DIR)/logs/eco_patch.log; exit 1; }; \
 		ODB_IN=$(ECO_BASE_DIR)/results/6_final.odb ODB_OUT=$(ECO_LEVEL_DIR)/results/6_1_fill.odb \
 			ECO_PATCH=$(ECO_LEVEL_DIR)/patch.tcl ECO_SLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
 			ECO_FAST_LIBS="$(call corner_libs,FF) $(MACRO_LIBS)" ECO_SDC=$(ECO_BASE_DIR)/results/6_final.sdc \
 			ECO_LAYERS=M2-M6 PLATFORM_DIR=$(PLATFORM_DIR) ECO_REPORT=$(ECO_LEVEL_DIR)/reports/eco.txt \
+			ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+			ECO_HOLD_MARGIN_SS=$(ECO_HOLD_MARGIN_SS) ECO_DESIGN_DROP=$(ECO_DESIGN_DROP) \
 			ECO_DRC_REPORT=$(ECO_LEVEL_DIR)/reports/eco_drc.rpt \
 			$(OPENROAD_EXE) -threads $(NUM_CORES) -exit flow/common/eco_spares.tcl > $(ECO_LEVEL_DIR)/logs/eco_spares.log 2>&1 \
 			|| { tail -20 $(ECO_LEVEL_DIR)/logs/eco_spares.log; exit 1; }; \

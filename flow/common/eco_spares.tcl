@@ -25,6 +25,69 @@ proc note {text} {
   puts $::report $text
 }
 
+# Margins in ps: setup of the new paths at both corners, their hold at FF
+# and at SS, and how far the whole design's setup at SS and hold at FF may
+# fall below the base
+proc setting {name default} {
+  return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
+}
+set setup_margin [setting ECO_SETUP_MARGIN 40]
+set hold_margin [setting ECO_HOLD_MARGIN 12]
+set hold_margin_ss [setting ECO_HOLD_MARGIN_SS 5]
+set design_drop [setting ECO_DESIGN_DROP 3]
+
+proc margin {corner check} {
+  if {$check eq "setup"} {
+    return $::setup_margin
+  }
+  return [expr {$corner eq "ff" ? $::hold_margin : $::hold_margin_ss}]
+}
+
+# Timing on extracted wires, read again after every edit
+proc read_wires {} {
+  set spef [file rootname $::env(ODB_OUT)].spef
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  read_spef -corner ss $spef
+  read_spef -corner ff $spef
+}
+
+# Whole design at both corners: worst and total negative slack over every
+# endpoint, and the pins over a slew, capacitance or fanout limit of the
+# libraries or constraints, listed in a file of each corner
+proc design_summary {} {
+  set summary {}
+  foreach corner {ss ff} {
+    foreach {check delay} {setup max hold min} {
+      dict set summary "$corner $check" [list [worst_slack -$delay -scene $corner] \
+        [total_negative_slack -$delay -scene $corner]]
+    }
+    set file [file rootname $::env(ECO_REPORT)]_limits_$corner.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes $corner > $file
+    set counts {slew 0 capacitance 0 fanout 0}
+    set kind ""
+    set handle [open $file]
+    foreach line [split [read $handle] \n] {
+      if {[regexp {^max (slew|capacitance|fanout)} $line -> kind]} {
+        continue
+      }
+      if {$kind ne "" && [string match *VIOLATED* $line]} {
+        dict incr counts $kind
+      }
+    }
+    close $handle
+    dict set summary "$corner limits" $counts
+  }
+  dict set summary all [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [sta::max_fanout_violation_count]]
+  return $summary
+}
+
+# The base, timed as the result will be
+read_wires
+set design_base [design_summary]
+set design_rounds {}
+
 # Names in the patch
 foreach rewire $eco_rewires {
   lassign $rewire instance pin net
@@ -57,8 +120,18 @@ foreach inst [$block getInsts] {
   }
   set inputs 0
   set tied 0
+  set driving 0
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getIoType] ne "INPUT" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      if {[$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+        set driving 1
+      }
+      continue
+    }
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
       continue
     }
     incr inputs
@@ -68,7 +141,8 @@ foreach inst [$block getInsts] {
       dict set tie_of [$inst getName] [[$iterm getMTerm] getName] [$net getName]
     }
   }
-  if {$inputs > 0 && $tied == $inputs} {
+  # A spare with tied inputs and a used output is a constant
+  if {$inputs > 0 && $tied == $inputs && !$driving} {
     dict lappend free [string range $master 0 end-[string length $eco_library_suffix]] $inst
   }
 }
@@ -121,8 +195,28 @@ proc source_point {net} {
   error "eco: net [$net getName] has no driver"
 }
 
-# Of the base nets that carry the same value, the one whose source lies
-# nearest to the given point
+# Of the base nets that carry the same value, the one with a pin nearest to
+# the given point, since that is where its new branch of wire would start.
+# A register output and the repair buffer behind it carry the same value,
+# and the buffer's net mostly runs nearer to the loads.
+proc net_distance {net point} {
+  set best ""
+  foreach iterm [$net getITerms] {
+    set length [distance [centre [$iterm getInst]] $point]
+    if {$best eq "" || $length < $best} {
+      set best $length
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    set length [distance [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] $point]
+    if {$best eq "" || $length < $best} {
+      set best $length
+    }
+  }
+  return $best
+}
+
 proc nearest_net {name point} {
   set names [list $name]
   if {[dict exists $::eco_alternatives $name]} {
@@ -131,7 +225,7 @@ proc nearest_net {name point} {
   set best ""
   foreach candidate $names {
     set net [$::block findNet $candidate]
-    set length [distance [source_point $net] $point]
+    set length [net_distance $net $point]
     if {$best eq "" || $length < $best_length} {
       set best $net
       set best_length $length
@@ -217,16 +311,23 @@ foreach gate [lreverse $eco_gates] {
   lappend used [list $type [$best getName] $name [ord::dbu_to_microns $best_length]]
 }
 
-# A pin onto another net, both nets noted for the report
+# A pin onto another net, both nets noted for the report. The spares' tie
+# nets are dont_touch, which is lifted for the edit alone.
 proc move_pin {iterm net} {
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     lappend ::touched [$old getName]
+    set kept [$old isDoNotTouch]
+    $old setDoNotTouch 0
     $iterm disconnect
+    $old setDoNotTouch $kept
   }
   if {$net ne "NULL"} {
     lappend ::touched [$net getName]
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     $iterm connect $net
+    $net setDoNotTouch $kept
   }
 }
 
@@ -280,15 +381,6 @@ foreach rewire $eco_rewires {
 
 set drc_clean [route_edits]
 
-# Timing on extracted wires, read again after every edit
-proc read_wires {} {
-  set spef [file rootname $::env(ODB_OUT)].spef
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
-  read_spef -corner ss $spef
-  read_spef -corner ff $spef
-}
-
 # Pins of the new paths: outputs of the used spares and repair buffers, and
 # the rewired base pins
 proc new_pins {} {
@@ -319,7 +411,7 @@ proc timing_summary {} {
   foreach corner {ss ff} {
     foreach {check delay} {setup max hold min} {
       set ends [new_path_ends $corner $delay]
-      set margin [expr {$check eq "setup" ? $::setup_margin : $::hold_margin}]
+      set margin [margin $corner $check]
       set worst ""
       if {[llength $ends] > 0} {
         set worst [get_property [lindex $ends 0] slack]
@@ -344,7 +436,7 @@ proc short_count {summary check} {
   return $count
 }
 
-proc worst_slack {pin corner delay} {
+proc endpoint_slack {pin corner delay} {
   set ends [find_timing_paths -path_delay $delay -to $pin -scenes $corner]
   if {[llength $ends] == 0} {
     return ""
@@ -352,12 +444,10 @@ proc worst_slack {pin corner delay} {
   return [get_property [lindex $ends 0] slack]
 }
 
-# Margins of the new paths in ps, held at both corners
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
 set repair_buffers {}
 read_wires
 set timing_before [timing_summary]
+lappend design_rounds routed [design_summary]
 
 # Setup repair: a patch gate on a path under the setup margin moves to a free
 # spare of its function that is nearer to the middle of its pins, or stronger
@@ -442,6 +532,7 @@ if {[llength $moves] > 0} {
   }
   set drc_clean [expr {[route_edits] && $drc_clean}]
   read_wires
+  lappend design_rounds "setup repair" [design_summary]
 }
 set timing_moved [timing_summary]
 
@@ -462,7 +553,7 @@ for {set round 1} {$round <= $hold_rounds && $drc_clean && [short_count $timing_
   foreach corner {ss ff} {
     foreach end [new_path_ends $corner min] {
       set slack [get_property $end slack]
-      if {$slack >= $hold_margin} {
+      if {$slack >= [margin $corner hold]} {
         break
       }
       set name [get_full_name [get_property $end endpoint]]
@@ -482,7 +573,7 @@ for {set round 1} {$round <= $hold_rounds && $drc_clean && [short_count $timing_
       dict set skipped $name "an output port"
       continue
     }
-    set setup [worst_slack $pin ss max]
+    set setup [endpoint_slack $pin ss max]
     if {$setup ne "" && $setup < $setup_margin} {
       dict set skipped $name [format "setup at SS already %.1f ps" $setup]
       continue
@@ -522,6 +613,7 @@ for {set round 1} {$round <= $hold_rounds && $drc_clean && [short_count $timing_
   }
   set drc_clean [expr {[route_edits] && $drc_clean}]
   read_wires
+  lappend design_rounds "hold round $round" [design_summary]
 
   # A buffer whose endpoint ends under the setup margin, mostly one from a
   # far cluster, comes out again and the endpoint is not tried again. Every
@@ -535,7 +627,7 @@ for {set round 1} {$round <= $hold_rounds && $drc_clean && [short_count $timing_
   dict for {name buffer} $last {
     set pin [lindex $buffer 3]
     foreach corner {ss ff} {
-      set setup [worst_slack $pin $corner max]
+      set setup [endpoint_slack $pin $corner max]
       if {$setup ne "" && $setup < $setup_margin} {
         lappend undo $buffer
         dict set skipped $name [format "[lindex $buffer 0] took setup at %s to %.1f ps" \
@@ -564,6 +656,7 @@ for {set round 1} {$round <= $hold_rounds && $drc_clean && [short_count $timing_
   }
   set drc_clean [expr {[route_edits] && $drc_clean}]
   read_wires
+  lappend design_rounds "hold round $round, undone" [design_summary]
 }
 set timing_after [timing_summary]
 set touched [lsort -unique [lmap name $touched {
@@ -647,13 +740,59 @@ proc summary_line {summary key} {
   }
   return [format "%8.1f %4d %5d" $worst $count [llength $short]]
 }
-note "Timing of the paths through [llength [new_pins]] new or rewired pins and repair buffers,\
-  margins setup $setup_margin ps and hold $hold_margin ps"
+note "Timing of the paths through [llength [new_pins]] new or rewired pins and repair buffers, margins\
+  setup $setup_margin ps, hold $hold_margin ps at FF and $hold_margin_ss ps at SS"
 note "                     routed                 setup repair            hold repair"
 note "               worst ends under        worst ends under        worst ends under"
 foreach key {{ss setup} {ss hold} {ff setup} {ff hold}} {
   note [format "  %-10s %s    %s    %s" $key [summary_line $timing_before $key] \
     [summary_line $timing_moved $key] [summary_line $timing_after $key]]
+}
+
+# Whole design against the base
+proc design_cells {summary corner} {
+  set cells {}
+  foreach check {setup hold} {
+    lassign [dict get $summary "$corner $check"] worst total
+    lappend cells [format "%7.1f %7.1f" $worst $total]
+  }
+  lappend cells [join [dict values [dict get $summary "$corner limits"]] /]
+  return $cells
+}
+note "Whole design, every endpoint: worst slack and total negative slack (ps), and pins over\
+  their slew/capacitance/fanout limit; setup at SS and hold at FF may fall $design_drop ps below the base"
+note "                           SS setup        SS hold  SS limits         FF setup        FF hold  FF limits"
+foreach {stage summary} [list base $design_base {*}$design_rounds] {
+  note [format "  %-22s %s %s %-9s  %s %s %s" $stage {*}[design_cells $summary ss] {*}[design_cells $summary ff]]
+}
+set design_final [lindex $design_rounds end]
+set design_faults {}
+foreach key {{ss setup} {ss hold} {ff setup} {ff hold}} {
+  set worst [lindex [dict get $design_final $key] 0]
+  if {$worst < 0} {
+    lappend design_faults [format "%s worst slack %.1f ps" $key $worst]
+  }
+}
+foreach key {{ss setup} {ff hold}} {
+  set before [lindex [dict get $design_base $key] 0]
+  set after [lindex [dict get $design_final $key] 0]
+  if {$after < $before - $design_drop} {
+    lappend design_faults [format "%s worst slack fell from %.1f to %.1f ps" $key $before $after]
+  }
+}
+foreach corner {ss ff} {
+  dict for {kind count} [dict get $design_final "$corner limits"] {
+    if {$count > 0} {
+      lappend design_faults "$count pins over their $kind limit at [string toupper $corner]\
+        ([file rootname $::env(ECO_REPORT)]_limits_$corner.rpt)"
+    }
+  }
+}
+if {[lsearch -exact -not [dict get $design_final all] 0] >= 0} {
+  lappend design_faults "slew, capacitance and fanout violations: [dict get $design_final all]"
+}
+foreach fault $design_faults {
+  note "  whole design: $fault"
 }
 
 note "Setup repair, gates moved: [llength $moves]"
@@ -670,7 +809,7 @@ if {[llength $repair_buffers] > 0} {
 foreach buffer $repair_buffers {
   lassign $buffer spare type name pin slack round
   note [format "  %-20s %5d %10.1f %8.1f /%7.1f %14.1f  %s" $spare $round $slack \
-    [worst_slack $pin ss min] [worst_slack $pin ff min] [worst_slack $pin ss max] $name]
+    [endpoint_slack $pin ss min] [endpoint_slack $pin ff min] [endpoint_slack $pin ss max] $name]
 }
 dict for {name reason} $skipped {
   note "  no buffer for $name: $reason"
@@ -683,7 +822,7 @@ foreach corner {ss ff} {
   }
 }
 
-note "Base nets taken among equal ones, by the nearest source: [llength $equal_choices]"
+note "Base nets taken among equal ones, by the nearest pin: [llength $equal_choices]"
 foreach choice $equal_choices {
   note "  $choice"
 }
@@ -711,13 +850,20 @@ if {[llength $failing] > 0} {
 }
 close $report
 
+set errors {}
 if {!$drc_clean} {
-  error "eco: routing violations are left, see $::env(ECO_DRC_REPORT)"
+  lappend errors "routing violations are left, see $::env(ECO_DRC_REPORT)"
+}
+if {[llength $design_faults] > 0} {
+  lappend errors "whole design: [join $design_faults {, }]"
 }
 if {[llength $failing] > 0} {
   set shown [lrange $failing 0 9]
   if {[llength $failing] > 10} {
     lappend shown "and [expr {[llength $failing] - 10}] more in $::env(ECO_REPORT)"
   }
-  error "eco: [llength $failing] endpoints under their margin after repair: [join $shown {, }]"
+  lappend errors "[llength $failing] endpoints under their margin after repair: [join $shown {, }]"
+}
+if {[llength $errors] > 0} {
+  error "eco: [join $errors {; }]"
 }
