@@ -249,3 +249,104 @@ release flow. The figures in Covered by are those of run R26.
      - minor
      - Corrected; a pin without delay buffers has no trim, and its residual is stated.
      - specification
+
+Review of the spare cells and the metal-only change
+---------------------------------------------------
+
+The spare-cell plan and the method of the late functional change
+(specification, sections Spare cells and Late functional change) were
+reviewed for release 1.3 by a reviewer with no part in them, against the
+requirements, the scripts and the first layouts with spares and with the
+change. The review read both revisions, the change near the compare
+partition's SRAMs and at its far end, and FF hold on the new paths. The
+figures in Covered by are those of runs R29 and R30.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - The shrunk revision's first change overloaded an ``AND5x1`` with 16 loads: 56 pins over the slew limit (435 ps against 320 ps) and whole-design setup from +52.6 to +3.6 ps, while the stage passed, since it timed only paths through new or rewired pins.
+     - serious
+     - The ECO script times the whole design at SS and FF before and after, and fails on a slew, capacitance or fanout violation, a negative slack, or a fall of over 3 ps in setup at SS or hold at FF. The old patch fed through it fails (50 pins over the slew limit).
+     - ``make eco`` whole-design table; sign-off ``electrical`` and ``slack`` on both changed partitions
+   * - SR-2
+     - The derivation moved the loads of repair buffers one by one (26 spares and 286 rewired pins in the shrunk revision, against 12 and 60 in the base).
+     - serious
+     - Buffer and inverter trees are fed at their root where every load wants the same signal, and no base net gains more than four loads. Both revisions now take 12 spares and 60 rewired pins.
+     - ``make eco`` patch summaries
+   * - SR-3
+     - The shrunk partition's pitch was set after the change was known, the 1% rule was not derived from a change size, and the frozen base was not named.
+     - serious
+     - One rule for both revisions: the pitch follows from the reach, a cluster holds a lane's share of such a change, and the share of cells follows (1.0 to 1.9%). The spare-cell base is named as the frozen base of later changes; the reach of the spares still free is reported after a change.
+     - specification, section Spare cells; ``make spare_report``
+   * - SR-4
+     - A change at an SRAM input, a clock-gate enable or an output cannot be made, and SRAM inputs need about 50 ps of hold padding.
+     - serious
+     - Not mended: stated as a limit of the method. The SRAM pins lie within 16 to 29 um of a spare of each type.
+     - specification, section Late functional change
+   * - SR-5
+     - The plan put the cost of the reach at about 10 ps; a spare 62 um away cost 81.6 ps on an x1 driver.
+     - minor
+     - The plan budgets a detour of twice the reach at about 1 ps a micron, and the new gates of the change lie within 34.2 um of the middle of their pins.
+     - specification; ``make eco`` report
+   * - SR-6
+     - New paths were checked at 0 ps, without the project's ECO aims.
+     - minor
+     - The new paths keep 40 ps of setup and 12 ps of hold at FF (5 ps at SS), with repair by spare buffers and gate moves; none was needed.
+     - ``make eco`` report
+   * - SR-7
+     - The spare flop cannot be used by the derivation, and the plan for its clock was unsafe.
+     - minor
+     - Its clock must come from a leaf of the tree behind the same clock gate as its neighbours, and it joins no scan chain; the derivation not using it is a stated limit.
+     - specification
+   * - SR-8
+     - The mix did not match the logic: no ``AO22``, ``OAI22`` or three-input gate, one ``AND2`` of each drive against 12 to 26 taken.
+     - minor
+     - The cluster holds 23 cells: ``NAND3``, ``AO22`` and ``OAI22`` added, ``AND2x2`` and ``OR2x2`` twice. The mapper uses them and makes a constant from a spare with tied inputs.
+     - specification; ``make spare_report``
+   * - SR-9
+     - The reach check named a set that no longer existed, and the plan gave bounds instead of measured figures.
+     - minor
+     - ``LAYOUT_SET=spares``; the measured reach is in the plan's table.
+     - ``make spare_report LAYOUT_SET=spares``
+   * - SR-10
+     - The change had no sign-off run, no scan flush and no record.
+     - minor
+     - The change's configurations, scan flushes and equivalence of both revisions are part of ``make signoff``.
+     - runs R29, R30
+   * - SR-11
+     - The spare-cell base and the release had two histogram rules under one release name.
+     - minor
+     - The spare-cell base is named as such, is not handed off, and the interface specification says which rule each counts by.
+     - interface specification; README
+   * - SR-12
+     - The derivation's limits were not written down.
+     - minor
+     - Listed in the plan.
+     - specification
+   * - SR-13
+     - The tie cells and tie nets were not dont_touch.
+     - minor
+     - Both are marked; the ECO lifts the mark on a tie net only while it edits it.
+     - ``flow/common/spares.tcl``
+   * - SR-14
+     - The masks that the change needs were not stated.
+     - minor
+     - Stated: every metal and via mask from M2 up (the change wrote M2 to M6 and V1 to V5).
+     - specification
+   * - SR-15
+     - The spares' area and power were not stated.
+     - minor
+     - Area stated a cluster; power at TT against release 1.2 in the README.
+     - specification; README
+   * - SR-16
+     - Some ``XOR2`` arcs are skipped at FF by the timer (STA-1122).
+     - minor
+     - Not mended: the change used no ``XOR2``; a change that does must check that sign-off reads those arcs.
+     - open

@@ -496,8 +496,9 @@ Each group's histogram has 256 bins of 32 bits. Each codeword that completes
 without an abort adds one to the bin of its failing bits. From release 1.3,
 bin k (0 to 254) counts the codewords with 2k or 2k+1 failing bits, and bin
 255 those with 510 or more, so a codeword with 300 failing bits goes to bin
-150. The base layouts of release 1.3 still count by the earlier rule, bin
-``min(failing bits, 255)``, until the change is made in them. Bins saturate at
+150. Releases up to 1.2, and the spare-cell base from which release 1.3 is
+made (which is not handed off), count by the earlier rule, bin
+``min(failing bits, 255)``. Bins saturate at
 ``2^32 - 1``. Spare units and aborted codewords leave the histogram alone. A
 dump reads and clears every bin, so the dumped histogram holds exactly the
 codewords that completed after the previous dump (or the core reset) and

@@ -646,6 +646,231 @@ Until run R14 the partition was laid out with 470 ps outside, so it used the
 top's share as well, and the shrunk top missed setup at ``res_ready`` by
 1.2 ps (``runs/r14-shrunk-revision.rst``).
 
+Spare cells
+-----------
+
+Every level carries spare cells, so that a late functional change can go in
+on new metal masks only. They sit in clusters of 23 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Cells in a cluster
+     - Used for
+   * - ``INV``, ``BUF``
+     - x1 and x2, x2 and x4
+     - polarity, fanout, hold delay
+   * - ``NAND2``, ``NOR2``
+     - x1 and x2
+     - enables and decodes
+   * - ``AND2``, ``OR2``
+     - two x2 and one x4 each
+     - terms of control logic, which most changes touch
+   * - ``NAND3``
+     - x1
+     - a three-input term, or a constant 1 with its inputs tied
+   * - ``AO21``, ``AO22``, ``OAI22``
+     - x1 and x2, x1 and x2, x1
+     - selects (``AO22`` with an ``INV`` is a two-way mux) and and-or terms
+   * - ``XOR2``
+     - x1 and x2
+     - compares and parity
+   * - ``SDFHx1``
+     - one
+     - a new register or a pipeline stage
+
+All are RVT, to keep their leakage low. Every input is tied low through
+``TIELOx1`` cells of 16 loads at most (four a cluster), and every output is
+left open. The flop's clock, scan input and scan enable are tied too, so a
+spare flop is off the clock tree (it costs no clock power and no skew) and off
+the scan chains. A change that uses it must connect its clock pin to a leaf
+net of the tree that clocks the registers around it, behind the same clock
+gate, and it joins no scan chain, so that register is not tested by scan. The
+design has no asynchronous resets, so a reset is an ``AND2`` in front of the
+flop's D. Spares, tie cells and tie nets are dont_touch.
+
+Clusters lie on a square grid over each level's rows. A grid point that falls
+on a block or a macro, within 2 um of one, or off the rows moves to the
+nearest free point within half a pitch, on rings a micron apart, or is
+dropped. The cells of a cluster then take the nearest free sites, with every
+cell of the layout held where it is, and the fill is taken out before and put
+back after (``flow/common/spares.tcl``).
+
+The pitch follows from the reach: every point of a partition's rows must lie
+within 42 um (Manhattan) of a spare of each type, and every point of a top's
+rows within 85 um, leaving out the blocks' halos and pieces of a row shorter
+than 10 um (the 2 um strip east of the compare partition at the top, say). A
+patch gate on a spare at the reach adds a detour of up to twice the reach to
+its path. With an x1 driver that costs about 1 ps a micron at SS (design
+review SR-5), so a change on a path with less than about 90 ps of slack in a
+partition needs a nearer spare or a stronger driver. The same rule holds in both
+revisions, so the shrunk compare partition has fewer clusters only because it
+is smaller. A cluster holds what the histogram change took in one lane, with
+room to spare, so that any point has two clusters' worth of gates within
+about twice the reach. The share of cells follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Pitch
+     - Clusters
+     - Spare cells (tie cells)
+     - Share of the level's cells
+     - Largest reach
+   * - ``ede_group``
+     - 32 um
+     - 19
+     - 437 (76)
+     - 1.4%
+     - 34.2 um
+   * - ``ede_compare``
+     - 30 um
+     - 16
+     - 368 (64)
+     - 1.4%
+     - 38.3 um
+   * - ``ede_compare`` (shrunk)
+     - 30 um
+     - 12
+     - 276 (48)
+     - 1.0%
+     - 40.7 um
+   * - ``ede_top``
+     - 72 um
+     - 27
+     - 621 (108)
+     - 1.9%
+     - 81.7 um
+   * - ``ede_top`` (shrunk)
+     - 72 um
+     - 28
+     - 644 (112)
+     - 1.9%
+     - 72.0 um
+
+The tops take a coarser grid, since their rows are strips round the
+partitions and 72 um is the pitch that still puts clusters into both strips
+and the channels. ``make spare_report LAYOUT_SET=spares`` measures the reach
+and fails on a miss; after a change it also gives the reach of the spares
+still free. A cluster takes 3.0 um2 of cells with its tie cells, and the
+spares' leakage is part of each level's power at TT, which the README's
+release 1.3 table sets against release 1.2.
+
+The spares go into the finished layouts of release 1.2. The stage takes each
+level's final database, and its result goes to the level's ``spares/`` folder
+with the flow's final report and GDS, while the level's own results stay as
+release 1.2 built them. The tops are therefore laid out exactly as in release
+1.2, against the partitions' views without spares, and the merged GDS of each
+top takes the partitions with their spares. Sign-off's frozen check compares
+each level's placement, pins, outline and ports with its release 1.2
+database. Release 1.3 needs every mask, since its spares are new, and its
+spare-cell base is the frozen base of every later metal-only change. That base
+is signed off on its own, with the earlier histogram rule, and is not handed
+off.
+
+Late functional change
+----------------------
+
+A change that comes after sign-off is made in metal on the spares. The
+change to the sources stands as a patch in ``eco/``, which ``make
+eco-source`` applies to a copy of ``rtl/``, ``tb/``, ``model/`` and
+``designs/``, so that the sources of the base layouts stay as they are. The
+copy is synthesized with the base's script and settings (``make eco-synth``).
+
+``scripts/eco_patch.py`` derives the patch. It simulates the base layout's
+netlist and the new netlist from the same random words on the cut points
+(ports, registers by name, macro outputs), with the test pins held at 0, and
+a register whose next state differs has changed. Cones that hold a net
+without a counterpart in the other netlist are compared again one by one,
+over every input combination up to 20 inputs. From each changed register it
+walks the new cone back. A net proved equal to a base net over all its inputs
+is reused (a load takes the equal net with the nearest pin), a base gate
+whose every load wants the same new signal gets new inputs, a repair buffer
+tree whose every load wants it is fed at its root, and what is left becomes
+new gates, factored onto the spare types. No base net may gain more than four
+loads; above that a spare buffer takes them. Before it writes anything it
+simulates the patched base again, and it fails if any register still
+differs.
+
+``flow/common/eco_spares.tcl`` puts each new gate on the nearest free spare of
+its type, measured to the middle of the pins that it joins, rewires the
+spares and base pins inside an incremental global route, routes the touched
+nets in detail and checks the wiring. Cells do not move, appear or go: only
+metal and vias change, which sign-off's frozen check (``base_layers``) holds
+the compare configurations of the change to. The new paths must keep the
+ECO's aims of 40 ps of setup and 12 ps of hold at FF (5 ps at SS), the same
+as the top's timing ECO. A gate on a new path short of setup moves once to a
+nearer or stronger free spare of its type, and a register short of hold gets
+the nearest free ``BUF`` spare in front of its data pin, in up to three
+rounds. The script also times the whole design at SS and FF, before and after,
+and fails on any slew, capacitance or fanout violation, any negative slack,
+or a fall of more than 3 ps in the worst setup at SS or hold at FF. The
+flow's final report and GDS follow, and the routed netlist is compared once
+more with the new netlist. The same scripts serve both revisions, each from
+its own base.
+
+The method has limits. It patches only the D pins of registers that carry the
+same name in both netlists, so a change at a macro input, a clock-gate enable
+or an output port stops with an error, and so does a change that adds,
+removes or renames a register: the spare flop is never used by it. It
+compares in functional mode, with the test pins at 0, so scan paths through
+the patch are not compared. Equality is proved at the cut points over every
+input combination only for cones of up to 20 inputs and on random words
+above that, so sign-off's equivalence check of the routed netlist closes the
+proof. It searches for a pin to rewire only through gates with a single
+load, up to four levels deep. Its only electrical rule is the bound of four
+added loads, and the wire that a rewire adds is seen only when the routed
+result is timed. Spares are chosen greedily, gate by gate from the outputs
+back, by distance, not by slack. A change at an SRAM input would also need
+about 50 ps of hold padding an input, which a cluster's two ``BUF`` spares
+cannot give.
+
+The first such change is the histogram rule of release 1.3 (interface
+specification, section Results stream). In each lane the old bin is a row of
+``AND2`` gates on the fail count, with a saturation term. The patch gives
+those gates new inputs and builds the new saturation term on ``AND2`` spares.
+It writes new wires on M2 to M6 and new vias V1 to V5, so every metal and via
+mask from M2 up is new, while the base layers, M1 and the cells stay. Both
+revisions take the same patch shape (run R30):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Changed registers
+     - Spares used
+     - Rewired pins
+     - Nets rerouted
+     - Farthest spare
+     - New paths: setup SS, hold FF
+     - Whole design: setup SS, hold FF (base)
+   * - base
+     - 512
+     - 12 (8 ``AND2x2``, 4 ``AND2x4``)
+     - 60
+     - 75
+     - 31.1 um
+     - +453.2, +50.5 ps
+     - +93.4, +4.2 ps (+93.4, +4.2)
+   * - shrunk
+     - 512
+     - 12 (8 ``AND2x2``, 4 ``AND2x4``)
+     - 60
+     - 75
+     - 34.2 um
+     - +280.2, +72.3 ps
+     - +52.6, +11.2 ps (+52.6, +11.2)
+
+The whole-design figures are the ECO script's own timing; sign-off's are in
+the README. A first derivation moved the loads of repair buffers one by one
+in the shrunk revision (26 spares and 286 rewired pins), overloaded an
+``AND5x1`` there with 16 loads (435 ps of slew against the 320 ps limit) and
+took whole-design setup from +52.6 to +3.6 ps, while its new paths all met
+their aims. The bound on added loads, the feeding of buffer trees at their
+root and the whole-design check came from that (design review SR-1, SR-2).
+
 RTL freeze
 ----------
 
@@ -655,3 +880,12 @@ GDS and sign-off asked for no RTL change. A later change of ``rtl/`` needs a
 reason from a report, a review finding or a failing test, and the run record
 that follows it names that reason. The netlists of both revisions are
 synthesized from this RTL.
+
+Release 1.3 changes the histogram rule: bin k counts codewords with 2k or
+2k+1 failing bits, and bin 255 those with 510 or more, because the next
+stepping's worn devices fail more bits per codeword than 256 bins resolved
+one by one. The change is one line of ``ede_compare_lane`` and stands as the
+patch ``eco/histogram_bins.patch``, with the bench's and the model's share of
+it. ``rtl/`` stays at the frozen commit, since the base layouts of release
+1.3 are built from it, and the compare partitions take the change in metal
+(section Late functional change).
