@@ -1,5 +1,5 @@
-# The channel group of the release with the histogram-bin change: its
-# spare-cell base layout, with the top's bench on the changed sources
+# The channel group of the release with the histogram-bin change: the files
+# of its spare-cell base, with the top's bench on the changed sources
 include = "signoff/ede_group.limits.toml"
 design = "build/eco/src/designs/ede_group.json"
 
@@ -108,9 +108,3 @@ plusargs = [
   "+test=workload",
   "+test=saturation",
 ]
-
-# The change leaves the channel group as its spare-cell base laid it out
-[frozen]
-start = "build/ede_group/spares/results/6_final.def"
-keep = ["netlist", "placement", "base_layers", "pins", "outline", "ports"]
-reason = "the histogram-bin change is inside the compare partitions; the channel group keeps its spare-cell base"

@@ -1,5 +1,6 @@
 # The top of the base revision around the compare partition with the
-# histogram-bin change; the top's own layout is its base layout
+# histogram-bin change; the top's own files are those of its spare-cell
+# base, and only its merged GDS takes the changed partition
 include = "signoff/ede_top.common.toml"
 design = "build/eco/src/designs/ede_top.json"
 
@@ -22,8 +23,3 @@ lef = "build/ede_compare/eco/views/ede_compare.lef"
 gds = "build/ede_compare/eco/final/ede_compare.gds"
 lib = { slow = "build/ede_compare/eco/views/ede_compare_SS.lib", fast = "build/ede_compare/eco/views/ede_compare_FF.lib", typical = "build/ede_compare/eco/views/ede_compare_TT.lib" }
 report = "build/signoff/ede_compare_eco/report.json"
-
-[frozen]
-start = "build/ede_top/base/spares/results/6_final.def"
-keep = ["netlist", "placement", "base_layers", "pins", "outline", "ports"]
-reason = "the change is inside the compare partition; the top keeps its base layout"
