@@ -191,7 +191,9 @@ def check(args):
 
     # Scan chains of the top's own flops
     lengths, faults = top_chains(components, nets)
-    flops = sum(1 for c in own.values() if SCAN_FLOP.match(c["master"]))
+    # Spare flops stand outside the chains by design
+    spares = sum(1 for name, c in own.items() if SCAN_FLOP.match(c["master"]) and name.startswith("spare_"))
+    flops = sum(1 for c in own.values() if SCAN_FLOP.match(c["master"])) - spares
     if faults:
         report("top scan chains", f"{len(faults)} broken, such as {faults[0]}", False)
     elif not lengths:
@@ -199,7 +201,7 @@ def check(args):
     else:
         longest = max(lengths, key=lengths.get)
         report("top scan chains", f"{len(lengths)} chains, {sum(lengths.values())} of {flops} flops, "
-               f"the longest {lengths[longest]} (chain {longest}, limit {MAX_CHAIN})",
+               f"the longest {lengths[longest]} (chain {longest}, limit {MAX_CHAIN}), {spares} spare flops apart",
                max(lengths.values()) <= MAX_CHAIN and sum(lengths.values()) == flops)
     return 0 if all(results) else 1
 

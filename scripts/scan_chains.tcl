@@ -172,14 +172,25 @@ for {set chain 0} {[set input [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"}
 }
 close $chain_file
 
-# Flops that no chain reaches
+# Flops that no chain reaches. A spare flop whose data pin is still on its
+# tie net is left out; one that a change has taken counts.
 set flop_count 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
-    incr flop_count
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
   }
+  set data [[$inst findITerm D] getNet]
+  if {[string match spare_* [$inst getName]] && $data ne "NULL" && [string match spare_*_low_* [$data getName]]} {
+    incr spare_flops
+    continue
+  }
+  incr flop_count
 }
 puts "scan: $chain chains ($partition_chains into partitions), $total of $flop_count flops, the longest $longest"
+if {$spare_flops} {
+  puts "scan: $spare_flops spare flops left out, each with its data pin tied"
+}
 set outside [expr {$flop_count - $total - $broken_flops}]
 if {$chain == 0 || $errors || $outside} {
   error "scan chains: $errors broken, $outside flops in no chain"
