@@ -130,14 +130,29 @@ if {$unannotated} {
 # Endpoints without a check and register clock pins without a clock
 with_output_to_variable text {check_setup -verbose -unconstrained_endpoints -no_clock}
 puts $text
+# A spare flop's clock pin is tied, so it is left out and counted apart.
 set unconstrained 0
+set spare_pins 0
+set listed 0
+set announced 0
 foreach line [split $text \n] {
   if {[regexp {^Warning: There (?:is|are) (\d+) } $line -> count]} {
-    incr unconstrained $count
+    incr announced $count
   } elseif {[regexp {^Warning} $line]} {
     error "unparsed report: $line"
+  } elseif {[regexp {^  (\S+)$} $line -> pin]} {
+    incr listed
+    if {[regexp {(^|/)spare_\d+_\d+_SDFH[^/]*/CLK$} $pin]} {
+      incr spare_pins
+    } else {
+      incr unconstrained
+    }
   }
 }
+if {$listed != $announced} {
+  error "unparsed report: $announced pins announced, $listed listed"
+}
+puts "spare flops' clock pins left out: $spare_pins"
 if {$unconstrained} {
   lappend failures "$unconstrained unconstrained endpoints"
 }
