@@ -12,10 +12,50 @@ compare partition is the same in both, down to the channel groups' GDS.
 These notes are written for the team that places the block, powers it and
 times the paths to its pins. The ports and their protocols are specified in
 the interface specification, and the structure and floorplan in the
-specification. Release 1.2 is signed off at every level of both revisions; the README gives
-its runs and the open items. It changes the tops' clock trees and hold
-buffers, and keeps the partitions' databases of release 1.1. The figures
-below are those of the layouts of run R27.
+specification. Release 1.3 adds spare cells to every level and changes the
+histogram rule in metal; the README gives its runs and the open items. The
+figures below are those of the layouts of run R27 (release 1.2) where they
+name it, and of run R30 (release 1.3) where they name that.
+
+Release 1.3
+-----------
+
+Against release 1.2, the parent sees these changes (run R30, the hand-off
+files of ``make handoff`` compared file by file with those of run R27):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Release 1.3
+   * - function
+     - The histogram rule: bin k counts codewords with 2k or 2k+1 failing
+       bits, bin 255 those with 510 or more (interface specification, section
+       Results stream). Nothing else at the ports changes.
+   * - GDS
+     - New in both revisions: spare cells in every level, and the compare
+       partition's metal from M2 up. The channel group's GDS is still the
+       same in both revisions.
+   * - abstract (LEF)
+     - Unchanged in both revisions: outline, pins, obstructions and supply
+       pins are those of release 1.2.
+   * - timing models
+     - New files, written from the new netlists and parasitics; like release
+       1.2's, they stay within 5 ps of flat timing at every port group
+       (``make handoff_correlation``). The values were not compared table by
+       table with release 1.2's, whose table shapes differ.
+   * - constraints (SDC)
+     - Shrunk revision unchanged. In the base revision the ``clk_core``
+       budgets now count from ``g_group[0].u_ingress/stage_data[2][26]``
+       instead of ``g_group[0].mis_stage_data[0][11]``, both registers at the
+       mean clock arrival; the budgets' values are unchanged.
+   * - netlists and SPEF
+     - New: every level has its spare and tie cells, and the compare
+       partition its rewired pins and 12 spare gates in use.
+
+The block's pins, outline, supply pins and the shrunk revision's fit in the
+parent's slot are unchanged (``make exit_checks``, ``make top-pins``).
 
 Hand-off files
 --------------
