@@ -708,7 +708,7 @@ partition needs a nearer spare or a stronger driver. The same rule holds in both
 revisions, so the shrunk compare partition has fewer clusters only because it
 is smaller. A cluster holds what the histogram change took in one lane, with
 room to spare, so that any point has two clusters' worth of gates within
-about twice the reach. The share of cells follows:
+about twice the reach. The share of cells follows (run R29):
 
 .. list-table::
    :header-rows: 1

@@ -98,6 +98,21 @@ ede_top,setup_slack_ns,0.037354
 ede_top,synth_cells,12921
 ede_top,timed_endpoints,25232
 ede_top,wire_length_um,673075
+ede_top_eco,bench_cycles,13731
+ede_top_eco,bench_words_per_kcycle,1000
+ede_top_eco,cell_area_um2,4099.28
+ede_top_eco,core_area_um2,154004
+ede_top_eco,die_area_um2,157898
+ede_top_eco,excepted_endpoints,2916
+ede_top_eco,exceptions,13
+ede_top_eco,hold_slack_ns,0.007283
+ede_top_eco,max_delays_ns,12.823
+ede_top_eco,period_ns,0.941
+ede_top_eco,power_mw,264.71
+ede_top_eco,setup_slack_ns,0.037723
+ede_top_eco,synth_cells,12921
+ede_top_eco,timed_endpoints,25232
+ede_top_eco,wire_length_um,673075
 ede_top_shrunk,bench_cycles,13731
 ede_top_shrunk,bench_words_per_kcycle,1000
 ede_top_shrunk,cell_area_um2,4242.07
@@ -113,3 +128,18 @@ ede_top_shrunk,setup_slack_ns,0.040004
 ede_top_shrunk,synth_cells,12921
 ede_top_shrunk,timed_endpoints,25232
 ede_top_shrunk,wire_length_um,764047
+ede_top_shrunk_eco,bench_cycles,13731
+ede_top_shrunk_eco,bench_words_per_kcycle,1000
+ede_top_shrunk_eco,cell_area_um2,4242.07
+ede_top_shrunk_eco,core_area_um2,150277
+ede_top_shrunk_eco,die_area_um2,154087
+ede_top_shrunk_eco,excepted_endpoints,2916
+ede_top_shrunk_eco,exceptions,13
+ede_top_shrunk_eco,hold_slack_ns,0.012049
+ede_top_shrunk_eco,max_delays_ns,12.823
+ede_top_shrunk_eco,period_ns,0.941
+ede_top_shrunk_eco,power_mw,267.462
+ede_top_shrunk_eco,setup_slack_ns,0.040014
+ede_top_shrunk_eco,synth_cells,12921
+ede_top_shrunk_eco,timed_endpoints,25232
+ede_top_shrunk_eco,wire_length_um,764047
