@@ -246,7 +246,7 @@ Runs
      - ``res_ready`` toggling every cycle with most codewords failing, then low for 1500 cycles and high for 40, with a dump on group 1 issued during a low stretch between pages, then low 200 and high 20 during a dump on group 2.
      - DR-12, section Results stream
    * - ``spare``
-     - N = 1, S = 32 pages back to back, a format packet with S = 45 (taken as 32), S = 1, bit errors in spare words, and dumps that must not count spare units. The last page has no page after it. Then the histogram's bin boundaries (section Histogram bins from release 1.3).
+     - N = 1, S = 32 pages back to back, a format packet with S = 45 (taken as 32), S = 1, bit errors in spare words, and dumps that must not count spare units. The last page has no page after it. With release 1.3's patch, it then checks the histogram's bin boundaries (section Histogram bins from release 1.3).
      - DR-1 (parity bound assertion), spare units, histogram bins
    * - ``lost_records``
      - ``res_ready`` low for 9,000 cycles and high for 300, over about 40,000 cycles, while every codeword and spare unit fails: 130 pages of N = 1, S = 1 on groups 0 to 2 and 45 pages of N = 2, S = 0 on group 3. Each group must lose records and report them (about 90 on groups 0 to 2 and 18 on group 3 at seed 1), the reported counts must match the records that did not come, and a final dump with ``res_ready`` high must show every codeword. Then two rounds, 1,400 cycles apart: two groups dump with ``res_ready`` low, which fills the log, and the other two dump 700 cycles later into the full log. ``res_ready`` then goes high in 20% of the cycles. The bins of the second pair keep coming while the log frees one place at a time, so each lost-record report must come before the next bin delivered and count exactly the bins dropped before it. Each group of the pair must send at least two reports (42 to 52 at seed 1). Groups 2 and 3 lose bins in the first round, groups 0 and 1 in the second.

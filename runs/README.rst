@@ -300,3 +300,21 @@ standard-cell area of the placed level without fill, or the die where noted.
 
 Bench and mutant runs are in ``r02-bench-first-run.rst``,
 ``r03-sustained-rate.rst`` and ``r04-mutants.rst``.
+   * - R29 (``r29-spare-cells.rst``)
+     - every level of both revisions with spare cells, the spare-cell base of release 1.3
+     - whole sign-off and the project's own checks
+     - top +37.4, shrunk +40.0; group +55.7, compare +99.9, shrunk compare +57.5 (sign-off)
+     - 0
+     - top +7.3, shrunk +12.0; group +3.9, compare +2.0, shrunk compare +8.7 (FF)
+     - none
+     - 0
+     - every level PASS, every own check PASS; 2,737 spare cells in 119 clusters in the base block (2,668 in 116 in the shrunk one), no cell of release 1.2 moved
+   * - R30 (``r30-histogram-eco.rst``)
+     - both compare partitions, the histogram-bin change in metal; release 1.3
+     - whole sign-off and the project's own checks; release bars
+     - top +37.7, shrunk +40.0; group +55.7, compare +99.9, shrunk compare +57.5 (sign-off)
+     - 0
+     - top +7.3, shrunk +12.0; group +3.9, compare +2.0, shrunk compare +8.9 (FF)
+     - none
+     - 0
+     - every level PASS, every own check PASS, every release run PASS; 12 spares, 60 rewired pins and 75 nets a revision; a clean make signoff_build reproduces every layout

@@ -180,3 +180,31 @@ equal this record's byte for byte, the lines with dates left out. The
 sign-off runs above therefore hold for what ``make`` rebuilds from the
 committed files. The sign-off and own-check half of ``make signoff``
 (``make signoff_checks``) was not run on that build in this session.
+
+Release runs
+------------
+
+``signoff run --release`` on the five configurations of the release, after
+their recorded runs (partitions at ``-j 2`` side by side, tops at ``-j 5``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Time (s)
+     - Verdict
+   * - ``ede_group_eco``
+     - 2722
+     - SIGNOFF PASS (29 passed)
+   * - ``ede_compare_eco``
+     - 2648
+     - SIGNOFF PASS (30 passed)
+   * - ``ede_top_eco``
+     - 4039
+     - SIGNOFF PASS (30 passed)
+   * - ``ede_compare_shrunk_eco``
+     - 2648
+     - SIGNOFF PASS (30 passed)
+   * - ``ede_top_shrunk_eco``
+     - 3996
+     - SIGNOFF PASS (30 passed)

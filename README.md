@@ -19,21 +19,119 @@ row, drawn with their own cells and macros. The shrunk revision, a full-resoluti
 copy and the routed partitions are in `doc/images/`, written by `make
 images`.*
 
-**Status: signed off (release 1.2).** Every level of both revisions is
-routed to a merged GDS and passes its whole sign-off run (SIGNOFF PASS) from a
-clean checkout (run R27), and `signoff run --release` passes on every level
-(run R28). The tops' clock trees now meet the specification's clock plan,
-and their hold repair is done on the routed database. The project's own
-checks pass on both revisions (R27). One fault of the sign-off command stands
-in the pending list with flat timing in its place (section Known faults of
-the sign-off command), and the weaknesses below are not mended.
+**Status: release 1.3 is made, and every level of both revisions passes its
+whole sign-off run (SIGNOFF PASS), the spare-cell base and the release alike
+(runs R29, R30), with every own check passing. The release runs
+(`signoff run --release`) pass at every level of the release (run R30). It is
+not yet signed off by a whole `make signoff` from a clean checkout.** Release 1.3 puts spare
+cells into every level and makes the interface specification's new
+histogram rule in the compare partitions in metal only. Release 1.2 is signed
+off (runs R27, R28) and is rebuilt by commit `0a81b6e`. One fault of the
+sign-off command stands in the pending list with flat timing in its place
+(section Known faults of the sign-off command), and the weaknesses below are
+not mended.
 
-The RTL is frozen at commit `558234f`; see the specification, section RTL
+The RTL of the layouts is frozen at commit `558234f`, and release 1.3's
+change to it stands as a patch in `eco/`; see the specification, section RTL
 freeze. The open items stand in `signoff/pending`.
+
+## Release 1.3
+
+Release 1.3 changes the histogram rule (interface specification, section
+Results stream): bin k counts the codewords with 2k or 2k+1 failing bits,
+and bin 255 those with 510 or more. It is made as a late change should be:
+
+- Spare cells went into the finished layouts of release 1.2 of every level:
+  clusters of 23 cells (inverters, buffers, `NAND2`, `NOR2`, `NAND3`, `AND2`,
+  `OR2`, `AO21`, `AO22`, `OAI22`, `XOR2` at one or two drives, and a scan
+  flop), all inputs tied, on a grid whose pitch keeps every point of a
+  partition's rows within 42 um of a spare of each type, and every point of a
+  top's within 85 um (specification, section Spare cells). No cell of release
+  1.2 moved (sign-off's frozen placement check at every level). This
+  spare-cell base is signed off with the earlier rule and is not handed off
+  (run R29).
+- The change is one line of the compare lane, kept with the bench's and
+  model's share as `eco/histogram_bins.patch`, which `make eco-source`
+  applies to a copy. The copy is synthesized again, `scripts/eco_patch.py`
+  derives the patch from the changed registers' fan-in cones, and
+  `flow/common/eco_spares.tcl` puts it on the nearest free spares and routes
+  it (specification, section Late functional change; run R30).
+- The change's size, the same in both revisions: 512 changed registers, 12
+  spares (8 `AND2x2`, 4 `AND2x4`), 60 rewired pins, 75 nets rerouted on M2
+  to M6 with vias V1 to V5. Every cell stays: sign-off's frozen check with
+  `base_layers`, pins, pin order, outline and ports passes against each
+  partition's own spare-cell base, with 0 cells added, removed, moved or
+  resized. Sign-off's `equiv` against the resynthesized netlist and `rtl`
+  against the patched RTL pass on both changed partitions, and the scan
+  chains still flush.
+- The channel group's and both tops' databases are their spare-cell bases'
+  own files; only the tops' merged GDS takes the changed compare partition.
+  The channel group's GDS is the same in both revisions, and the pins match
+  (`make exit_checks`, `make top-pins`).
+- The plan and the method had a design review (`doc/design_review.rst`,
+  SR-1 to SR-16). It found that the first change overloaded a gate in the
+  shrunk revision while its own new paths met their margins; the derivation
+  and the whole-design check were mended before these runs.
+
+Before and after, release 1.2 from run R27 (commit `49de71f`), the spare-cell
+base from run R29 and release 1.3 from run R30, each as base / shrunk where
+the revisions differ:
+
+| Figure | Release 1.2 | Spare-cell base | Release 1.3 |
+|---|---|---|---|
+| sign-off setup at SS, channel group | +56.0 ps | +55.7 ps | +55.7 ps |
+| sign-off hold at FF, channel group | +4.4 ps | +3.9 ps | +3.9 ps |
+| sign-off setup at SS, compare | +100.0 / +57.5 ps | +99.9 / +57.5 ps | +99.9 / +57.5 ps |
+| sign-off hold at FF, compare | +2.0 / +9.2 ps | +2.0 / +8.7 ps | +2.0 / +8.9 ps |
+| sign-off setup at SS, top | +37.4 / +40.0 ps | +37.4 / +40.0 ps | +37.7 / +40.0 ps |
+| sign-off hold at FF, top | +7.3 / +12.0 ps | +7.3 / +12.0 ps | +7.3 / +12.0 ps |
+| flat timing of the top, setup SS / hold FF | +40.8, +6.3 / +43.5, +6.3 ps | +40.8, +6.3 / +43.6, +6.3 ps | +41.2, +6.3 / +43.6, +6.3 ps |
+| power at TT (sign-off), group / compare | 35.601 / 38.673, 38.633 mW | 35.602 / 38.673, 38.634 mW | 35.602 / 38.680, 38.640 mW |
+| power at TT (sign-off), top | 264.697 / 267.449 mW | 264.701 / 267.454 mW | 264.710 / 267.462 mW |
+| IR drop, worst rail: group, compare, top | 0.51%, 0.68% / 0.64%, 1.00% / 0.86% | 0.51%, 0.68% / 0.64%, 1.00% / 0.86% | 0.51%, 0.68% / 0.64%, 1.00% / 0.86% |
+| cells: group, compare, top | 31,519; 26,653 / 26,469; 32,374 / 33,425 | 32,032; 27,085 / 26,793; 33,103 / 34,181 | the same |
+| spares (tie cells): group, compare, top | none | 437 (76); 368 (64) / 276 (48); 621 (108) / 644 (112) | 12 of the compare partitions' taken in each revision |
+| TNS | 0 | 0 | 0 |
+
+Every fall is a fraction of a picosecond on the same worst path as in release
+1.2 (run R29 lists them): the tie nets' routing moved neighbouring wires. The
+power of the spares and of the change is within 0.01 mW a level. Every
+clock-plan target (`make clock_report`) and `make hold_buffers` pass with
+release 1.2's figures, since the tops' trees and hold buffers are unchanged.
+Per level:
+
+| Level | Spare-cell base (R29) | Release 1.3 (R30) | Release run |
+|---|---|---|---|
+| `ede_group` | PASS (29 passed) | PASS as `ede_group_eco` (28 passed) | PASS |
+| `ede_compare` | PASS (29 passed) | PASS as `ede_compare_eco` (29 passed) | PASS |
+| `ede_top` | PASS (30 passed) | PASS as `ede_top_eco` (29 passed) | PASS |
+| `ede_compare_shrunk` | PASS (29 passed) | PASS as `ede_compare_shrunk_eco` (29 passed) | PASS |
+| `ede_top_shrunk` | PASS (30 passed) | PASS as `ede_top_shrunk_eco` (29 passed) | PASS |
+
+The late change's own frozen checks (shrunk compare partition and shrunk top
+against the base revision after placement) pass in configurations of their
+own, with the spare flops listed. Open in this release:
+
+- `make signoff` from a clean checkout has not been run whole on release
+  1.3. R29 and R30 were made in the working checkout on a copy of run R27's
+  build; a clean `make signoff_build` of commit `8733dcb` then rebuilt every
+  layout of both sets byte for byte (run R30), but its sign-off half
+  (`make signoff_checks`) was not run on that build.
+- The `output_budgets` row of the pending list was not measured again on release 1.3 (run R27 measured it with the same command version); flat timing at `res_data[10]` reads +178.7 ps of setup and +105.4 ps of hold at SS.
+- The method cannot change a macro input, a clock-gate enable or an output,
+  adds no register and never uses the spare flop; equality above 20 inputs
+  rests on random words until sign-off's equivalence check (specification,
+  section Late functional change). After the change the compare partition's
+  free `AND2x4` spares reach 93.6 um at worst, against 38.3 um before.
+- Sign-off drew no mutant on the changed line; twelve planted faults of it
+  were all caught by the bench (doc/verification.rst).
+- Some `XOR2` arcs are skipped at FF by the timer (design review SR-16); the
+  change used none.
 
 ## Release 1.2
 
-Release 1.2 gives both tops a clock tree designed from the floorplan and
+Release 1.2 is rebuilt, and signed off, by `make signoff` at commit
+`0a81b6e`. It gives both tops a clock tree designed from the floorplan and
 moves their hold repair after routing. The RTL, constraints, partitions and
 testbenches are those of release 1.1: the channel group's and both compare
 partitions' databases are equal to release 1.1's, byte for byte (run R27).
@@ -253,9 +351,11 @@ Open items at release 1.0, in `signoff/pending` then:
 
 ## Targets and results
 
-Figures are from `make signoff` run from a clean checkout of commit
-`49de71f` (run R27, release 1.2) where the run column says R27, and from
-earlier runs where it names one: the partitions' databases are those of
+Figures are from release 1.3's sign-off runs (run R30, whose layouts a clean
+`make signoff_build` of commit `8733dcb` rebuilds byte for byte) where the
+run column says R30, from `make signoff` run from a clean checkout of commit
+`49de71f` (run R27, release 1.2) where it says R27, and from earlier runs
+where it names one: the partitions' databases are those of
 release 1.0 (run R21) and 1.1 (run R23), byte for byte, and the channel
 group's bench figures, power and coverage come from its own bench since
 release 1.1. Sign-off
@@ -264,15 +364,15 @@ named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 941 ps (1.0625 GHz) at SS, 28 ps setup uncertainty, 5% OCV | sign-off setup slack: group +56.0 ps, compare +100.0 ps, top +37.4 ps; shrunk compare +57.5 ps, shrunk top +40.0 ps | R27 |
+| Core clock | 941 ps (1.0625 GHz) at SS, 28 ps setup uncertainty, 5% OCV | sign-off setup slack: group +55.7 ps, compare +99.9 ps, top +37.7 ps; shrunk compare +57.5 ps, shrunk top +40.0 ps | R30 |
 | Capture clock | 1111 ps (900 MHz), asynchronous | setup slack at SS in flat timing: base +191.2 ps, shrunk +236.1 ps (`make flat_timing`) | R27 |
-| Hold at FF | met, 8 ps uncertainty | group +4.4 ps, compare +2.0 ps, top +7.3 ps; shrunk compare +9.2 ps, shrunk top +12.0 ps | R27 |
-| Flat timing of the top | met in both modes at SS and FF | base: setup +40.8 ps (SS), hold +6.3 ps (FF), no negative slack; shrunk: +43.5 and +6.3 ps (`make flat_timing`) | R27 |
+| Hold at FF | met, 8 ps uncertainty | group +3.9 ps, compare +2.0 ps, top +7.3 ps; shrunk compare +8.9 ps, shrunk top +12.0 ps | R30 |
+| Flat timing of the top | met in both modes at SS and FF | base: setup +41.2 ps (SS), hold +6.3 ps (FF), no negative slack; shrunk: +43.6 and +6.3 ps (`make flat_timing`) | R30 |
 | Results stream | 470 ps outside the east pins | the compare partition's pins take 570 ps (the top keeps 100 ps); `res_ready` at sign-off gives setup +37.4 ps in the base revision at SS and hold +34.6 ps at FF; flat timing holds the outputs (sign-off reads them optimistically, see below) | R27 |
 | Word rate | one word per cycle per group (`bench_words_per_kcycle` at least 1000) | 1000 in the top's sustained run at the real capture rate; the group's own bench compares 997 a 1000 cycles with a capture word in every cycle, the rest being status-record slots (see the weaknesses) | R21, R23 |
 | Parity bound | 160 core cycles from a codeword's first user word | asserted in every bench run, no failure; 153 cycles worst by budget at R = 12 | R03, R21 |
 | FIFO overflow in the sustained run | none | none | R21 |
-| Cells | about 119,000 placed: 22,000 per group, 19,000 compare, 12,000 top | synthesis: group 26,388, compare 22,455, top 12,921; final: group 31,519, compare 26,653, top 32,374 (shrunk 33,425), 185,103 in the base block (specification, section Sizing) | R27 |
+| Cells | about 119,000 placed: 22,000 per group, 19,000 compare, 12,000 top | synthesis: group 26,388, compare 22,455, top 12,921; final without spares: group 31,519, compare 26,653, top 32,374 (shrunk 33,425), 185,103 in the base block (specification, section Sizing); with spares and their tie cells: group 32,032, compare 27,085, top 33,103 (shrunk 34,181), 188,316 in the base block | R27, R30 |
 | SRAM macros | 30 | 30 | R21 (`make check_targets`) |
 | Utilization | 48% groups, 47% compare (56% in the shrunk revision) | final, with trees and repair buffers: group 49.9%, compare 49.0%, shrunk compare 58.5% | R21 |
 | Partition outlines | from the utilization, fixed at RTL freeze as a goal | group 157.2 x 129.6 um, compare 118.4 x 129.6 um, shrunk compare 98.9 x 129.6 um; die-area goals met | R21 |
@@ -280,12 +380,13 @@ named.
 | Outline | about 4 times as wide as tall | 805.5 x 196.0 um (4.11); shrunk 786.1 x 196.0 um (4.01) | R21 |
 | Scan chains | at most 400 flops, one clock domain each | 132 chains: group 24 (longest 320), compare 20 (332), top 16 (318); all shift in simulation (`make scan_sim`) | R21 |
 | SLVT share | at most 32% | 0% at every level | R21 |
-| Routing layers | M6 in partitions, M7 at the top | as set; sign-off routing checks pass at every level | R21 |
-| Static IR drop | 3% per rail, 1.5% per level | group 0.47% VDD / 0.51% VSS, compare 0.60 / 0.68%, top 1.00% / 0.84%; shrunk compare 0.60 / 0.64%, shrunk top 0.86% / 0.84% | R27 |
+| Routing layers | M6 in partitions, M7 at the top | as set; sign-off routing checks pass at every level | R30 |
+| Spare cells | a planned mix within a stated distance of every point (specification, section Spare cells) | 23-cell clusters; every point within 42 um of a spare of each type in the partitions (worst 40.7 um) and 85 um at the tops (81.7 um) (`make spare_report`) | R29 |
+| Static IR drop | 3% per rail, 1.5% per level | worst rail: group 0.51%, compare 0.68%, top 1.00%; shrunk compare 0.64%, shrunk top 0.86% | R30 |
 | Clock-tree slew | at most 80 ps at every tree pin (the constraints) | worst at SS: group 64.5 ps, compare 66.9 ps, shrunk compare 68.8 ps, top 66.9 ps (inside the compare partition), shrunk top 72.2 ps (`make clock_slew`) | R27 |
 | Clock trees | skew between a partition's registers and the top's at most 60 ps at SS; insertion of the top's registers 400 to 500 ps at SS; registers on data-port paths within 30 ps of the mean at every corner (specification, section Clock plan) | clk_core at SS: group 21.4 ps skew, 237 to 258 ps; compare 11.1 ps, 210 to 221 ps; top with partitions 47.8 ps skew, top's registers 435 to 475 ps; shrunk top 55.3 ps, 446 to 484 ps; port registers within 11.8 ps (base) and 15.0 ps (shrunk) of the mean (`make clock_report`, which fails on a miss) | R27 |
 | Timing models | within 5 ps of flat timing per port group, or the cause listed | partitions: worst unlisted 5.0 ps, two groups listed (up to 5.8 ps); hand-off models of both tops: 4.7 ps, resets listed (`make model_correlation`, `make handoff_correlation`) | R27 |
-| Equivalence | final netlists equal to the RTL | every level of both revisions (`make equiv_final`) | R27 |
+| Equivalence | final netlists equal to the RTL | every level of both revisions, the compare partitions against the patched RTL (`make equiv_final`) | R30 |
 | Mutants | 85% of all, 70% of control logic | top 26 of 30 and 20 of 20; compare 28 of 30 and 19 of 20; group 26 of 30 and 19 of 20 by its own bench (24 of 30 by the top's bench in R21) | R23 |
 | Coverage | 90% of lines and branches | top 97.7% lines, 96.4% branches; group 98.5%, 97.9% by its own bench (98.7%, 98.7% with the top's bench); compare 100%, 97.5% | R23 |
 
@@ -316,7 +417,8 @@ The test command, which CI runs as `.ci/run`:
     make ci
 
 It runs the sign-off command's function checks (lock, design, bench,
-coverage, mutants) of the top and of the channel group, the channel group's flow through global placement with
+coverage, mutants) of the top, of the channel group and of the compare
+partition on the sources with release 1.3's change, the channel group's flow through global placement with
 checks for unconstrained endpoints, constraints that match nothing, illegal
 macros and unconnected supplies, an equivalence proof of that netlist against
 the RTL, the sign-off command's early checks on every level, the floorplan
@@ -324,14 +426,20 @@ check and a four-state reset check.
 
 The full pass runs outside CI:
 
-    make signoff                      # every level of both revisions to GDS, then judged
-    make signoff_checks               # judge what build/ holds
+    make signoff                      # every level of both revisions to GDS, then the release judged
+    make signoff_spares               # the same build, then the spare-cell base judged
+    make signoff_checks               # judge what build/ holds (LAYOUT_SET=eco or spares)
     make handoff                      # the views for the parent, both revisions
 
 `make signoff` builds the channel group and the compare partition to GDS with
-their views, the base top, the shrunk compare partition, the shrunk top and
-the hand-off views of both revisions, then runs `signoff run` on all five
-configurations and the project's own checks: floorplan and target checks, a
+their views, the base top, the shrunk compare partition and the shrunk top
+as release 1.2 had them, puts spare cells into every finished layout, makes
+the histogram change on both compare partitions' spares and the tops' GDS
+around them, and writes the hand-off views of both revisions. It then runs
+`signoff run` on the five configurations of the release (`ede_group_eco`,
+`ede_compare_eco`, `ede_top_eco`, `ede_compare_shrunk_eco`,
+`ede_top_shrunk_eco`), the late change's frozen checks and the project's
+own checks: floorplan and target checks, a
 scan shift simulation of every partition chain, the four-state reset check,
 flat timing of both tops, the clock-tree report, the slew at every clock-tree
 pin against the constraints' bound, the partitions' timing models and the
@@ -345,6 +453,10 @@ steps:
     make finish views LEVEL=ede_group # clock tree, routing, GDS, views for the top
     make finish views LEVEL=ede_compare REVISION=shrunk
     make top-finish                   # the base top; TOP_REVISION=shrunk for the other
+    make spares LEVEL=ede_group       # spare cells in a finished partition; top-spares for a top
+    make eco-source eco-synth         # the sources with the change, and its netlist
+    make eco LEVEL=ede_compare        # the change on the spares; REVISION=shrunk; then top-eco
+    make spare_report                 # spares by type, used and free, and their reach
     make flat_timing clock_report     # own timing checks of the routed levels
     make clock_slew hold_buffers      # clock-tree slew; the top's hold buffers by class
     make clock_diagnosis              # the tops' clock trees sink by sink
@@ -375,13 +487,14 @@ of the top is redone when the content of its settings or hooks changes.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `ede_pkg.sv` holds the shared sizes |
+| `eco/` | release 1.3's change to the sources, a patch that `make eco-source` applies to a copy |
 | `models/` | behavioral models of the SRAM and register-file macros |
 | `tb/` | the self-checking testbenches of the top and of the channel group at its own ports |
 | `model/` | the Python reference model |
 | `tests/` | test inputs (`tests/cases/`, written by the model) and the four-state reset check |
 | `constraints/` | SDC per level and mode |
-| `flow/` | floorplan generators and plans, flow settings, hooks and the ECO per level |
-| `scripts/` | the floorplan, target, flat timing, clock, correlation and hand-off checks, the hand-off views, the scan chain list, the pictures |
+| `flow/` | floorplan generators and plans, flow settings, hooks, the timing ECO of the tops, the spare cells and the functional ECO |
+| `scripts/` | the floorplan, target, flat timing, clock, correlation, spare and hand-off checks, the functional ECO's patch derivation, the hand-off views, the scan chain list, the pictures |
 | `tools/` | everything that names a tool |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `designs/` | design descriptions for sign-off |
