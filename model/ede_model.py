@@ -184,7 +184,7 @@ class Group:
         self.dump = (self.dump + 1) & 0xFF
 
     def add_to_bin(self, bits):
-        index = min(bits, BINS - 1)
+        index = min(bits // 2, BINS - 1)
         self.histogram[index] = min(self.histogram[index] + 1, BIN_MAX)
 
     def capture_words(self, user, spare_words):
@@ -443,8 +443,8 @@ def selftest():
     check("status record, clean page", group.records[2],
           (2 << 61) | (2 << 59) | (2 << 42) | (146 << 31))
     group.dump_histogram()
-    check("bin 2 after one codeword", group.records[3 + 2], (3 << 61) | (2 << 59) | (2 << 51) | 1)
-    check("bin 1 empty", group.records[3 + 1], (3 << 61) | (2 << 59) | (1 << 51))
+    check("bin 1 after a codeword of two bits", group.records[3 + 1], (3 << 61) | (2 << 59) | (1 << 51) | 1)
+    check("bin 2 empty", group.records[3 + 2], (3 << 61) | (2 << 59) | (2 << 51))
 
     # A misplaced start of page on word 200 of two codewords: codeword 0 counts, 1 is aborted
     group = Group(1)
@@ -460,13 +460,20 @@ def selftest():
     group.page_words([0] * 256, [])
     check("skipped page", group.records[2], (2 << 61) | (1 << 59) | (1 << 51) | (1 << 48) | (1 << 13))
 
-    # Fail count past 255 goes to bin 255, and bins saturate
+    # Two fail counts a bin, 510 and more in bin 255, and bins saturate
     group = Group(0)
     group.resync()
     group.page_words([0] * USER_WORDS, [], errors=[(word, bit) for word in range(3) for bit in range(100)])
     check("300 failing bits", decode_record(group.records[0])["bits"], 300)
+    check("300 failing bits in bin 150", group.histogram[150], 1)
+    bins = {0: 0, 1: 0, 2: 1, 3: 1, 254: 127, 255: 127, 256: 128, 509: 254, 510: 255, 511: 255, 512: 255,
+            4096: 255, 16384: 255}
+    for bits, index in bins.items():
+        counts = Group(0)
+        counts.add_to_bin(bits)
+        check("%d failing bits in bin %d" % (bits, index), counts.histogram.index(1), index)
     group.histogram[255] = BIN_MAX
-    group.add_to_bin(400)
+    group.add_to_bin(600)
     check("bin saturates", group.histogram[255], BIN_MAX)
     group.dump_histogram()
     check("dump number", decode_record(group.records[-1])["dump"], 0)

@@ -274,7 +274,8 @@ module ede_compare_lane
   logic [8:0]          lost_now;
 
   assign event_failed = (event_body[46:32] != 15'd0);
-  assign hist_bin = (event_body[46:40] != 7'd0) ? 8'd255 : event_body[39:32];
+  // Two fail counts a bin: 2k and 2k+1 go to bin k, and 510 or more to bin 255
+  assign hist_bin = (event_body[46:41] != 6'd0) ? 8'd255 : event_body[40:33];
 
   // A dump needs a place in both queues, or it is skipped and its bins are counted as lost
   assign dump_taken = event_valid & (event_kind == EVENT_DUMP) & ~queue_full & ~hist_full;

@@ -1102,6 +1102,42 @@ module ede_tb;
     end
     wait_quiet();
     dump_each_group();
+
+    // The design's bench already has the twelve runs that sign-off allows, so the bin boundaries
+    // of the histogram follow the spare units in this run.
+    histogram_bins();
+  endtask
+
+  // Fail counts on both sides of every bin boundary, each codeword alone in its group's dump.
+  // Counts from 512 up are powers of two, each setting one bit of the count above bit 8.
+  task automatic histogram_bins();
+    int flips[16] = '{0, 1, 2, 3, 254, 255, 256, 509, 510, 511, 512, 1024, 2048, 4096, 8192, 16384};
+    int bin[16] = '{0, 0, 1, 1, 127, 127, 128, 254, 255, 255, 255, 255, 255, 255, 255, 255};
+    for (int g = 0; g < 4; g++) begin
+      env[g].set_format(1, 0);
+      env[g].error_level = 4;
+    end
+
+    for (int round = 0; round < 4; round++) begin
+      for (int g = 0; g < 4; g++) begin
+        int index;
+        index = 4 * round + g;
+        env[g].fixed_flips = flips[index];
+        void'(env[g].page());
+        for (int b = 0; b < BINS; b++) begin
+          if (env[g].histogram[b] != longint'(b == bin[index]))
+            fail($sformatf("group %0d: the bench's bin %0d holds %0d after a codeword of %0d failing bits, bin %0d due",
+                           g, b, env[g].histogram[b], flips[index], bin[index]));
+        end
+      end
+      wait_quiet();
+      dump_each_group();
+    end
+
+    for (int g = 0; g < 4; g++) begin
+      env[g].error_level = 1;
+      env[g].fixed_flips = 1;
+    end
   endtask
 
   task automatic test_resync_stuck();

@@ -405,8 +405,8 @@
   endfunction
 
   // Histogram saturation (DR-13): each group's bin is loaded close to full through the macro model,
-  // then codewords of exactly that fail count fill it. The dump must show all ones, and the bin must
-  // count from zero after it.
+  // then codewords with a fail count of that bin fill it. The dump must show all ones, and the bin
+  // must count from zero after it.
   task automatic preload_bin(int g, int bin, logic [31:0] value);
     case (g)
       0: dut.u_compare.g_lane[0].u_lane.u_histogram.u_bins.u_macro.mem[bin] = value;
@@ -419,6 +419,7 @@
 
   task automatic test_saturation();
     int bin[4] = '{0, 7, 200, 255};
+    int flips[4] = '{0, 15, 400, 510};
     load_table(0, kat_table);
     load_table(1, dense_table);
     load_table(2, sparse_table);
@@ -437,7 +438,7 @@
     for (int g = 0; g < 4; g++) preload_bin(g, bin[g], 32'hFFFF_FFFD);
     for (int g = 0; g < 4; g++) begin
       env[g].error_level = bin[g] == 0 ? 0 : 4;
-      env[g].fixed_flips = bin[g] == 255 ? 300 : bin[g];
+      env[g].fixed_flips = flips[g];
       repeat (5) void'(env[g].page());
       env[g].error_level = 1;
     end

@@ -354,8 +354,13 @@ package ede_tb_pkg;
         else if (pick < 88) flips = $urandom_range(5, 80);
         else if (pick < 96) flips = $urandom_range(200, 320);
         else begin
-          // whole words inverted, well past the last bin
-          for (int w = 0; w < 3; w++) masks[$urandom_range(length - 1)] = '1;
+          // two neighbouring words inverted at each of three places, mostly in the last bin
+          for (int w = 0; w < 3; w++) begin
+            int place;
+            place = $urandom_range(length - 1);
+            masks[place] = '1;
+            masks[(place + 1) % length] = '1;
+          end
         end
       end else if (error_level == 2) begin
         flips = pick < 10 ? 0 : $urandom_range(1, 40);
@@ -435,7 +440,7 @@ package ede_tb_pkg;
                           17'd0}, '1));
       if (!is_spare) begin
         int b;
-        b = bits > 255 ? 255 : bits;
+        b = bits >= 2 * (BINS - 1) ? BINS - 1 : bits / 2;
         if (histogram[b] < BIN_MAX) histogram[b]++;
       end
     endfunction
