@@ -98,6 +98,12 @@ module ede_comparator
   assign capture_sop = (capture_tag == CAP_SOP);
   assign capture_word = capture_valid && !capture_gap;
 
+  // Page in comparison that is only being freed: skipped, or aborted and
+  // draining. Its tokens are taken as in wait, also in hunt.
+  logic discarding;
+
+  assign discarding = page_active && (page_skip || draining);
+
   // Page starts for the fetch unit. The first page after a resync starts in
   // hunt, so that its first tokens are queued when the start of page arrives.
   assign start_allowed = ((state == STATE_COMPARE) && !resync_pending && !capture_gap)
@@ -227,11 +233,26 @@ module ede_comparator
           end
         end
 
+        // A start of page waits in hunt while a page ahead of it in the
+        // queue is still being freed, which the rest of a page cut by the
+        // resync can take as long as its units take to arrive.
         STATE_HUNT: begin
           if (token_dump) begin
             emit = 1'b1;
             emit_kind = MIS_DUMP;
             token_pop = 1'b1;
+          end else if (discarding && token_word && !token_end) begin
+            token_pop = 1'b1;
+          end else if (discarding && token_close) begin
+            token_pop = 1'b1;
+            status_done = 1'b1;
+            if (!draining) begin
+              emit = 1'b1;
+              emit_kind = MIS_STATUS;
+              emit_select = EMIT_RECORD;
+              status_clear = 1'b1;
+              flag_skipped = page_skip;
+            end
           end
           if (resync_pending) begin
             state_next = STATE_WAIT;
@@ -239,7 +260,9 @@ module ede_comparator
             capture_pop = 1'b1;
             state_next = STATE_WAIT;
           end else if (capture_valid && capture_sop) begin
-            state_next = STATE_COMPARE;
+            if (!discarding) begin
+              state_next = STATE_COMPARE;
+            end
           end else if (capture_valid) begin
             capture_pop = 1'b1;
           end
@@ -372,7 +395,7 @@ module ede_comparator
     if (rst_n === 1'b1) begin
       assert (!(abort_now && !page_active))
         else $error("abort without a page in comparison");
-      assert (!((state == STATE_HUNT) && token_pop && token_word))
+      assert (!((state == STATE_HUNT) && token_pop && token_word && !discarding))
         else $error("word token taken while hunting for start of page");
       assert (!(held && plain_take && !(emit && (emit_select == EMIT_XOR) && !emit_kind[0])))
         else $error("held status record passed by more than a plain word");

@@ -131,9 +131,11 @@ module ede_expected_fetch
 
   // Dump markers inside a page wait for their unit boundary
   logic head_dump;
+  logic head_resync;
   logic dump_due;
 
   assign head_dump = head_valid && (head_type == ENTRY_DUMP);
+  assign head_resync = head_valid && (head_type == ENTRY_RESYNC);
 
   always_comb begin
     dump_due = 1'b0;
@@ -183,6 +185,15 @@ module ede_expected_fetch
     codeword_done = 1'b0;
     spare_done = 1'b0;
 
+    // In wait every page ahead of a resync is being discarded, so the resync
+    // is taken as soon as it is at the head, also while the rest of the page
+    // that it cut is still arriving. The capture side can then hunt for the
+    // next page while the walk frees the cut page's last units.
+    if (head_resync && resync_allowed) begin
+      queue_pop = 1'b1;
+      resync_reached = 1'b1;
+    end
+
     unique case (phase)
       PHASE_IDLE: begin
         if (head_dump) begin
@@ -191,11 +202,7 @@ module ede_expected_fetch
             issue_kind = MIS_DUMP;
             queue_pop = 1'b1;
           end
-        end else if (head_valid && (head_type == ENTRY_RESYNC)) begin
-          if (resync_allowed && !page_active && !walk_pending) begin
-            queue_pop = 1'b1;
-            resync_reached = 1'b1;
-          end
+        end else if (head_resync) begin
         end else if (head_valid && (head_type == ENTRY_PAGE)) begin
           if (start_allowed && !walk_pending) begin
             queue_pop = 1'b1;
@@ -214,7 +221,9 @@ module ede_expected_fetch
             queue_pop = 1'b1;
           end
         end else if (discard) begin
-          user_done = user_unit_here;
+          // A unit is not freed past a resync at the head, so a dump queued
+          // behind the resync inside this page still meets its place.
+          user_done = user_unit_here && !head_resync;
         end else if (word_here && space_one) begin
           issue = 1'b1;
           issue_replay = 1'b1;
@@ -246,7 +255,7 @@ module ede_expected_fetch
             queue_pop = 1'b1;
           end
         end else if (discard) begin
-          spare_done = spare_unit_here;
+          spare_done = spare_unit_here && !head_resync;
         end else if (word_here && space_one) begin
           issue = 1'b1;
           issue_replay = 1'b1;
