@@ -5,9 +5,11 @@
 // progress (codeword or spare unit) and closes the unit on its last word, and
 // the fifth turns closed units, status words and dump commands into entries of
 // the group's record queue and operations for the histogram. A dump stands in
-// the record queue as a placeholder, which the output register expands into
-// the 256 bin records as the histogram delivers them, so every record leaves
-// in the order of the events in the mismatch stream.
+// the record queue as a placeholder, which opens the dump once it reaches the
+// head. The open dumps' bin records then fill the output register in the
+// cycles that no queued record takes, so records of later events never wait
+// behind a dump's bins, and every record still leaves after those of earlier
+// events.
 module ede_compare_lane
   import ede_pkg::*;
 #(
@@ -271,6 +273,7 @@ module ede_compare_lane
   logic [58:0]         push_body;
   logic                hist_push;
   logic [7:0]          hist_bin;
+  logic [7:0]          hist_op_bin;
   logic [8:0]          lost_now;
 
   assign event_failed = (event_body[46:32] != 15'd0);
@@ -285,6 +288,7 @@ module ede_compare_lane
     push_dump = 1'b0;
     push_body = event_body;
     hist_push = 1'b0;
+    hist_op_bin = hist_bin;
     lost_now = '0;
     if (event_valid) begin
       case (event_kind)
@@ -306,6 +310,7 @@ module ede_compare_lane
           push_dump = 1'b1;
           push_body = {51'd0, dump_number};
           hist_push = dump_taken;
+          hist_op_bin = dump_number;
           lost_now = dump_taken ? 9'd0 : 9'd256;
         end
       endcase
@@ -327,6 +332,7 @@ module ede_compare_lane
   // Histogram
   logic        bin_valid;
   logic [31:0] bin_value;
+  logic [7:0]  bin_number;
   logic        bin_pop;
 
   ede_compare_histogram u_histogram (
@@ -334,10 +340,11 @@ module ede_compare_lane
     .rst_n(rst_n),
     .op_valid(hist_push),
     .op_dump(push_dump),
-    .op_bin(hist_bin),
+    .op_bin(hist_op_bin),
     .op_full(hist_full),
     .bin_valid(bin_valid),
     .bin_value(bin_value),
+    .bin_number(bin_number),
     .bin_pop(bin_pop)
   );
 
@@ -378,63 +385,55 @@ module ede_compare_lane
     end
   end
 
-  // Output register; a placeholder switches it to bin records until bin 255 has gone
-  logic       expanding;
-  logic [7:0] expand_bin;
-  logic [7:0] expand_number;
+  // Output register. A queued record goes first. A placeholder at the head
+  // leaves the queue in any cycle and opens its dump, and the bins of open
+  // dumps, which the histogram delivers in order, take the other cycles.
   logic       load;
+  logic       head_record;
+  logic       head_placeholder;
+  logic [4:0] open_dumps;
+  logic [7:0] expand_bin;
+  logic       take_record;
+  logic       take_bin;
+  logic       last_bin;
 
   assign load = ~record_valid | record_pop;
-
-  always_comb begin
-    queue_pop = 1'b0;
-    bin_pop = 1'b0;
-    if (load) begin
-      if (expanding) begin
-        bin_pop = 1'b1;
-      end else begin
-        queue_pop = ~queue_empty;
-      end
-    end
-  end
+  assign head_record = ~queue_empty & ~queue_dump[queue_read];
+  assign head_placeholder = ~queue_empty & queue_dump[queue_read];
+  assign take_record = load & head_record;
+  assign take_bin = load & ~head_record & (open_dumps != 5'd0) & bin_valid;
+  assign last_bin = take_bin & (expand_bin == 8'd255);
+  assign queue_pop = take_record | head_placeholder;
+  assign bin_pop = take_bin;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       record_valid <= 1'b0;
-      expanding <= 1'b0;
+      open_dumps <= '0;
       expand_bin <= '0;
-    end else if (load) begin
-      if (expanding) begin
-        record_valid <= bin_valid;
-        if (bin_valid) begin
-          expand_bin <= expand_bin + 1'b1;
-          if (expand_bin == 8'd255) begin
-            expanding <= 1'b0;
-          end
-        end
-      end else if (!queue_empty && queue_dump[queue_read]) begin
-        record_valid <= 1'b0;
-        expanding <= 1'b1;
-        expand_bin <= '0;
-      end else begin
-        record_valid <= ~queue_empty;
+    end else begin
+      open_dumps <= open_dumps + 5'(head_placeholder) - 5'(last_bin);
+      if (take_bin) begin
+        expand_bin <= expand_bin + 1'b1;
+      end
+      if (load) begin
+        record_valid <= take_record | take_bin;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      if (expanding) begin
-        record_data <= {REC_HIST, expand_bin, 3'd0, expand_number, 8'd0, bin_value};
-      end else begin
-        record_data <= {queue_status[queue_read] ? REC_STATUS : REC_FAIL, queue_body[queue_read]};
-        expand_number <= queue_body[queue_read][7:0];
-      end
+    if (take_bin) begin
+      record_data <= {REC_HIST, expand_bin, 3'd0, bin_number, 8'd0, bin_value};
+    end else if (take_record) begin
+      record_data <= {queue_status[queue_read] ? REC_STATUS : REC_FAIL, queue_body[queue_read]};
     end
   end
 
   // Checks
   assert property (@(posedge clk) disable iff (!rst_n) !(event_valid && event_kind == EVENT_CODEWORD && hist_full))
     else $error("histogram update lost");
+  assert property (@(posedge clk) disable iff (!rst_n) !(head_placeholder && (open_dumps == 5'd31)))
+    else $error("open dump count overflow");
 
 endmodule
