@@ -55,11 +55,9 @@ MACROS := $(MACROS_$(LEVEL))
 MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
-# Finished layouts that the own checks and the hand-off read: the release,
-# which is the spare-cell base with the compare partitions' ECO (LAYOUT_SET=eco,
-# the default), or the spare-cell base itself (LAYOUT_SET=spares). Each
-# folder holds results/, views/ and final/.
-LAYOUT_SET ?= eco
+# Finished layouts that the own checks and the hand-off read: every level
+# with its spare cells. Each folder holds results/, views/ and final/.
+LAYOUT_SET ?= spares
 FINAL_BUILD = $(abspath $(BUILD_DIR))
 FINAL_GROUP = $(FINAL_BUILD)/ede_group/spares
 FINAL_COMPARE_base = $(FINAL_BUILD)/ede_compare/$(LAYOUT_SET)
@@ -81,7 +79,6 @@ include flow/equiv.mk
 include flow/signoff.mk
 include flow/faults.mk
 include flow/spares.mk
-include flow/eco.mk
 
 RTL := $(RTL_DIR)/ede_pkg.sv $(filter-out %/ede_pkg.sv,$(wildcard $(RTL_DIR)/*.sv))
 CONSTRAINTS := constraints/$(LEVEL)

@@ -7,7 +7,7 @@ BUILD_DIR ?= build
 RTL_DIR ?= rtl
 XCHECK_DIR = $(abspath $(BUILD_DIR))/xcheck
 # The release's RTL is the patched copy of the late change
-XCHECK_RTL_DIR = $(if $(filter eco,$(LAYOUT_SET)),$(ECO_SOURCE_DIR)/rtl,$(RTL_DIR))
+XCHECK_RTL_DIR = $(RTL_DIR)
 XCHECK_RTL = $(XCHECK_RTL_DIR)/ede_pkg.sv $(filter-out %/ede_pkg.sv,$(wildcard $(XCHECK_RTL_DIR)/*.sv))
 XCHECK_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 XCHECK_FILES = $(XCHECK_RTL) $(wildcard models/*.sv) $(XCHECK_CELLS) tests/xcheck/ede_xcheck_tb.sv

@@ -30,15 +30,16 @@ ci:
 	$(call ci_step,floorplan,ci-floorplan)
 	$(call ci_step,xcheck,xcheck)
 
-# Sign-off's checks of the sources, of the top and of the channel group, which
-# has a bench of its own, and of the sources with the histogram-bin change. A
-# miss that stands in the pending list still ends in exit 0.
+# Sign-off's checks of the sources, of the top, of the channel group, which
+# has a bench of its own, and of the compare partition, whose mutants are
+# drawn in its own RTL. A miss that stands in the pending list still ends in
+# exit 0.
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 
-ci-signoff: eco-source
+ci-signoff:
 	signoff run signoff/ede_top.toml -j $(CI_CORES) --only $(CI_SIGNOFF_CHECKS) --out $(CI_DIR)/signoff
 	signoff run signoff/ede_group.toml -j $(CI_CORES) --only $(CI_SIGNOFF_CHECKS) --out $(CI_DIR)/signoff_group
-	signoff run signoff/ede_compare_eco.toml -j $(CI_CORES) --only $(CI_SIGNOFF_CHECKS) --out $(CI_DIR)/signoff_compare_eco
+	signoff run signoff/ede_compare.toml -j $(CI_CORES) --only $(CI_SIGNOFF_CHECKS) --out $(CI_DIR)/signoff_compare
 
 # The main partition through placement, then the placed database against the
 # rules of a landing in each mode

@@ -22,7 +22,7 @@ EQUIV_ODB_ede_top ?= $(FINAL_TOP_base)/results/6_final.odb
 # The release's compare partition carries the change, whose RTL is the
 # patched copy
 EQUIV_RTL_ede_group = $(RTL)
-EQUIV_RTL_ede_compare = $(if $(filter eco,$(LAYOUT_SET)),$(ECO_RTL),$(RTL))
+EQUIV_RTL_ede_compare = $(RTL)
 EQUIV_RTL_ede_top = $(RTL)
 
 EQUIV_CLOCKS_ede_group := clk_core

@@ -13,7 +13,7 @@
 # new ones come with a new top, whose database is a prerequisite.
 
 HANDOFF_REVISIONS := base shrunk
-HANDOFF_DIR = $(abspath $(BUILD_DIR))/handoff$(if $(filter spares,$(LAYOUT_SET)),_spares)
+HANDOFF_DIR = $(abspath $(BUILD_DIR))/handoff
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 HANDOFF_MODEL_CORNERS := SS FF TT
 HANDOFF_SHIFT_CORNERS := SS FF

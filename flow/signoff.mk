@@ -1,22 +1,19 @@
 # Every level of both revisions from its sources to GDS, then the sign-off
 # command and the project's own checks, outside CI:
 #
-#   make signoff                    rebuild, then judge the release: the
-#                                   spare-cell base with the compare
-#                                   partitions' ECO
-#   make signoff_spares             rebuild, then judge the spare-cell base
-#   make signoff_checks             judge what build/ holds (LAYOUT_SET=eco or spares)
+#   make signoff                    rebuild, then judge the release
+#   make signoff_checks             judge what build/ holds
 #   make signoff_configs, own_checks  either half of it
 #
-# Each step writes its log under build/signoff_run/SET/ and prints one line.
-# The steps go on after a failure, and the target fails unless every level
-# ends on SIGNOFF PASS and every own check passes.
+# Each step writes its log under build/signoff_run/ and prints one line. The
+# steps go on after a failure, and the target fails unless every level ends
+# on SIGNOFF PASS and every own check passes.
 
-SIGNOFF_RUN_DIR = $(abspath $(BUILD_DIR))/signoff_run/$(LAYOUT_SET)
+SIGNOFF_RUN_DIR = $(abspath $(BUILD_DIR))/signoff_run
 SIGNOFF_CORES ?= $(NUM_CORES)
 SIGNOFF_PARTITIONS := ede_group ede_compare
-SIGNOFF_CONFIGS_spares := ede_group ede_compare ede_top ede_compare_shrunk ede_top_shrunk
-SIGNOFF_CONFIGS_eco := ede_group_eco ede_compare_eco ede_top_eco ede_compare_shrunk_eco ede_top_shrunk_eco
+SIGNOFF_PARTITION_CONFIGS := ede_group ede_compare ede_compare_shrunk
+SIGNOFF_TOP_CONFIGS := ede_top ede_top_shrunk
 SIGNOFF_LATE_CHANGE := ede_compare_late_change ede_top_late_change
 SHRUNK_BUILD = $(abspath $(BUILD_DIR))
 
@@ -29,6 +26,15 @@ echo "$$verdict  $(1)  $$(($$(date +%s) - start)) s  $$(tail -1 $(SIGNOFF_RUN_DI
 endef
 
 signoff_passed = tail -1 $(SIGNOFF_RUN_DIR)/$(1).log | grep -q "^SIGNOFF PASS"
+
+# The sign-off runs of one kind go side by side, each with its share of the
+# cores; the summary decides, since a background step's verdict stays in its
+# own shell.
+define signoff_batch
+$(foreach config,$(1), \
+	( $(call signoff_step,signoff_$(config),signoff run signoff/$(config).toml -j $(2) --record,$(call signoff_passed,signoff_$(config))) ) & ) \
+wait;
+endef
 
 # The late change's own frozen check runs alone, so its verdict is PARTIAL
 # and the check's own line decides.
@@ -43,19 +49,15 @@ SHRUNK_EQUIV = EQUIV_FINAL_DIR=$(SHRUNK_BUILD)/equiv_shrunk EQUIV_LEVELS="ede_co
 SHRUNK_TARGETS = TARGETS_TOP_DEF=$(FINAL_TOP_shrunk)/results/6_final.def \
 	TARGETS_COMPARE_DEF=$(FINAL_COMPARE_shrunk)/results/6_final.def PARTITIONS=flow/partitions_shrunk.json
 
-.PHONY: signoff signoff_spares signoff_build signoff_checks signoff_configs own_checks
+.PHONY: signoff signoff_build signoff_checks signoff_configs own_checks
 
 signoff: signoff_build
-	$(MAKE) --no-print-directory signoff_checks LAYOUT_SET=eco
-
-signoff_spares: signoff_build
-	$(MAKE) --no-print-directory signoff_checks LAYOUT_SET=spares
+	$(MAKE) --no-print-directory signoff_checks
 
 # Partitions to GDS and their views, then the top on those views; the shrunk
 # revision redoes the compare partition and the top from the same netlists.
-# Spare cells go into every finished layout, the compare partitions take the
-# change on their spares, and the tops' GDS takes them. The hand-off views of
-# both revisions come last.
+# Spare cells go into every finished layout, and the tops' GDS takes the
+# partitions' with theirs. The hand-off views of both revisions come last.
 signoff_build:
 	for level in $(SIGNOFF_PARTITIONS); do \
 		$(MAKE) --no-print-directory synth floorplan place finish views check_floorplan spares LEVEL=$$level || exit 1; \
@@ -63,34 +65,33 @@ signoff_build:
 	$(MAKE) --no-print-directory top-finish top-def top-spares
 	$(MAKE) --no-print-directory floorplan place finish views spares LEVEL=ede_compare REVISION=shrunk
 	$(MAKE) --no-print-directory top-finish top-def top-spares TOP_REVISION=shrunk
-	$(MAKE) --no-print-directory eco LEVEL=ede_compare
-	$(MAKE) --no-print-directory eco LEVEL=ede_compare REVISION=shrunk
-	$(MAKE) --no-print-directory top-eco
-	$(MAKE) --no-print-directory top-eco TOP_REVISION=shrunk
 	$(MAKE) --no-print-directory handoff
 
 # The partitions' runs come first: a top's levels check reads their reports.
-# Scan chains are flushed on the finished netlists of the set.
+# Scan chains are flushed on the finished netlists.
 signoff_checks:
 	@rm -rf $(SIGNOFF_RUN_DIR)
 	@mkdir -p $(SIGNOFF_RUN_DIR)
 	@$(MAKE) --no-print-directory signoff_configs own_checks -k; \
 	failed=$$(grep -h '^FAIL' $(SIGNOFF_RUN_DIR)/summary.txt | awk '{print $$2}' | tr '\n' ' '); \
 	if [ -n "$$failed" ]; then echo "not signed off: $$failed"; exit 1; fi; \
-	echo "signed off ($(LAYOUT_SET)): every level of both revisions SIGNOFF PASS, every own check passed"
+	echo "signed off: every level of both revisions SIGNOFF PASS, every own check passed"
 
-# The sign-off command on every configuration of the set, and the late
-# change's frozen checks
+# The sign-off command on every configuration, partitions side by side and
+# then the tops, and the late change's frozen checks
+SIGNOFF_PARTITION_CORES ?= 4
+SIGNOFF_TOP_CORES ?= 7
+
 signoff_configs:
 	@mkdir -p $(SIGNOFF_RUN_DIR)
 	@failed=""; \
-	$(foreach config,$(SIGNOFF_CONFIGS_$(LAYOUT_SET)), \
-		$(call signoff_step,signoff_$(config),signoff run signoff/$(config).toml -j $(SIGNOFF_CORES) --record,$(call signoff_passed,signoff_$(config)))) \
+	$(call signoff_batch,$(SIGNOFF_PARTITION_CONFIGS),$(SIGNOFF_PARTITION_CORES)) \
+	$(call signoff_batch,$(SIGNOFF_TOP_CONFIGS),$(SIGNOFF_TOP_CORES)) \
 	$(foreach config,$(SIGNOFF_LATE_CHANGE), \
 		$(call signoff_step,frozen_$(config),signoff run signoff/$(config).toml --only frozen -j $(SIGNOFF_CORES),$(call frozen_passed,frozen_$(config)))) \
-	test -z "$$failed"
+	! grep -q "^FAIL  \(signoff\|frozen\)_" $(SIGNOFF_RUN_DIR)/summary.txt
 
-# The project's own checks of the set
+# The project's own checks
 own_checks:
 	@mkdir -p $(SIGNOFF_RUN_DIR)
 	@failed=""; \

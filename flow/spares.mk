@@ -41,10 +41,9 @@ if [ "$$sum" != "$$(cat $(1)/spares/spares.stamp 2>/dev/null)" ]; then \
 fi
 endef
 
-# The spares of every finished layout of a set, by type: placed, used and
-# free, and the reach of each type over the rows. In the spare-cell base every point
-# of the rows must lie within the specification's reach of a spare of each
-# type.
+# The spares of every finished layout, by type: placed, used and free, and
+# the reach of each type over the rows. Every point of the rows must lie
+# within the specification's reach of a spare of each type.
 SPARE_TYPES := INVx1 INVx2 BUFx2 BUFx4 NAND2x1 NAND2x2 NOR2x1 NOR2x2 NAND3x1 AND2x2 AND2x4 OR2x2 OR2x4 \
 	AO21x1 AO21x2 AO22x1 AO22x2 OAI22x1 XOR2x1 XOR2x2 SDFHx1
 SPARE_REACH_partition := 42
@@ -57,7 +56,7 @@ SPARE_REPORT_DIR = $(abspath $(BUILD_DIR))/spare_report/$(LAYOUT_SET)
 # $(1) name, $(2) finished layout folder, $(3) LEFs of its blocks, $(4) reach
 spare_report_step = $(PYTHON) scripts/spare_report.py --def $(2)/results/6_final.def $(addprefix --lef ,$(3)) \
 	--types $(subst $(space),$(comma),$(SPARE_TYPES)) --halo $(SPARE_HALO) --level $(1) \
-	$(if $(filter spares,$(LAYOUT_SET)),--reach $(4)) > $(SPARE_REPORT_DIR)/$(1).txt || failed="$$failed $(1)";
+	--reach $(4) > $(SPARE_REPORT_DIR)/$(1).txt || failed="$$failed $(1)";
 
 space := $(subst ,, )
 comma := ,

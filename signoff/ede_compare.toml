@@ -11,4 +11,4 @@ gds = "build/ede_compare/spares/results/6_final.gds"
 [frozen]
 start = "build/ede_compare/results/6_final.def"
 keep = ["placement", "pins", "outline", "ports"]
-reason = "spare cells are added to the finished layout of release 1.2; no cell of it moves"
+reason = "spare cells are added to the finished layout; no cell of it moves"

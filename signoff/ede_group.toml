@@ -111,4 +111,4 @@ plusargs = [
 [frozen]
 start = "build/ede_group/results/6_final.def"
 keep = ["placement", "pins", "outline", "ports"]
-reason = "spare cells are added to the finished layout of release 1.2; no cell of it moves"
+reason = "spare cells are added to the finished layout; no cell of it moves"
