@@ -2,8 +2,6 @@
 //
 // Codeword updates and dump commands wait in one queue and are carried out in
 // order on a single-port 256x32 SRAM, in read-modify-write slots of two cycles.
-// A dump's operation carries its dump number in place of a bin, and every bin
-// it passes on carries that number.
 // Reads go out on even cycles and writes three cycles later on odd ones, so a
 // read can overtake the write of the operation before it and then takes the
 // value from the write register. A dump zeroes each bin and passes the old
@@ -23,7 +21,6 @@ module ede_compare_histogram #(
 
   output logic        bin_valid,
   output logic [31:0] bin_value,
-  output logic [7:0]  bin_number,
   input  logic        bin_pop
 );
 
@@ -108,7 +105,6 @@ module ede_compare_histogram #(
   // Issue
   logic              dumping;
   logic [7:0]        dump_index;
-  logic [7:0]        dump_number;
   logic              read_issue;
   logic [7:0]        read_bin;
   logic              read_dump;
@@ -159,14 +155,12 @@ module ede_compare_histogram #(
       end else if (head_valid && head_dump) begin
         dumping <= 1'b1;
         dump_index <= '0;
-        dump_number <= head_bin;
       end
     end
   end
 
   // Read stage
   logic [7:0]  stage1_bin;
-  logic [7:0]  stage1_number;
   logic        write_held;
   logic        write_pending;
   logic [7:0]  write_bin;
@@ -184,12 +178,10 @@ module ede_compare_histogram #(
   always_ff @(posedge clk) begin
     stage1_bin <= read_bin;
     stage1_dump <= read_dump;
-    stage1_number <= dump_number;
   end
 
   // Data stage; the forward decision is taken here, one cycle early
   logic [7:0]  stage2_bin;
-  logic [7:0]  stage2_number;
   logic        stage2_forward;
   logic [31:0] stage2_read;
 
@@ -204,7 +196,6 @@ module ede_compare_histogram #(
   always_ff @(posedge clk) begin
     stage2_bin <= stage1_bin;
     stage2_dump <= stage1_dump;
-    stage2_number <= stage1_number;
     stage2_read <= sram_rdata;
     stage2_forward <= write_held & (write_bin == stage1_bin);
   end
@@ -276,7 +267,6 @@ module ede_compare_histogram #(
 
   // Bin queue
   logic [31:0]         bin_queue [BIN_DEPTH];
-  logic [7:0]          bin_queue_number [BIN_DEPTH];
   logic [BIN_BITS-1:0] bin_write;
   logic [BIN_BITS-1:0] bin_read;
   logic                bin_push;
@@ -288,7 +278,6 @@ module ede_compare_histogram #(
   always_ff @(posedge clk) begin
     if (bin_push) begin
       bin_queue[bin_write] <= old_value;
-      bin_queue_number[bin_write] <= stage2_number;
     end
   end
 
@@ -311,7 +300,6 @@ module ede_compare_histogram #(
   end
 
   assign bin_value = bin_queue[bin_read];
-  assign bin_number = bin_queue_number[bin_read];
 
   // Checks
   assert property (@(posedge clk) disable iff (!rst_n) !(read_issue && (write_pending || clearing)))

@@ -273,7 +273,6 @@ module ede_compare_lane
   logic [58:0]         push_body;
   logic                hist_push;
   logic [7:0]          hist_bin;
-  logic [7:0]          hist_op_bin;
   logic [8:0]          lost_now;
 
   assign event_failed = (event_body[46:32] != 15'd0);
@@ -288,7 +287,6 @@ module ede_compare_lane
     push_dump = 1'b0;
     push_body = event_body;
     hist_push = 1'b0;
-    hist_op_bin = hist_bin;
     lost_now = '0;
     if (event_valid) begin
       case (event_kind)
@@ -310,7 +308,6 @@ module ede_compare_lane
           push_dump = 1'b1;
           push_body = {51'd0, dump_number};
           hist_push = dump_taken;
-          hist_op_bin = dump_number;
           lost_now = dump_taken ? 9'd0 : 9'd256;
         end
       endcase
@@ -332,7 +329,6 @@ module ede_compare_lane
   // Histogram
   logic        bin_valid;
   logic [31:0] bin_value;
-  logic [7:0]  bin_number;
   logic        bin_pop;
 
   ede_compare_histogram u_histogram (
@@ -340,11 +336,10 @@ module ede_compare_lane
     .rst_n(rst_n),
     .op_valid(hist_push),
     .op_dump(push_dump),
-    .op_bin(hist_op_bin),
+    .op_bin(hist_bin),
     .op_full(hist_full),
     .bin_valid(bin_valid),
     .bin_value(bin_value),
-    .bin_number(bin_number),
     .bin_pop(bin_pop)
   );
 
@@ -386,33 +381,48 @@ module ede_compare_lane
   end
 
   // Output register. A queued record goes first. A placeholder at the head
-  // leaves the queue in any cycle and opens its dump, and the bins of open
-  // dumps, which the histogram delivers in order, take the other cycles.
+  // leaves the queue and opens its dump, and the bins of open dumps, which
+  // the histogram delivers in order, take the other cycles. Two dumps can be
+  // open at once, the second's placeholder arriving before the first's last
+  // bin; a third waits at the head.
   logic       load;
   logic       head_record;
   logic       head_placeholder;
-  logic [4:0] open_dumps;
+  logic [1:0] open_dumps;
+  logic [7:0] open_number [2];
+  logic       open_write;
+  logic       open_read;
   logic [7:0] expand_bin;
   logic       take_record;
   logic       take_bin;
   logic       last_bin;
+  logic       open_dump;
 
   assign load = ~record_valid | record_pop;
   assign head_record = ~queue_empty & ~queue_dump[queue_read];
   assign head_placeholder = ~queue_empty & queue_dump[queue_read];
   assign take_record = load & head_record;
-  assign take_bin = load & ~head_record & (open_dumps != 5'd0) & bin_valid;
+  assign take_bin = load & ~head_record & (open_dumps != 2'd0) & bin_valid;
   assign last_bin = take_bin & (expand_bin == 8'd255);
-  assign queue_pop = take_record | head_placeholder;
+  assign open_dump = head_placeholder & (open_dumps != 2'd2);
+  assign queue_pop = take_record | open_dump;
   assign bin_pop = take_bin;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       record_valid <= 1'b0;
       open_dumps <= '0;
+      open_write <= 1'b0;
+      open_read <= 1'b0;
       expand_bin <= '0;
     end else begin
-      open_dumps <= open_dumps + 5'(head_placeholder) - 5'(last_bin);
+      open_dumps <= open_dumps + 2'(open_dump) - 2'(last_bin);
+      if (open_dump) begin
+        open_write <= ~open_write;
+      end
+      if (last_bin) begin
+        open_read <= ~open_read;
+      end
       if (take_bin) begin
         expand_bin <= expand_bin + 1'b1;
       end
@@ -423,17 +433,23 @@ module ede_compare_lane
   end
 
   always_ff @(posedge clk) begin
-    if (take_bin) begin
-      record_data <= {REC_HIST, expand_bin, 3'd0, bin_number, 8'd0, bin_value};
-    end else if (take_record) begin
-      record_data <= {queue_status[queue_read] ? REC_STATUS : REC_FAIL, queue_body[queue_read]};
+    if (open_dump) begin
+      open_number[open_write] <= queue_body[queue_read][7:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      if (head_record) begin
+        record_data <= {queue_status[queue_read] ? REC_STATUS : REC_FAIL, queue_body[queue_read]};
+      end else begin
+        record_data <= {REC_HIST, expand_bin, 3'd0, open_number[open_read], 8'd0, bin_value};
+      end
     end
   end
 
   // Checks
   assert property (@(posedge clk) disable iff (!rst_n) !(event_valid && event_kind == EVENT_CODEWORD && hist_full))
     else $error("histogram update lost");
-  assert property (@(posedge clk) disable iff (!rst_n) !(head_placeholder && (open_dumps == 5'd31)))
-    else $error("open dump count overflow");
 
 endmodule
