@@ -101,6 +101,8 @@ own_checks:
 	$(call signoff_step,scan_sim_ede_group,$(MAKE) --no-print-directory scan_sim LEVEL=ede_group $(call scan_final,$(FINAL_GROUP)),true) \
 	$(call signoff_step,scan_sim_ede_compare,$(MAKE) --no-print-directory scan_sim LEVEL=ede_compare $(call scan_final,$(FINAL_COMPARE_base)),true) \
 	$(call signoff_step,scan_sim_ede_compare_shrunk,$(MAKE) --no-print-directory scan_sim LEVEL=ede_compare REVISION=shrunk $(call scan_final,$(FINAL_COMPARE_shrunk)),true) \
+	$(call signoff_step,scan_sim_ede_top,$(MAKE) --no-print-directory scan_sim LEVEL=ede_top $(call scan_final_top,$(FINAL_TOP_base),$(FINAL_COMPARE_base)),true) \
+	$(call signoff_step,scan_sim_ede_top_shrunk,$(MAKE) --no-print-directory scan_sim LEVEL=ede_top TOP_REVISION=shrunk $(call scan_final_top,$(FINAL_TOP_shrunk),$(FINAL_COMPARE_shrunk)),true) \
 	$(call signoff_step,spare_report,$(MAKE) --no-print-directory spare_report,true) \
 	$(call signoff_step,xcheck,$(MAKE) --no-print-directory xcheck,true) \
 	$(call signoff_step,check_targets,$(MAKE) --no-print-directory check_targets,true) \
@@ -120,3 +122,7 @@ own_checks:
 	test -z "$$failed"
 
 scan_final = SCAN_DESIGN=$(1)/results/6_final.odb SCAN_DIR=$(1)/scan
+
+# A top's chains run through the finished partitions of the same set
+scan_final_top = $(call scan_final,$(1)) SCAN_GROUP_DESIGN=$(FINAL_GROUP)/results/6_final.odb \
+	SCAN_COMPARE_DESIGN=$(2)/results/6_final.odb

@@ -3,7 +3,8 @@
 # The chain list has one line "chain K length N parity P clock C" per chain,
 # where P is the inversion from scan_in[K] to scan_out[K] and C the clock
 # port of its flops. One line "K I P NAME" per flop follows, in shift order,
-# where P is the inversion from scan_in[K] to the flop's scan input.
+# where P is the inversion from scan_in[K] to the flop's scan input. A flop
+# inside a partition has the line "K I P INSTANCE NAME".
 
 set design $::env(SCAN_DESIGN)
 set physical_cells {TAPCELL* DECAP* FILLER*}
@@ -93,17 +94,43 @@ proc clock_root {net} {
   return $root
 }
 
+# Chain lists of the partitions, by master, where SCAN_PARTITION_CHAINS
+# gives them as MASTER=LIST. A top's chain is then followed through each
+# partition it enters, from scan_in[J] of the instance to its scan_out[J].
+set inner_chains {}
+set inner_flops {}
+if {[info exists ::env(SCAN_PARTITION_CHAINS)]} {
+  foreach entry $::env(SCAN_PARTITION_CHAINS) {
+    lassign [split $entry =] master path
+    set list [open $path]
+    while {[gets $list line] >= 0} {
+      if {[regexp {^chain (\d+) length (\d+) parity ([01]) clock (\S+)$} $line -> inner length parity clock]} {
+        dict set inner_chains $master $inner [dict create length $length parity $parity clock $clock]
+      } elseif {[regexp {^(\d+) (\d+) ([01]) (\S+)$} $line -> inner index parity name]} {
+        dict lappend inner_flops "$master $inner" [list $name $parity]
+      } else {
+        error "$path: $line"
+      }
+    }
+    close $list
+  }
+}
+
 # Chains, walked from each scan input
 set chain_file [open $::env(SCAN_CHAINS) w]
 set errors 0
 set broken_flops 0
 set partition_chains 0
 set total 0
+set inner_total 0
 set longest 0
+set entered {}
 for {set chain 0} {[set input [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {incr chain} {
   set net [$input getNet]
   set parity 0
   set flops {}
+  set own_flops 0
+  set clocks {}
   set ending ""
   set visited {}
   while {$net ne "NULL"} {
@@ -114,8 +141,41 @@ for {set chain 0} {[set input [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"}
     }
     lassign [lindex $loads 0] kind load parity
     if {$kind eq "partition"} {
-      set ending "partition"
-      break
+      set partition [$load getInst]
+      set master [[$partition getMaster] getName]
+      if {![dict exists $inner_chains $master]} {
+        set ending "partition"
+        break
+      }
+      set name [string map {\\ {}} [$partition getName]]
+      set pin [[$load getMTerm] getName]
+      if {![regexp {^scan_in\[(\d+)\]$} $pin -> inner] || ![dict exists $inner_chains $master $inner]} {
+        set ending "enters $name/$pin, which the list of $master lacks"
+        break
+      }
+      if {[dict exists $entered "$name $inner"]} {
+        set ending "enters $name/$pin a second time"
+        break
+      }
+      dict set entered "$name $inner" $chain
+      set inner_chain [dict get $inner_chains $master $inner]
+      foreach entry [dict get $inner_flops "$master $inner"] {
+        lassign $entry flop_name flop_parity
+        lappend flops [list "$name $flop_name" [expr {($parity + $flop_parity) % 2}]]
+      }
+      set clock_pin [$partition findITerm [dict get $inner_chain clock]]
+      if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+        set clock none
+      } else {
+        set clock [clock_root [$clock_pin getNet]]
+      }
+      if {$clock ni $clocks} {
+        lappend clocks $clock
+      }
+      set parity [expr {($parity + [dict get $inner_chain parity]) % 2}]
+      set output [$partition findITerm "scan_out\[$inner\]"]
+      set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+      continue
     }
     if {$kind eq "port"} {
       if {[$load getName] ne "scan_out\[$chain\]"} {
@@ -129,19 +189,17 @@ for {set chain 0} {[set input [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"}
       break
     }
     dict set visited $flop 1
-    lappend flops [list [string map {\\ {}} [$flop getName]] $parity $flop]
+    lappend flops [list [string map {\\ {}} [$flop getName]] $parity]
+    incr own_flops
+    set clock [clock_root [[$flop findITerm CLK] getNet]]
+    if {$clock ni $clocks} {
+      lappend clocks $clock
+    }
     set net [[$flop findITerm QN] getNet]
     set parity [expr {1 - $parity}]
   }
   if {$net eq "NULL"} {
     set ending "open after [llength $flops] flops"
-  }
-  set clocks {}
-  foreach entry $flops {
-    set clock [clock_root [[[lindex $entry 2] findITerm CLK] getNet]]
-    if {$clock ni $clocks} {
-      lappend clocks $clock
-    }
   }
   if {$ending eq "" && [llength $clocks] != 1} {
     set ending "runs on clocks [join $clocks {, }]"
@@ -157,7 +215,7 @@ for {set chain 0} {[set input [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"}
     puts "scan chain $chain: $ending"
     puts $chain_file "chain $chain broken $ending"
     incr errors
-    incr broken_flops [llength $flops]
+    incr broken_flops $own_flops
     continue
   }
 
@@ -167,10 +225,26 @@ for {set chain 0} {[set input [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"}
     puts $chain_file "$chain $index [lindex $entry 1] [lindex $entry 0]"
     incr index
   }
-  incr total [llength $flops]
+  incr total $own_flops
+  incr inner_total [expr {[llength $flops] - $own_flops}]
   set longest [expr {max($longest, [llength $flops])}]
 }
 close $chain_file
+
+# Partition chains that no scan input reaches
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $inner_chains $master]} {
+    continue
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  foreach inner [dict keys [dict get $inner_chains $master]] {
+    if {![dict exists $entered "$name $inner"]} {
+      puts "scan chain $inner of $name: reached from no scan input"
+      incr errors
+    }
+  }
+}
 
 # Flops that no chain reaches. A spare flop whose data pin is still on its
 # tie net is left out; one that a change has taken counts.
@@ -187,7 +261,11 @@ foreach inst [$block getInsts] {
   }
   incr flop_count
 }
-puts "scan: $chain chains ($partition_chains into partitions), $total of $flop_count flops, the longest $longest"
+if {[dict size $inner_chains]} {
+  puts "scan: $chain chains, $total of $flop_count flops and $inner_total in partitions, the longest $longest"
+} else {
+  puts "scan: $chain chains ($partition_chains into partitions), $total of $flop_count flops, the longest $longest"
+}
 if {$spare_flops} {
   puts "scan: $spare_flops spare flops left out, each with its data pin tied"
 }

@@ -6,8 +6,11 @@ module ede_scan_tb;
   localparam real HALF_PERIOD_NS = 5.0;
 
   logic clock = 1'b0;
+  logic late_clock = 1'b0;
 
   always #(HALF_PERIOD_NS) clock = ~clock;
+
+  always @(clock) late_clock <= #(HALF_PERIOD_NS / 2) clock;
 
   // Instance, chain table and flop outputs of the level
   `include "scan_dut.svh"

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Writes the design-specific part of the scan shift bench from a level's
-netlist and chain list: the instance, the chain table and the flop taps."""
+netlist, its partitions' netlists and its chain list: the instance, the chain
+table and the flop taps."""
 
 import argparse
 import pathlib
@@ -15,19 +16,20 @@ MODULE = re.compile(r"^module\s+(\w+)\b.*?^endmodule\b", re.MULTILINE | re.DOTAL
 def read_chains(path):
     chains = []
     for line in path.read_text().splitlines():
-        words = line.split(maxsplit=3)
+        words = line.split()
         if not words:
             continue
         if words[0] == "chain":
-            fields = line.split()
-            if len(fields) != 8 or fields[2] != "length":
+            if len(words) != 8 or words[2] != "length":
                 sys.exit(f"{path}: {line}")
-            chains.append({"length": int(fields[3]), "parity": int(fields[5]), "flops": []})
-        else:
-            chain, index, parity, name = int(words[0]), int(words[1]), int(words[2]), words[3]
+            chains.append({"length": int(words[3]), "parity": int(words[5]), "clock": words[7], "flops": []})
+        elif len(words) in (4, 5):
+            chain, index, parity = int(words[0]), int(words[1]), int(words[2])
             if chain != len(chains) - 1 or index != len(chains[-1]["flops"]):
                 sys.exit(f"{path}: flop out of order: {line}")
-            chains[-1]["flops"].append((name, parity))
+            chains[-1]["flops"].append((tuple(words[3:]), parity))
+        else:
+            sys.exit(f"{path}: {line}")
     for number, chain in enumerate(chains):
         if len(chain["flops"]) != chain["length"]:
             sys.exit(f"{path}: chain {number} lists {len(chain['flops'])} of {chain['length']} flops")
@@ -55,6 +57,18 @@ def read_netlist(path):
             if cell:
                 cells.add(cell.group(1))
     return module, ports, cells
+
+
+def read_netlists(top, partitions):
+    module, ports, cells = read_netlist(top)
+    modules = [module]
+    for path in partitions:
+        partition, _, partition_cells = read_netlist(path)
+        if partition in modules:
+            sys.exit(f"{path}: module {partition} is already defined")
+        modules.append(partition)
+        cells |= partition_cells
+    return module, ports, cells, modules[1:]
 
 
 def cell_models(cells, model_dir, out):
@@ -85,6 +99,10 @@ def bench_include(module, ports, chains, out):
         if needed not in names:
             sys.exit(f"{module} has no port {needed}")
     clocks = [name for direction, name, _ in ports if direction == "input" and name.startswith("clk")]
+    chain_clocks = [chain["clock"] for chain in chains]
+    if not set(chain_clocks) <= set(clocks):
+        sys.exit(f"{module}: chains run on {' '.join(sorted(set(chain_clocks) - set(clocks)))}, which is no clock port")
+    clocks.sort(key=lambda name: -chain_clocks.count(name))
     lines = [
         f"localparam int CHAINS = {len(chains)};",
         f"localparam int FLOPS = {sum(chain['length'] for chain in chains)};",
@@ -103,11 +121,14 @@ def bench_include(module, ports, chains, out):
     lines += ["", "logic [CHAINS-1:0] scan_in;", "wire [CHAINS-1:0] scan_out;", "wire [FLOPS-1:0] flop_output;", ""]
 
     # Resets are held inactive, so that a clock gate opens by its test enable
-    # alone. Every other input is held low, and outputs stay open.
+    # alone. Every other input is held low, and outputs stay open. The clock
+    # of most chains is the bench's clock, and any other runs a quarter period
+    # behind it, so that a chain which passed from the first clock's flops
+    # onto the other's would lose a bit.
     connections = []
     for direction, name, width in ports:
         if name in clocks:
-            value = "clock"
+            value = "clock" if name == clocks[0] else "late_clock"
         elif name in ("scan_en", "test_mode") or re.fullmatch(r"rst\w*_n", name):
             value = "1'b1"
         elif name in ("scan_in", "scan_out"):
@@ -121,8 +142,9 @@ def bench_include(module, ports, chains, out):
 
     index = 0
     for chain in chains:
-        for name, _ in chain["flops"]:
-            lines.append(f"assign flop_output[{index}] = dut.\\{name} .QN;")
+        for names, _ in chain["flops"]:
+            path = "".join(f"\\{name} ." for name in names)
+            lines.append(f"assign flop_output[{index}] = dut.{path}QN;")
             index += 1
     out.write_text("\n".join(lines) + "\n")
     return clocks
@@ -131,6 +153,8 @@ def bench_include(module, ports, chains, out):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", type=pathlib.Path, required=True)
+    parser.add_argument("--partition", type=pathlib.Path, action="append", default=[],
+                        help="netlist of a partition that the level instantiates")
     parser.add_argument("--chains", type=pathlib.Path, required=True)
     parser.add_argument("--cell-models", type=pathlib.Path, required=True, help="folder of the kit's Verilog models")
     parser.add_argument("--out", type=pathlib.Path, required=True, help="folder for scan_dut.svh and scan_cells.v")
@@ -139,11 +163,12 @@ def main():
     chains = read_chains(arguments.chains)
     if not chains:
         sys.exit(f"{arguments.chains}: no chains")
-    module, ports, cells = read_netlist(arguments.netlist)
+    module, ports, cells, partitions = read_netlists(arguments.netlist, arguments.partition)
     arguments.out.mkdir(parents=True, exist_ok=True)
     cell_models(cells, arguments.cell_models, arguments.out / "scan_cells.v")
     clocks = bench_include(module, ports, chains, arguments.out / "scan_dut.svh")
-    print(f"{module}: {len(chains)} chains, {sum(c['length'] for c in chains)} flops, "
+    inside = " with " + " ".join(partitions) if partitions else ""
+    print(f"{module}{inside}: {len(chains)} chains, {sum(c['length'] for c in chains)} flops, "
           f"{len(cells)} cell types, clocks {' '.join(clocks)}")
 
 
