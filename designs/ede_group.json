@@ -57,7 +57,8 @@
    "+test=core_reset",
    "+test=spare",
    "+test=pages",
-   "+test=workload"
+   "+test=workload",
+   "+test=resync_inside"
   ]
  },
  "spec": "doc/specification.rst",

@@ -6,6 +6,7 @@ module ede_group_tb;
   import ede_tb_pkg::random_word;
   import ede_tb_pkg::ROWS;
   import ede_tb_pkg::ROWS_PER_ROTATOR;
+  import ede_tb_pkg::USER_WORDS;
   import ede_tb_pkg::CODEWORD_WORDS;
   import ede_tb_pkg::CREDITS;
   import ede_group_tb_pkg::*;
@@ -15,6 +16,8 @@ module ede_group_tb;
   localparam int HUNT_IDLE = 17;
   localparam int RESYNC_GAP = 80;
   localparam int READY_DELAY = 4;
+  localparam int TESTER_IDLE = 212;
+  localparam int TESTER_GAP = 200;
   localparam longint DRAIN_LIMIT = 40000;
 
   // Clock
@@ -138,9 +141,13 @@ module ede_group_tb;
   bit compare_first[$];
   longint hunt_cycle;
 
-  // Waiting cycles of the page being compared
+  // Waiting cycles of the page being compared. After a resync inside a page, the first start of
+  // page can sit in hunt until the rest of that page is freed, which the port does not time. Waits
+  // before the page's first XOR word then count as a range.
   longint wait_count;
   bit wait_valid;
+  bit wait_hold;
+  longint wait_early;
 
   function automatic void skid_restart();
     skid_known = 1;
@@ -151,6 +158,8 @@ module ede_group_tb;
     occupancy_before = 0;
     wait_count = 0;
     wait_valid = 1;
+    wait_hold = 0;
+    wait_early = 0;
   endfunction
 
   function automatic void models_reset();
@@ -223,7 +232,7 @@ module ede_group_tb;
         if (item.cmd != CMD_WORD) begin
           bit go;
           go = !item.hold;
-          if (item.after_idle && !capture_quiet(4)) go = 0;
+          if (item.after_idle && !capture_quiet(item.idle_cycles)) go = 0;
           if (item.at_edge != 0) begin
             go = core_edge + 1 == item.at_edge;
             if (core_edge + 1 > item.at_edge) fail($sformatf("command for edge %0d missed", item.at_edge));
@@ -321,6 +330,7 @@ module ede_group_tb;
       if (env.capture_index == 0 && run.after_hunt) begin
         skid_restart();
         hunt_cycle = core_cycle + 2;
+        wait_hold = run.hunt_hold;
       end
       role = run.roles[env.capture_index];
       valid = 1'b1;
@@ -331,8 +341,9 @@ module ede_group_tb;
       entry_cycles.push_back(core_cycle);
       if (role == ROLE_COMPARED) begin
         compare_cycles.push_back(core_cycle);
-        compare_first.push_back(env.capture_index == 0 && run.after_hunt && run.replay_first != null &&
-                                run.replay_first.sent && run.replay_first.sent_cycle + 20 <= core_cycle);
+        compare_first.push_back(env.capture_index == 0 && run.after_hunt && !run.hunt_hold &&
+                                run.replay_first != null && run.replay_first.sent &&
+                                run.replay_first.sent_cycle + 20 <= core_cycle);
       end else begin
         skid_known = 0;
         wait_valid = 0;
@@ -413,6 +424,9 @@ module ede_group_tb;
     if (verbose) $display("%t: status %s", $realtime, status_text(record));
     if (((record ^ item.status) & item.status_mask) != '0)
       fail($sformatf("status record\n  got  %s\n  want %s", status_text(record), status_text(item.status)));
+    if (item.waited_range && (int'(record[30:15]) < item.waited_low || int'(record[30:15]) > item.waited_high))
+      fail($sformatf("status record of page %0d with %0d waiting cycles, not %0d to %0d", item.page, record[30:15],
+                     item.waited_low, item.waited_high));
     if (item.after_abort) begin
       if (valid_1 !== 1'b0 || !(valid_2 === 1'b0 || kind_2 == ede_pkg::MIS_ABORT))
         fail("aborted page's record not two cycles after the abort");
@@ -452,6 +466,7 @@ module ede_group_tb;
     if (first && cycle != port_cycle + 4)
       fail($sformatf("first XOR word after hunt %0d cycles after its capture word, not 4", cycle - port_cycle));
     last_xor_cycle = cycle;
+    wait_hold = 0;
 
     // The unit's credits may come once its sixth-last word is read, and must once its last one is.
     if (unit.unit != null && unit.unit.compared) begin
@@ -532,9 +547,16 @@ module ede_group_tb;
                 if (env.stream.size() > 0 && env.stream[0].what == ITEM_STATUS && wait_valid) begin
                   env.stream[0].status[30:15] = 16'(wait_count);
                   env.stream[0].status_mask[30:15] = '1;
+                  if (wait_early > 0) begin
+                    env.stream[0].status_mask[30:15] = '0;
+                    env.stream[0].waited_range = 1;
+                    env.stream[0].waited_low = int'(wait_count - wait_early);
+                    env.stream[0].waited_high = int'(wait_count);
+                  end
                   waits_checked++;
                 end
                 wait_count = 0;
+                wait_early = 0;
                 wait_valid = skid_known;
               end
             end
@@ -586,6 +608,7 @@ module ede_group_tb;
     // the item at the head in the last cycle waited if nothing was taken from it
     waited = skid_known && occupancy_before >= 1 && !popped && cycle - 1 != hunt_cycle;
     if (waited) wait_count++;
+    if (waited && wait_hold) wait_early++;
     if (trace && waited) $display("wait counted in cycle %0d, occupancy %0d", cycle - 1, occupancy_before);
     if (!skid_known) wait_valid = 0;
 
@@ -1408,6 +1431,124 @@ module ede_group_tb;
     wait_quiet();
   endtask
 
+  // A resync between two units of a page, as the tester sends it: after its capture stream has
+  // been idle for 212 cycles, and with the next capture page at least 200 cycles after it
+  function automatic replay_unit tester_resync();
+    replay_unit item;
+    item = env.resync();
+    item.idle_cycles = TESTER_IDLE;
+    return item;
+  endfunction
+
+  task automatic hold_after_resync(replay_unit first, replay_unit item);
+    first.hold = 1;
+    wait_sent(item);
+    while (core_cycle < item.sent_cycle + TESTER_GAP) core_cycles(1);
+    first.hold = 0;
+  endtask
+
+  // The device cuts the capture of a page after stop words, and the resync comes after codeword
+  // resync_after. The rest of the page follows the resync on the link, and then two one-codeword
+  // pages, of which the first has its capture lead cycles behind its replay.
+  task automatic resync_cut_page(int codewords, int spare, int resync_after, int stop, int lead);
+    replay_unit item;
+    replay_unit next_first;
+    if (resync_after >= codewords || (resync_after == codewords - 1 && spare == 0))
+      $fatal(1, "resync after codeword %0d is not inside a page of %0d codewords and %0d spare words",
+             resync_after, codewords, spare);
+    $display("%t: resync after codeword %0d of %0d with %0d spare words, capture cut after %0d words", $realtime,
+             resync_after, codewords, spare, stop);
+    $display("%t: next capture page %0d cycles behind its replay", $realtime, lead);
+    env.set_format(codewords, spare);
+    env.begin_page(END_CUT_AT, stop);
+    env.capture[$].lead = 0;
+    for (int c = 0; c < codewords; c++) begin
+      env.add_codeword();
+      if (c == resync_after) item = tester_resync();
+    end
+    void'(env.end_page());
+
+    env.set_format(1, 0);
+    void'(env.page());
+    env.capture[$].lead = lead;
+    next_first = env.page_first;
+    void'(env.page());
+    env.capture[$].lead = 0;
+    hold_after_resync(next_first, item);
+    wait_quiet();
+    wait_credits("after the pages behind the cut page");
+  endtask
+
+  // An error sends the group to wait, and the next page is skipped. The resync and a dump come
+  // between two of its units, and the dump's marker must leave before the skipped page's record.
+  task automatic resync_skipped_page(int codewords, int spare, int resync_after);
+    replay_unit item;
+    replay_unit next_first;
+    if (resync_after >= codewords || (resync_after == codewords - 1 && spare == 0))
+      $fatal(1, "resync after codeword %0d is not inside a page of %0d codewords and %0d spare words",
+             resync_after, codewords, spare);
+    $display("%t: resync and dump after codeword %0d of a skipped page of %0d with %0d spare words",
+             $realtime, resync_after, codewords, spare);
+    env.set_format(1, 0);
+    void'(env.page(END_NO_SOP));
+    env.set_format(codewords, spare);
+    env.begin_page();
+    for (int c = 0; c < codewords; c++) begin
+      env.add_codeword();
+      if (c == resync_after) begin
+        item = tester_resync();
+        env.dump();
+      end
+    end
+    void'(env.end_page());
+
+    env.set_format(1, 0);
+    void'(env.page());
+    next_first = env.page_first;
+    hold_after_resync(next_first, item);
+    wait_quiet();
+    wait_credits("after the page behind the skipped page");
+  endtask
+
+  task automatic test_resync_inside();
+    load_table(kat_table);
+    env.set_format(1, 0);
+    void'(env.resync());
+    void'(env.page());
+    wait_quiet();
+
+    // Resync after codeword 0 of a page of eight, capture cut inside codeword 0, on a good device
+    env.error_level = 0;
+    resync_cut_page(8, 32, 0, $urandom_range(1, USER_WORDS - 1), 0);
+    env.error_level = 1;
+
+    // Resync after codeword 0 to 3, or before the spare words, with the capture cut anywhere in
+    // that codeword, its parity and the boundary in front of it included. The first four rounds
+    // take the shortest and the longest page, and the resync before the spare words.
+    for (int round = 0; round < 6; round++) begin
+      int fixed_codewords[4] = '{3, 8, 3, 4};
+      int after;
+      int codewords;
+      int spare;
+      after = round % 4;
+      if (round < 4) codewords = fixed_codewords[round];
+      else codewords = $urandom_range(after < 2 ? 3 : after + 1, 8);
+      spare = $urandom_range(after == codewords - 1 ? 1 : 0, 32);
+      resync_cut_page(codewords, spare, after,
+                      after * CODEWORD_WORDS + $urandom_range(after == 0 ? 1 : 0, CODEWORD_WORDS - 1),
+                      round == 1 ? 20 : $urandom_range(0, 20));
+    end
+
+    // Resync and dump inside a page skipped in wait
+    for (int round = 0; round < 2; round++) begin
+      int after;
+      int codewords;
+      after = $urandom_range(0, 3);
+      codewords = $urandom_range(after + 1 > 2 ? after + 1 : 2, 8);
+      resync_skipped_page(codewords, $urandom_range(after == codewords - 1 ? 1 : 0, 32), after);
+    end
+  endtask
+
   task automatic finish_run();
     for (int i = 0; i < 1100 && env.credits != CREDITS && rst_core_n; i++) @(posedge clk_core);
     core_cycles(20);
@@ -1494,6 +1635,7 @@ module ede_group_tb;
       "spare": test_spare();
       "pages": test_pages();
       "workload": test_workload();
+      "resync_inside": test_resync_inside();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -47,6 +47,7 @@ package ede_group_tb_pkg;
     bit no_credit;
     bit hold;
     bit after_idle;
+    int idle_cycles;
     int at_edge;
     bit sent;
     longint sent_cycle;
@@ -65,6 +66,7 @@ package ede_group_tb_pkg;
       no_credit = 0;
       hold = 0;
       after_idle = 0;
+      idle_cycles = 4;
       at_edge = 0;
       sent = 0;
       sent_cycle = 0;
@@ -84,6 +86,7 @@ package ede_group_tb_pkg;
     replay_unit replay_first;
     replay_unit resync;
     bit after_hunt;
+    bit hunt_hold;
     int resync_gap;
     int lead;
     int idle_percent;
@@ -95,6 +98,7 @@ package ede_group_tb_pkg;
       replay_first = null;
       resync = null;
       after_hunt = 0;
+      hunt_hold = 0;
       resync_gap = -1;
       lead = 40;
       idle_percent = 0;
@@ -128,6 +132,9 @@ package ede_group_tb_pkg;
     replay_unit unit;
     logic [58:0] status;
     logic [58:0] status_mask;
+    bit waited_range;
+    int waited_low;
+    int waited_high;
     bit after_abort;
     bit skipped;
     bit by_resync;
@@ -145,6 +152,9 @@ package ede_group_tb_pkg;
       unit = null;
       status = '0;
       status_mask = '1;
+      waited_range = 0;
+      waited_low = 0;
+      waited_high = 0;
       after_abort = 0;
       skipped = 0;
       by_resync = 0;
@@ -155,9 +165,11 @@ package ede_group_tb_pkg;
   endclass
 
   function automatic string status_text(logic [58:0] r);
-    return $sformatf({"page %0d N %0d S %0d compared %0d waited %0d aborted %b skipped %b gap %b sop %b ",
-                      "overflow %b dropped %0d"}, r[58:51], int'(r[50:48]) + 1, r[47:42], r[41:31], r[30:15], r[14],
-                     r[13], r[12], r[11], r[10], r[9:0]);
+    string text;
+    text = $sformatf("page %0d N %0d S %0d compared %0d waited %0d", r[58:51], int'(r[50:48]) + 1, r[47:42],
+                     r[41:31], r[30:15]);
+    return $sformatf("%s aborted %b skipped %b gap %b sop %b overflow %b dropped %0d", text, r[14], r[13], r[12],
+                     r[11], r[10], r[9:0]);
   endfunction
 
   // The group as its replay port's word order sets it, with the stimulus for both ports
@@ -168,6 +180,7 @@ package ede_group_tb_pkg;
     int page_number;
     bit live;
     bit hunt_next;
+    bit hunt_after_cut;
     replay_unit last_resync;
 
     replay_unit replay[$];
@@ -196,6 +209,10 @@ package ede_group_tb_pkg;
     int page_id;
     int built;
     bit page_live;
+    bit page_open;
+    bit page_resynced;
+    replay_unit page_resync;
+    int page_resync_place;
     bit stray_capture;
     capture_run page_capture;
     replay_unit page_first;
@@ -222,6 +239,10 @@ package ede_group_tb_pkg;
       page_capture = null;
       page_first = null;
       page_last = null;
+      page_open = 0;
+      page_resynced = 0;
+      page_resync = null;
+      page_resync_place = 0;
       core_reset();
     endfunction
 
@@ -233,6 +254,7 @@ package ede_group_tb_pkg;
       page_number = 0;
       live = 0;
       hunt_next = 0;
+      hunt_after_cut = 0;
       last_resync = null;
       stream.delete();
       units.delete();
@@ -268,6 +290,12 @@ package ede_group_tb_pkg;
       last_resync = item;
       live = 1;
       hunt_next = 1;
+      hunt_after_cut = page_open;
+      if (page_open) begin
+        page_resynced = 1;
+        page_resync = item;
+        page_resync_place = built * CODEWORD_WORDS;
+      end
       // a page that the device cut short is aborted by this resync
       foreach (stream[i]) begin
         if (stream[i].what == ITEM_STATUS && stream[i].by_resync && stream[i].cause_resync == null)
@@ -347,6 +375,9 @@ package ede_group_tb_pkg;
       page_id = page_number;
       page_number = (page_number + 1) % 256;
       page_live = live;
+      page_open = 1;
+      page_resynced = 0;
+      page_resync = null;
       built = 0;
       page_first = null;
       page_last = null;
@@ -362,6 +393,7 @@ package ede_group_tb_pkg;
         page_capture = new();
         page_capture.after_hunt = page_live && hunt_next;
         page_capture.resync = page_capture.after_hunt ? last_resync : null;
+        page_capture.hunt_hold = page_capture.after_hunt && hunt_after_cut;
         page_capture.lead = lead;
         page_capture.idle_percent = idle_percent;
         capture.push_back(page_capture);
@@ -425,6 +457,11 @@ package ede_group_tb_pkg;
       bit aborted;
       int compared;
       if (built != page_codewords) $fatal(1, "page %0d built with %0d codewords", page_id, built);
+      page_open = 0;
+      // A resync inside a page in comparison is modeled only where the capture page was cut
+      // before the resync's place, so that the resync is what aborts the page
+      if (page_resynced && page_live && !(how == END_CUT_AT && stop <= page_resync_place))
+        $fatal(1, "page %0d: resync inside a page that it would not abort", page_id);
       total = CODEWORD_WORDS * page_codewords + page_spare;
       if (page_spare > 0) begin
         replay_unit unit;
@@ -476,9 +513,12 @@ package ede_group_tb_pkg;
       status.last_unit = page_last;
       if (aborted && how != END_OVERFLOW && how != END_CUT_AT) status.cause_run = page_capture;
       status.by_resync = page_live && how == END_CUT_AT;
+      if (aborted && page_resynced) status.cause_resync = page_resync;
       stream.push_back(status);
       while (page_dumps.size() > 0) stream.push_back(page_dumps.pop_front());
-      if (aborted) live = 0;
+      // The group hunts again after a resync inside the page. The flag stands in for a null test
+      // of the handle, which Verilator 5.046 evaluated wrongly here.
+      if (aborted && !page_resynced) live = 0;
       page_capture = null;
       return status;
     endfunction
