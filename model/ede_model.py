@@ -135,6 +135,51 @@ def decode_record(record):
     return fields
 
 
+def same_record(got, want):
+    """A status record's wait field depends on timing and is not compared."""
+    if want >> 61 == REC_STATUS:
+        return got & ~(0xFFFF << 15) == want & ~(0xFFFF << 15)
+    return got == want
+
+
+def check_order(expected, observed):
+    """Checks one group's delivered records against the list that Group gives in event order.
+    The records other than bin records come in the listed order, and so do the bin records. Each
+    bin record comes after every other record listed ahead of its dump, while records of events
+    after the dump can come before, between or after its bins. Returns None, or a message about
+    the first record out of place."""
+    records = []
+    bins = []
+    for record in expected:
+        if record >> 61 == REC_HIST:
+            bins.append((record, len(records)))
+        else:
+            records.append(record)
+    next_record = 0
+    next_bin = 0
+    for position, record in enumerate(observed):
+        if record >> 61 == REC_HIST:
+            if next_bin == len(bins):
+                return "record %d: bin record %#018x with no bin due" % (position, record)
+            want, after = bins[next_bin]
+            if record != want:
+                return "record %d: bin record %#018x, %#018x due" % (position, record, want)
+            if next_record < after:
+                return "record %d: bin record %#018x ahead of %#018x, which an event before its dump caused" % (
+                    position, record, records[next_record])
+            next_bin += 1
+        else:
+            if next_record == len(records):
+                return "record %d: record %#018x with no record due" % (position, record)
+            if not same_record(record, records[next_record]):
+                return "record %d: record %#018x, %#018x due" % (position, record, records[next_record])
+            next_record += 1
+    missing = len(records) - next_record + len(bins) - next_bin
+    if missing:
+        return "%d records never came" % missing
+    return None
+
+
 def unit_failures(masks):
     """Failing bits and first failing bit of one unit, from its error masks."""
     bits = sum(bin(mask).count("1") for mask in masks)
@@ -147,7 +192,8 @@ def unit_failures(masks):
 # One channel group
 
 class Group:
-    """Follows one group through a scenario in link order and lists its result records.
+    """Follows one group through a scenario in link order and lists its result records in the
+    order of their events, one of the orders that check_order accepts.
 
     The wait field of a status record depends on timing, so it is always predicted as
     zero. Lost records (a full fail log) are outside the model: it assumes the results
@@ -481,6 +527,36 @@ def selftest():
     check("second dump number", decode_record(group.records[-1])["dump"], 1)
     check("dump clears", decode_record(group.records[-1])["count"], 0)
 
+    # Order: later records can pass a dump's bins, earlier ones never
+    group = Group(3)
+    group.resync()
+    group.page_words([0] * USER_WORDS, [], errors=[(0, 0)])
+    group.dump_histogram()
+    group.page_words([0] * USER_WORDS, [], errors=[(1, 1)])
+    group.dump_histogram()
+    listed = group.records
+    first, status, bins, later, later_status, second = (listed[0], listed[1], listed[2:258], listed[258],
+                                                        listed[259], listed[260:])
+    interleaved = [first, status] + bins[:10] + [later] + bins[10:100] + [later_status] + bins[100:] + second
+    waited = status | (37 << 15)
+    check("order as listed", check_order(listed, listed), None)
+    check("later records between the bins", check_order(listed, interleaved), None)
+    check("later records before the bins", check_order(listed, [first, status, later, later_status] + bins + second),
+          None)
+    check("wait field not compared", check_order(listed, [first, waited] + listed[2:]), None)
+    orders = {
+        "bin ahead of an earlier record": [first] + bins[:1] + [status] + bins[1:] + listed[258:],
+        "bins out of order": [first, status, bins[1], bins[0]] + bins[2:] + listed[258:],
+        "status ahead of its fail record": [first, status] + bins + [later_status, later] + second,
+        "second dump ahead of the first": ([first, status] + bins[:255] + second[:1] + bins[255:]
+                                           + [later, later_status] + second[1:]),
+        "record missing": [first, status] + bins + [later_status] + second,
+    }
+    for name, observed in orders.items():
+        if check_order(listed, observed) is None:
+            failures.append("order: " + name)
+            print("FAIL order: %s accepted" % name)
+
     # Known answer against a value worked by hand: column 1 alone, shift 1, into row 0
     table, user, parity = known_answer()
     single = [0] * USER_WORDS
@@ -520,6 +596,9 @@ def main():
     parser.add_argument("--selftest", action="store_true", help="check the model on hand-worked cases")
     parser.add_argument("--write-cases", metavar="DIR", help="write the bench's H tables and known answer")
     parser.add_argument("--scenario", metavar="JSON", help="print the result records of a scenario")
+    parser.add_argument("--observed", metavar="FILE",
+                        help="with --scenario, check delivered records (lines of group and record in hex, as "
+                             "--scenario prints them) against the scenario's, under the order rule")
     parser.add_argument("--rows", type=int, default=12, help="R, the number of accumulator rows (default 12)")
     arguments = parser.parse_args()
     set_rows(arguments.rows)
@@ -531,6 +610,19 @@ def main():
     if arguments.scenario:
         with open(arguments.scenario) as handle:
             records = run_scenario(json.load(handle))
+        if arguments.observed:
+            observed = {group: [] for group in records}
+            with open(arguments.observed) as handle:
+                for line in handle:
+                    fields = line.split()
+                    if fields:
+                        observed.setdefault(int(fields[0]), []).append(int(fields[1], 16))
+            faults = 0
+            for group in sorted(observed):
+                message = check_order(records.get(group, []), observed[group])
+                print("group %d: %s" % (group, message or "%d records in order" % len(observed[group])))
+                faults += message is not None
+            return 1 if faults else 0
         for group, group_records in sorted(records.items()):
             for record in group_records:
                 print("%d %016x %s" % (group, record, decode_record(record)))

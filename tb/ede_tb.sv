@@ -12,6 +12,7 @@ module ede_tb;
   localparam int CREDITS_DONE_EDGE = 600;
   localparam int CAPTURE_EDGE = 12;
   localparam int RESYNC_QUIET = 200;
+  localparam int DUMP_SPACING = 1400;
   localparam longint DRAIN_LIMIT = 60000;
 
   // Clocks
@@ -336,13 +337,20 @@ module ede_tb;
   end
 
   // Scoreboard
+  // A group's bin records come in dump order and its other records in the order of their events.
+  // A bin may pass records of events after its dump command, never one of an event before it.
   function automatic void check_record(logic [63:0] record);
     int g;
+    bit bin;
     expected want;
-    bit good;
+    expected first;
+    expected blocked;
+    int first_split;
+    int blocked_split;
+    int splits[$];
     records_seen++;
     g = int'(record[60:59]);
-    // The records that a lost report counts are the next ones of the group's queue
+    // The records that a lost report counts are the next ones that the group's order allows
     if (record[63:61] == 3'd4) begin
       int count;
       count = int'(record[58:43]);
@@ -351,47 +359,74 @@ module ede_tb;
         fail($sformatf("unexpected lost-record report: %s", describe(record)));
         return;
       end
-      if (count == 0 || count > env[g].records.size()) begin
+      if (count == 0 || count > env[g].due()) begin
         fail($sformatf("group %0d: lost-record report for %0d records with %0d due: %h", g, count,
-                       env[g].records.size(), record));
+                       env[g].due(), record));
         return;
       end
-      repeat (count) void'(env[g].records.pop_front());
+      env[g].lose(count);
       env[g].lost_reported += count;
       env[g].lost_reports++;
       return;
     end
-    if (env[g].records.size() == 0) begin
+
+    bin = record[63:61] == 3'd3;
+    want = null;
+    first = null;
+    blocked = null;
+    first_split = 0;
+    blocked_split = 0;
+    foreach (env[g].records_taken[i]) begin
+      int split;
+      expected head;
+      split = env[g].records_taken[i];
+      head = bin ? env[g].due_bin(split) : env[g].due_record(split);
+      if (head == null) continue;
+      if (bin && head.after_records > split) begin
+        if (blocked == null) begin
+          blocked = env[g].due_record(split);
+          blocked_split = split;
+        end
+        continue;
+      end
+      if (first == null) begin
+        first = head;
+        first_split = split;
+      end
+      if (head.fits(record)) begin
+        if (want == null) want = head;
+        splits.push_back(split + int'(!bin));
+      end
+    end
+    if (first == null && blocked == null) begin
       fail($sformatf("unexpected record: %s", describe(record)));
       return;
     end
-    want = env[g].records.pop_front();
     env[g].delivered++;
-    if (verbose && record[63:61] != 3'd3) $display("%t: %s", $realtime, describe(record));
-    good = ((record ^ want.value) & want.mask) == 64'd0;
-    if (want.status) begin
-      int compared;
-      int dropped;
-      compared = int'(record[41:31]);
-      dropped = int'(record[9:0]);
-      if (compared < want.compared_low || compared > want.compared_high) good = 0;
-      if (dropped < want.dropped_low || dropped > want.dropped_high) good = 0;
-      if (want.keep_counts) begin
-        env[g].kept_compared = compared;
-        env[g].kept_dropped = dropped;
-      end
-    end
+    if (verbose && !bin) $display("%t: %s", $realtime, describe(record));
     if (record[63:61] == 3'd2) begin
       env[g].compared_total += longint'(record[41:31]);
       env[g].waited_total += longint'(record[30:15]);
       env[g].pages_checked++;
     end
-    if (!good) begin
+    if (want != null) begin
+      env[g].take(splits);
+    end else if (first != null) begin
       string range;
-      range = want.status ? $sformatf(" (compared %0d..%0d, dropped %0d..%0d)", want.compared_low,
-                                      want.compared_high, want.dropped_low, want.dropped_high) : "";
+      range = first.status ? $sformatf(" (compared %0d..%0d, dropped %0d..%0d)", first.compared_low,
+                                       first.compared_high, first.dropped_low, first.dropped_high) : "";
       fail($sformatf("group %0d record mismatch\n  got  %h %s\n  want %h %s%s", g, record, describe(record),
-                     want.value, describe(want.value), range));
+                     first.value, describe(first.value), range));
+      env[g].take('{first_split + int'(!bin)});
+    end else begin
+      fail($sformatf("group %0d: bin record ahead of a record of an event before its dump\n  got  %h %s\n  due  %h %s",
+                     g, record, describe(record), blocked.value, describe(blocked.value)));
+      env[g].take('{blocked_split});
+    end
+    if (want == null) want = first;
+    if (want != null && want.status && want.keep_counts) begin
+      env[g].kept_compared = int'(record[41:31]);
+      env[g].kept_dropped = int'(record[9:0]);
     end
   endfunction
 
@@ -431,9 +466,9 @@ module ede_tb;
         for (int g = 0; g < 4; g++)
           fail($sformatf("watchdog: group %0d stuck with %0d link items, %0d capture pages, %0d records, %0d credits",
                          g, env[g].links.size(), env[g].captures.size() + (env[g].capture_current != null),
-                         env[g].records.size(), env[g].credits));
+                         env[g].due(), env[g].credits));
         for (int g = 0; g < 4; g++) begin
-          if (env[g].records.size() > 0) $display("  group %0d waits for %s", g, describe(env[g].records[0].value));
+          if (env[g].due() > 0) $display("  group %0d waits for %s", g, describe(env[g].first_due().value));
         end
         finish_run();
       end
@@ -481,8 +516,10 @@ module ede_tb;
         if (!env[g].records[i].status) fail($sformatf("group %0d: reset drops an expected %s", g,
                                                       describe(env[g].records[i].value)));
       end
-      dropped += env[g].records.size();
-      env[g].records.delete();
+      if (env[g].bin_records.size() > 0)
+        fail($sformatf("group %0d: reset drops an expected %s", g, describe(env[g].bin_records[0].value)));
+      dropped += env[g].due();
+      env[g].clear_records();
       env[g].links.delete();
       env[g].captures.delete();
       env[g].core_reset();
@@ -1082,6 +1119,135 @@ module ede_tb;
     end
     for (int g = 0; g < 4; g++) env[g].lossy = 0;
     ready_mode = READY_ALWAYS;
+    dumps_together();
+  endtask
+
+  // Link rule 5 keeps a link's dumps 1,400 cycles apart
+  task automatic dump_spacing();
+    bit early;
+    do begin
+      early = 0;
+      for (int g = 0; g < 4; g++) begin
+        if (env[g].last_dump != null &&
+            !(env[g].last_dump.sent && core_cycle >= env[g].last_dump.sent_cycle + longint'(DUMP_SPACING)))
+          early = 1;
+      end
+      if (early) core_cycles(1);
+    end while (early);
+  endtask
+
+  // Each link's held dump packet goes in the same cycle, once every link has it next
+  task automatic release_dumps(link_item dumps[4]);
+    bit ready;
+    do begin
+      core_cycles(1);
+      ready = 1;
+      for (int g = 0; g < 4; g++)
+        if (env[g].current != null || env[g].links.size() == 0 || env[g].links[0] != dumps[g]) ready = 0;
+    end while (!ready);
+    for (int g = 0; g < 4; g++) dumps[g].hold = 0;
+    core_cycles(2);
+    for (int g = 0; g < 4; g++) begin
+      if (!dumps[g].sent || dumps[g].sent_cycle != dumps[0].sent_cycle)
+        fail($sformatf("group %0d: dump packet not sent with group 0's", g));
+    end
+  endtask
+
+  // All four groups dump in one cycle with res_ready high, and each link goes on at once with
+  // eight pages that fail in every codeword and spare unit. Each capture page starts 0 to 30
+  // cycles after its replay words, so pages complete while the four dumps' bins leave, and
+  // every record must still come.
+  task automatic dumps_together();
+    localparam int PAGES = 8;
+    link_item dumps[4];
+    link_item firsts[4][PAGES];
+    capture_page pages[4][PAGES];
+    longint page_done[4][PAGES];
+    longint last_bin[4];
+
+    ready_mode = READY_ALWAYS;
+    dump_spacing();
+    for (int g = 0; g < 4; g++) begin
+      env[g].set_format(1, g % 3);
+      void'(env[g].resync());
+      void'(env[g].page());
+      void'(env[g].page());
+    end
+
+    // The dumps follow the second page's replay words, so each dump meets that page's records
+    // still queued behind the other groups' records
+    for (int g = 0; g < 4; g++) begin
+      env[g].dump();
+      dumps[g] = env[g].last_dump;
+      dumps[g].hold = 1;
+      env[g].error_level = 4;
+      for (int p = 0; p < PAGES; p++) begin
+        env[g].fixed_flips = $urandom_range(1, 40);
+        env[g].lead = $urandom_range(0, 30);
+        void'(env[g].page());
+        firsts[g][p] = env[g].page_first;
+        pages[g][p] = env[g].page_capture;
+        page_done[g][p] = 0;
+        if (p > 0) firsts[g][p].hold = 1;
+      end
+    end
+    release_dumps(dumps);
+
+    // A page's replay words wait until the capture page before it has been sent. The loop also
+    // notes the cycle in which each group's last bin of the dump came.
+    for (int g = 0; g < 4; g++) last_bin[g] = 0;
+    begin
+      bit busy;
+      longint start;
+      start = core_cycle;
+      do begin
+        core_cycles(1);
+        if (core_cycle - start > DRAIN_LIMIT) begin
+          fail("watchdog: the pages or the bins of the four dumps never came");
+          finish_run();
+        end
+        busy = 0;
+        for (int g = 0; g < 4; g++) begin
+          for (int p = 0; p < PAGES; p++) begin
+            if (page_done[g][p] == 0 && pages[g][p].sent == pages[g][p].length) begin
+              page_done[g][p] = core_cycle;
+              if (p + 1 < PAGES) firsts[g][p + 1].hold = 0;
+            end
+            if (page_done[g][p] == 0) busy = 1;
+          end
+          if (last_bin[g] == 0 && env[g].bins_added == env[g].taken - env[g].records_taken[0])
+            last_bin[g] = core_cycle;
+          if (last_bin[g] == 0) busy = 1;
+        end
+      end while (busy);
+    end
+    wait_quiet();
+    for (int g = 0; g < 4; g++) begin
+      int overlap;
+      overlap = 0;
+      for (int p = 0; p < PAGES; p++) if (page_done[g][p] + 50 < last_bin[g]) overlap++;
+      $display("group %0d: last bin %0d cycles after the dump, %0d of %0d capture pages ended 50 cycles before it", g,
+               last_bin[g] - dumps[g].sent_cycle, overlap, PAGES);
+      if (overlap < 3) fail($sformatf("group %0d: only %0d pages ended while its dump's bins left", g, overlap));
+    end
+
+    // a second dump and one more page end the run
+    dump_spacing();
+    for (int g = 0; g < 4; g++) begin
+      env[g].dump();
+      dumps[g] = env[g].last_dump;
+      dumps[g].hold = 1;
+      env[g].fixed_flips = $urandom_range(1, 40);
+      env[g].lead = $urandom_range(0, 30);
+      void'(env[g].page());
+    end
+    release_dumps(dumps);
+    wait_quiet();
+    for (int g = 0; g < 4; g++) begin
+      env[g].error_level = 1;
+      env[g].fixed_flips = 1;
+      env[g].lead = 24;
+    end
   endtask
 
   task automatic test_spare();
@@ -1286,9 +1452,9 @@ module ede_tb;
 
   task automatic finish_run();
     for (int g = 0; g < 4; g++) begin
-      if (env[g].records.size() > 0)
-        fail($sformatf("group %0d: %0d expected records never came, first %s", g, env[g].records.size(),
-                       describe(env[g].records[0].value)));
+      if (env[g].due() > 0)
+        fail($sformatf("group %0d: %0d expected records never came, first %s", g, env[g].due(),
+                       describe(env[g].first_due().value)));
       if (env[g].links.size() > 0 || env[g].captures.size() > 0)
         fail($sformatf("group %0d: stimulus left unsent", g));
       if (env[g].credits != CREDITS)

@@ -94,7 +94,8 @@ package ede_tb_pkg;
     endfunction
   endclass
 
-  // Expected result record; compared and dropped counts of a status record are ranges
+  // Expected result record; compared and dropped counts of a status record are ranges. A bin
+  // record may leave only once the group's other records numbered below after_records have left.
   class expected;
     logic [63:0] value;
     logic [63:0] mask;
@@ -104,6 +105,7 @@ package ede_tb_pkg;
     int dropped_low;
     int dropped_high;
     bit keep_counts;
+    int after_records;
 
     function new(logic [63:0] value_in, logic [63:0] mask_in);
       value = value_in;
@@ -114,6 +116,18 @@ package ede_tb_pkg;
       dropped_low = 0;
       dropped_high = 0;
       keep_counts = 0;
+      after_records = 0;
+    endfunction
+
+    function bit fits(logic [63:0] record);
+      int compared;
+      int dropped;
+      if (((record ^ value) & mask) != 64'd0) return 0;
+      if (!status) return 1;
+      compared = int'(record[41:31]);
+      dropped = int'(record[9:0]);
+      return compared >= compared_low && compared <= compared_high && dropped >= dropped_low &&
+             dropped <= dropped_high;
     endfunction
   endclass
 
@@ -173,10 +187,28 @@ package ede_tb_pkg;
     bit live;
     link_item last_resync;
 
-    // Work for the drivers and records for the monitor
+    // Work for the drivers
     link_item links[$];
     capture_page captures[$];
+    link_item last_dump;
+
+    // Records due, counted from the core reset: the other records in the order of their events,
+    // and the bins in dump order. A lost report may stand for records of both kinds, so every
+    // split that the order allows is kept (as the number of other records taken) until the
+    // records that follow settle it.
     expected records[$];
+    expected bin_records[$];
+    int records_added;
+    int bins_added;
+    int records_base;
+    int bins_base;
+    int taken;
+    int records_taken[$];
+
+    // Bins of dumps inside the page under construction, with their places in the page
+    bit building;
+    expected page_bins[$];
+    int page_bin_places[$];
 
     // Link partner
     int credits;
@@ -251,7 +283,92 @@ package ede_tb_pkg;
       delivered = 0;
       lost_reported = 0;
       lost_reports = 0;
+      last_dump = null;
+      building = 0;
+      clear_records();
       core_reset();
+    endfunction
+
+    function void clear_records();
+      records.delete();
+      bin_records.delete();
+      records_added = 0;
+      bins_added = 0;
+      records_base = 0;
+      bins_base = 0;
+      taken = 0;
+      records_taken = '{0};
+      page_bins.delete();
+      page_bin_places.delete();
+    endfunction
+
+    function int due();
+      return records_added + bins_added - taken;
+    endfunction
+
+    // Heads of the two queues in one split, or null where that queue has nothing due
+    function expected due_record(int split);
+      if (split >= records_added) return null;
+      return records[split - records_base];
+    endfunction
+
+    function expected due_bin(int split);
+      if (taken - split >= bins_added) return null;
+      return bin_records[taken - split - bins_base];
+    endfunction
+
+    function expected first_due();
+      expected head;
+      head = due_record(records_taken[0]);
+      if (head == null) head = due_bin(records_taken[0]);
+      return head;
+    endfunction
+
+    // One more record taken; splits lists the number of other records taken in each split left
+    function void take(int splits[$], int count = 1);
+      int fewest;
+      int most;
+      records_taken.delete();
+      foreach (splits[i]) begin
+        bit known;
+        known = 0;
+        foreach (records_taken[j]) if (records_taken[j] == splits[i]) known = 1;
+        if (!known) records_taken.push_back(splits[i]);
+      end
+      taken += count;
+      fewest = records_taken[0];
+      most = records_taken[0];
+      foreach (records_taken[i]) begin
+        if (records_taken[i] < fewest) fewest = records_taken[i];
+        if (records_taken[i] > most) most = records_taken[i];
+      end
+      while (records_base < fewest) begin
+        void'(records.pop_front());
+        records_base++;
+      end
+      while (bins_base < taken - most) begin
+        void'(bin_records.pop_front());
+        bins_base++;
+      end
+    endfunction
+
+    // A lost report of count records: any k of them may be other records and the rest bins. The
+    // lost records can come ahead of the lost bins, so only the last bin's own rule can rule a
+    // split out. The caller has made sure that count records are due.
+    function void lose(int count);
+      int splits[$];
+      foreach (records_taken[i]) begin
+        for (int k = 0; k <= count; k++) begin
+          int records_now;
+          int bins_now;
+          records_now = records_taken[i] + k;
+          bins_now = taken - records_taken[i] + count - k;
+          if (records_now > records_added || bins_now > bins_added) continue;
+          if (k < count && bin_records[bins_now - 1 - bins_base].after_records > records_now) continue;
+          splits.push_back(records_now);
+        end
+      end
+      take(splits, count);
     endfunction
 
     // After rst_core_n: format 1/0, counters and histogram cleared, comparator in wait
@@ -301,13 +418,22 @@ package ede_tb_pkg;
     function void dump();
       link_item item;
       item = packet({4'd4, 124'd0});
+      last_dump = item;
       if (stream_tracked) begin
         stream_entry entry;
         entry = new(STREAM_DUMP, page_number);
         stream.push_back(entry);
       end
       for (int b = 0; b < BINS; b++) begin
-        void'(add_record({3'd3, 2'(id), 8'(b), 3'd0, 8'(dump_number), 8'd0, 32'(histogram[b])}, '1));
+        expected record;
+        record = new({3'd3, 2'(id), 8'(b), 3'd0, 8'(dump_number), 8'd0, 32'(histogram[b])}, '1);
+        record.after_records = records_added;
+        bin_records.push_back(record);
+        bins_added++;
+        if (building) begin
+          page_bins.push_back(record);
+          page_bin_places.push_back(built * CODEWORD_WORDS);
+        end
         histogram[b] = 0;
       end
       dump_number = (dump_number + 1) % 256;
@@ -317,6 +443,7 @@ package ede_tb_pkg;
       expected record;
       record = new(value, mask);
       records.push_back(record);
+      records_added++;
       return record;
     endfunction
 
@@ -454,6 +581,7 @@ package ede_tb_pkg;
       page_number = (page_number + 1) % 256;
       page_live = live;
       built = 0;
+      building = 1;
       page_first = null;
       page_status = null;
       case (how)
@@ -546,6 +674,15 @@ package ede_tb_pkg;
         entry.status = status;
         stream.push_back(entry);
       end
+      // An aborted page's record leaves ahead of the dumps whose place lies past the stop, so
+      // those dumps' bins wait for it too
+      foreach (page_bins[i]) begin
+        if (status != null && page_live && outcome != PAGE_CLEAN && page_bin_places[i] > stop_high)
+          page_bins[i].after_records = records_added;
+      end
+      page_bins.delete();
+      page_bin_places.delete();
+      building = 0;
       if (page_live && outcome != PAGE_CLEAN) live = 0;
       page_status = status;
       return status;
@@ -559,7 +696,7 @@ package ede_tb_pkg;
 
     function bit quiet();
       return links.size() == 0 && current == null && captures.size() == 0 && capture_current == null &&
-             records.size() == 0;
+             due() == 0;
     endfunction
   endclass
 
