@@ -65,7 +65,11 @@ module ede_top_reset (
   assign pointer_sync_rst_n = rst_core_n & rst_cap_n;
 
   // Replay port release
-  // core_rst_n rises after the 2nd clk_core edge; replay_open then rises after the 7th, so the first pin sample taken is on edge 8.
+  // The release reaches the synchronizers within two core periods of the pin
+  // (the constraints' bound), so core_rst_n rises after the 2nd, 3rd or 4th
+  // clk_core edge. replay_open rises five edges later, and the first pin
+  // sample is taken on edge 8, 9 or 10, the edge that starts the first credit
+  // pulse.
   logic [2:0] replay_count;
 
   always_ff @(posedge clk_core) begin
@@ -79,7 +83,9 @@ module ede_top_reset (
   end
 
   // Capture port release
-  // capture_rst_n rises after the 2nd clk_cap edge; capture_open then rises after the 11th, so the first pin sample taken is on edge 12.
+  // By the same bound capture_rst_n rises after the 2nd, 3rd or 4th clk_cap
+  // edge of the later reset. capture_open rises nine edges later, and the
+  // first pin sample is taken on edge 12, 13 or 14.
   logic [3:0] capture_count;
 
   always_ff @(posedge clk_cap) begin
