@@ -314,8 +314,8 @@ written on its own if no word arrives. The marker carries the number of words
 dropped by a full FIFO since the last marker, its own replaced word included
 (10 bits, saturating). Words offered while the capture side is in reset are
 dropped and not counted. The reset's marker is written on its own, with a count
-of zero, in the 12th ``clk_cap`` cycle after the release, ahead of the first word
-taken after the reset.
+of zero, in the 12th, 13th or 14th ``clk_cap`` cycle after the release, at the
+edge at which the port opens, ahead of the first word taken after the reset.
 
 The comparator
 --------------
@@ -357,14 +357,19 @@ in progress (which is then neither counted nor logged), sends the page's status
 record with ``aborted`` and the cause, frees the rest of the page's replay
 words, and goes to **wait**.
 
-A resync command acts at once on a page in comparison: it aborts it as an error
-would (``aborted`` set with no cause bit), so a group that is stuck waiting for capture words of a page that the
-device cut short recovers. It then frees every page queued before it. Capture
-words are dropped until the resync reaches the head of the queue and the
-comparator's input has then been empty for 16 consecutive cycles; the group
-then enters **hunt**. The tester therefore sends the resync only after its
-capture stream has been idle for at least 200 ``clk_core`` cycles, and starts
-the next capture page no earlier than 200 cycles after the resync.
+A resync command acts at once on a page in comparison: it aborts it as an
+error would (``aborted`` set with no cause bit), so a group that is stuck
+waiting for capture words of a page that the device cut short recovers. It
+then frees every page queued before it, and the units of a page that it cut
+as they arrive. A resync in hunt skips the page that waits for its start of
+page, and the group hunts again. Capture words are dropped until the resync
+reaches the head of the queue and the comparator's input has then been empty
+for 16 consecutive cycles; the group then enters **hunt**, also while the
+rest of a page that the resync cut is still arriving. A capture start of page
+in hunt waits until such a page is freed. The tester therefore sends the
+resync only after its capture stream has been idle for at least 200
+``clk_core`` cycles, and starts the next capture page no earlier than 200
+cycles after the resync.
 
 A capture word waits when its expected word is not there yet (replay data not
 yet arrived, or parity not yet written). A status record counts the cycles in
@@ -373,8 +378,10 @@ taken; waits between two pages count toward the next page's record.
 
 A dump command sent between two codewords of a page acts at that codeword
 boundary, and one that meets an error at the same place leaves before it. In
-an aborted or skipped page a dump still leaves at its place, or right after the
-abort's status record if its place comes later.
+an aborted or skipped page a dump still leaves at its place, also one sent
+after a resync inside the page, or right after the abort's status record if
+its place comes later. So in a skipped page it leaves before the page's
+status record.
 
 The parity of a codeword is written at most 160 ``clk_core`` cycles after its
 first user word is at the west pins. The RTL asserts this bound in every run.
@@ -496,8 +503,7 @@ Each group's histogram has 256 bins of 32 bits. Each codeword that completes
 without an abort adds one to the bin of its failing bits. From release 1.3,
 bin k (0 to 254) counts the codewords with 2k or 2k+1 failing bits, and bin
 255 those with 510 or more, so a codeword with 300 failing bits goes to bin
-150. Releases up to 1.2, and the spare-cell base from which release 1.3 is
-made (which is not handed off), count by the earlier rule, bin
+150. Releases up to 1.2 count by the earlier rule, bin
 ``min(failing bits, 255)``. Bins saturate at
 ``2^32 - 1``. Spare units and aborted codewords leave the histogram alone. A
 dump reads and clears every bin, so the dumped histogram holds exactly the
@@ -506,16 +512,24 @@ before the dump command in the link's order. Codewords that complete while a
 dump runs are held and added after it.
 
 **Lost records** (type 4): bits 58:43 give the number of the group's records
-that were dropped, since the last such record. It is written as soon as the
-log has room again, ahead of the group's next record. The one exception keeps
+that were dropped since the last such record (saturating). It is written as
+soon as the log has room again, ahead of the group's next record. The one exception keeps
 new drops from stalling a group: if none of the group's records has been
 written or dropped since its last lost record, a record that is waiting goes
 first.
 
-Each group's records wait in a queue of eight in front of the fail log. In
-every cycle in which the log is full, the record at the head of the queue is
-dropped, and a record that finds the queue full is dropped without entering
-it. Both are counted. Bin records are no exception: a dump does not wait for
+Each group's records wait in a queue of eight in front of the fail log, and
+a dump takes one place in it until it reaches the head. From there its bin
+records take the cycles that no queued record takes, so a record never waits
+for a dump's bins. A dump that reaches the head while an earlier dump of the
+group still has bins to send opens behind it, and a third waits at the head
+until the first has sent its last bin. While ``res_ready`` stays 1 the log never fills and each
+group's queue moves at least every fourth cycle, faster than legal traffic
+brings records (three per page of 141 capture words at most, or the skipped
+records of the four pages that the replay buffer can hold), so no record is
+dropped. In every cycle in which the log is full, the record at the head of
+the queue is dropped, and a record that finds the queue full is dropped
+without entering it. Both are counted. Bin records are no exception: a dump does not wait for
 room in the log, and its bins are dropped one by one while the log is full. A
 dump that finds the group's queue full is skipped: no bin records are sent, the
 histogram is not cleared, and 256 records are counted as lost; its dump number
@@ -527,13 +541,15 @@ therefore stands in the group's order exactly in place of the n records that it
 counts: the group's records written before it came before those n, and those
 written after it came after them.
 
-**Order.** Records of one group leave in the order of the events that caused
-them: a codeword's fail record, the page's status record after those of its
-codewords, and a dump's bin records after every record of the codewords that
-came before the dump command. The interleaving of different groups' records is
-free.
+**Order.** Records of one group other than bin records leave in the order of
+the events that caused them: a codeword's fail record, and the page's status
+record after those of its codewords. A dump's 256 bin records leave in bin
+order after every record of the events before the dump command, and after
+the bin records of the group's earlier dumps. Records of events after the dump
+command can come before, between or after its bin records. The interleaving
+of different groups' records is free.
 
-The fail log holds 512 records.
+The fail log holds 512 records, and up to six more wait in its output stage.
 
 Where requests meet
 -------------------
@@ -579,18 +595,21 @@ every capture FIFO. While a reset is asserted:
    * - Reset
      - Effect
    * - ``rst_core_n``
-     - all core logic is reset: the replay ports ignore their inputs and grant no credits, ``res_valid`` is 0, the capture FIFOs are emptied and the capture ports drop their words; the link partner's credit count is zeroed (rule 1)
+     - all core logic is reset: the replay ports ignore their inputs and grant no credits, ``res_valid`` is 0, the capture FIFOs are emptied and the capture ports drop their words; the link partner's credit count is zeroed (rule 1). Packets on the pins in the cycle in which ``rst_core_n`` falls and in the three before it may be lost, and earlier ones act.
    * - ``rst_cap_n`` alone
      - the capture ports drop their words and the capture FIFOs are emptied; core logic keeps running, so a page in comparison sees a gap marker after the release and is aborted
    * - both
      - as ``rst_core_n``
 
 Each reset must be held low for at least 16 cycles of both clocks (18 ns).
-After ``rst_core_n`` rises the replay ports accept configuration packets from
-the 8th ``clk_core`` rising edge on, the first credit is granted at the 8th
-edge or later, and all 512 credits have been granted by the 600th. The capture
-ports accept words from the 12th ``clk_cap`` rising edge after the later of
-the two resets rises. Words offered earlier are dropped.
+After ``rst_core_n`` rises the replay ports open at the 8th, 9th or 10th
+``clk_core`` rising edge, depending on the phase of the release and the delay
+of the reset path, and ignore the packets sampled before it. The first credit
+pulse comes in the cycle that this edge starts, so the link partner sends its
+first packet no earlier than the cycle of its first credit pulse. All 512
+credits have been granted by the 600th edge. The capture ports open at the
+12th, 13th or 14th ``clk_cap`` rising edge after the later of the two resets
+rises, and drop the words offered before it.
 
 Ports of the channel group
 --------------------------
@@ -796,8 +815,9 @@ of a 16-entry queue, in link order. H-table and format commands take none. An
 entry is freed as follows: a page's entry when the group starts reading the
 page, which is once the page before it has been read or discarded to its end
 and taken over by the comparator, a dump's when its marker is queued for the
-comparator at its unit boundary, and a resync's when the comparator is in wait
-with no page in progress. Under the credit rules at most four pages wait in the
+comparator at its unit boundary, and a resync's as soon as it is at the head
+of the queue with the comparator in wait, where every page ahead of it, the
+page that it cut included, is being freed. Under the credit rules at most four pages wait in the
 queue, because a fifth would need its first word in the buffer beside four
 whole pages of at least 128 words each, which is 513 words (the page that is
 being read can hold none). The queue therefore always has room for 12 dumps
@@ -975,16 +995,21 @@ is in wait, and every page that starts there is skipped. A resync aborts the
 page in comparison at once if the comparator is in compare, with the marker
 and record of the table of latencies, even while pages are queued ahead of the
 resync. Those pages are then skipped in wait. When the resync reaches the head
-of the queue with no page in progress, and the comparator's input has then
-been empty for 16 consecutive cycles, the group enters hunt. A capture page
-must start after that, since a start of page that arrives in wait is dropped.
+of the queue, and the comparator's input has then been empty for 16
+consecutive cycles, the group enters hunt, even while the rest of a page that
+the resync cut is still arriving and being freed. A capture start of page
+that reaches hunt before such a page is freed waits at the comparator's input
+until it is, and those cycles are not counted as waits in its page's record. A capture page must start after the group is in hunt, since a
+start of page that arrives in wait is dropped.
 With nothing ahead of the resync and the capture input empty, and the group
 already in wait, the capture port must be idle in the 17 cycles after the
 resync's cycle (cycles n+1 to n+17), and the capture page's first word can
 come in cycle n+18. One cycle earlier, or with any capture item in those 17
 cycles, that start of page is dropped. If the group is still in compare after
 a completed page, it takes one more cycle to reach wait, and the first word
-can come in cycle n+19.
+can come in cycle n+19. If the resync aborts a page in compare, the group is in
+wait from cycle n+3 and the first word can come in cycle n+20, whether the
+resync came between pages or between two units of the aborted page.
 
 Reset of the group
 ~~~~~~~~~~~~~~~~~~
@@ -1049,8 +1074,8 @@ Capacities against the block's rules
      - delay d from ``cap_ready`` to ``cap_valid`` up to 4 cycles, skid of 8
      - the top's FIFO has d = 3 and fills 7: margin 1 item
    * - resync
-     - with an empty queue and an empty capture input, capture idle after the resync and the first capture word 18 cycles after it (19 if the group is in compare after a completed page), with no idle time needed before it
-     - capture idle 200 cycles before it and the next capture page 200 cycles after it: margin 181 cycles after, and all 200 before
+     - with an empty queue and an empty capture input, capture idle after the resync and the first capture word 18 cycles after it (19 if the group is in compare after a completed page, 20 if the resync aborts a page, also between two of its units), with no idle time needed before it
+     - capture idle 200 cycles before it and the next capture page 200 cycles after it: margin 180 cycles after, and all 200 before
    * - reset length
      - ``rst_core_n`` low at 6 edges
      - 16 cycles of each clock: margin 10 cycles
@@ -1059,4 +1084,4 @@ Capacities against the block's rules
      - 160 cycles from the west pins, less 4 top stages: no margin at the group's port
    * - first packet after a reset
      - taken at edge 2
-     - the block takes packets from its 8th edge, because the top's reset chain is longer
+     - the block takes packets from its 8th, 9th or 10th edge, the one that starts its first credit pulse, because the top's reset chain is longer

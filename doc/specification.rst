@@ -752,23 +752,20 @@ about twice the reach. The share of cells follows (run R29):
 
 The tops take a coarser grid, since their rows are strips round the
 partitions and 72 um is the pitch that still puts clusters into both strips
-and the channels. ``make spare_report LAYOUT_SET=spares`` measures the reach
-and fails on a miss; after a change it also gives the reach of the spares
-still free. A cluster takes 3.0 um2 of cells with its tie cells, and the
-spares' leakage is part of each level's power at TT, which the README's
-release 1.3 table sets against release 1.2.
+and the channels. ``make spare_report`` measures the reach and fails on a
+miss; after a change it also gives the reach of the spares still free. A
+cluster takes 3.0 um2 of cells with its tie cells, and the spares' leakage is
+part of each level's power at TT.
 
-The spares go into the finished layouts of release 1.2. The stage takes each
-level's final database, and its result goes to the level's ``spares/`` folder
-with the flow's final report and GDS, while the level's own results stay as
-release 1.2 built them. The tops are therefore laid out exactly as in release
-1.2, against the partitions' views without spares, and the merged GDS of each
-top takes the partitions with their spares. Sign-off's frozen check compares
-each level's placement, pins, outline and ports with its release 1.2
-database. Release 1.3 needs every mask, since its spares are new, and its
-spare-cell base is the frozen base of every later metal-only change. That base
-is signed off on its own, with the earlier histogram rule, and is not handed
-off.
+The spares go into each level's finished layout. The stage takes the level's
+final database, and its result goes to the level's ``spares/`` folder with
+the flow's final report and GDS, while the level's own results stay as they
+were built. The tops are laid out against the partitions' views without
+spares, and the merged GDS of each top takes the partitions with their
+spares. Sign-off's frozen check compares each level's placement, pins,
+outline and ports with its own database before the spares went in. The
+layouts with spares are the release, and the frozen base of every later
+metal-only change.
 
 Late functional change
 ----------------------
@@ -778,6 +775,11 @@ change to the sources stands as a patch in ``eco/``, which ``make
 eco-source`` applies to a copy of ``rtl/``, ``tb/``, ``model/`` and
 ``designs/``, so that the sources of the base layouts stay as they are. The
 copy is synthesized with the base's script and settings (``make eco-synth``).
+These steps and their scripts (``flow/eco.mk``, ``scripts/eco_patch.py``,
+``flow/common/eco_spares.tcl`` and the ``*_eco`` sign-off configurations)
+run at commit ``2025e80``, where release 1.3 made the histogram change this
+way. The current sources carry that change, so ``make`` no longer reaches
+them; they stay for the next metal-only change.
 
 ``scripts/eco_patch.py`` derives the patch. It simulates the base layout's
 netlist and the new netlist from the same random words on the cut points
@@ -874,18 +876,27 @@ root and the whole-design check came from that (design review SR-1, SR-2).
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``558234f`` (the change that lets ``res_ready``
-select only the results output registers). The full pass of every level to
-GDS and sign-off asked for no RTL change. A later change of ``rtl/`` needs a
-reason from a report, a review finding or a failing test, and the run record
-that follows it names that reason. The netlists of both revisions are
-synthesized from this RTL.
+The RTL of release 1.4 is frozen at commit ``@@FREEZE@@``. A change of
+``rtl/`` needs a reason from a report, a review finding or a failing test, and
+the run record that follows it names that reason. The netlists of both
+revisions are synthesized from this RTL. Against the first freeze (commit
+``558234f``, releases 1.1 to 1.3) it holds three changes, each with its test:
 
-Release 1.3 changes the histogram rule: bin k counts codewords with 2k or
-2k+1 failing bits, and bin 255 those with 510 or more, because the next
-stepping's worn devices fail more bits per codeword than 256 bins resolved
-one by one. The change is one line of ``ede_compare_lane`` and stands as the
-patch ``eco/histogram_bins.patch``, with the bench's and the model's share of
-it. ``rtl/`` stays at the frozen commit, since the base layouts of release
-1.3 are built from it, and the compare partitions take the change in metal
-(section Late functional change).
+- The histogram rule of release 1.3: bin k counts codewords with 2k or 2k+1
+  failing bits, and bin 255 those with 510 or more, because the next
+  stepping's worn devices fail more bits per codeword than 256 bins resolved
+  one by one. Release 1.3 made it in metal on the spares, from the patch
+  ``eco/histogram_bins.patch`` (section Late functional change); the sources
+  now carry it.
+- A resync between two units of a page: its page-queue entry is taken as soon
+  as it is at the head with the comparator in wait, while the rest of the
+  page that it cut is still being freed, and hunt holds a capture start of
+  page until that page is gone. Before, the group stayed in wait until the
+  cut page's last unit had arrived and dropped the next capture page if it
+  started within that time, which the tester's 200-cycle rule allows
+  (interface specification, section The comparator).
+- Records while several groups dump: a dump's bin records now take only the
+  cycles that no queued record of the group takes, so a record no longer
+  waits behind up to 1,024 cycles of bins, where the group's queue of eight
+  overflowed with the results stream running (interface specification,
+  section Results stream).

@@ -113,23 +113,32 @@ record depends on timing.
 The results monitor drives ``res_ready`` in one of four patterns (always
 high, random, toggling every cycle, or long low stretches with short high
 ones). It checks that ``res_data`` and ``res_valid`` hold while a record waits,
-and compares each record with the head of its group's queue. Groups interleave
-freely, and each group's records must come in exactly the order that the
-queue holds. Status records are compared in every field but the wait count,
-which is summed for the throughput figure. A record that nobody expects is an
-error, and so is a lost-record report outside the run that provokes one. In
-that run a report of n lost records removes the next n records from the head
-of its group's queue without comparing them, so every record that does come
-must still be the one due, and at the end the delivered and the lost records
-of each group must add up to exactly those that the pages gave. This is the
-interface specification's rule that a lost record stands in place of the
+and compares each record with the records due for its group. Each group
+keeps two queues: its bin records in dump order, and every other record in
+event order, and each bin carries the number of other records that must have
+left before it. A record must be the head of one of the two queues, and a bin
+may leave only once those records have, which is the interface
+specification's order rule: records of events after a dump may come between
+its bins, and nothing else moves. Groups interleave freely. Status records are
+compared in every field but the wait count, which is summed for the throughput
+figure. A record that nobody expects is an error, and so is a lost-record
+report outside the run that provokes one. In that run a report of n lost
+records is matched against every split of the n between the two queues that
+the rule allows, and later records decide which split it was, so every record
+that does come must still be one that is due, and at the end the delivered
+and the lost records of each group must add up to exactly those that the
+pages gave. This is the rule that a lost record stands in place of the
 records it counts, which holds while no record finds its group's queue of
-eight full, and no run lets one do so.
+eight full, and no run lets one do so. The model's ``check_order`` applies the
+same rule to a captured record list.
 
 Reset rules are checked at the ports on every reset. Clock edges are counted
 from the first rising edge after the reset rises. An input is "at edge k" when
 that edge samples it. A credit is "granted at edge k" when the partner samples
-it at that edge.
+it at that edge. The simulation has no delay on the reset paths, so every
+synchronizer takes the release at the first edge and the ports open at the
+earliest edge of the interface specification's ranges (8 for ``clk_core``, 12
+for ``clk_cap``); the later edges that the ranges allow are not simulated.
 
 .. list-table::
    :header-rows: 1
@@ -249,8 +258,8 @@ Runs
      - N = 1, S = 32 pages back to back, a format packet with S = 45 (taken as 32), S = 1, bit errors in spare words, and dumps that must not count spare units. The last page has no page after it. With release 1.3's patch, it then checks the histogram's bin boundaries (section Histogram bins from release 1.3).
      - DR-1 (parity bound assertion), spare units, histogram bins
    * - ``lost_records``
-     - ``res_ready`` low for 9,000 cycles and high for 300, over about 40,000 cycles, while every codeword and spare unit fails: 130 pages of N = 1, S = 1 on groups 0 to 2 and 45 pages of N = 2, S = 0 on group 3. Each group must lose records and report them (about 90 on groups 0 to 2 and 18 on group 3 at seed 1), the reported counts must match the records that did not come, and a final dump with ``res_ready`` high must show every codeword. Then two rounds, 1,400 cycles apart: two groups dump with ``res_ready`` low, which fills the log, and the other two dump 700 cycles later into the full log. ``res_ready`` then goes high in 20% of the cycles. The bins of the second pair keep coming while the log frees one place at a time, so each lost-record report must come before the next bin delivered and count exactly the bins dropped before it. Each group of the pair must send at least two reports (42 to 52 at seed 1). Groups 2 and 3 lose bins in the first round, groups 0 and 1 in the second.
-     - section Results stream (lost records)
+     - ``res_ready`` low for 9,000 cycles and high for 300, over about 40,000 cycles, while every codeword and spare unit fails: 130 pages of N = 1, S = 1 on groups 0 to 2 and 45 pages of N = 2, S = 0 on group 3. Each group must lose records and report them (about 90 on groups 0 to 2 and 18 on group 3 at seed 1), the reported counts must match the records that did not come, and a final dump with ``res_ready`` high must show every codeword. Then two rounds, 1,400 cycles apart: two groups dump with ``res_ready`` low, which fills the log, and the other two dump 700 cycles later into the full log. ``res_ready`` then goes high in 20% of the cycles. The bins of the second pair keep coming while the log frees one place at a time, so each lost-record report must come before the next bin delivered and count exactly the bins dropped before it. Each group of the pair must send at least two reports (42 to 52 at seed 1). Groups 2 and 3 lose bins in the first round, groups 0 and 1 in the second. Last, with ``res_ready`` high throughout, all four links send a dump packet in the same cycle, each right behind a page whose records are still queued, followed at once by eight pages with 1 to 40 failing bits in every codeword and spare unit and capture pages 0 to 30 cycles behind their replay. At least three pages of each group must end while its bins leave, and no record may be lost. A second dump 1,400 cycles later and one more page end the run. On the sources before the lane's mend this part lost 18 records in 13 reports; the last bin now leaves 1,367 to 1,395 cycles after the dump packets (seeds 1 to 8).
+     - section Results stream (lost records, order)
    * - ``resync_stuck``
      - The device cuts a four-codeword page short at word 300, so the engine holds every credit. The bench checks that the partner holds none, then sends the resync without credits: the page is aborted, the next page is skipped, and traffic recovers. Then the partner breaks the credit rule into a full buffer: the page ends with ``replay_overflow``, and a core reset puts the credits right. Last, the partner breaks the rule by exactly one word: a page of four codewords fills the buffer while its capture page is held, and its single spare word comes without a credit. The page must end with ``replay_overflow``, and the partner must hold 512 credits again once the page is freed, with no reset.
      - section The comparator, section Replay links
@@ -431,6 +440,8 @@ Runs
      - 270 short pages, so the page number, the replay buffer and the parity slots wrap.
    * - ``workload``
      - 9 pages back to back with one capture word every cycle at d = 3. Prints ``FIGURE words_per_kcycle``.
+   * - ``resync_inside``
+     - A page of N = 8, S = 32 whose capture the device cuts after 1 to 127 words, a resync after the capture has been idle 212 cycles, the page's remaining units right behind it, and two pages of N = 1 whose capture pages start 0 to 20 cycles behind their replay, about 930 cycles after the resync. Six more rounds put the resync after codeword 0 to 3 of pages of 3 to 8 codewords, once just before the spare words. Two rounds put a resync and a dump between two units of a page that is skipped in wait, and require the dump's marker before the page's record. Every credit must be back after each round. The waits of the first page after such a resync are checked as a range (5 to 9 in the first round), since its start of page can wait uncounted in hunt while the cut page is freed; every later wait is exact.
 
 The limits of the contract and the runs that reach them:
 
@@ -917,10 +928,11 @@ not exact:
   capture word has been compared. No run lets a marker meet a page that is
   queued with no capture word taken, so the bench depends on this reading
   nowhere.
-* The fail log holds 512 records, and one dump gives 256. Outside the last
-  part of ``lost_records``, which dumps into a full log on purpose, no run
-  dumps more than one group at a time while records wait, so no bin is lost
-  where the bench does not expect it.
+* The fail log holds 512 records, and one dump gives 256. Outside the part
+  of ``lost_records`` that dumps into a full log on purpose, no run dumps into
+  a full log, so no bin is lost where the bench does not expect it. No run
+  brings two dumps of a group closer than 1,400 cycles at the compare
+  partition, so no run has two dumps of a group open at once.
 * The capture FIFOs and the groups behind them are alike, so four streams
   that send the same page in the same clk_cap cycles into FIFOs that nobody
   reads must lose the same words. The bench checks that the compared counts
@@ -958,8 +970,8 @@ revisions. Each was seen to fail once on a bad input:
      - What it does
      - Seen to fail on
    * - ``make scan_sim``
-     - traces every chain of a partition's routed database and shifts patterns through all of them in the simulator
-     - a copy of the group's netlist with one scan input tied to 0: ``chain 15: ... 516 wrong from cycle 334 ... FAIL``, ``SCAN FAIL``
+     - traces every chain of a partition's routed database and shifts patterns through all of them in the simulator; at the top (``LEVEL=ede_top``, both revisions) every one of the 132 chains from the top's ``scan_in`` pins to its ``scan_out`` pins through the partitions, with the top's and both partitions' finished netlists and ``clk_cap`` a quarter period behind ``clk_core``
+     - a copy of the group's netlist with one scan input tied to 0: ``chain 15: ... 516 wrong from cycle 334 ... FAIL``, ``SCAN FAIL``; at the top, a cut scan input in capture-domain chain 130 (``scan: 131 passed, 1 failed``), ``scan_en`` held at 0 (``0 passed, 132 failed``), an inverter on ``scan_in[5]``, a cut chain in the group's netlist (chains 7, 31, 55 and 79 fail), and one flop of chain 116 clocked from a ``clk_cap`` leaf
    * - ``make xcheck``
      - four-state simulation of the top from reset, twice (capture reset with the core reset and 400 ns later); no control output may be unknown
      - a copy of the RTL whose ``res_valid`` has no reset: ``XCHECK FAIL: 200 unknown control outputs``
@@ -976,16 +988,21 @@ revisions. Each was seen to fail once on a bad input:
      - the top with every partition's routed netlist and parasitics, each mode at SS and FF, port budgets from the top's own registers
      - a partition's parasitics left out (31,725 unannotated nets), a compare netlist left out (one unlinked cell), the period cut to 900 ps (setup -46.7 ps), ``clk_cap`` removed (4,233 unconstrained endpoints)
    * - ``make clock_report``
-     - insertion delay and skew per level, clock and corner, and the slew at every clock-tree pin against any clock-path limit of the SDC
-     - a clock-path limit of 45 ps (105 group and 67 compare pins over it), a missing netlist
+     - insertion delay and skew per level, clock and corner, against the clock plan's targets
+     - a missing netlist
+   * - ``make clock_slew``
+     - the slew at every clock-tree pin of each routed level, both modes, SS, FF and TT, against the SDC's clock-path limit
+     - the channel group's constraints copied with a clock-path limit of 45 ps: 5,557 ``clk_core`` tree pins over it at SS and one at FF and TT, in both modes
    * - ``make equiv_final``
      - each level's final netlist against its RTL in the equivalence checker, the partitions as black boxes at the top
      - one gate of a copied group or top database swapped (NAND for NOR, AND for OR), two partition pins' nets swapped at the top, a missing database
 
-The constraints set no clock-path slew limit, so ``make clock_report`` only
-reports the clock-tree slew. The top's tree reaches 111 ps at SS at the input
-of a buffer, which no target bounds. The flat timing's unparsed-report path
-was checked by reading the script only, since no bad input produced one.
+Every mode's constraints limit the clock-path slew to 80 ps at every level.
+``make clock_slew`` reads the slew at every clock-tree pin of each routed
+level in both modes at SS, FF and TT, and fails where one is over. The worst
+is 72.2 ps, at SS in the shrunk top (run R27). The flat timing's
+unparsed-report path was checked by reading the script only, since no bad
+input produced one.
 
 Not covered
 -----------

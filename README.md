@@ -378,7 +378,7 @@ named.
 | Partition outlines | from the utilization, fixed at RTL freeze as a goal | group 157.2 x 129.6 um, compare 118.4 x 129.6 um, shrunk compare 98.9 x 129.6 um; die-area goals met | R21 |
 | Channels between partitions | at most 10 um | 8.2 um | R21 |
 | Outline | about 4 times as wide as tall | 805.5 x 196.0 um (4.11); shrunk 786.1 x 196.0 um (4.01) | R21 |
-| Scan chains | at most 400 flops, one clock domain each | 132 chains: group 24 (longest 320), compare 20 (332), top 16 (318); all shift in simulation (`make scan_sim`) | R21 |
+| Scan chains | at most 400 flops, one clock domain each | 132 chains: group 24 (longest 320), compare 20 (332), top 16 (318); all 132 shift in simulation from the top's pins on both revisions, 42,280 flops in gates with each partition's own netlist (`make scan_sim LEVEL=ede_top`) | R31 |
 | SLVT share | at most 32% | 0% at every level | R21 |
 | Routing layers | M6 in partitions, M7 at the top | as set; sign-off routing checks pass at every level | R30 |
 | Spare cells | a planned mix within a stated distance of every point (specification, section Spare cells) | 23-cell clusters; every point within 42 um of a spare of each type in the partitions (worst 40.7 um) and 85 um at the tops (81.7 um) (`make spare_report`) | R29 |
