@@ -258,7 +258,7 @@ Runs
      - N = 1, S = 32 pages back to back, a format packet with S = 45 (taken as 32), S = 1, bit errors in spare words, and dumps that must not count spare units. The last page has no page after it. With release 1.3's patch, it then checks the histogram's bin boundaries (section Histogram bins from release 1.3).
      - DR-1 (parity bound assertion), spare units, histogram bins
    * - ``lost_records``
-     - ``res_ready`` low for 9,000 cycles and high for 300, over about 40,000 cycles, while every codeword and spare unit fails: 130 pages of N = 1, S = 1 on groups 0 to 2 and 45 pages of N = 2, S = 0 on group 3. Each group must lose records and report them (about 90 on groups 0 to 2 and 18 on group 3 at seed 1), the reported counts must match the records that did not come, and a final dump with ``res_ready`` high must show every codeword. Then two rounds, 1,400 cycles apart: two groups dump with ``res_ready`` low, which fills the log, and the other two dump 700 cycles later into the full log. ``res_ready`` then goes high in 20% of the cycles. The bins of the second pair keep coming while the log frees one place at a time, so each lost-record report must come before the next bin delivered and count exactly the bins dropped before it. Each group of the pair must send at least two reports (42 to 52 at seed 1). Groups 2 and 3 lose bins in the first round, groups 0 and 1 in the second. Last, with ``res_ready`` high throughout, all four links send a dump packet in the same cycle, each right behind a page whose records are still queued, followed at once by eight pages with 1 to 40 failing bits in every codeword and spare unit and capture pages 0 to 30 cycles behind their replay. At least three pages of each group must end while its bins leave, and no record may be lost. A second dump 1,400 cycles later and one more page end the run. On the sources before the lane's mend this part lost 18 records in 13 reports; the last bin now leaves 1,367 to 1,395 cycles after the dump packets (seeds 1 to 8).
+     - ``res_ready`` low for 9,000 cycles and high for 300, over about 40,000 cycles, while every codeword and spare unit fails: 130 pages of N = 1, S = 1 on groups 0 to 2 and 45 pages of N = 2, S = 0 on group 3. Each group must lose records and report them (about 90 on groups 0 to 2 and 18 on group 3 at seed 1), the reported counts must match the records that did not come, and a final dump with ``res_ready`` high must show every codeword. Then two rounds, 1,400 cycles apart: two groups dump with ``res_ready`` low, which fills the log, and the other two dump 700 cycles later into the full log. ``res_ready`` then goes high in 20% of the cycles. The bins of the second pair keep coming while the log frees one place at a time, so each lost-record report must come before the next bin delivered and count exactly the bins dropped before it. Each group of the pair must send at least two reports (42 to 52 at seed 1). Groups 2 and 3 lose bins in the first round, groups 0 and 1 in the second. Last, with ``res_ready`` high throughout, all four links send a dump packet in the same cycle, each right behind a page whose records are still queued, followed at once by eight pages with failing bits in every codeword and spare unit and capture pages 0 to 30 cycles behind their replay. At least three pages of each group must end while its bins leave, and no record may be lost. Every codeword of those eight pages has 6 or 7 failing bits, so the updates held during each dump all fall into bin 3 and run back to back after it, and the second dump must report exactly 8 in bin 3; with the histogram's forwarding disabled every group reports 5 or 6 there instead. A second dump 1,400 cycles later and one more page end the run. On the sources before the lane's mend this part lost 18 records in 13 reports; the last bin now leaves 1,367 to 1,395 cycles after the dump packets (seeds 1 to 8).
      - section Results stream (lost records, order)
    * - ``resync_stuck``
      - The device cuts a four-codeword page short at word 300, so the engine holds every credit. The bench checks that the partner holds none, then sends the resync without credits: the page is aborted, the next page is skipped, and traffic recovers. Then the partner breaks the credit rule into a full buffer: the page ends with ``replay_overflow``, and a core reset puts the credits right. Last, the partner breaks the rule by exactly one word: a page of four codewords fills the buffer while its capture page is held, and its single spare word comes without a credit. The page must end with ``replay_overflow``, and the partner must hold 512 credits again once the page is freed, with no reset.

@@ -1157,6 +1157,9 @@ module ede_tb;
   // eight pages that fail in every codeword and spare unit. Each capture page starts 0 to 30
   // cycles after its replay words, so pages complete while the four dumps' bins leave, and
   // every record must still come.
+  // Every codeword of these pages has 6 or 7 failing bits, so all of them go to bin 3. The
+  // updates held during the dump then run back to back on one bin, and the second dump finds
+  // an increment missing wherever the histogram's forwarding fails.
   task automatic dumps_together();
     localparam int PAGES = 8;
     link_item dumps[4];
@@ -1182,7 +1185,7 @@ module ede_tb;
       dumps[g].hold = 1;
       env[g].error_level = 4;
       for (int p = 0; p < PAGES; p++) begin
-        env[g].fixed_flips = $urandom_range(1, 40);
+        env[g].fixed_flips = $urandom_range(6, 7);
         env[g].lead = $urandom_range(0, 30);
         void'(env[g].page());
         firsts[g][p] = env[g].page_first;
