@@ -441,7 +441,7 @@ Runs
    * - ``workload``
      - 9 pages back to back with one capture word every cycle at d = 3. Prints ``FIGURE words_per_kcycle``.
    * - ``resync_inside``
-     - A page of N = 8, S = 32 whose capture the device cuts after 1 to 127 words, a resync after the capture has been idle 212 cycles, the page's remaining units right behind it, and two pages of N = 1 whose capture pages start 0 to 20 cycles behind their replay, about 930 cycles after the resync. Six more rounds put the resync after codeword 0 to 3 of pages of 3 to 8 codewords, once just before the spare words. Two rounds put a resync and a dump between two units of a page that is skipped in wait, and require the dump's marker before the page's record. Every credit must be back after each round. The waits of the first page after such a resync are checked as a range (5 to 9 in the first round), since its start of page can wait uncounted in hunt while the cut page is freed; every later wait is exact.
+     - A page of N = 8, S = 32 whose capture the device cuts after 1 to 127 words, a resync after the capture has been idle 212 cycles, the page's remaining units right behind it, and two pages of N = 1 whose capture pages start 0 to 20 cycles behind their replay, about 930 cycles after the resync. Six more rounds put the resync after codeword 0 to 3 of pages of 3 to 8 codewords, once just before the spare words. Two rounds put a resync and a dump between two units of a page that is skipped in wait, and require the dump's marker before the page's record. Every credit must be back after each round. The waits of the first page after such a resync are checked as a range (5 to 9 in the first round), since its start of page can wait uncounted in hunt while the cut page is freed; every later wait is exact. Last, 16 rounds send a gap marker that reaches the comparator in hunt while a cut page is still being freed, one cycle later in each round (from 4 cycles before to 11 after the cut page's last word at the port), so that it falls before the next page starts, while that page waits for the cut page's status token, in the cycle in which the comparator takes it over, or after. In every round that page must be skipped (0 words compared, no wait, no drop), the gap marker's count must be counted nowhere, and a normal page after a recovery resync is checked in full.
 
 The limits of the contract and the runs that reach them:
 

@@ -1510,6 +1510,50 @@ module ede_group_tb;
     wait_credits("after the page behind the skipped page");
   endtask
 
+  // The rest of a two-codeword page cut by a resync is freed while the group hunts, and the next
+  // page follows it on the link. A gap marker reaches the comparator in hunt at the given offset
+  // from the cut page's last word at the port, so it falls before the next page starts, while its
+  // walk waits for the cut page's status token, or after its takeover. The gap sends the group to
+  // wait and the next page is skipped in every case. A resync and a compared page then recover.
+  task automatic gap_in_hunt(int offset);
+    replay_unit last;
+    replay_unit recovery;
+    replay_unit recovery_first;
+    capture_run gap;
+
+    // Cut page. Its 32 spare words arrive after the parity of codeword 1 is written, so the page
+    // is freed a fixed number of cycles after its last word.
+    env.set_format(2, 32);
+    env.begin_page(END_CUT_AT, $urandom_range(1, USER_WORDS - 1));
+    env.capture[$].lead = 0;
+    env.add_codeword();
+    void'(tester_resync());
+    env.add_codeword();
+    void'(env.end_page());
+    last = env.page_last;
+    gap = capture_strays(0, 1);
+    gap.hold = 1;
+
+    // Next page, skipped after the gap
+    env.live = 0;
+    env.set_format(1, 0);
+    void'(env.page());
+
+    // Recovery
+    recovery = tester_resync();
+    void'(env.page());
+    recovery_first = env.page_first;
+    recovery_first.hold = 1;
+
+    // Gap at its cycle
+    while (!last.sent) core_cycles(1);
+    while (core_cycle < last.sent_cycle + longint'(last.words.size() - 1 + offset)) core_cycles(1);
+    gap.hold = 0;
+    hold_after_resync(recovery_first, recovery);
+    wait_quiet();
+    wait_credits("after the gap marker in hunt");
+  endtask
+
   task automatic test_resync_inside();
     load_table(kat_table);
     env.set_format(1, 0);
@@ -1547,6 +1591,10 @@ module ede_group_tb;
       codewords = $urandom_range(after + 1 > 2 ? after + 1 : 2, 8);
       resync_skipped_page(codewords, $urandom_range(after == codewords - 1 ? 1 : 0, 32), after);
     end
+
+    // Gap marker in hunt, one cycle later in each round, around the end of the cut page
+    $display("%t: gap marker in hunt from 4 cycles before to 11 after a cut page's last word", $realtime);
+    for (int offset = -4; offset < 12; offset++) gap_in_hunt(offset);
   endtask
 
   task automatic finish_run();
