@@ -1453,7 +1453,114 @@ module ede_tb;
     dump_each_group();
   endtask
 
+  // Review case: dumps queued behind pages whose capture is held reach the lanes back to back
+  int bunch_groups;
+  int bunch_dumps;
+  task automatic test_bunched_dumps();
+    capture_page held[4][4];
+    int groups;
+    int dumps;
+    groups = bunch_groups;
+    dumps = bunch_dumps;
+    load_table(0, kat_table);
+    load_table(1, dense_table);
+    load_table(2, sparse_table);
+    load_table(3, dr4_table);
+    start_groups(1, 0);
+    for (int g = 0; g < 4; g++) void'(env[g].page());
+    wait_quiet();
+    ready_mode = READY_ALWAYS;
+    for (int g = 0; g < groups; g++) begin
+      env[g].error_level = 4;
+      env[g].fixed_flips = 7;
+      for (int p = 0; p < 4; p++) begin
+        void'(env[g].page());
+        held[g][p] = env[g].page_capture;
+        held[g][p].hold = 1;
+      end
+      env[g].dump();
+    end
+    for (int k = 1; k < dumps; k++) begin
+      dump_spacing();
+      for (int g = 0; g < groups; g++) env[g].dump();
+    end
+    dump_spacing();
+    $display("%t: last dump sent, capture of the held pages released", $realtime);
+    for (int g = 0; g < groups; g++) begin
+      for (int p = 0; p < 16; p++) begin
+        env[g].lead = $urandom_range(0, 30);
+        void'(env[g].page());
+      end
+      for (int p = 0; p < 4; p++) held[g][p].hold = 0;
+    end
+    wait_quiet();
+    for (int g = 0; g < 4; g++) begin
+      env[g].error_level = 1;
+      env[g].fixed_flips = 1;
+      env[g].lead = 24;
+    end
+    dump_spacing();
+    dump_each_group();
+  endtask
+
+
+  // Review case: the device cuts a page, the partner goes on dumping 1,400 cycles apart while the
+  // group waits for the missing words, and a resync then frees the page
+  task automatic test_stuck_dumps();
+    int groups;
+    int dumps;
+    groups = bunch_groups;
+    dumps = bunch_dumps;
+    load_table(0, kat_table);
+    load_table(1, dense_table);
+    load_table(2, sparse_table);
+    load_table(3, dr4_table);
+    start_groups(1, 0);
+    for (int g = 0; g < 4; g++) void'(env[g].page());
+    wait_quiet();
+    ready_mode = READY_ALWAYS;
+    for (int g = 0; g < groups; g++) begin
+      void'(env[g].page(PAGE_CUT, 100, 100));
+      env[g].dump();
+    end
+    for (int k = 1; k < dumps; k++) begin
+      dump_spacing();
+      for (int g = 0; g < groups; g++) env[g].dump();
+    end
+    for (int g = 0; g < groups; g++) begin
+      void'(env[g].resync());
+      env[g].error_level = 4;
+      env[g].fixed_flips = 7;
+      for (int p = 0; p < 16; p++) begin
+        env[g].lead = $urandom_range(0, 30);
+        void'(env[g].page());
+      end
+    end
+    wait_quiet();
+    for (int g = 0; g < 4; g++) begin
+      env[g].error_level = 1;
+      env[g].fixed_flips = 1;
+      env[g].lead = 24;
+    end
+    dump_spacing();
+    dump_each_group();
+  endtask
+
+  // Review probe: cycles in which a lane's third dump waits at the head, and records that find the queue full
+  longint probe_blocked[4];
+  longint probe_full_drops[4];
+  longint probe_res_low;
+  always @(posedge clk_core) begin
+    if (rst_core_n && res_ready !== 1'b1) probe_res_low++;
+    if (rst_core_n) begin
+      if (dut.u_compare.g_lane[0].u_lane.head_placeholder && dut.u_compare.g_lane[0].u_lane.open_dumps == 2) probe_blocked[0]++;
+      if (dut.u_compare.g_lane[0].u_lane.event_valid && dut.u_compare.g_lane[0].u_lane.queue_full && dut.u_compare.g_lane[0].u_lane.lost_now != 0) probe_full_drops[0]++;
+      if (dut.u_compare.g_lane[0].u_lane.event_valid && dut.u_compare.g_lane[0].u_lane.event_kind == 2'd0 && dut.u_compare.g_lane[0].u_lane.hist_full) probe_full_drops[1]++;
+    end
+  end
+
   task automatic finish_run();
+    $display("probe: lane 0 third dump waited %0d cycles, %0d records found its queue full, %0d updates met a full histogram queue, res_ready low in %0d cycles after the first release", probe_blocked[0], probe_full_drops[0], probe_full_drops[1], probe_res_low);
     for (int g = 0; g < 4; g++) begin
       if (env[g].due() > 0)
         fail($sformatf("group %0d: %0d expected records never came, first %s", g, env[g].due(),
@@ -1524,6 +1631,8 @@ module ede_tb;
     if (!$value$plusargs("cases=%s", cases)) cases = "tests/cases";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("bunch_groups=%d", bunch_groups)) bunch_groups = 4;
+    if (!$value$plusargs("bunch_dumps=%d", bunch_dumps)) bunch_dumps = 3;
     void'($urandom(seed));
     $readmemh({cases, "/kat_htable.hex"}, kat_table);
     $readmemh({cases, "/kat_user.hex"}, kat_user);
@@ -1550,6 +1659,8 @@ module ede_tb;
       "stall": test_stall();
       "spare": test_spare();
       "lost_records": test_lost_records();
+      "bunched_dumps": test_bunched_dumps();
+      "stuck_dumps": test_stuck_dumps();
       "resync_stuck": test_resync_stuck();
       "workload": test_workload();
 `ifdef EDE_INNER_CHECKS
