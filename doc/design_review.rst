@@ -350,3 +350,41 @@ figures in Covered by are those of runs R29 and R30.
      - minor
      - Not mended: the change used no ``XOR2``; a change that does must check that sign-off reads those arcs.
      - open
+
+Review of the resync and dump-record mends
+------------------------------------------
+
+The two mends of release 1.4 (specification, section RTL freeze) were
+reviewed against the requirements, the interface specification and the RTL
+by a reviewer with no part in them. The review worked resyncs at every place
+the documents allow (between pages, between two units of a page in compare,
+of a page skipped in wait, in hunt, two in a row, with pages queued ahead),
+dumps before and after a resync inside a page, gap markers and capture resets
+meeting them, and dumps of one group close together, in simulation with
+tests of its own in a copy of both benches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MR-1
+     - Dump packets 1,400 cycles apart on a link reach the compare partition together when the group's comparator lags the link (capture pages held back with the replay buffer full, or a group stuck on a page that the device cut short until the resync). A third dump of a group then waits at the head of its record queue for 512 to 1,024 cycles and records behind it are dropped with ``res_ready`` at 1: 5 lost-record reports with one group and four dumps, 19 with four groups and three dumps, where the histogram's queue of 16 also overflows (``histogram update lost``). Two dumps together lose nothing.
+     - serious
+     - Not mended: the lane and the histogram would need room for every dump that the page queue can hold (11) and the updates behind them, which the compare partition's locked outline does not give. The interface specification states the limit (sections Replay links, rule 5, and Results stream).
+     - open; the reviewer's cases stand in the top bench as ``bunched_dumps`` and ``stuck_dumps``, outside sign-off's runs, and ``make bench_misses`` runs them: 20 and 10 unexpected lost-record reports, 4 lost histogram updates each
+   * - MR-2
+     - A resync that aborts a page in compare lets the first capture word come at n+19, where the documents said n+20 and a margin of 180 cycles.
+     - minor
+     - Comparator states and the capacities table give n+19 and 181 cycles.
+     - the reviewer's ``review_abort_gap`` (18 fails, 19 passes)
+   * - MR-3
+     - A resync that finds the group in hunt: n+19, stated nowhere.
+     - minor
+     - Stated in Comparator states and the resync row.
+     - the reviewer's ``review_hunt_gap``
+

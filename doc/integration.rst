@@ -12,10 +12,51 @@ compare partition is the same in both, down to the channel groups' GDS.
 These notes are written for the team that places the block, powers it and
 times the paths to its pins. The ports and their protocols are specified in
 the interface specification, and the structure and floorplan in the
-specification. Release 1.3 adds spare cells to every level and changes the
-histogram rule in metal; the README gives its runs and the open items. The
-figures below are those of the layouts of run R27 (release 1.2) where they
-name it, and of run R30 (release 1.3) where they name that.
+specification. Release 1.4 lays every level out again, with its spare cells,
+from sources that mend two faults of the channel group and the compare
+partition and carry release 1.3's histogram rule; the README gives its runs
+and the open items. The figures below are those of the layouts of run R27
+(release 1.2), run R30 (release 1.3) or run R31 (release 1.4) where they name
+one.
+
+Release 1.4
+-----------
+
+Against release 1.3, the parent sees these changes (run R31, the hand-off
+files of ``make handoff`` compared file by file with those of release 1.3):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Release 1.4
+   * - function
+     - A resync between two units of a page no longer loses the next capture
+       page (interface specification, section The comparator). A group's
+       records of events after a dump can leave between that dump's bin
+       records, and none is lost while ``res_ready`` stays 1 (section Results
+       stream, Order). The replay ports open at the 8th, 9th or 10th
+       ``clk_core`` edge after a core reset, so the link partner sends its
+       first packet no earlier than its first credit pulse (section Resets).
+       The histogram rule is release 1.3's.
+   * - GDS
+     - New in both revisions: every level is laid out again. The channel
+       group's GDS is still the same in both revisions.
+   * - abstract (LEF)
+     - Unchanged in both revisions, byte for byte.
+   * - timing models
+     - New files, written from the new netlists and parasitics, checked
+       against flat timing by ``make handoff_correlation``.
+   * - constraints (SDC)
+     - The same budgets in both revisions; the ``clk_cap`` and ``clk_core``
+       budgets count from other reference registers at the mean clock
+       arrival (base: ``g_group[1].u_fifo/in_data[46]`` and
+       ``g_group[3].u_fifo/read_gray[4]``; shrunk:
+       ``g_group[1].u_fifo/write_gray[0]`` and
+       ``g_group[2].mis_stage_data[1][42]``).
+   * - netlists and SPEF
+     - New at every level.
 
 Release 1.3
 -----------

@@ -250,7 +250,9 @@ spare words of a page. The link partner must keep these rules:
 5. At most 11 dump and resync packets wait in a group at once (the page queue
    holds 16 entries, of which pages take at most five), and two dump packets on
    one link are at least 1,400 cycles apart, which is the longest a dump takes
-   when all four groups dump together.
+   when all four groups dump together. The compare partition holds two dumps
+   of a group at once, so the spacing protects it while the group's
+   comparator keeps up with the link (section Results stream).
 
 Under these rules the 128 user words of every codeword reach the west pins in
 consecutive cycles, which the parity bound relies on.
@@ -523,17 +525,24 @@ a dump takes one place in it until it reaches the head. From there its bin
 records take the cycles that no queued record takes, so a record never waits
 for a dump's bins. A dump that reaches the head while an earlier dump of the
 group still has bins to send opens behind it, and a third waits at the head
-until the first has sent its last bin. While ``res_ready`` stays 1 the log never fills and each
-group's queue moves at least every fourth cycle, faster than legal traffic
-brings records (three per page of 141 capture words at most, or the skipped
-records of the four pages that the replay buffer can hold), so no record is
-dropped. In every cycle in which the log is full, the record at the head of
+until the first has sent its last bin. While ``res_ready`` stays 1 the log
+never fills, and as long as no third dump waits, each group's queue moves at
+least every fourth cycle, faster than legal traffic brings records (three per
+page of 141 capture words at most, or the skipped records of the four pages
+that the replay buffer can hold), so no record is dropped. Dumps of a link
+1,400 cycles apart arrive here that far apart while the group's comparator
+keeps up with the link. If it lags (capture pages that start late, or a group
+that waits for the rest of a page that the device cut short until a resync),
+the dumps queued in the group arrive together. Then a third dump of a group
+holds the group's records for up to 1,024 cycles, so records are dropped, and
+codeword updates held behind three or more dumps overflow the histogram's
+queue of 16 (the RTL asserts ``histogram update lost``). In every cycle in which the log is full, the record at the head of
 the queue is dropped, and a record that finds the queue full is dropped
 without entering it. Both are counted. Bin records are no exception: a dump does not wait for
 room in the log, and its bins are dropped one by one while the log is full. A
-dump that finds the group's queue full is skipped: no bin records are sent, the
-histogram is not cleared, and 256 records are counted as lost; its dump number
-is used up all the same. A core reset clears every histogram, within 256
+dump that finds the group's queue or the histogram's queue full is skipped:
+no bin records are sent, the histogram is not cleared, and 256 records are
+counted as lost; its dump number is used up all the same. A core reset clears every histogram, within 256
 cycles after the release.
 
 As long as none of a group's records finds its queue full, a lost record of n
@@ -1007,9 +1016,10 @@ resync's cycle (cycles n+1 to n+17), and the capture page's first word can
 come in cycle n+18. One cycle earlier, or with any capture item in those 17
 cycles, that start of page is dropped. If the group is still in compare after
 a completed page, it takes one more cycle to reach wait, and the first word
-can come in cycle n+19. If the resync aborts a page in compare, the group is in
-wait from cycle n+3 and the first word can come in cycle n+20, whether the
-resync came between pages or between two units of the aborted page.
+can come in cycle n+19. The same holds if the resync aborts a page in compare,
+whether it came between pages or between two units of the aborted page, and if
+it finds the group in hunt: the group is in wait from cycle n+3, and the first
+word can come in cycle n+19.
 
 Reset of the group
 ~~~~~~~~~~~~~~~~~~
@@ -1069,13 +1079,13 @@ Capacities against the block's rules
      - rule 5 of section Replay links allows 11 and counts five places for pages: margin 1 entry
    * - dump spacing
      - no limit of its own, since a dump takes one queue entry and one cycle of the stream
-     - 1,400 cycles, which protect the compare partition
+     - 1,400 cycles, which protect the compare partition while the comparator keeps up with the link; two dumps of a group may overlap there, a third may not (section Results stream)
    * - capture flow control
      - delay d from ``cap_ready`` to ``cap_valid`` up to 4 cycles, skid of 8
      - the top's FIFO has d = 3 and fills 7: margin 1 item
    * - resync
-     - with an empty queue and an empty capture input, capture idle after the resync and the first capture word 18 cycles after it (19 if the group is in compare after a completed page, 20 if the resync aborts a page, also between two of its units), with no idle time needed before it
-     - capture idle 200 cycles before it and the next capture page 200 cycles after it: margin 180 cycles after, and all 200 before
+     - with an empty queue and an empty capture input, capture idle after the resync and the first capture word 18 cycles after it (19 if the group is in compare or hunt, also when the resync aborts a page between two of its units), with no idle time needed before it
+     - capture idle 200 cycles before it and the next capture page 200 cycles after it: margin 181 cycles after, and all 200 before
    * - reset length
      - ``rst_core_n`` low at 6 edges
      - 16 cycles of each clock: margin 10 cycles

@@ -898,5 +898,7 @@ revisions are synthesized from this RTL. Against the first freeze (commit
 - Records while several groups dump: a dump's bin records now take only the
   cycles that no queued record of the group takes, so a record no longer
   waits behind up to 1,024 cycles of bins, where the group's queue of eight
-  overflowed with the results stream running (interface specification,
-  section Results stream).
+  overflowed with the results stream running. Two dumps of a group can be
+  open at once; a third that arrives while two still send bins waits, and
+  then records can still be dropped (interface specification, section
+  Results stream).
