@@ -1453,7 +1453,7 @@ module ede_tb;
     dump_each_group();
   endtask
 
-  // Review case: dumps queued behind pages whose capture is held reach the lanes back to back
+  // Known miss (design review MR-1): dumps queued behind pages whose capture is held reach the lanes back to back
   int bunch_groups;
   int bunch_dumps;
   task automatic test_bunched_dumps();
@@ -1504,7 +1504,7 @@ module ede_tb;
   endtask
 
 
-  // Review case: the device cuts a page, the partner goes on dumping 1,400 cycles apart while the
+  // Known miss (design review MR-1): the device cuts a page, the partner goes on dumping 1,400 cycles apart while the
   // group waits for the missing words, and a resync then frees the page
   task automatic test_stuck_dumps();
     int groups;
@@ -1546,21 +1546,7 @@ module ede_tb;
     dump_each_group();
   endtask
 
-  // Review probe: cycles in which a lane's third dump waits at the head, and records that find the queue full
-  longint probe_blocked[4];
-  longint probe_full_drops[4];
-  longint probe_res_low;
-  always @(posedge clk_core) begin
-    if (rst_core_n && res_ready !== 1'b1) probe_res_low++;
-    if (rst_core_n) begin
-      if (dut.u_compare.g_lane[0].u_lane.head_placeholder && dut.u_compare.g_lane[0].u_lane.open_dumps == 2) probe_blocked[0]++;
-      if (dut.u_compare.g_lane[0].u_lane.event_valid && dut.u_compare.g_lane[0].u_lane.queue_full && dut.u_compare.g_lane[0].u_lane.lost_now != 0) probe_full_drops[0]++;
-      if (dut.u_compare.g_lane[0].u_lane.event_valid && dut.u_compare.g_lane[0].u_lane.event_kind == 2'd0 && dut.u_compare.g_lane[0].u_lane.hist_full) probe_full_drops[1]++;
-    end
-  end
-
   task automatic finish_run();
-    $display("probe: lane 0 third dump waited %0d cycles, %0d records found its queue full, %0d updates met a full histogram queue, res_ready low in %0d cycles after the first release", probe_blocked[0], probe_full_drops[0], probe_full_drops[1], probe_res_low);
     for (int g = 0; g < 4; g++) begin
       if (env[g].due() > 0)
         fail($sformatf("group %0d: %0d expected records never came, first %s", g, env[g].due(),
