@@ -272,9 +272,13 @@ The parity bound is not visible at the ports. The RTL asserts it in every run.
 Results
 -------
 
-At the last recorded run, all twelve runs passed in Verilator on the RTL with
-R = 12. All of them together take about 2.4 s, plus about 60 s to build, and
-``lost_records`` is the longest at about 0.55 s. No design assertion fired in
+At the last recorded run (run R31, the release runs of release 1.4), all
+twelve runs passed in Verilator on the RTL with R = 12, and the group bench's
+eleven. The top bench's runs together take about 3 s, plus about 60 s to
+build, and ``lost_records`` is the longest at about 1.3 s. The design
+review's cases ``bunched_dumps`` and ``stuck_dumps`` stand in the top bench
+outside sign-off's runs and still fail (``make bench_misses``, design review
+MR-1). No design assertion fired in
 any run. The simulator was not run on this version of the bench. Earlier
 versions passed there too, at R = 16 and at R = 12, and ``both_resets`` also
 passed from four more Verilator seeds (``+verilator+seed+N``) and in the

@@ -298,8 +298,6 @@ standard-cell area of the placed level without fill, or the die where noted.
      -
      - every level PASS
 
-Bench and mutant runs are in ``r02-bench-first-run.rst``,
-``r03-sustained-rate.rst`` and ``r04-mutants.rst``.
    * - R29 (``r29-spare-cells.rst``)
      - every level of both revisions with spare cells, the spare-cell base of release 1.3
      - whole sign-off and the project's own checks
@@ -318,3 +316,15 @@ Bench and mutant runs are in ``r02-bench-first-run.rst``,
      - none
      - 0
      - every level PASS, every own check PASS, every release run PASS; 12 spares, 60 rewired pins and 75 nets a revision; a clean make signoff_build reproduces every layout
+   * - R31 (``r31-release-1.4.rst``)
+     - every level of both revisions laid out again after the resync and dump-record mends; release 1.4
+     - whole sign-off (make signoff from a clean checkout) and the project's own checks; release bars
+     - top +23.5, shrunk +63.0; group +81.8, compare +47.6, shrunk compare +36.7 (sign-off)
+     - 0
+     - top +10.0, shrunk +10.7; group +2.4, compare +6.5, shrunk compare +10.0 (FF)
+     - none
+     - 0
+     - make signoff: compare partitions PASS, group FAIL (mutants, then PASS with its new test), tops FAIL (levels, on the group); every own check PASS once the model-correlation list was mended; release runs @@R31_REL@@; cells placed: group 31,508, compare 27,153, top 33,060 (shrunk 26,935 and 35,551)
+
+Bench and mutant runs are in ``r02-bench-first-run.rst``,
+``r03-sustained-rate.rst`` and ``r04-mutants.rst``.

@@ -11,7 +11,7 @@ comparing one 128-bit word per 941 ps core cycle.
 
 ![The routed top](doc/images/ede_top_routed.png)
 
-*The routed base top (run R27, commit 49de71f): the west column and north
+*The routed base top of release 1.4 (run R31, built at commit 5eff199): the west column and north
 strip carry the replay buses and the clock spine, whose drops cross the
 partition row on M7 to the south strip, which carries the capture FIFO pairs
 and the mismatch buses; G0 to G3 and the compare partition form the partition
@@ -19,21 +19,158 @@ row, drawn with their own cells and macros. The shrunk revision, a full-resoluti
 copy and the routed partitions are in `doc/images/`, written by `make
 images`.*
 
-**Status: release 1.3 is made, and every level of both revisions passes its
-whole sign-off run (SIGNOFF PASS), the spare-cell base and the release alike
-(runs R29, R30), with every own check passing. The release runs
-(`signoff run --release`) pass at every level of the release (run R30). It is
-not yet signed off by a whole `make signoff` from a clean checkout.** Release 1.3 puts spare
-cells into every level and makes the interface specification's new
-histogram rule in the compare partitions in metal only. Release 1.2 is signed
-off (runs R27, R28) and is rebuilt by commit `0a81b6e`. One fault of the
-sign-off command stands in the pending list with flat timing in its place
-(section Known faults of the sign-off command), and the weaknesses below are
-not mended.
+**Status: @@STATUS@@** Release 1.4 mends two faults that lost test data
+under traffic that the interface specification allows, puts release 1.3's
+histogram rule into the sources, and lays every level of both revisions out
+again with its spare cells. Release 1.3 (runs R29, R30, commit `2025e80`) and
+release 1.2 (runs R27, R28, commit `0a81b6e`) stay as they were signed off.
+One fault of the sign-off command stands in the pending list with flat timing
+in its place (section Known faults of the sign-off command), and the
+weaknesses below are not mended.
 
-The RTL of the layouts is frozen at commit `558234f`, and release 1.3's
-change to it stands as a patch in `eco/`; see the specification, section RTL
-freeze. The open items stand in `signoff/pending`.
+The RTL is frozen at commit `5fad4aa` (specification, section RTL freeze).
+The open items stand in `signoff/pending`.
+
+## Release 1.4
+
+Release 1.4 mends two faults that lost test data under traffic that the
+interface specification allows, and shifts the top's scan chains in
+simulation. Both faults were in RTL that had been laid out, so every level of
+both revisions is laid out again from the same netlists, and the spare cells
+go into every finished layout as in release 1.3 (run R31).
+
+- **A resync between two units of a page.** The tester may send the resync
+  between two units of a page, and the units of a page that the device cut
+  short still follow it on the replay link. The group took the resync's
+  page-queue entry only once the cut page's last unit had arrived, about 930
+  cycles later for a page of eight codewords, and dropped every capture word
+  until then, so a next capture page that started within that time, which the
+  tester's 200-cycle rule allows, was lost: its page and the next got no
+  records or were compared against each other's expected words, and their
+  credits never came back. The resync's entry is now taken as soon as it is at
+  the head of the queue with the comparator in wait, hunt frees the cut page's
+  last tokens, and a capture start of page waits in hunt until that page is
+  freed (interface specification, sections The comparator and Comparator
+  states). The group bench's run `resync_inside` fails on the sources before
+  the mend and passes after.
+- **Records while several groups dump.** A dump waited in its group's record
+  queue of eight and then sent its 256 bin records at the group's share of the
+  fail log's one write a cycle, so with four groups dumping together a group's
+  queue stood still for about 1,024 cycles, and records of pages that
+  completed meanwhile were dropped with the results stream running. A dump's
+  bins now take only the cycles that no queued record of its group takes, so
+  later records can leave between them (interface specification, section
+  Results stream, Order). The top bench's `lost_records` run lost 18 records on
+  the sources before the mend and loses none after. A queue deep enough to keep
+  the old order (32 records a group) doubled the compare partition's cells at
+  synthesis (46,597 against 22,461) and could not fit its locked outline, and
+  a first version that passed each bin's dump number down the histogram raised
+  the compare partition's placed utilization to 48.4%, over a point above its
+  target; the dump numbers are now kept in the lane (47.5%, as in release 1.3).
+- **The histogram rule of release 1.3** is in the sources now, so no level
+  takes it as a metal change. The scripts of that change (`flow/eco.mk`,
+  `scripts/eco_patch.py`, `flow/common/eco_spares.tcl`, `eco/` and the
+  `*_eco` sign-off configurations) stay in the tree for the next metal-only
+  change; they run at commit `2025e80`, and neither `make signoff` nor CI
+  calls them.
+- **Scan.** `make scan_sim LEVEL=ede_top` shifts every one of a top's 132
+  chains from its pins with the whole block in gates, and `make signoff` runs
+  it for both tops.
+- The interface specification now gives first edges after a reset that hold
+  for every release phase and reset-path delay that the constraints allow: the
+  replay ports open at `clk_core` edge 8, 9 or 10, and the link partner sends
+  its first packet no earlier than its first credit pulse; the capture ports
+  open at `clk_cap` edge 12, 13 or 14.
+
+Before and after, release 1.3 from run R30 (commit `2025e80`) and release
+1.4 from run R31, each as base / shrunk where the revisions differ:
+
+| Figure | Release 1.3 | Release 1.4 |
+|---|---|---|
+| sign-off setup at SS, channel group | +55.7 ps | +81.8 ps |
+| sign-off hold at FF, channel group | +3.9 ps | +2.4 ps |
+| sign-off setup at SS, compare | +99.9 / +57.5 ps | +47.6 / +36.7 ps |
+| sign-off hold at FF, compare | +2.0 / +8.9 ps | +6.5 / +10.0 ps |
+| sign-off setup at SS, top | +37.7 / +40.0 ps | +23.5 / +63.0 ps |
+| sign-off hold at FF, top | +7.3 / +12.0 ps | +10.0 / +10.7 ps |
+| flat timing of the top, setup SS / hold FF | +41.2, +6.3 / +43.6, +6.3 ps | +24.4, +3.4 / +30.3, +3.4 ps |
+| power at TT (sign-off), group / compare | 35.602 / 38.680, 38.640 mW | 35.537 / 38.697, 38.920 mW |
+| power at TT (sign-off), top | 264.710 / 267.462 mW | 264.811 / 267.059 mW |
+| IR drop, worst rail: group, compare, top | 0.51%, 0.68% / 0.64%, 1.00% / 0.86% | 0.51%, 0.44% / 0.50%, 0.84% / 1.10% |
+| placed utilization (floorplan check): group, compare | 48.2%, 47.5% | 48.3%, 47.5% |
+| mutants caught: group, compare, top | 26, 28, 26 of 30 | 26, 28, 26 of 30 (record runs) |
+| coverage, lines / branches: group, compare, top | 98.2 / 97.7%, 100 / 97.5%, 97.7 / 96.4% | 98.2 / 97.7%, 100 / 97.5%, 97.0 / 95.7% |
+| TNS | 0 | 0 |
+
+The compare partition's worst setup is now a path of the histogram's
+operation queue (`dump_index` to `op_full`), logic that did not change but
+was placed anew, and the base top's is `res_ready` into the compare
+partition's timing model. The channel group's hold at FF is the thinnest
+margin, +2.4 ps after the 8 ps uncertainty (`u_fetch/read_address` to the
+back-substitution's bank).
+
+Per level, from run R31:
+
+| Level | `make signoff` at `38cfc8f` | After the benches' new tests | Release run at `6d57c64` |
+|---|---|---|---|
+| `ede_group` | FAIL: mutants 25 of 30 (83.3%) | PASS at `197eee8` (29 passed; 26 of 30) | PASS (30 passed; mutants 26 of 30, control 19 of 20) |
+| `ede_compare` | PASS (29 passed) | | PASS (30 passed; mutants 30 of 30, control 19 of 20) |
+| `ede_top` | FAIL: levels, which read the group's failed run | | @@REL_TOP@@ |
+| `ede_compare_shrunk` | PASS (29 passed) | | PASS (30 passed; mutants 30 of 30, control 19 of 20) |
+| `ede_top_shrunk` | FAIL: levels, as the base top | | @@REL_TOP_SHRUNK@@ |
+
+The tops passed every other check of their run (29 passed). The release
+runs are whole sign-off runs with the release bars, on the same build, with
+the final benches.
+
+Every own check of `make signoff` passed on this build but the model
+correlation, whose list of known differences the new layout had outgrown: the
+channel group's `rpl_cmd` pins now read 5.05 to 5.43 ps pessimistic through
+the timing model for setup at SS (the pin wire that the model lumps, as at
+`rpl_sop`), and the compare partition's `scan_in` hold row no longer applied.
+With the list mended, `make model_correlation` passes on the same build
+(1,208 groups and checks, 0 failed). Among the rest: the scan flushes of all
+five levels, 132 chains a top; equivalence of every level of both revisions;
+flat timing; the clock plan's targets (skew 44.1 / 51.4 ps at SS, the top's
+registers at 435 to 473 / 437 to 480 ps); the clock-tree slew (worst 68.9 /
+74.4 ps at SS in the tops, against 80); the hold buffers (4,040 / 4,321, base
+8.6% over 50 ps, the shrunk surplus listed by class); the spares' reach
+(worst 40.6 um in a partition, 81.7 um at a top); the hand-off correlation
+(616 groups, 0 failed); the exit checks and the late change's frozen checks.
+
+Open in this release:
+
+- Dumps that the comparator brings together (design review MR-1). Dump
+  packets 1,400 cycles apart on a link reach the compare partition together
+  when the group's comparator lags the link, and a third dump of a group that
+  arrives while two still send bins holds the group's records, which are then
+  dropped with `res_ready` at 1; codeword updates held behind three or more
+  dumps overflow the histogram's queue of 16. The interface specification
+  states the limit (sections Replay links and Results stream), and `make
+  bench_misses` runs the review's two cases, which still fail (20 and 10
+  unexpected lost-record reports, 4 lost histogram updates each).
+- Mutants that survive the benches: in the channel group 4 of 30 (a parity
+  slot's ready term, a dropped count's saturation that one gap marker cannot
+  reach, an abort term in the cycle after an abort, an encoder pipeline reset)
+  and one control mutant (a negative-gap term of the spare unit's arrival);
+  in the compare partition one control mutant (a lost-record flag's clear);
+  in the tops 4 of 30 in the record runs (a clock gate's reset term, an
+  encoder pipeline reset, one bit of the H table's write data, and a capture
+  FIFO's write clock inverted, which a simulation without delays cannot tell
+  from the right one). The group's `wait_entry` survivor and the compare
+  partitions' two histogram survivors got new tests in this release; the
+  others were not given one.
+- The waits of the first page after a resync between two units of a page are
+  checked as a range (its start of page can wait uncounted in hunt).
+- The simulation has no delay on the reset paths, so the later first edges
+  that the interface specification now allows after a reset (`clk_core` 9 and
+  10, `clk_cap` 13 and 14) are not simulated.
+- The `output_budgets` row of the pending list stands (section Known faults
+  of the sign-off command).
+- The release 1.3 weaknesses that concern the method of the metal-only change
+  (it cannot change a macro input, a clock-gate enable or an output, adds no
+  register and never uses the spare flop) hold for the next such change; this
+  release used none.
 
 ## Release 1.3
 
@@ -351,44 +488,39 @@ Open items at release 1.0, in `signoff/pending` then:
 
 ## Targets and results
 
-Figures are from release 1.3's sign-off runs (run R30, whose layouts a clean
-`make signoff_build` of commit `8733dcb` rebuilds byte for byte) where the
-run column says R30, from `make signoff` run from a clean checkout of commit
-`49de71f` (run R27, release 1.2) where it says R27, and from earlier runs
-where it names one: the partitions' databases are those of
-release 1.0 (run R21) and 1.1 (run R23), byte for byte, and the channel
-group's bench figures, power and coverage come from its own bench since
-release 1.1. Sign-off
-figures come from the sign-off command; the others from the make target
-named.
+Figures are from release 1.4's run R31 (`make signoff` from a clean checkout,
+the channel group's run after its new test, and the release runs) where the
+run column says R31, and from earlier runs where it names one, for what
+release 1.4 did not change. Sign-off figures come from the sign-off command;
+the others from the make target named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 941 ps (1.0625 GHz) at SS, 28 ps setup uncertainty, 5% OCV | sign-off setup slack: group +55.7 ps, compare +99.9 ps, top +37.7 ps; shrunk compare +57.5 ps, shrunk top +40.0 ps | R30 |
+| Core clock | 941 ps (1.0625 GHz) at SS, 28 ps setup uncertainty, 5% OCV | sign-off setup slack: group +81.8 ps, compare +47.6 ps, top +23.5 ps; shrunk compare +36.7 ps, shrunk top +63.0 ps | R31 |
 | Capture clock | 1111 ps (900 MHz), asynchronous | setup slack at SS in flat timing: base +191.2 ps, shrunk +236.1 ps (`make flat_timing`) | R27 |
-| Hold at FF | met, 8 ps uncertainty | group +3.9 ps, compare +2.0 ps, top +7.3 ps; shrunk compare +8.9 ps, shrunk top +12.0 ps | R30 |
-| Flat timing of the top | met in both modes at SS and FF | base: setup +41.2 ps (SS), hold +6.3 ps (FF), no negative slack; shrunk: +43.6 and +6.3 ps (`make flat_timing`) | R30 |
+| Hold at FF | met, 8 ps uncertainty | group +2.4 ps, compare +6.5 ps, top +10.0 ps; shrunk compare +10.0 ps, shrunk top +10.7 ps | R31 |
+| Flat timing of the top | met in both modes at SS and FF | base: setup +24.4 ps (SS), hold +3.4 ps (FF), no negative slack; shrunk: +30.3 and +3.4 ps (`make flat_timing`) | R31 |
 | Results stream | 470 ps outside the east pins | the compare partition's pins take 570 ps (the top keeps 100 ps); `res_ready` at sign-off gives setup +37.4 ps in the base revision at SS and hold +34.6 ps at FF; flat timing holds the outputs (sign-off reads them optimistically, see below) | R27 |
 | Word rate | one word per cycle per group (`bench_words_per_kcycle` at least 1000) | 1000 in the top's sustained run at the real capture rate; the group's own bench compares 997 a 1000 cycles with a capture word in every cycle, the rest being status-record slots (see the weaknesses) | R21, R23 |
 | Parity bound | 160 core cycles from a codeword's first user word | asserted in every bench run, no failure; 153 cycles worst by budget at R = 12 | R03, R21 |
 | FIFO overflow in the sustained run | none | none | R21 |
-| Cells | about 119,000 placed: 22,000 per group, 19,000 compare, 12,000 top | synthesis: group 26,388, compare 22,455, top 12,921; final without spares: group 31,519, compare 26,653, top 32,374 (shrunk 33,425), 185,103 in the base block (specification, section Sizing); with spares and their tie cells: group 32,032, compare 27,085, top 33,103 (shrunk 34,181), 188,316 in the base block | R27, R30 |
+| Cells | about 119,000 placed: 22,000 per group, 19,000 compare, 12,000 top | synthesis: group 25,875, compare 22,558, top 12,929; placed with spares, tie cells, trees and repair buffers (sign-off's count): group 31,508, compare 27,153 (shrunk 26,935), top 33,060 (shrunk 35,551), 186,245 in the base block (specification, section Sizing) | R31 |
 | SRAM macros | 30 | 30 | R21 (`make check_targets`) |
-| Utilization | 48% groups, 47% compare (56% in the shrunk revision) | final, with trees and repair buffers: group 49.9%, compare 49.0%, shrunk compare 58.5% | R21 |
+| Utilization | 48% groups, 47% compare (56% in the shrunk revision) | placed (`make check_floorplan`): group 48.3%, compare 47.5%; final, with trees, repair buffers and spares (sign-off): group 50.2%, compare 49.5%, shrunk compare 59.1% | R31 |
 | Partition outlines | from the utilization, fixed at RTL freeze as a goal | group 157.2 x 129.6 um, compare 118.4 x 129.6 um, shrunk compare 98.9 x 129.6 um; die-area goals met | R21 |
 | Channels between partitions | at most 10 um | 8.2 um | R21 |
 | Outline | about 4 times as wide as tall | 805.5 x 196.0 um (4.11); shrunk 786.1 x 196.0 um (4.01) | R21 |
 | Scan chains | at most 400 flops, one clock domain each | 132 chains: group 24 (longest 320), compare 20 (332), top 16 (318); all 132 shift in simulation from the top's pins on both revisions, 42,280 flops in gates with each partition's own netlist (`make scan_sim LEVEL=ede_top`) | R31 |
 | SLVT share | at most 32% | 0% at every level | R21 |
-| Routing layers | M6 in partitions, M7 at the top | as set; sign-off routing checks pass at every level | R30 |
-| Spare cells | a planned mix within a stated distance of every point (specification, section Spare cells) | 23-cell clusters; every point within 42 um of a spare of each type in the partitions (worst 40.7 um) and 85 um at the tops (81.7 um) (`make spare_report`) | R29 |
-| Static IR drop | 3% per rail, 1.5% per level | worst rail: group 0.51%, compare 0.68%, top 1.00%; shrunk compare 0.64%, shrunk top 0.86% | R30 |
-| Clock-tree slew | at most 80 ps at every tree pin (the constraints) | worst at SS: group 64.5 ps, compare 66.9 ps, shrunk compare 68.8 ps, top 66.9 ps (inside the compare partition), shrunk top 72.2 ps (`make clock_slew`) | R27 |
-| Clock trees | skew between a partition's registers and the top's at most 60 ps at SS; insertion of the top's registers 400 to 500 ps at SS; registers on data-port paths within 30 ps of the mean at every corner (specification, section Clock plan) | clk_core at SS: group 21.4 ps skew, 237 to 258 ps; compare 11.1 ps, 210 to 221 ps; top with partitions 47.8 ps skew, top's registers 435 to 475 ps; shrunk top 55.3 ps, 446 to 484 ps; port registers within 11.8 ps (base) and 15.0 ps (shrunk) of the mean (`make clock_report`, which fails on a miss) | R27 |
-| Timing models | within 5 ps of flat timing per port group, or the cause listed | partitions: worst unlisted 5.0 ps, two groups listed (up to 5.8 ps); hand-off models of both tops: 4.7 ps, resets listed (`make model_correlation`, `make handoff_correlation`) | R27 |
-| Equivalence | final netlists equal to the RTL | every level of both revisions, the compare partitions against the patched RTL (`make equiv_final`) | R30 |
-| Mutants | 85% of all, 70% of control logic | top 26 of 30 and 20 of 20; compare 28 of 30 and 19 of 20; group 26 of 30 and 19 of 20 by its own bench (24 of 30 by the top's bench in R21) | R23 |
-| Coverage | 90% of lines and branches | top 97.7% lines, 96.4% branches; group 98.5%, 97.9% by its own bench (98.7%, 98.7% with the top's bench); compare 100%, 97.5% | R23 |
+| Routing layers | M6 in partitions, M7 at the top | as set; sign-off routing checks pass at every level | R31 |
+| Spare cells | a planned mix within a stated distance of every point (specification, section Spare cells) | 23-cell clusters; every point within 42 um of a spare of each type in the partitions (worst 40.6 um) and 85 um at the tops (81.7 um) (`make spare_report`) | R31 |
+| Static IR drop | 3% per rail, 1.5% per level | worst rail: group 0.51%, compare 0.44%, top 0.84%; shrunk compare 0.50%, shrunk top 1.10% | R31 |
+| Clock-tree slew | at most 80 ps at every tree pin (the constraints) | worst at SS: group 62.1 ps, compare 62.8 ps, shrunk compare 63.7 ps, top 68.9 ps, shrunk top 74.4 ps (`make clock_slew`) | R31 |
+| Clock trees | skew between a partition's registers and the top's at most 60 ps at SS; insertion of the top's registers 400 to 500 ps at SS; registers on data-port paths within 30 ps of the mean at every corner (specification, section Clock plan) | clk_core at SS: group 21.9 ps skew, 238 to 260 ps; compare 12.9 ps, 227 to 240 ps (shrunk 12.5 ps); top with partitions 44.1 ps skew, top's registers 435 to 473 ps; shrunk top 51.4 ps, 437 to 480 ps; port registers within 11.8 ps (base) and 14.1 ps (shrunk) of the mean (`make clock_report`, which fails on a miss) | R31 |
+| Timing models | within 5 ps of flat timing per port group, or the cause listed | partitions: worst unlisted 4.96 ps, the group's `rpl_sop` and `rpl_cmd` listed (up to 7.1 ps); hand-off models of both tops: 616 groups, 0 failed (`make model_correlation`, `make handoff_correlation`) | R31 |
+| Equivalence | final netlists equal to the RTL | every level of both revisions (`make equiv_final`) | R31 |
+| Mutants | 85% of all, 70% of control logic | record runs: top 26 of 30 and 20 of 20; compare 28 of 30 and 19 of 20; group 26 of 30 and 19 of 20 by its own bench; release runs: see the release 1.4 table | R31 |
+| Coverage | 90% of lines and branches | top 97.0% lines, 95.7% branches; group 98.2%, 97.7% by its own bench (98.5%, 98.4% with the top's bench); compare 100%, 97.5% | R31 |
 
 The cell counts are over the requirements' estimates, and we plan with them:
 the specification, section Sizing, gives the counts measured at R = 12 and
@@ -408,7 +540,9 @@ build of run R17 B and gave the same figures: at `res_data[10]` sign-off
 reads 237.5 ps of setup and 164.9 ps of hold at SS where flat timing reads
 171.8 and 110.2 ps (`runs/r20-port-padding.rst`). On the layouts of release
 1.2 (run R27) it reads 239.9 and 155.7 ps there, where flat timing reads
-179.1 and 105.0 ps, 60.8 and 50.7 ps less.
+179.1 and 105.0 ps, 60.8 and 50.7 ps less. On release 1.4's layouts (run R31) it reads 232.7 ps of
+setup and 162.7 ps of hold at `res_data[10]` of the base top, where flat
+timing reads 190.8 and 122.7 ps, 42.0 and 40.0 ps less, and the row stays.
 
 ## Using it
 
