@@ -19,7 +19,7 @@ row, drawn with their own cells and macros. The shrunk revision, a full-resoluti
 copy and the routed partitions are in `doc/images/`, written by `make
 images`.*
 
-**Status: @@STATUS@@** Release 1.4 mends two faults that lost test data
+**Status: release 1.4 is made, and every level of both revisions passes every check of its release run but the tops' `levels` (run R31); it is not yet signed off.** Release 1.4 mends two faults that lost test data
 under traffic that the interface specification allows, puts release 1.3's
 histogram rule into the sources, and lays every level of both revisions out
 again with its spare cells. Release 1.3 (runs R29, R30, commit `2025e80`) and
@@ -76,6 +76,10 @@ go into every finished layout as in release 1.3 (run R31).
 - **Scan.** `make scan_sim LEVEL=ede_top` shifts every one of a top's 132
   chains from its pins with the whole block in gates, and `make signoff` runs
   it for both tops.
+- **Review.** The mends had a design review (`doc/design_review.rst`, MR-1 to
+  MR-3). It corrected two cycle figures of the resync and found that dumps
+  which a lagging comparator brings together can still lose records, which
+  stays open (below).
 - The interface specification now gives first edges after a reset that hold
   for every release phase and reset-path delay that the constraints allow: the
   replay ports open at `clk_core` edge 8, 9 or 10, and the link partner sends
@@ -115,9 +119,9 @@ Per level, from run R31:
 |---|---|---|---|
 | `ede_group` | FAIL: mutants 25 of 30 (83.3%) | PASS at `197eee8` (29 passed; 26 of 30) | PASS (30 passed; mutants 26 of 30, control 19 of 20) |
 | `ede_compare` | PASS (29 passed) | | PASS (30 passed; mutants 30 of 30, control 19 of 20) |
-| `ede_top` | FAIL: levels, which read the group's failed run | | @@REL_TOP@@ |
+| `ede_top` | FAIL: levels, which read the group's failed run | | FAIL: levels (30 passed), which found the compare partition's run older than a comment change of `rtl/ede_top_reset.sv` |
 | `ede_compare_shrunk` | PASS (29 passed) | | PASS (30 passed; mutants 30 of 30, control 19 of 20) |
-| `ede_top_shrunk` | FAIL: levels, as the base top | | @@REL_TOP_SHRUNK@@ |
+| `ede_top_shrunk` | FAIL: levels, as the base top | | FAIL: levels (30 passed), as the base top |
 
 The tops passed every other check of their run (29 passed). The release
 runs are whole sign-off runs with the release bars, on the same build, with
@@ -552,7 +556,7 @@ The test command, which CI runs as `.ci/run`:
 
 It runs the sign-off command's function checks (lock, design, bench,
 coverage, mutants) of the top, of the channel group and of the compare
-partition on the sources with release 1.3's change, the channel group's flow through global placement with
+partition, the channel group's flow through global placement with
 checks for unconstrained endpoints, constraints that match nothing, illegal
 macros and unconnected supplies, an equivalence proof of that netlist against
 the RTL, the sign-off command's early checks on every level, the floorplan
@@ -561,20 +565,18 @@ check and a four-state reset check.
 The full pass runs outside CI:
 
     make signoff                      # every level of both revisions to GDS, then the release judged
-    make signoff_spares               # the same build, then the spare-cell base judged
-    make signoff_checks               # judge what build/ holds (LAYOUT_SET=eco or spares)
+    make signoff_checks               # judge what build/ holds
     make handoff                      # the views for the parent, both revisions
 
 `make signoff` builds the channel group and the compare partition to GDS with
-their views, the base top, the shrunk compare partition and the shrunk top
-as release 1.2 had them, puts spare cells into every finished layout, makes
-the histogram change on both compare partitions' spares and the tops' GDS
-around them, and writes the hand-off views of both revisions. It then runs
-`signoff run` on the five configurations of the release (`ede_group_eco`,
-`ede_compare_eco`, `ede_top_eco`, `ede_compare_shrunk_eco`,
-`ede_top_shrunk_eco`), the late change's frozen checks and the project's
-own checks: floorplan and target checks, a
-scan shift simulation of every partition chain, the four-state reset check,
+their views, the base top, the shrunk compare partition and the shrunk top,
+puts spare cells into every finished layout and the tops' GDS around them,
+and writes the hand-off views of both revisions. It then runs `signoff run`
+on the five configurations (`ede_group`, `ede_compare`, `ede_compare_shrunk`
+side by side, then `ede_top` and `ede_top_shrunk`), the late change's frozen
+checks and the project's own checks: floorplan and target checks, a scan
+shift simulation of every chain of every level, the tops' from their pins
+through the partitions, the four-state reset check,
 flat timing of both tops, the clock-tree report, the slew at every clock-tree
 pin against the constraints' bound, the partitions' timing models and the
 hand-off models against flat timing, the top's hold buffers by class, the
@@ -588,8 +590,6 @@ steps:
     make finish views LEVEL=ede_compare REVISION=shrunk
     make top-finish                   # the base top; TOP_REVISION=shrunk for the other
     make spares LEVEL=ede_group       # spare cells in a finished partition; top-spares for a top
-    make eco-source eco-synth         # the sources with the change, and its netlist
-    make eco LEVEL=ede_compare        # the change on the spares; REVISION=shrunk; then top-eco
     make spare_report                 # spares by type, used and free, and their reach
     make flat_timing clock_report     # own timing checks of the routed levels
     make clock_slew hold_buffers      # clock-tree slew; the top's hold buffers by class
@@ -597,7 +597,8 @@ steps:
     make model_correlation            # partition models against the flat netlists
     make handoff_correlation exit_checks
     make equiv_final                  # final netlists against the RTL
-    make scan_sim LEVEL=ede_group     # shift patterns through every chain
+    make scan_sim LEVEL=ede_group     # shift patterns through every chain; LEVEL=ede_top for a top
+    make bench_misses                 # the top bench's listed misses, which still fail
     make check_targets top-pins xcheck
     make group_faults                 # planted faults that the group's bench must catch
     make images                       # the pictures in doc/images
@@ -621,7 +622,7 @@ of the top is redone when the content of its settings or hooks changes.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `ede_pkg.sv` holds the shared sizes |
-| `eco/` | release 1.3's change to the sources, a patch that `make eco-source` applies to a copy |
+| `eco/` | release 1.3's change to the sources as a patch; its flow (`flow/eco.mk`) runs at commit `2025e80` |
 | `models/` | behavioral models of the SRAM and register-file macros |
 | `tb/` | the self-checking testbenches of the top and of the channel group at its own ports |
 | `model/` | the Python reference model |
