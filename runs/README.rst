@@ -324,7 +324,7 @@ standard-cell area of the placed level without fill, or the die where noted.
      - top +10.0, shrunk +10.7; group +2.4, compare +6.5, shrunk compare +10.0 (FF)
      - none
      - 0
-     - make signoff: compare partitions PASS, group FAIL (mutants, then PASS with its new test), tops FAIL (levels, on the group); every own check PASS once the model-correlation list was mended; release runs PASS at the partitions, tops FAIL on levels only; cells placed: group 31,508, compare 27,153, top 33,060 (shrunk 26,935 and 35,551)
+     - make signoff: compare partitions PASS, group FAIL (mutants, then PASS with its new test), tops FAIL (levels, on the group); every own check PASS once the model-correlation list was mended; release runs PASS at every level (the tops at their second run, after the compare partitions were run again); cells placed: group 31,508, compare 27,153, top 33,060 (shrunk 26,935 and 35,551)
 
 Bench and mutant runs are in ``r02-bench-first-run.rst``,
 ``r03-sustained-rate.rst`` and ``r04-mutants.rst``.

@@ -229,7 +229,25 @@ record older than the RTL:
 
 The compare partition's design lists the whole top's RTL for its bench, so
 the comment change of ``5fad4aa`` made its record run stale, while the
-channel group's run at ``197eee8`` already had it. The later commits change documents, run records and the list
+channel group's run at ``197eee8`` already had it. Both compare partitions
+were then run again at ``ecbcecb`` (``signoff run``, ``-j 7``, 591 s each,
+SIGNOFF PASS, 30 passed), and the tops' release runs again after them
+(``-j 7``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Time (s)
+     - Verdict
+   * - ``ede_top``
+     - 3436
+     - SIGNOFF PASS (31 passed)
+   * - ``ede_top_shrunk``
+     - 3387
+     - SIGNOFF PASS (31 passed)
+
+So every level of both revisions has passed its release run on this build. The later commits change documents, run records and the list
 of known model differences only.
 
 What was not run or is open

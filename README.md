@@ -19,11 +19,11 @@ row, drawn with their own cells and macros. The shrunk revision, a full-resoluti
 copy and the routed partitions are in `doc/images/`, written by `make
 images`.*
 
-**Status: release 1.4 is made, and every level of both revisions passes every check of its release run but the tops' `levels` (run R31); it is not yet signed off.** Release 1.4 mends two faults that lost test data
+**Status: release 1.4 is made and signed off level by level: every level of both revisions passes its release run (`signoff run --release`, SIGNOFF PASS) on one build made from a clean checkout, and every own check passes (run R31). The one whole `make signoff` of that build failed three levels on faults that were mended after it (section Release 1.4), and no second whole run was made. One fault found in review stays open: dumps that a lagging comparator brings together can still lose records.** Release 1.4 mends two faults that lost test data
 under traffic that the interface specification allows, puts release 1.3's
 histogram rule into the sources, and lays every level of both revisions out
-again with its spare cells. Release 1.3 (runs R29, R30, commit `2025e80`) and
-release 1.2 (runs R27, R28, commit `0a81b6e`) stay as they were signed off.
+again with its spare cells. Release 1.3 (runs R29, R30) is rebuilt by commit
+`2025e80` and release 1.2 (runs R27, R28) by commit `0a81b6e`.
 One fault of the sign-off command stands in the pending list with flat timing
 in its place (section Known faults of the sign-off command), and the
 weaknesses below are not mended.
@@ -102,7 +102,7 @@ Before and after, release 1.3 from run R30 (commit `2025e80`) and release
 | power at TT (sign-off), top | 264.710 / 267.462 mW | 264.811 / 267.059 mW |
 | IR drop, worst rail: group, compare, top | 0.51%, 0.68% / 0.64%, 1.00% / 0.86% | 0.51%, 0.44% / 0.50%, 0.84% / 1.10% |
 | placed utilization (floorplan check): group, compare | 48.2%, 47.5% | 48.3%, 47.5% |
-| mutants caught: group, compare, top | 26, 28, 26 of 30 | 26, 28, 26 of 30 (record runs) |
+| mutants caught: group, compare, top | 26, 28, 26 of 30 | 26, 30, 26 of 30 (release runs) |
 | coverage, lines / branches: group, compare, top | 98.2 / 97.7%, 100 / 97.5%, 97.7 / 96.4% | 98.2 / 97.7%, 100 / 97.5%, 97.0 / 95.7% |
 | TNS | 0 | 0 |
 
@@ -115,13 +115,13 @@ back-substitution's bank).
 
 Per level, from run R31:
 
-| Level | `make signoff` at `38cfc8f` | After the benches' new tests | Release run at `6d57c64` |
+| Level | `make signoff` at `38cfc8f` | After the benches' new tests | Release run at `6d57c64` (tops again at `ecbcecb`) |
 |---|---|---|---|
 | `ede_group` | FAIL: mutants 25 of 30 (83.3%) | PASS at `197eee8` (29 passed; 26 of 30) | PASS (30 passed; mutants 26 of 30, control 19 of 20) |
 | `ede_compare` | PASS (29 passed) | | PASS (30 passed; mutants 30 of 30, control 19 of 20) |
-| `ede_top` | FAIL: levels, which read the group's failed run | | FAIL: levels (30 passed), which found the compare partition's run older than a comment change of `rtl/ede_top_reset.sv` |
+| `ede_top` | FAIL: levels, which read the group's failed run | | PASS (31 passed; mutants 26 of 30, control 20 of 20), after a first release run failed only `levels`, which found the compare partition's run older than a comment change of `rtl/ede_top_reset.sv`; the compare partitions were run again first (PASS) |
 | `ede_compare_shrunk` | PASS (29 passed) | | PASS (30 passed; mutants 30 of 30, control 19 of 20) |
-| `ede_top_shrunk` | FAIL: levels, as the base top | | FAIL: levels (30 passed), as the base top |
+| `ede_top_shrunk` | FAIL: levels, as the base top | | PASS (31 passed; mutants 26 of 30, control 20 of 20), after the same first failure |
 
 The tops passed every other check of their run (29 passed). The release
 runs are whole sign-off runs with the release bars, on the same build, with
