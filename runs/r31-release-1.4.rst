@@ -247,7 +247,18 @@ SIGNOFF PASS, 30 passed), and the tops' release runs again after them
      - 3387
      - SIGNOFF PASS (31 passed)
 
-So every level of both revisions has passed its release run on this build. The later commits change documents, run records and the list
+So every level of both revisions has passed its release run on this build:
+
+.. code-block:: text
+
+   SIGNOFF PASS ede_group: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ede_compare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ede_compare_shrunk: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ede_top: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS ede_top_shrunk: 31 passed; not applicable: antenna, rebuilt, faults
+
+The figures of the record runs are in ``runs/signoff.csv`` (the channel
+group's from its run at ``197eee8``, the others from ``make signoff``). The later commits change documents, run records and the list
 of known model differences only.
 
 What was not run or is open

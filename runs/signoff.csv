@@ -1,18 +1,18 @@
 name,figure,value
 ede_compare,bench_cycles,13731
 ede_compare,bench_words_per_kcycle,1000
-ede_compare,cell_area_um2,4554.69
+ede_compare,cell_area_um2,4573.05
 ede_compare,core_area_um2,15084.8
 ede_compare,die_area_um2,15340.5
 ede_compare,excepted_endpoints,0
 ede_compare,exceptions,2
-ede_compare,hold_slack_ns,0.00201
+ede_compare,hold_slack_ns,0.006464
 ede_compare,period_ns,0.941
-ede_compare,power_mw,38.6732
-ede_compare,setup_slack_ns,0.099905
-ede_compare,synth_cells,22455
-ede_compare,timed_endpoints,27282
-ede_compare,wire_length_um,143115
+ede_compare,power_mw,38.6966
+ede_compare,setup_slack_ns,0.047603
+ede_compare,synth_cells,22558
+ede_compare,timed_endpoints,27458
+ede_compare,wire_length_um,144097
 ede_compare_eco,bench_cycles,13731
 ede_compare_eco,bench_words_per_kcycle,1000
 ede_compare_eco,cell_area_um2,4554.69
@@ -29,18 +29,18 @@ ede_compare_eco,timed_endpoints,27282
 ede_compare_eco,wire_length_um,144096
 ede_compare_shrunk,bench_cycles,13731
 ede_compare_shrunk,bench_words_per_kcycle,1000
-ede_compare_shrunk,cell_area_um2,4515.13
+ede_compare_shrunk,cell_area_um2,4556.15
 ede_compare_shrunk,core_area_um2,12607.4
 ede_compare_shrunk,die_area_um2,12821.1
 ede_compare_shrunk,excepted_endpoints,0
 ede_compare_shrunk,exceptions,2
-ede_compare_shrunk,hold_slack_ns,0.008692
+ede_compare_shrunk,hold_slack_ns,0.009963
 ede_compare_shrunk,period_ns,0.941
-ede_compare_shrunk,power_mw,38.6337
-ede_compare_shrunk,setup_slack_ns,0.057509
-ede_compare_shrunk,synth_cells,22455
-ede_compare_shrunk,timed_endpoints,27282
-ede_compare_shrunk,wire_length_um,177050
+ede_compare_shrunk,power_mw,38.9196
+ede_compare_shrunk,setup_slack_ns,0.036735
+ede_compare_shrunk,synth_cells,22558
+ede_compare_shrunk,timed_endpoints,27458
+ede_compare_shrunk,wire_length_um,180149
 ede_compare_shrunk_eco,bench_cycles,13731
 ede_compare_shrunk_eco,bench_words_per_kcycle,1000
 ede_compare_shrunk_eco,cell_area_um2,4515.13
@@ -57,18 +57,18 @@ ede_compare_shrunk_eco,timed_endpoints,27282
 ede_compare_shrunk_eco,wire_length_um,177579
 ede_group,bench_cycles,9536
 ede_group,bench_words_per_kcycle,997
-ede_group,cell_area_um2,5259.43
+ede_group,cell_area_um2,5265.86
 ede_group,core_area_um2,20039.7
 ede_group,die_area_um2,20379.3
 ede_group,excepted_endpoints,0
 ede_group,exceptions,2
-ede_group,hold_slack_ns,0.003931
+ede_group,hold_slack_ns,0.00243
 ede_group,period_ns,0.941
-ede_group,power_mw,35.6019
-ede_group,setup_slack_ns,0.05568
-ede_group,synth_cells,26388
+ede_group,power_mw,35.5372
+ede_group,setup_slack_ns,0.081815
+ede_group,synth_cells,25875
 ede_group,timed_endpoints,32240
-ede_group,wire_length_um,214677
+ede_group,wire_length_um,212056
 ede_group_eco,bench_cycles,9536
 ede_group_eco,bench_words_per_kcycle,997
 ede_group_eco,cell_area_um2,5259.43
@@ -85,19 +85,19 @@ ede_group_eco,timed_endpoints,32240
 ede_group_eco,wire_length_um,214677
 ede_top,bench_cycles,13731
 ede_top,bench_words_per_kcycle,1000
-ede_top,cell_area_um2,4099.28
+ede_top,cell_area_um2,4110.28
 ede_top,core_area_um2,154004
 ede_top,die_area_um2,157898
 ede_top,excepted_endpoints,2916
 ede_top,exceptions,13
-ede_top,hold_slack_ns,0.007283
+ede_top,hold_slack_ns,0.010045
 ede_top,max_delays_ns,12.823
 ede_top,period_ns,0.941
-ede_top,power_mw,264.701
-ede_top,setup_slack_ns,0.037354
-ede_top,synth_cells,12921
+ede_top,power_mw,264.811
+ede_top,setup_slack_ns,0.023545
+ede_top,synth_cells,12929
 ede_top,timed_endpoints,25232
-ede_top,wire_length_um,673075
+ede_top,wire_length_um,670942
 ede_top_eco,bench_cycles,13731
 ede_top_eco,bench_words_per_kcycle,1000
 ede_top_eco,cell_area_um2,4099.28
@@ -115,19 +115,19 @@ ede_top_eco,timed_endpoints,25232
 ede_top_eco,wire_length_um,673075
 ede_top_shrunk,bench_cycles,13731
 ede_top_shrunk,bench_words_per_kcycle,1000
-ede_top_shrunk,cell_area_um2,4242.07
+ede_top_shrunk,cell_area_um2,4323.07
 ede_top_shrunk,core_area_um2,150277
 ede_top_shrunk,die_area_um2,154087
 ede_top_shrunk,excepted_endpoints,2916
 ede_top_shrunk,exceptions,13
-ede_top_shrunk,hold_slack_ns,0.012049
+ede_top_shrunk,hold_slack_ns,0.010653
 ede_top_shrunk,max_delays_ns,12.823
 ede_top_shrunk,period_ns,0.941
-ede_top_shrunk,power_mw,267.454
-ede_top_shrunk,setup_slack_ns,0.040004
-ede_top_shrunk,synth_cells,12921
+ede_top_shrunk,power_mw,267.059
+ede_top_shrunk,setup_slack_ns,0.063044
+ede_top_shrunk,synth_cells,12929
 ede_top_shrunk,timed_endpoints,25232
-ede_top_shrunk,wire_length_um,764047
+ede_top_shrunk,wire_length_um,766830
 ede_top_shrunk_eco,bench_cycles,13731
 ede_top_shrunk_eco,bench_words_per_kcycle,1000
 ede_top_shrunk_eco,cell_area_um2,4242.07
