@@ -1004,7 +1004,7 @@ revisions. Each was seen to fail once on a bad input:
 Every mode's constraints limit the clock-path slew to 80 ps at every level.
 ``make clock_slew`` reads the slew at every clock-tree pin of each routed
 level in both modes at SS, FF and TT, and fails where one is over. The worst
-is 72.2 ps, at SS in the shrunk top (run R27). The flat timing's
+is 74.4 ps, at SS in the shrunk top (run R31). The flat timing's
 unparsed-report path was checked by reading the script only, since no bad
 input produced one.
 
