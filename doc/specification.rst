@@ -708,7 +708,7 @@ partition needs a nearer spare or a stronger driver. The same rule holds in both
 revisions, so the shrunk compare partition has fewer clusters only because it
 is smaller. A cluster holds what the histogram change took in one lane, with
 room to spare, so that any point has two clusters' worth of gates within
-about twice the reach. The share of cells follows (run R29):
+about twice the reach. The share of cells follows (run R31):
 
 .. list-table::
    :header-rows: 1
@@ -730,13 +730,13 @@ about twice the reach. The share of cells follows (run R29):
      - 16
      - 368 (64)
      - 1.4%
-     - 38.3 um
+     - 38.8 um
    * - ``ede_compare`` (shrunk)
      - 30 um
      - 12
      - 276 (48)
      - 1.0%
-     - 40.7 um
+     - 40.6 um
    * - ``ede_top``
      - 72 um
      - 27
@@ -748,7 +748,7 @@ about twice the reach. The share of cells follows (run R29):
      - 28
      - 644 (112)
      - 1.9%
-     - 72.0 um
+     - 71.7 um
 
 The tops take a coarser grid, since their rows are strips round the
 partitions and 72 um is the pitch that still puts clusters into both strips
