@@ -1353,6 +1353,15 @@ module ede_group_tb;
     void'(env.resync());
     repeat (2) void'(env.page());
     wait_quiet();
+
+    // First codeword after a reset, its capture waiting at the comparator's input. With d = 0 the
+    // walk reaches the parity a few cycles after user word 127 is in the buffer, before the encoder
+    // can have written it, so the parity words fail if the walk does not wait for the write.
+    ready_delay = 0;
+    core_reset(RESET_EDGES, 1);
+    capture_ahead(30);
+    wait_quiet();
+    ready_delay = READY_DELAY;
   endtask
 
   // Spare units
