@@ -375,7 +375,7 @@ tests of its own in a copy of both benches.
    * - MR-1
      - Dump packets 1,400 cycles apart on a link reach the compare partition together when the group's comparator lags the link (capture pages held back with the replay buffer full, or a group stuck on a page that the device cut short until the resync). A third dump of a group then waits at the head of its record queue for 512 to 1,024 cycles and records behind it are dropped with ``res_ready`` at 1: 5 lost-record reports with one group and four dumps, 19 with four groups and three dumps, where the histogram's queue of 16 also overflows (``histogram update lost``). Two dumps together lose nothing.
      - serious
-     - Not mended: the lane and the histogram would need room for every dump that the page queue can hold (11) and the updates behind them, which the compare partition's locked outline does not give. The interface specification states the limit (sections Replay links, rule 5, and Results stream).
+     - Not mended, because no lane of this outline can hold what the worst legal case needs. With 11 dumps waiting in each group (rule 5), the 44 dumps bring 11,264 bin records, at least 11,264 cycles of the results stream, and a group's own 11 take at least as long at its quarter of the log's writes. Meanwhile its link may send a dump every 1,400 cycles with about ten codewords between, so about eight closed intervals (some 80 codeword fail counts) must be held apart from the open one in the histogram's SRAM until their bins may leave. That is about 640 bits a group, some 2,560 scan flops (930 um\ :sup:`2`, six points of the compare partition's 47% target) against the half point left under its locked outline, before any read-out logic. A mend needs a decision outside the block: a second histogram macro a group, bin records for non-empty bins only (a change of the results stream that the fail-memory controller reads), or dump spacing counted in compared capture words (a stricter tester rule). The interface specification states the limit (sections Replay links, rule 5, and Results stream).
      - open; the reviewer's cases stand in the top bench as ``bunched_dumps`` and ``stuck_dumps``, outside sign-off's runs, and ``make bench_misses`` runs them: 20 and 10 unexpected lost-record reports, 4 lost histogram updates each
    * - MR-2
      - A resync that aborts a page in compare lets the first capture word come at n+19, where the documents said n+20 and a margin of 180 cycles.

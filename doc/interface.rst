@@ -516,9 +516,10 @@ dump runs are held and added after it.
 **Lost records** (type 4): bits 58:43 give the number of the group's records
 that were dropped since the last such record (saturating). It is written as
 soon as the log has room again, ahead of the group's next record. The one exception keeps
-new drops from stalling a group: if none of the group's records has been
-written or dropped since its last lost record, a record that is waiting goes
-first.
+new drops from stalling a group: if no record of the group has left the head
+of its queue, written or dropped, since its last lost record, a record that
+is waiting goes first. A record dropped because it found the queue full
+never reached the head, so it does not end the exception.
 
 Each group's records wait in a queue of eight in front of the fail log, and
 a dump takes one place in it until it reaches the head. From there its bin

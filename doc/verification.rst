@@ -706,20 +706,22 @@ On a copy of the RTL with each of these changes, ``limits`` failed first
 (``abort marker with no unit in progress`` and ``word of kind 0 ... where dump
 marker before page 2 is due``), and ``abort`` also failed on the first.
 
-None of the group's survivors can be reached by a stimulus that keeps the
-contract of the interface specification's section Ports of the channel group:
+One survivor of the group's release 1.4 runs was reachable after all. The
+ready flag of parity slot 0 set in every cycle in which slot 0 is the slot
+written last (``parity_done`` stuck at 1 for that slot) lets the walk read a
+codeword's parity before the encoder has written it, which needs the walk to
+reach the parity words within a few cycles of user word 127. ``core_reset``
+now ends with such a codeword: the first one after a reset, its capture
+already waiting at the comparator's input and the capture-ready delay at 0,
+which the contract allows. On the mutant the page's parity words then come
+from an old slot (``page 0 word 128 is 40db0604..., 00000000... due``), and
+the group's mutant check catches 27 of 30. Earlier runs had capture at most
+59 cycles ahead with a ready delay of 4, where the write always came first.
 
-* Ready flag of parity slot 0 set in every cycle in which slot 0 is the slot
-  written last (``parity_done`` stuck at 1 for that slot). The encoder always
-  writes an entry before the fetch reads it. With capture 20 cycles ahead of
-  replay right after power-up, entry 0 was written 4 cycles before its read.
-  Only the waiting cycles change, and the contract leaves the ready cycle free
-  within 156 cycles, so no check can tell the two apart. Earlier runs of the
-  top's bench on a copy with this fault, with capture up to 59 cycles ahead
-  and after each of seven core resets, showed the same. With the design's
-  assertions on, that copy stops at once on ``parity slot 0 written while the
-  comparator still owns it``, but the mutant check runs the RTL without its
-  assertions.
+The other survivors of the group can't be reached by a stimulus that keeps
+the contract of the interface specification's section Ports of the channel
+group:
+
 * Status record's dropped sum without saturation. A page takes the count of
   only the one gap marker that aborts it, so the sum is never above that
   marker's own 10-bit count of at most 1023.
@@ -748,6 +750,16 @@ specification at the ports:
 * Write clock of one FIFO register file of group 0 inverted. Without delays
   the same word goes to the same entry half a clk_cap cycle early, before the
   write pointer that announces it has moved.
+
+The compare partition's survivor in control logic is the lost-record flag
+of group 2 cleared in every cycle. It can only show when the group's lost
+count grows while no record leaves the head of its queue, which takes a
+record that finds the queue full or a skipped dump, and under the link rules
+that needs the dumps of design review MR-1. In the two listed misses the
+mutant writes a second lost record ahead of the waiting bin, and the design
+writes the bin first, as the exception of the lost-record rule says
+(interface specification, section Results stream). No test inside the runs
+reaches it while MR-1 is open.
 
 Histogram bins from release 1.3
 -------------------------------
@@ -1018,6 +1030,10 @@ Not covered
   top's ports. The group's own bench sends both words outside a page and
   words without a credit at the group's ports (``limits``).
 * Scan shift and the ``shift`` mode. The scan inputs are tied to 0.
+* A command in the first cycle after a reset of the channel group. The
+  group ignores a packet at the edge that ends its reset, but the group
+  bench's model would count it as taken, so the bench sends its first
+  packets one edge later (``core_reset``).
 * Histogram saturation at 2^32 - 1 on a netlist or at a release. Only the
   ``saturation`` run of the inner checkers reaches it, through the macro
   model of the RTL, and the model's self-test covers the rule. For the
