@@ -325,6 +325,15 @@ standard-cell area of the placed level without fill, or the die where noted.
      - none
      - 0
      - make signoff: compare partitions PASS, group FAIL (mutants, then PASS with its new test), tops FAIL (levels, on the group); every own check PASS once the model-correlation list was mended; release runs PASS at every level (the tops at their second run, after the compare partitions were run again); cells placed: group 31,508, compare 27,153, top 33,060 (shrunk 26,935 and 35,551)
+   * - R32 (``r32-whole-signoff.rst``)
+     - release 1.4 rebuilt from a clean checkout and judged whole; the group bench's parity test
+     - whole sign-off (make signoff from a clean checkout) and the project's own checks; the group's release bars
+     - top +23.5, shrunk +63.0; group +81.8, compare +47.6, shrunk compare +36.7 (sign-off)
+     - 0
+     - top +10.0, shrunk +10.7; group +2.4, compare +6.5, shrunk compare +10.0 (FF)
+     - none
+     - 0
+     - make signoff: every level of both revisions PASS, every own check PASS, 7,533 s; layouts identical to R31's; the group's release run with its new test PASS, mutants 27 of 30
 
 Bench and mutant runs are in ``r02-bench-first-run.rst``,
 ``r03-sustained-rate.rst`` and ``r04-mutants.rst``.
