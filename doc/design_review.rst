@@ -324,7 +324,7 @@ figures in Covered by are those of runs R29 and R30.
      - The spare-cell base and the release had two histogram rules under one release name.
      - minor
      - The spare-cell base is named as such, is not handed off, and the interface specification says which rule each counts by.
-     - interface specification; README
+     - interface specification; release notes
    * - SR-12
      - The derivation's limits were not written down.
      - minor
@@ -343,8 +343,8 @@ figures in Covered by are those of runs R29 and R30.
    * - SR-15
      - The spares' area and power were not stated.
      - minor
-     - Area stated a cluster; power at TT against release 1.2 in the README.
-     - specification; README
+     - Area stated a cluster; power at TT against release 1.2 in the release notes (section Release 1.3).
+     - specification; release notes
    * - SR-16
      - Some ``XOR2`` arcs are skipped at FF by the timer (STA-1122).
      - minor

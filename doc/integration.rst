@@ -14,7 +14,7 @@ times the paths to its pins. The ports and their protocols are specified in
 the interface specification, and the structure and floorplan in the
 specification. Release 1.4 lays every level out again, with its spare cells,
 from sources that mend two faults of the channel group and the compare
-partition and carry release 1.3's histogram rule; the README gives its runs
+partition and carry release 1.3's histogram rule; the release notes give its runs
 and the open items. The figures below are those of the layouts of run R27
 (release 1.2), run R30 (release 1.3) or run R31 (release 1.4) where they name
 one.

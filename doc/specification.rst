@@ -866,7 +866,7 @@ revisions take the same patch shape (run R30):
      - +52.6, +11.2 ps (+52.6, +11.2)
 
 The whole-design figures are the ECO script's own timing; sign-off's are in
-the README. A first derivation moved the loads of repair buffers one by one
+the release notes (section Release 1.3). A first derivation moved the loads of repair buffers one by one
 in the shrunk revision (26 spares and 286 rewired pins), overloaded an
 ``AND5x1`` there with 16 loads (435 ps of slew against the 320 ps limit) and
 took whole-design setup from +52.6 to +3.6 ps, while its new paths all met

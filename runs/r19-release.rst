@@ -46,5 +46,5 @@ the clean build and a CI check shared one cache); it was not run again in
 this session, so the shrunk top has no release verdict. Its normal run (R17
 B) is open on levels alone, which a release fails.
 
-Release 1.0 is therefore not signed off; the README's section Release 1.0
+Release 1.0 is therefore not signed off; the release notes' section Release 1.0
 lists what is open.

@@ -57,5 +57,5 @@ run of the shrunk top 14 s after the one started by hand; it stopped at once
 with SIGNOFF ERROR, since the first held its output folder, and its message
 stands at the head of the shrunk top's log.
 
-Release 1.0 is therefore not signed off; the README's section Release 1.0
+Release 1.0 is therefore not signed off; the release notes' section Release 1.0
 lists what is open.

@@ -65,5 +65,5 @@ second runs, which took the record file of R23 (committed with these
 records). The group and compare partitions' figures in the two record files
 are the same.
 
-Release 1.1 is signed off on these runs. The README's section Release 1.1
+Release 1.1 is signed off on these runs. The release notes' section Release 1.1
 gives what changed since release 1.0.
