@@ -249,10 +249,9 @@ spare words of a page. The link partner must keep these rules:
    format alone: ``rplG_sop`` inside a page is ignored.
 5. At most 11 dump and resync packets wait in a group at once (the page queue
    holds 16 entries, of which pages take at most five), and two dump packets on
-   one link are at least 1,400 cycles apart, which is the longest a dump takes
-   when all four groups dump together. The compare partition holds two dumps
-   of a group at once, so the spacing protects it while the group's
-   comparator keeps up with the link (section Results stream).
+   one link are at least 1,400 cycles apart. With ``res_ready`` at 1 that is
+   longer than a dump of 256 bins takes when all four groups dump together
+   (section Results stream).
 
 Under these rules the 128 user words of every codeword reach the west pins in
 consecutive cycles, which the parity bound relies on.
@@ -485,7 +484,9 @@ or skipped:
    * - 9:0
      - capture words dropped by a full FIFO, from gap markers read during the page (saturating)
 
-**Histogram bin record** (type 3), 256 for each dump, bins 0 to 255 in order:
+**Histogram bin record** (type 3): a dump sends one for each bin that holds at
+least one codeword, in increasing bin order, and one for bin 255 in every case,
+which ends the dump:
 
 .. list-table::
    :header-rows: 1
@@ -495,7 +496,7 @@ or skipped:
    * - 58:51
      - bin
    * - 47:40
-     - dump number (8 bits, counts the group's dumps from 0 after a core reset)
+     - dump number (8 bits, counts the dumps that the group has sent since a core reset, from 0, wrapping)
    * - 31:0
      - codewords in the bin
    * - others
@@ -508,10 +509,12 @@ bin k (0 to 254) counts the codewords with 2k or 2k+1 failing bits, and bin
 150. Releases up to 1.2 count by the earlier rule, bin
 ``min(failing bits, 255)``. Bins saturate at
 ``2^32 - 1``. Spare units and aborted codewords leave the histogram alone. A
-dump reads and clears every bin, so the dumped histogram holds exactly the
+dump clears every bin, so the dumped histogram holds exactly the
 codewords that completed after the previous dump (or the core reset) and
-before the dump command in the link's order. Codewords that complete while a
-dump runs are held and added after it.
+before the dump command in the link's order, and a bin that is not sent held
+none. Codewords that complete while a dump runs are held and added after it.
+For example, if the codewords since the last dump had 3, 3 and 40 failing bits,
+the dump sends bin 1 with 2, bin 20 with 1 and bin 255 with 0.
 
 **Lost records** (type 4): bits 58:43 give the number of the group's records
 that were dropped since the last such record (saturating). It is written as
@@ -521,29 +524,43 @@ of its queue, written or dropped, since its last lost record, a record that
 is waiting goes first. A record dropped because it found the queue full
 never reached the head, so it does not end the exception.
 
-Each group's records wait in a queue of eight in front of the fail log, and
-a dump takes one place in it until it reaches the head. From there its bin
-records take the cycles that no queued record takes, so a record never waits
-for a dump's bins. A dump that reaches the head while an earlier dump of the
-group still has bins to send opens behind it, and a third waits at the head
-until the first has sent its last bin. While ``res_ready`` stays 1 the log
-never fills, and as long as no third dump waits, each group's queue moves at
-least every fourth cycle, faster than legal traffic brings records (three per
-page of 141 capture words at most, or the skipped records of the four pages
-that the replay buffer can hold), so no record is dropped. Dumps of a link
-1,400 cycles apart arrive here that far apart while the group's comparator
-keeps up with the link. If it lags (capture pages that start late, or a group
-that waits for the rest of a page that the device cut short until a resync),
-the dumps queued in the group arrive together. Then a third dump of a group
-holds the group's records for up to 1,024 cycles, so records are dropped, and
-codeword updates held behind three or more dumps overflow the histogram's
-queue of 16 (the RTL asserts ``histogram update lost``). In every cycle in which the log is full, the record at the head of
+Each group's records wait in a queue of eight in front of the fail log. A
+dump's bin records leave only in cycles in which that queue is empty, so they
+never hold a record back, and they still leave after every record of the
+events before the dump. While ``res_ready`` stays 1 the log never fills, and
+each group's queue moves at least every fourth cycle, faster than legal
+traffic brings records (three per page of 141 capture words at most, or the
+skipped records of the four pages that the replay buffer can hold), so no
+record is dropped.
+
+The histogram holds up to 14 codewords that complete while dumps run, each
+with up to 15 dumps behind it. A dump takes two cycles for each bin of the
+groups of 16 bins (0 to 15, 16 to 31, and so on) that codewords have reached
+since the last dump, and for bin 255, and it pauses while its bins can't
+leave. Its longest run is therefore a dump of 256 bins while all four groups
+dump: about 1,120 cycles with ``res_ready`` at 1, at one bin in four cycles
+less the turns of the group's own records, in which at most nine codewords
+complete. A stalled stream that leaves the full log one free cycle in five
+slows it to about 1,430 cycles and 11 codewords. Dumps that a lagging
+comparator brings together (capture pages that start late, or a group that
+waits until a resync for the rest of a page that the device cut short) have
+few codewords between them and take some 40 cycles each. So under the rules
+of section Replay links no codeword update and no dump command is lost. A
+dump that arrives during the clear after a core reset waits until the clear
+has ended.
+
+In every cycle in which the log is full, the record at the head of
 the queue is dropped, and a record that finds the queue full is dropped
 without entering it. Both are counted. Bin records are no exception: a dump does not wait for
-room in the log, and its bins are dropped one by one while the log is full. A
-dump that finds the group's queue or the histogram's queue full is skipped:
-no bin records are sent, the histogram is not cleared, and 256 records are
-counted as lost; its dump number is used up all the same. A core reset clears every histogram, within 256
+room in the log, and its bins are dropped one by one while the log is full.
+If bin 255 is dropped, the end of its dump shows only at the group's next bin
+record, which carries a higher dump number. A
+dump command that finds 15 dumps behind the histogram's last codeword (31
+with no codeword waiting), which takes dumps closer than rule 5 allows, is
+skipped: no
+bin records are sent, the histogram is not cleared, one record is counted as
+lost, and the dump uses no dump number. A codeword update that finds the
+histogram's queue full is lost. A core reset clears every histogram, within 256
 cycles after the release.
 
 As long as none of a group's records finds its queue full, a lost record of n
@@ -553,7 +570,7 @@ written after it came after them.
 
 **Order.** Records of one group other than bin records leave in the order of
 the events that caused them: a codeword's fail record, and the page's status
-record after those of its codewords. A dump's 256 bin records leave in bin
+record after those of its codewords. A dump's bin records leave in bin
 order after every record of the events before the dump command, and after
 the bin records of the group's earlier dumps. Records of events after the dump
 command can come before, between or after its bin records. The interleaving
@@ -587,7 +604,10 @@ Where requests meet
      - round robin between groups; one group's records keep their order
    * - histogram
      - a codeword update and a dump
-     - the update waits until the dump has finished; no update is lost
+     - the update waits until the dump has finished; no update is lost under the rules of section Replay links
+   * - histogram
+     - the clear after a core reset and a dump
+     - the dump waits until the clear has ended
    * - results stream
      - the log and a lost-record report
      - the order of the results stream is the log's order
@@ -1079,8 +1099,8 @@ Capacities against the block's rules
      - 16 entries, at most 4 pages waiting, so 12 dumps and resyncs
      - rule 5 of section Replay links allows 11 and counts five places for pages: margin 1 entry
    * - dump spacing
-     - no limit of its own, since a dump takes one queue entry and one cycle of the stream
-     - 1,400 cycles, which protect the compare partition while the comparator keeps up with the link; two dumps of a group may overlap there, a third may not (section Results stream)
+     - the group: no limit of its own, since a dump takes one queue entry and one cycle of the stream; the compare partition: 14 codewords held while dumps run, each with 15 dumps behind it
+     - 1,400 cycles and 11 waiting dumps: at most nine codewords complete during the longest dump with ``res_ready`` at 1 (11 under stalls), margin 5 (3) codewords, and at most 12 dumps come behind one codeword, margin 3 dumps (section Results stream)
    * - capture flow control
      - delay d from ``cap_ready`` to ``cap_valid`` up to 4 cycles, skid of 8
      - the top's FIFO has d = 3 and fills 7: margin 1 item

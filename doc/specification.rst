@@ -196,7 +196,8 @@ never throttle the link.
 **Descriptor queue.** The page format in force when a replay page starts is
 stored with the page in a 16-entry queue, with histogram dump and resync
 commands in their places between pages. At most five pages are live, so the
-queue holds them with room for a command before each.
+queue holds them and 11 commands, the most that the link partner may have
+waiting (rule 5 of the interface specification).
 
 **Capture FIFO depth.** A FIFO of 64 words fills at 0.847 words per core cycle
 while its comparator waits, less the words in flight in the pointer
@@ -274,10 +275,33 @@ codeword's bin in the group's 256x32 histogram. Bins saturate (DR-13). It
 records the first failing bit of each codeword and writes one 64-bit fail
 record for each failing codeword or spare unit into the shared fail log (two
 256x64 macros interleaved like the replay buffer), which drains to the east
-results stream with the page status and histogram records. A dump reads and
-clears each bin in one read-modify-write slot; codewords that complete during
-a dump wait in a small queue and are added after it, so no codeword falls
-between two histograms.
+results stream with the page status and histogram records. A dump clears
+the histogram and sends only the bins that hold codewords, and bin 255, which
+ends it. Codewords that complete during a dump wait in a queue of 14 and are
+added after it, so no codeword falls between two histograms.
+
+Dumps that a lagging group brings together must not cost a dump's full 256
+slots and 256 records each, because with 11 dumps waiting in a group (rule 5
+of the interface specification) that would be over 11,000 cycles of the
+results stream while codewords keep coming. So we keep one flag for each
+group of 16 bins, set by an update, and a dump reads only the flagged groups
+and bin 255, each in a read-modify-write slot of two cycles. A dump whose
+interval held one codeword then takes 17 slots, about 40 cycles. The update
+queue needs no place for a dump: each entry counts the dumps behind its
+update. The longest dump is one of 256 bins while all four groups dump. With
+``res_ready`` at 1 each group gets a quarter of the fail log's writes, less
+the turns of its own records (three per 141 cycles at most), so the 256 bins
+take 1,024 / (1 - 3/141 x 4), about 1,120 cycles, in which at most nine
+codewords complete. A stalled stream that leaves the log room in one cycle of
+five moves a group's bins at one in five cycles, about 1,430 cycles with its
+records, in which at most 11 codewords complete. The queue of 14 keeps a
+margin of five and of three. A dump's bins leave the lane only when its record queue is empty,
+which keeps them after every record of earlier events without a place in
+that queue. The flags, counters and deeper update queue cost about 60 flops
+a lane, and the bin queue went from four entries to two, which pays for most
+of them: the partition synthesizes to 6,357 um\ :sup:`2` against 6,392
+before (run R33). A dump waits until the histogram's clear after a core reset
+has ended.
 
 Floorplan
 ---------
@@ -895,10 +919,12 @@ revisions are synthesized from this RTL. Against the first freeze (commit
   cut page's last unit had arrived and dropped the next capture page if it
   started within that time, which the tester's 200-cycle rule allows
   (interface specification, section The comparator).
-- Records while several groups dump: a dump's bin records now take only the
-  cycles that no queued record of the group takes, so a record no longer
-  waits behind up to 1,024 cycles of bins, where the group's queue of eight
-  overflowed with the results stream running. Two dumps of a group can be
-  open at once; a third that arrives while two still send bins waits, and
-  then records can still be dropped (interface specification, section
-  Results stream).
+- Records and dumps that a lagging group brings together: a dump's bin
+  records leave only while the group's record queue is empty, and a dump
+  sends only the bins that hold codewords, and bin 255. It reads only the
+  groups of 16 bins that codewords reached since the last dump, and the
+  histogram's update queue counts the dumps behind each update instead of
+  giving each a place. Before, a dump sent all 256 bins, a third dump of a
+  group held its records back, and with rule 5's 11 waiting dumps records
+  and histogram updates were lost with the results stream running
+  (interface specification, section Results stream; design review MR-1).

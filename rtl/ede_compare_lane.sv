@@ -3,13 +3,11 @@
 // The set bits of each mismatch word are counted in three stages, beside a
 // search for the lowest set bit. The fourth stage adds the word to the unit in
 // progress (codeword or spare unit) and closes the unit on its last word, and
-// the fifth turns closed units, status words and dump commands into entries of
-// the group's record queue and operations for the histogram. A dump stands in
-// the record queue as a placeholder, which opens the dump once it reaches the
-// head. The open dumps' bin records then fill the output register in the
-// cycles that no queued record takes, so records of later events never wait
-// behind a dump's bins, and every record still leaves after those of earlier
-// events.
+// the fifth turns closed units and status words into entries of the group's
+// record queue, and codewords and dump commands into operations for the
+// histogram. A dump's bin records fill the output register only in cycles in
+// which the record queue is empty, so they never hold a record back, and they
+// still leave after every record of the events before the dump.
 module ede_compare_lane
   import ede_pkg::*;
 #(
@@ -266,12 +264,10 @@ module ede_compare_lane
   logic                queue_full;
   logic                event_failed;
   logic                hist_full;
-  logic                dump_taken;
-  logic [7:0]          dump_number;
+  logic                hist_dump_full;
   logic                record_push;
-  logic                push_dump;
-  logic [58:0]         push_body;
   logic                hist_push;
+  logic                hist_dump;
   logic [7:0]          hist_bin;
   logic [8:0]          lost_now;
 
@@ -279,14 +275,10 @@ module ede_compare_lane
   // Two fail counts a bin: 2k and 2k+1 go to bin k, and 510 or more to bin 255
   assign hist_bin = (event_body[46:41] != 6'd0) ? 8'd255 : event_body[40:33];
 
-  // A dump needs a place in both queues, or it is skipped and its bins are counted as lost
-  assign dump_taken = event_valid & (event_kind == EVENT_DUMP) & ~queue_full & ~hist_full;
-
   always_comb begin
     record_push = 1'b0;
-    push_dump = 1'b0;
-    push_body = event_body;
     hist_push = 1'b0;
+    hist_dump = 1'b0;
     lost_now = '0;
     if (event_valid) begin
       case (event_kind)
@@ -304,11 +296,10 @@ module ede_compare_lane
           lost_now = 9'(queue_full);
         end
         default: begin
-          record_push = dump_taken;
-          push_dump = 1'b1;
-          push_body = {51'd0, dump_number};
-          hist_push = dump_taken;
-          lost_now = dump_taken ? 9'd0 : 9'd256;
+          // A dump that the histogram can't take sends no records; its last bin is counted as lost
+          hist_push = 1'b1;
+          hist_dump = 1'b1;
+          lost_now = 9'(hist_dump_full);
         end
       endcase
     end
@@ -316,18 +307,15 @@ module ede_compare_lane
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dump_number <= '0;
       lost_increment <= '0;
     end else begin
-      if (event_valid && event_kind == EVENT_DUMP) begin
-        dump_number <= dump_number + 1'b1;
-      end
       lost_increment <= lost_now;
     end
   end
 
   // Histogram
   logic        bin_valid;
+  logic [7:0]  bin_index;
   logic [31:0] bin_value;
   logic        bin_pop;
 
@@ -335,16 +323,17 @@ module ede_compare_lane
     .clk(clk),
     .rst_n(rst_n),
     .op_valid(hist_push),
-    .op_dump(push_dump),
+    .op_dump(hist_dump),
     .op_bin(hist_bin),
     .op_full(hist_full),
+    .dump_full(hist_dump_full),
     .bin_valid(bin_valid),
+    .bin_index(bin_index),
     .bin_value(bin_value),
     .bin_pop(bin_pop)
   );
 
   // Record queue
-  logic                  queue_dump [QUEUE_DEPTH];
   logic [58:0]           queue_body [QUEUE_DEPTH];
   logic [QUEUE_BITS-1:0] queue_write;
   logic [QUEUE_BITS-1:0] queue_read;
@@ -354,9 +343,8 @@ module ede_compare_lane
 
   always_ff @(posedge clk) begin
     if (record_push) begin
-      queue_dump[queue_write] <= push_dump;
       queue_status[queue_write] <= (event_kind == EVENT_STATUS);
-      queue_body[queue_write] <= push_body;
+      queue_body[queue_write] <= event_body;
     end
   end
 
@@ -380,51 +368,27 @@ module ede_compare_lane
     end
   end
 
-  // Output register. A queued record goes first. A placeholder at the head
-  // leaves the queue and opens its dump, and the bins of open dumps, which
-  // the histogram delivers in order, take the other cycles. Two dumps can be
-  // open at once, the second's placeholder arriving before the first's last
-  // bin; a third waits at the head.
+  // Output register. A queued record goes first, and a bin goes only while
+  // the queue is empty: every record of the events before its dump has then
+  // left. Bin 255 ends each dump and moves the dump number on.
   logic       load;
-  logic       head_record;
-  logic       head_placeholder;
-  logic [1:0] open_dumps;
-  logic [7:0] open_number [2];
-  logic       open_write;
-  logic       open_read;
-  logic [7:0] expand_bin;
   logic       take_record;
   logic       take_bin;
-  logic       last_bin;
-  logic       open_dump;
+  logic [7:0] dump_number;
 
   assign load = ~record_valid | record_pop;
-  assign head_record = ~queue_empty & ~queue_dump[queue_read];
-  assign head_placeholder = ~queue_empty & queue_dump[queue_read];
-  assign take_record = load & head_record;
-  assign take_bin = load & ~head_record & (open_dumps != 2'd0) & bin_valid;
-  assign last_bin = take_bin & (expand_bin == 8'd255);
-  assign open_dump = head_placeholder & (open_dumps != 2'd2);
-  assign queue_pop = take_record | open_dump;
+  assign take_record = load & ~queue_empty;
+  assign take_bin = load & queue_empty & bin_valid;
+  assign queue_pop = take_record;
   assign bin_pop = take_bin;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       record_valid <= 1'b0;
-      open_dumps <= '0;
-      open_write <= 1'b0;
-      open_read <= 1'b0;
-      expand_bin <= '0;
+      dump_number <= '0;
     end else begin
-      open_dumps <= open_dumps + 2'(open_dump) - 2'(last_bin);
-      if (open_dump) begin
-        open_write <= ~open_write;
-      end
-      if (last_bin) begin
-        open_read <= ~open_read;
-      end
-      if (take_bin) begin
-        expand_bin <= expand_bin + 1'b1;
+      if (take_bin && bin_index == 8'd255) begin
+        dump_number <= dump_number + 1'b1;
       end
       if (load) begin
         record_valid <= take_record | take_bin;
@@ -433,17 +397,11 @@ module ede_compare_lane
   end
 
   always_ff @(posedge clk) begin
-    if (open_dump) begin
-      open_number[open_write] <= queue_body[queue_read][7:0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
     if (load) begin
-      if (head_record) begin
+      if (!queue_empty) begin
         record_data <= {queue_status[queue_read] ? REC_STATUS : REC_FAIL, queue_body[queue_read]};
       end else begin
-        record_data <= {REC_HIST, expand_bin, 3'd0, open_number[open_read], 8'd0, bin_value};
+        record_data <= {REC_HIST, bin_index, 3'd0, dump_number, 8'd0, bin_value};
       end
     end
   end
