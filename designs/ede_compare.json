@@ -69,7 +69,7 @@
    "+test=stall",
    "+test=spare",
    "+test=lost_records",
-   "+test=resync_stuck",
+   "+test=resync_stuck,bunched_dumps",
    "+test=workload"
   ],
   "instance": "dut.u_compare"

@@ -28,27 +28,3 @@ xcheck:
 		fi; \
 	done; \
 	exit $$failed
-
-# Known misses of the top bench: cases that still fail on the RTL and are not
-# among sign-off's runs (design review MR-1: dumps that reach the compare
-# partition together). Each prints MISS while it fails; one that passes is
-# reported so that it can join the bench's runs, and a run with no verdict
-# fails the target.
-BENCH_MISS_DIR = $(abspath $(BUILD_DIR))/bench_misses
-BENCH_MISSES := bunched_dumps stuck_dumps
-BENCH_MISS_FILES = $(XCHECK_RTL) $(wildcard models/*.sv) $(XCHECK_CELLS) tb/ede_tb_pkg.sv tb/ede_tb.sv
-
-.PHONY: bench_misses
-bench_misses:
-	mkdir -p $(BENCH_MISS_DIR)
-	@for test in $(BENCH_MISSES); do \
-		log=$(BENCH_MISS_DIR)/$$test.log; \
-		$(call sim_command,ede_tb,$(BENCH_MISS_FILES) +test=$$test) > $$log 2>&1; \
-		if grep -q "^BENCH PASS" $$log; then \
-			echo "PASSES  $$test: no longer a miss, see $$log"; \
-		elif grep -q "^BENCH FAIL" $$log; then \
-			echo "MISS  $$test: $$(grep -c 'unexpected lost-record report' $$log) unexpected lost-record reports, $$(grep -c 'histogram update lost' $$log) lost histogram updates, see $$log"; \
-		else \
-			echo "no verdict from $$test, see $$log"; exit 1; \
-		fi; \
-	done

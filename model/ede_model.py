@@ -197,7 +197,7 @@ class Group:
 
     The wait field of a status record depends on timing, so it is always predicted as
     zero. Lost records (a full fail log) are outside the model: it assumes the results
-    stream drains fast enough."""
+    stream drains fast enough and the link keeps its dump spacing, so no dump is skipped."""
 
     def __init__(self, group):
         self.group = group
@@ -224,8 +224,10 @@ class Group:
         self.live = True
 
     def dump_histogram(self):
+        """Bins that hold codewords, in bin order, and bin 255 in every case, which ends the dump."""
         for index, count in enumerate(self.histogram):
-            self.records.append(bin_record(self.group, index, self.dump, count))
+            if count or index == BINS - 1:
+                self.records.append(bin_record(self.group, index, self.dump, count))
         self.histogram = [0] * BINS
         self.dump = (self.dump + 1) & 0xFF
 
@@ -489,8 +491,26 @@ def selftest():
     check("status record, clean page", group.records[2],
           (2 << 61) | (2 << 59) | (2 << 42) | (146 << 31))
     group.dump_histogram()
-    check("bin 1 after a codeword of two bits", group.records[3 + 1], (3 << 61) | (2 << 59) | (1 << 51) | 1)
-    check("bin 2 empty", group.records[3 + 2], (3 << 61) | (2 << 59) | (2 << 51))
+    check("bin 1 after a codeword of two bits", group.records[3], (3 << 61) | (2 << 59) | (1 << 51) | 1)
+    check("empty bins not sent, bin 255 ends the dump", group.records[4], (3 << 61) | (2 << 59) | (255 << 51))
+    check("records of the page and its dump", len(group.records), 5)
+
+    # The dump of an empty histogram is bin 255 alone, and every dump takes the next number
+    group = Group(1)
+    for number in range(3):
+        group.dump_histogram()
+    check("empty dumps", group.records, [bin_record(1, 255, number, 0) for number in range(3)])
+    for number in range(3, 257):
+        group.dump_histogram()
+    check("dump number wraps", decode_record(group.records[-1])["dump"], 0)
+
+    # Codewords of 3, 3 and 40 failing bits: bin 1 with 2, bin 20 with 1, bin 255 with 0
+    group = Group(0)
+    for bits in (3, 3, 40):
+        group.add_to_bin(bits)
+    group.dump_histogram()
+    check("bins of one dump", group.records,
+          [bin_record(0, 1, 0, 2), bin_record(0, 20, 0, 1), bin_record(0, 255, 0, 0)])
 
     # A misplaced start of page on word 200 of two codewords: codeword 0 counts, 1 is aborted
     group = Group(1)
@@ -527,30 +547,34 @@ def selftest():
     check("second dump number", decode_record(group.records[-1])["dump"], 1)
     check("dump clears", decode_record(group.records[-1])["count"], 0)
 
-    # Order: later records can pass a dump's bins, earlier ones never
+    # Order: later records can pass a dump's bins, earlier ones never. Three pages put codewords
+    # into bins 0, 3 and 20, so the first dump sends those and bin 255, and the second bins 0 and 255.
     group = Group(3)
     group.resync()
-    group.page_words([0] * USER_WORDS, [], errors=[(0, 0)])
+    for bits in (1, 6, 40):
+        group.page_words([0] * USER_WORDS, [], errors=[(0, bit) for bit in range(bits)])
     group.dump_histogram()
     group.page_words([0] * USER_WORDS, [], errors=[(1, 1)])
     group.dump_histogram()
     listed = group.records
-    first, status, bins, later, later_status, second = (listed[0], listed[1], listed[2:258], listed[258],
-                                                        listed[259], listed[260:])
-    interleaved = [first, status] + bins[:10] + [later] + bins[10:100] + [later_status] + bins[100:] + second
-    waited = status | (37 << 15)
+    earlier, bins, later, later_status, second = listed[:6], listed[6:10], listed[10], listed[11], listed[12:]
+    check("first dump's bins", [decode_record(record)["bin"] for record in bins], [0, 3, 20, 255])
+    check("second dump's bins", [decode_record(record)["bin"] for record in second], [0, 255])
+    interleaved = earlier + bins[:1] + [later] + bins[1:3] + [later_status] + bins[3:] + second
+    waited = earlier[1] | (37 << 15)
     check("order as listed", check_order(listed, listed), None)
     check("later records between the bins", check_order(listed, interleaved), None)
-    check("later records before the bins", check_order(listed, [first, status, later, later_status] + bins + second),
-          None)
-    check("wait field not compared", check_order(listed, [first, waited] + listed[2:]), None)
+    check("later records before the bins", check_order(listed, earlier + [later, later_status] + bins + second), None)
+    check("wait field not compared", check_order(listed, earlier[:1] + [waited] + listed[2:]), None)
     orders = {
-        "bin ahead of an earlier record": [first] + bins[:1] + [status] + bins[1:] + listed[258:],
-        "bins out of order": [first, status, bins[1], bins[0]] + bins[2:] + listed[258:],
-        "status ahead of its fail record": [first, status] + bins + [later_status, later] + second,
-        "second dump ahead of the first": ([first, status] + bins[:255] + second[:1] + bins[255:]
-                                           + [later, later_status] + second[1:]),
-        "record missing": [first, status] + bins + [later_status] + second,
+        "bin ahead of an earlier record": earlier[:5] + bins[:1] + earlier[5:] + bins[1:] + listed[10:],
+        "bins out of order": earlier + [bins[1], bins[0]] + bins[2:] + listed[10:],
+        "empty bin sent": earlier + bins[:1] + [bin_record(3, 1, 0, 0)] + bins[1:] + listed[10:],
+        "dump without bin 255": earlier + bins[:3] + listed[10:],
+        "status ahead of its fail record": earlier + bins + [later_status, later] + second,
+        "second dump ahead of the first": (earlier + bins[:3] + second[:1] + bins[3:] + [later, later_status]
+                                           + second[1:]),
+        "record missing": earlier + bins + [later_status] + second,
     }
     for name, observed in orders.items():
         if check_order(listed, observed) is None:

@@ -403,6 +403,7 @@ module ede_tb;
       return;
     end
     env[g].delivered++;
+    env[g].last_record_cycle = core_cycle;
     if (verbose && !bin) $display("%t: %s", $realtime, describe(record));
     if (record[63:61] == 3'd2) begin
       env[g].compared_total += longint'(record[41:31]);
@@ -557,6 +558,36 @@ module ede_tb;
       wait_quiet(50);
     end
   endtask
+
+  // One codeword in each of the 256 bins, in random order, as pages of N = 8 and S = 0. Bin k
+  // takes 2k or 2k+1 failing bits and bin 255 takes 510 to 1,023, so every group of 16 bins is
+  // touched and the group's next dump is as long as a dump can be.
+  function automatic void every_bin(int g);
+    int order[$];
+    int level;
+    int flips;
+    level = env[g].error_level;
+    flips = env[g].fixed_flips;
+    for (int b = 0; b < BINS; b++) order.push_back(b);
+    order.shuffle();
+    env[g].set_format(8, 0);
+    env[g].error_level = 4;
+    for (int p = 0; p < BINS / 8; p++) begin
+      env[g].begin_page();
+      for (int c = 0; c < 8; c++) begin
+        int b;
+        b = order[8 * p + c];
+        env[g].fixed_flips = b == BINS - 1 ? $urandom_range(510, 1023) : 2 * b + $urandom_range(1);
+        env[g].add_codeword();
+      end
+      void'(env[g].end_page());
+    end
+    for (int b = 0; b < BINS; b++) begin
+      if (env[g].histogram[b] == 0) fail($sformatf("group %0d: the bench's bin %0d is empty after every_bin", g, b));
+    end
+    env[g].error_level = level;
+    env[g].fixed_flips = flips;
+  endfunction
 
   // Tests
   task automatic test_random();
@@ -1090,12 +1121,16 @@ module ede_tb;
     // then frees a place now and then. A group's bins keep coming while its report waits, so every
     // report must come before the next bin delivered and count exactly the bins before it. The
     // groups swap roles in the second round, and the waits keep the dump spacing of the link rules.
+    // A dump sends only the bins that hold codewords, so each round starts by filling every bin.
     for (int round = 0; round < 2; round++) begin
       int fill[2];
       int drop[2];
       fill = round == 0 ? '{0, 1} : '{2, 3};
       drop = round == 0 ? '{2, 3} : '{0, 1};
-      core_cycles(1400);
+      ready_mode = READY_ALWAYS;
+      for (int g = 0; g < 4; g++) every_bin(g);
+      wait_quiet();
+      dump_spacing();
       for (int g = 0; g < 4; g++) begin
         env[g].lossy = 1;
         env[g].lost_reported = 0;
@@ -1155,8 +1190,8 @@ module ede_tb;
 
   // All four groups dump in one cycle with res_ready high, and each link goes on at once with
   // eight pages that fail in every codeword and spare unit. Each capture page starts 0 to 30
-  // cycles after its replay words, so pages complete while the four dumps' bins leave, and
-  // every record must still come.
+  // cycles after its replay words, and every bin holds a codeword, so pages complete while the
+  // four dumps' 256 bins leave, and every record must still come.
   // Every codeword of these pages has 6 or 7 failing bits, so all of them go to bin 3. The
   // updates held during the dump then run back to back on one bin, and the second dump finds
   // an increment missing wherever the histogram's forwarding fails.
@@ -1171,6 +1206,7 @@ module ede_tb;
     ready_mode = READY_ALWAYS;
     dump_spacing();
     for (int g = 0; g < 4; g++) begin
+      every_bin(g);
       env[g].set_format(1, g % 3);
       void'(env[g].resync());
       void'(env[g].page());
@@ -1453,15 +1489,17 @@ module ede_tb;
     dump_each_group();
   endtask
 
-  // Known miss (design review MR-1): dumps queued behind pages whose capture is held reach the lanes back to back
-  int bunch_groups;
-  int bunch_dumps;
+  // Dumps that a lagging comparator brings to the compare partition together (design review MR-1),
+  // in all four groups at once with res_ready high, at the limits of link rule 5: dump packets
+  // 1,405 cycles apart and 11 dump and resync packets waiting in each group. The first dump of
+  // each bunch holds a codeword in every bin, so the longest dump runs while the rest arrive.
+  localparam int BUNCH_SPACING = 1405;
+  localparam int BUNCH_WAITING = 11;
+  localparam int BUNCH_PAGES = 16;
+  localparam int RESYNC_IDLE = 212;
+
   task automatic test_bunched_dumps();
-    capture_page held[4][4];
-    int groups;
-    int dumps;
-    groups = bunch_groups;
-    dumps = bunch_dumps;
+    link_item dumps[4];
     load_table(0, kat_table);
     load_table(1, dense_table);
     load_table(2, sparse_table);
@@ -1470,80 +1508,195 @@ module ede_tb;
     for (int g = 0; g < 4; g++) void'(env[g].page());
     wait_quiet();
     ready_mode = READY_ALWAYS;
-    for (int g = 0; g < groups; g++) begin
-      env[g].error_level = 4;
-      env[g].fixed_flips = 7;
-      for (int p = 0; p < 4; p++) begin
-        void'(env[g].page());
-        held[g][p] = env[g].page_capture;
-        held[g][p].hold = 1;
-      end
-      env[g].dump();
-    end
-    for (int k = 1; k < dumps; k++) begin
-      dump_spacing();
-      for (int g = 0; g < groups; g++) env[g].dump();
-    end
+    held_capture_bunch();
+    stuck_page_bunch();
+
+    // a last dump and one page
     dump_spacing();
-    $display("%t: last dump sent, capture of the held pages released", $realtime);
-    for (int g = 0; g < groups; g++) begin
-      for (int p = 0; p < 16; p++) begin
-        env[g].lead = $urandom_range(0, 30);
-        void'(env[g].page());
-      end
-      for (int p = 0; p < 4; p++) held[g][p].hold = 0;
+    for (int g = 0; g < 4; g++) begin
+      env[g].dump();
+      dumps[g] = env[g].last_dump;
+      dumps[g].hold = 1;
+      few_flips(g);
+      void'(env[g].page());
     end
+    release_dumps(dumps);
     wait_quiet();
     for (int g = 0; g < 4; g++) begin
       env[g].error_level = 1;
       env[g].fixed_flips = 1;
       env[g].lead = 24;
     end
-    dump_spacing();
-    dump_each_group();
   endtask
 
+  // 1 to 12 failing bits in each codeword of the next page, and its capture 0 to 30 cycles behind
+  function automatic void few_flips(int g);
+    env[g].error_level = 4;
+    env[g].fixed_flips = $urandom_range(1, 12);
+    env[g].lead = $urandom_range(0, 30);
+  endfunction
 
-  // Known miss (design review MR-1): the device cuts a page, the partner goes on dumping 1,400 cycles apart while the
-  // group waits for the missing words, and a resync then frees the page
-  task automatic test_stuck_dumps();
-    int groups;
-    int dumps;
-    groups = bunch_groups;
-    dumps = bunch_dumps;
-    load_table(0, kat_table);
-    load_table(1, dense_table);
-    load_table(2, sparse_table);
-    load_table(3, dr4_table);
-    start_groups(1, 0);
-    for (int g = 0; g < 4; g++) void'(env[g].page());
-    wait_quiet();
-    ready_mode = READY_ALWAYS;
-    for (int g = 0; g < groups; g++) begin
-      void'(env[g].page(PAGE_CUT, 100, 100));
-      env[g].dump();
-    end
-    for (int k = 1; k < dumps; k++) begin
-      dump_spacing();
-      for (int g = 0; g < groups; g++) env[g].dump();
-    end
-    for (int g = 0; g < groups; g++) begin
-      void'(env[g].resync());
-      env[g].error_level = 4;
-      env[g].fixed_flips = 7;
-      for (int p = 0; p < 16; p++) begin
-        env[g].lead = $urandom_range(0, 30);
+  // The capture of one page is held while the link sends the 11 dumps, with one more page after
+  // the first dump, so the other ten wait behind that page's codeword. Once the capture is let
+  // go, the pages complete while the first dump sends its 256 bins.
+  task automatic held_capture_bunch();
+    capture_page held[4];
+    link_item dumps[4][BUNCH_WAITING];
+    longint released;
+    dump_spacing();
+    for (int g = 0; g < 4; g++) begin
+      every_bin(g);
+      env[g].set_format(1, 0);
+      few_flips(g);
+      void'(env[g].page());
+      held[g] = env[g].page_capture;
+      held[g].hold = 1;
+      for (int k = 0; k < BUNCH_WAITING; k++) begin
+        env[g].dump();
+        dumps[g][k] = env[g].last_dump;
+        dumps[g][k].hold = 1;
+        if (k == 0) begin
+          few_flips(g);
+          void'(env[g].page());
+        end
+      end
+      for (int p = 0; p < BUNCH_PAGES; p++) begin
+        few_flips(g);
         void'(env[g].page());
       end
     end
+    send_spaced_dumps(dumps);
+    core_cycles(20);
+    released = core_cycle;
+    for (int g = 0; g < 4; g++) held[g].hold = 0;
+    $display("%t: held capture let go with %0d dumps waiting in each group", $realtime, BUNCH_WAITING);
     wait_quiet();
+    bunch_report("held capture", dumps, released);
+  endtask
+
+  // The device cuts a page of four codewords short, so its group waits for the missing words
+  // while ten dumps arrive 1,405 cycles apart. The cut page's capture is held until the last dump
+  // has gone, and the resync follows 212 idle capture cycles after its last word. The abort
+  // then sends the ten dumps to the compare partition together.
+  task automatic stuck_page_bunch();
+    capture_page cut[4];
+    link_item dumps[4][BUNCH_WAITING];
+    link_item resyncs[4];
+    bit waiting[4];
+    bit busy;
+    longint released;
+    dump_spacing();
     for (int g = 0; g < 4; g++) begin
+      every_bin(g);
+      env[g].set_format(4, 0);
+      few_flips(g);
+      void'(env[g].page(PAGE_CUT, 300 + g, 300 + g));
+      cut[g] = env[g].page_capture;
+      cut[g].hold = 1;
+      for (int k = 0; k < BUNCH_WAITING - 1; k++) begin
+        env[g].dump();
+        dumps[g][k] = env[g].last_dump;
+        dumps[g][k].hold = 1;
+      end
+      dumps[g][BUNCH_WAITING - 1] = null;
+      resyncs[g] = env[g].resync();
+      resyncs[g].hold = 1;
+      env[g].set_format(1, 0);
+      for (int p = 0; p < BUNCH_PAGES; p++) begin
+        few_flips(g);
+        void'(env[g].page());
+      end
+    end
+    send_spaced_dumps(dumps);
+    core_cycles(20);
+    for (int g = 0; g < 4; g++) begin
+      if (env[g].credits != 0)
+        fail($sformatf("group %0d: partner holds %0d credits while the cut page waits", g, env[g].credits));
+      cut[g].hold = 0;
+      waiting[g] = 1;
+    end
+
+    // each resync goes once its capture stream has been idle for RESYNC_IDLE cycles
+    do begin
+      core_cycles(1);
+      busy = 0;
+      for (int g = 0; g < 4; g++) begin
+        if (!waiting[g]) continue;
+        if (cut[g].sent == cut[g].length && env[g].capture_current == null &&
+            core_cycle - env[g].last_capture_cycle >= longint'(RESYNC_IDLE - 1)) begin
+          resyncs[g].hold = 0;
+          waiting[g] = 0;
+        end else begin
+          busy = 1;
+        end
+      end
+    end while (busy);
+    core_cycles(2);
+    released = core_cycle;
+    for (int g = 0; g < 4; g++) begin
+      longint idle;
+      idle = resyncs[g].sent_cycle - env[g].last_capture_cycle;
+      $display("group %0d: resync %0d cycles after the cut page's last capture word", g, idle);
+      if (!resyncs[g].sent || idle < longint'(RESYNC_QUIET) || idle > longint'(RESYNC_IDLE) + 2)
+        fail($sformatf("group %0d: resync not sent %0d cycles after the capture stopped", g, RESYNC_IDLE));
+    end
+    wait_quiet();
+    bunch_report("cut page", dumps, released);
+  endtask
+
+  // Each dump of a bunch leaves in the same cycle on all four links, BUNCH_SPACING cycles after
+  // the one before it. A null entry ends a bunch early.
+  task automatic send_spaced_dumps(link_item dumps[4][BUNCH_WAITING]);
+    link_item first[4];
+    longint offset;
+    for (int g = 0; g < 4; g++) first[g] = dumps[g][0];
+    release_dumps(first);
+    offset = longint'(core_edge) - core_cycle;
+    for (int k = 1; k < BUNCH_WAITING; k++) begin
+      if (dumps[0][k] == null) break;
+      for (int g = 0; g < 4; g++) begin
+        dumps[g][k].at_edge = int'(dumps[0][0].sent_cycle + longint'(k * BUNCH_SPACING) + offset + 1);
+        dumps[g][k].hold = 0;
+      end
+    end
+    for (int k = 1; k < BUNCH_WAITING; k++) begin
+      if (dumps[0][k] == null) break;
+      while (!dumps[0][k].sent && core_cycle < dumps[0][0].sent_cycle + longint'(k * BUNCH_SPACING + 10))
+        core_cycles(1);
+      core_cycles(1);
+      for (int g = 0; g < 4; g++) begin
+        if (!dumps[g][k].sent || dumps[g][k].sent_cycle - dumps[g][k - 1].sent_cycle != longint'(BUNCH_SPACING))
+          fail($sformatf("group %0d: dump %0d of the bunch not sent %0d cycles after the one before", g, k,
+                         BUNCH_SPACING));
+      end
+    end
+  endtask
+
+  task automatic bunch_report(string what, link_item dumps[4][BUNCH_WAITING], longint released);
+    for (int g = 0; g < 4; g++) begin
+      int count;
+      count = 0;
+      for (int k = 0; k < BUNCH_WAITING; k++) if (dumps[g][k] != null) count++;
+      $display("group %0d, %s: %0d dumps %0d cycles apart, last record %0d cycles after the release", g, what, count,
+               BUNCH_SPACING, env[g].last_record_cycle - released);
+    end
+  endtask
+
+  // The next test of a run starts from the bench's defaults, and its first dump keeps rule 5
+  task automatic between_tests();
+    ready_mode = READY_ALWAYS;
+    capture_idle_edge = '{default: 0};
+    for (int g = 0; g < 4; g++) begin
+      env[g].gap_percent = 0;
+      env[g].idle_percent = 0;
       env[g].error_level = 1;
       env[g].fixed_flips = 1;
       env[g].lead = 24;
+      env[g].stray_capture = 0;
+      env[g].lossy = 0;
     end
+    wait_quiet(20);
     dump_spacing();
-    dump_each_group();
   endtask
 
   task automatic finish_run();
@@ -1617,8 +1770,6 @@ module ede_tb;
     if (!$value$plusargs("cases=%s", cases)) cases = "tests/cases";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     verbose = $test$plusargs("verbose");
-    if (!$value$plusargs("bunch_groups=%d", bunch_groups)) bunch_groups = 4;
-    if (!$value$plusargs("bunch_dumps=%d", bunch_dumps)) bunch_dumps = 3;
     void'($urandom(seed));
     $readmemh({cases, "/kat_htable.hex"}, kat_table);
     $readmemh({cases, "/kat_user.hex"}, kat_user);
@@ -1635,25 +1786,42 @@ module ede_tb;
     core_cycles(20);
     $asserton(0, dut);
 
-    case (test_name)
-      "random": test_random();
-      "config": test_config();
-      "core_reset": test_core_reset();
-      "cap_reset": test_cap_reset();
-      "both_resets": test_both_resets();
-      "lost_sop": test_lost_sop();
-      "stall": test_stall();
-      "spare": test_spare();
-      "lost_records": test_lost_records();
-      "bunched_dumps": test_bunched_dumps();
-      "stuck_dumps": test_stuck_dumps();
-      "resync_stuck": test_resync_stuck();
-      "workload": test_workload();
+    // A run may name several tests, separated by commas, which follow one another
+    begin
+      string tests[$];
+      int from;
+      from = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          tests.push_back(test_name.substr(from, i - 1));
+          from = i + 1;
+        end
+      end
+      foreach (tests[t]) begin
+        if (t > 0) begin
+          between_tests();
+          $display("%t: test %s", $realtime, tests[t]);
+        end
+        case (tests[t])
+          "random": test_random();
+          "config": test_config();
+          "core_reset": test_core_reset();
+          "cap_reset": test_cap_reset();
+          "both_resets": test_both_resets();
+          "lost_sop": test_lost_sop();
+          "stall": test_stall();
+          "spare": test_spare();
+          "lost_records": test_lost_records();
+          "bunched_dumps": test_bunched_dumps();
+          "resync_stuck": test_resync_stuck();
+          "workload": test_workload();
 `ifdef EDE_INNER_CHECKS
-      "saturation": test_saturation();
+          "saturation": test_saturation();
 `endif
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+          default: fail($sformatf("unknown test %s", tests[t]));
+        endcase
+      end
+    end
     finish_run();
   end
 

@@ -1,9 +1,10 @@
 // Checkers on the interfaces inside ede_top, included by ede_tb under EDE_INNER_CHECKS
 //
-// These read the groups' ports, the compare partition's inputs and a histogram
-// macro by hierarchical name. Only the RTL keeps those names, so the checkers
-// are compiled in a bench of their own that runs on the RTL alone and never on
-// a netlist. The encodings of the inner buses come from the design's package.
+// These read the groups' ports, the compare partition's inputs, the histogram
+// macros and the histograms' queue counters by hierarchical name. Only the RTL
+// keeps those names, so the checkers are compiled in a bench of their own that
+// runs on the RTL alone and never on a netlist. The encodings of the inner
+// buses come from the design's package.
 
   // Registers between the pins and the partitions, from the specification's table
   localparam int REPLAY_STAGES = 4;
@@ -46,6 +47,41 @@
   assign tap_compare_valid[3] = dut.u_compare.mis3_valid;
   assign tap_compare_kind[3] = dut.u_compare.mis3_kind;
   assign tap_compare_data[3] = dut.u_compare.mis3_data;
+
+  // Histogram queue peaks of each lane: codewords waiting, dumps behind the last codeword, and
+  // dumps due at the head. The limits are the queue's depth and its counters' largest values.
+  int update_limit;
+  int behind_limit;
+  int head_limit;
+  int tap_updates [4];
+  int tap_tail [4];
+  int tap_dumps_behind [4];
+  int tap_dumps_head [4];
+  int peak_updates [4];
+  int peak_dumps_behind [4];
+  int peak_dumps_head [4];
+
+  for (genvar g = 0; g < 4; g++) begin : g_histogram
+    assign tap_updates[g] = int'(dut.u_compare.g_lane[g].u_lane.u_histogram.op_count);
+    assign tap_tail[g] = int'(dut.u_compare.g_lane[g].u_lane.u_histogram.op_tail);
+    assign tap_dumps_behind[g] =
+      tap_updates[g] == 0 ? 0 : int'(dut.u_compare.g_lane[g].u_lane.u_histogram.op_queue_dumps[tap_tail[g]]);
+    assign tap_dumps_head[g] = int'(dut.u_compare.g_lane[g].u_lane.u_histogram.head_dumps);
+  end
+
+  assign update_limit = $size(dut.u_compare.g_lane[0].u_lane.u_histogram.op_queue_bin);
+  assign behind_limit = (1 << $bits(dut.u_compare.g_lane[0].u_lane.u_histogram.op_queue_dumps[0])) - 1;
+  assign head_limit = (1 << $bits(dut.u_compare.g_lane[0].u_lane.u_histogram.head_dumps)) - 1;
+
+  always @(posedge clk_core) begin
+    if (rst_core_n && inner_edge > 2) begin
+      for (int g = 0; g < 4; g++) begin
+        if (tap_updates[g] > peak_updates[g]) peak_updates[g] = tap_updates[g];
+        if (tap_dumps_behind[g] > peak_dumps_behind[g]) peak_dumps_behind[g] = tap_dumps_behind[g];
+        if (tap_dumps_head[g] > peak_dumps_head[g]) peak_dumps_head[g] = tap_dumps_head[g];
+      end
+    end
+  end
 
   // Delay lines
   typedef struct {
@@ -102,6 +138,9 @@
     inner_faults = 0;
     for (int g = 0; g < 4; g++) begin
       inner_items[g] = 0;
+      peak_updates[g] = 0;
+      peak_dumps_behind[g] = 0;
+      peak_dumps_head[g] = 0;
       stream_clear(g);
     end
     #1;
@@ -400,6 +439,9 @@
       if (env[g].stream.size() > 0)
         inner_fail($sformatf("group %0d mismatch stream: %0d expected items never came", g, env[g].stream.size()));
       $display("group %0d: %0d items checked on the inner buses", g, inner_items[g]);
+      $write("group %0d histogram peaks: %0d of %0d codewords waiting, ", g, peak_updates[g], update_limit);
+      $display("%0d of %0d dumps behind a codeword, %0d of %0d dumps at the head", peak_dumps_behind[g], behind_limit,
+               peak_dumps_head[g], head_limit);
     end
     $display("inner checkers: %0d faults", inner_faults);
   endfunction

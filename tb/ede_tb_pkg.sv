@@ -254,6 +254,7 @@ package ede_tb_pkg;
     // Lost records: allowed only while lossy is set
     bit lossy;
     int delivered;
+    longint last_record_cycle;
     int lost_reported;
     int lost_reports;
 
@@ -281,6 +282,7 @@ package ede_tb_pkg;
       fixed_flips = 1;
       lossy = 0;
       delivered = 0;
+      last_record_cycle = 0;
       lost_reported = 0;
       lost_reports = 0;
       last_dump = null;
@@ -424,8 +426,10 @@ package ede_tb_pkg;
         entry = new(STREAM_DUMP, page_number);
         stream.push_back(entry);
       end
+      // Empty bins are not sent, except bin 255, which ends the dump
       for (int b = 0; b < BINS; b++) begin
         expected record;
+        if (histogram[b] == 0 && b != BINS - 1) continue;
         record = new({3'd3, 2'(id), 8'(b), 3'd0, 8'(dump_number), 8'd0, 32'(histogram[b])}, '1);
         record.after_records = records_added;
         bin_records.push_back(record);
