@@ -62,11 +62,11 @@
    "+test=random",
    "+test=random +seed=2",
    "+test=config",
-   "+test=core_reset",
+   "+test=core_reset,reset_dump",
    "+test=cap_reset",
    "+test=both_resets +verilator+rand+reset+2",
    "+test=lost_sop",
-   "+test=stall",
+   "+test=stall,stalled_dumps",
    "+test=spare",
    "+test=lost_records",
    "+test=resync_stuck,bunched_dumps",

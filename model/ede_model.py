@@ -504,6 +504,14 @@ def selftest():
         group.dump_histogram()
     check("dump number wraps", decode_record(group.records[-1])["dump"], 0)
 
+    # A dump right after a core reset shows nothing from before it, bin 255 included
+    group = Group(2)
+    for bits in (3, 510, 800):
+        group.add_to_bin(bits)
+    group.core_reset()
+    group.dump_histogram()
+    check("dump after a core reset", group.records, [bin_record(2, 255, 0, 0)])
+
     # Codewords of 3, 3 and 40 failing bits: bin 1 with 2, bin 20 with 1, bin 255 with 0
     group = Group(0)
     for bits in (3, 3, 40):

@@ -184,7 +184,8 @@ module ede_tb;
     if (rst_core_n && core_edge > 1) begin
       if (previous_stall && (!res_valid || res_data !== previous_data))
         fail("res_data or res_valid changed while res_ready was low");
-      if (res_valid && res_ready) check_record(res_data);
+      if (res_valid && res_ready && $isunknown(res_data)) fail($sformatf("record with unknown bits: %h", res_data));
+      else if (res_valid && res_ready) check_record(res_data);
       previous_stall = res_valid && !res_ready;
       previous_data = res_data;
     end else begin
@@ -1489,12 +1490,16 @@ module ede_tb;
     dump_each_group();
   endtask
 
-  // Dumps that a lagging comparator brings to the compare partition together (design review MR-1),
-  // in all four groups at once with res_ready high, at the limits of link rule 5: dump packets
-  // 1,405 cycles apart and 11 dump and resync packets waiting in each group. The first dump of
-  // each bunch holds a codeword in every bin, so the longest dump runs while the rest arrive.
+  // Dumps at the limits of link rule 5, in all four groups at once with res_ready high. First the
+  // longest dump, of 256 bins, with codewords completing behind it as fast as the capture streams
+  // allow. Then dumps that a lagging comparator brings to the compare partition together (design
+  // review MR-1): dump packets 1,405 cycles apart and 11 dump and resync packets waiting in each
+  // group. The first dump of each bunch holds a codeword in every bin, so the longest dump runs
+  // while the rest arrive.
   localparam int BUNCH_SPACING = 1405;
   localparam int BUNCH_WAITING = 11;
+  localparam int BUNCH_DUMPS = 12;
+  localparam int BUNCH_RELEASE = 600;
   localparam int BUNCH_PAGES = 16;
   localparam int RESYNC_IDLE = 212;
 
@@ -1508,6 +1513,7 @@ module ede_tb;
     for (int g = 0; g < 4; g++) void'(env[g].page());
     wait_quiet();
     ready_mode = READY_ALWAYS;
+    long_dump_backlog(0);
     held_capture_bunch();
     stuck_page_bunch();
 
@@ -1536,12 +1542,14 @@ module ede_tb;
     env[g].lead = $urandom_range(0, 30);
   endfunction
 
-  // The capture of one page is held while the link sends the 11 dumps, with one more page after
-  // the first dump, so the other ten wait behind that page's codeword. Once the capture is let
-  // go, the pages complete while the first dump sends its 256 bins.
+  // The capture of one page is held while the link sends 11 dumps, with one more page after the
+  // first dump, so the other ten wait behind that page's codeword. The capture is let go between
+  // the 11th dump and a 12th, so the first dump sends its 256 bins while the bunch arrives, and
+  // the 12th comes behind the same codeword before that dump has ended. Only then do the pages
+  // that follow go out.
   task automatic held_capture_bunch();
     capture_page held[4];
-    link_item dumps[4][BUNCH_WAITING];
+    link_item dumps[4][BUNCH_DUMPS];
     longint released;
     dump_spacing();
     for (int g = 0; g < 4; g++) begin
@@ -1551,7 +1559,7 @@ module ede_tb;
       void'(env[g].page());
       held[g] = env[g].page_capture;
       held[g].hold = 1;
-      for (int k = 0; k < BUNCH_WAITING; k++) begin
+      for (int k = 0; k < BUNCH_DUMPS; k++) begin
         env[g].dump();
         dumps[g][k] = env[g].last_dump;
         dumps[g][k].hold = 1;
@@ -1565,11 +1573,12 @@ module ede_tb;
         void'(env[g].page());
       end
     end
-    send_spaced_dumps(dumps);
-    core_cycles(20);
+    send_spaced_dumps(dumps, BUNCH_WAITING - 1);
+    core_cycles(BUNCH_RELEASE);
     released = core_cycle;
     for (int g = 0; g < 4; g++) held[g].hold = 0;
     $display("%t: held capture let go with %0d dumps waiting in each group", $realtime, BUNCH_WAITING);
+    wait_spaced_dump(dumps, BUNCH_DUMPS - 1);
     wait_quiet();
     bunch_report("held capture", dumps, released);
   endtask
@@ -1580,7 +1589,7 @@ module ede_tb;
   // then sends the ten dumps to the compare partition together.
   task automatic stuck_page_bunch();
     capture_page cut[4];
-    link_item dumps[4][BUNCH_WAITING];
+    link_item dumps[4][BUNCH_DUMPS];
     link_item resyncs[4];
     bit waiting[4];
     bit busy;
@@ -1598,7 +1607,7 @@ module ede_tb;
         dumps[g][k] = env[g].last_dump;
         dumps[g][k].hold = 1;
       end
-      dumps[g][BUNCH_WAITING - 1] = null;
+      for (int k = BUNCH_WAITING - 1; k < BUNCH_DUMPS; k++) dumps[g][k] = null;
       resyncs[g] = env[g].resync();
       resyncs[g].hold = 1;
       env[g].set_format(1, 0);
@@ -1607,7 +1616,7 @@ module ede_tb;
         void'(env[g].page());
       end
     end
-    send_spaced_dumps(dumps);
+    send_spaced_dumps(dumps, BUNCH_WAITING - 2);
     core_cycles(20);
     for (int g = 0; g < 4; g++) begin
       if (env[g].credits != 0)
@@ -1645,41 +1654,218 @@ module ede_tb;
   endtask
 
   // Each dump of a bunch leaves in the same cycle on all four links, BUNCH_SPACING cycles after
-  // the one before it. A null entry ends a bunch early.
-  task automatic send_spaced_dumps(link_item dumps[4][BUNCH_WAITING]);
+  // the one before it. A null entry ends a bunch early. The task returns once dump last has gone.
+  task automatic send_spaced_dumps(link_item dumps[4][BUNCH_DUMPS], int last);
     link_item first[4];
     longint offset;
     for (int g = 0; g < 4; g++) first[g] = dumps[g][0];
     release_dumps(first);
     offset = longint'(core_edge) - core_cycle;
-    for (int k = 1; k < BUNCH_WAITING; k++) begin
+    for (int k = 1; k < BUNCH_DUMPS; k++) begin
       if (dumps[0][k] == null) break;
       for (int g = 0; g < 4; g++) begin
         dumps[g][k].at_edge = int'(dumps[0][0].sent_cycle + longint'(k * BUNCH_SPACING) + offset + 1);
         dumps[g][k].hold = 0;
       end
     end
-    for (int k = 1; k < BUNCH_WAITING; k++) begin
-      if (dumps[0][k] == null) break;
-      while (!dumps[0][k].sent && core_cycle < dumps[0][0].sent_cycle + longint'(k * BUNCH_SPACING + 10))
-        core_cycles(1);
+    for (int k = 1; k <= last; k++) wait_spaced_dump(dumps, k);
+  endtask
+
+  task automatic wait_spaced_dump(link_item dumps[4][BUNCH_DUMPS], int k);
+    while (!dumps[0][k].sent && core_cycle < dumps[0][0].sent_cycle + longint'(k * BUNCH_SPACING + 10))
       core_cycles(1);
-      for (int g = 0; g < 4; g++) begin
-        if (!dumps[g][k].sent || dumps[g][k].sent_cycle - dumps[g][k - 1].sent_cycle != longint'(BUNCH_SPACING))
-          fail($sformatf("group %0d: dump %0d of the bunch not sent %0d cycles after the one before", g, k,
-                         BUNCH_SPACING));
-      end
+    core_cycles(1);
+    for (int g = 0; g < 4; g++) begin
+      if (!dumps[g][k].sent || dumps[g][k].sent_cycle - dumps[g][k - 1].sent_cycle != longint'(BUNCH_SPACING))
+        fail($sformatf("group %0d: dump %0d of the bunch not sent %0d cycles after the one before", g, k,
+                       BUNCH_SPACING));
     end
   endtask
 
-  task automatic bunch_report(string what, link_item dumps[4][BUNCH_WAITING], longint released);
+  task automatic bunch_report(string what, link_item dumps[4][BUNCH_DUMPS], longint released);
     for (int g = 0; g < 4; g++) begin
       int count;
       count = 0;
-      for (int k = 0; k < BUNCH_WAITING; k++) if (dumps[g][k] != null) count++;
+      for (int k = 0; k < BUNCH_DUMPS; k++) if (dumps[g][k] != null) count++;
       $display("group %0d, %s: %0d dumps %0d cycles apart, last record %0d cycles after the release", g, what, count,
                BUNCH_SPACING, env[g].last_record_cycle - released);
     end
+  endtask
+
+  // A dump of 256 bins in all four groups at once, with pages of one codeword and one spare word
+  // compared back to back behind it. The first page's capture goes out BACKLOG_LEAD cycles before
+  // its replay words and the dump packet ahead of them, so the comparator starts with a backlog
+  // in the capture FIFO and runs at one word a cycle until it is used up. As many codewords as
+  // the capture streams can bring then wait in each histogram while the dump runs. With stalled
+  // set, res_ready is held low from the start, so the fail log is full when the dump starts, and
+  // it then follows 1, 1, 1, 1, 0, which leaves a group one bin in five cycles. The records lost
+  // meanwhile are counted by the lost-record reports.
+  localparam int BACKLOG_PAGES = 12;
+  // A lead of 63 cycles overflows the capture FIFO, so we stay well short of it
+  localparam int BACKLOG_LEAD = 48;
+  localparam int BACKLOG_MARGIN = 40;
+  localparam int BACKLOG_LEAST = 6;
+
+  task automatic long_dump_backlog(bit stalled);
+    link_item dumps[4];
+    capture_page pages[4][BACKLOG_PAGES];
+    longint page_done[4][BACKLOG_PAGES];
+    longint last_bin[4];
+    bit busy;
+    dump_spacing();
+    if (stalled) begin
+      for (int g = 0; g < 4; g++) begin
+        env[g].lossy = 1;
+        env[g].lost_reported = 0;
+        env[g].lost_reports = 0;
+      end
+      ready_mode = READY_RANDOM;
+      ready_percent = 0;
+    end
+    for (int g = 0; g < 4; g++) begin
+      every_bin(g);
+      env[g].dump();
+      dumps[g] = env[g].last_dump;
+      dumps[g].hold = 1;
+      env[g].set_format(1, 1);
+      for (int p = 0; p < BACKLOG_PAGES; p++) begin
+        few_flips(g);
+        void'(env[g].page());
+        pages[g][p] = env[g].page_capture;
+        pages[g][p].replay_first = null;
+      end
+      pages[g][0].hold = 1;
+    end
+
+    // every group idle at its dump, then the backlog and the dump
+    do begin
+      core_cycles(1);
+      busy = 0;
+      for (int g = 0; g < 4; g++) begin
+        if (env[g].links[0] != dumps[g] || env[g].current != null || env[g].captures[0] != pages[g][0] ||
+            env[g].capture_current != null) busy = 1;
+      end
+    end while (busy);
+    core_cycles(100);
+    for (int g = 0; g < 4; g++) pages[g][0].hold = 0;
+    core_cycles(BACKLOG_LEAD);
+    if (stalled) begin
+      ready_mode = READY_STRETCH;
+      ready_low_cycles = 1;
+      ready_high_cycles = 4;
+      ready_count = 0;
+    end
+    release_dumps(dumps);
+
+    // The last bin of a dump is known only with no record lost
+    for (int g = 0; g < 4; g++) begin
+      last_bin[g] = 0;
+      for (int p = 0; p < BACKLOG_PAGES; p++) page_done[g][p] = 0;
+    end
+    do begin
+      core_cycles(1);
+      busy = 0;
+      for (int g = 0; g < 4; g++) begin
+        if (!stalled && last_bin[g] == 0 && env[g].bins_added == env[g].taken - env[g].records_taken[0])
+          last_bin[g] = core_cycle;
+        for (int p = 0; p < BACKLOG_PAGES; p++) begin
+          if (page_done[g][p] == 0 && pages[g][p].sent == pages[g][p].length) page_done[g][p] = core_cycle;
+          if (page_done[g][p] == 0) busy = 1;
+        end
+      end
+    end while (busy);
+    core_cycles(200);
+    ready_mode = READY_ALWAYS;
+    wait_quiet();
+    for (int g = 0; g < 4; g++) begin
+      int during;
+      if (stalled) begin
+        $display("group %0d: %0d records lost in %0d reports around the stalled dump", g, env[g].lost_reported,
+                 env[g].lost_reports);
+        if (env[g].lost_reports == 0) fail($sformatf("group %0d: no record lost while its dump was stalled", g));
+        env[g].lossy = 0;
+        continue;
+      end
+      during = 0;
+      for (int p = 0; p < BACKLOG_PAGES; p++) begin
+        if (page_done[g][p] + longint'(BACKLOG_MARGIN) < last_bin[g]) during++;
+      end
+      $display("group %0d: last bin %0d cycles after the dump, %0d capture pages ended %0d cycles before it", g,
+               last_bin[g] - dumps[g].sent_cycle, during, BACKLOG_MARGIN);
+      if (during < BACKLOG_LEAST)
+        fail($sformatf("group %0d: only %0d pages ended while its dump ran, not %0d", g, during, BACKLOG_LEAST));
+    end
+  endtask
+
+  // The long dump with a capture backlog while the results stream stalls. Histogram updates and
+  // dumps must all be taken, so the next dump, with res_ready back at 1, holds exactly the
+  // codewords of the pages that completed during the stalled one.
+  task automatic test_stalled_dumps();
+    link_item dumps[4];
+    load_table(0, sparse_table);
+    load_table(1, kat_table);
+    load_table(2, dr4_table);
+    load_table(3, dense_table);
+    start_groups(1, 0);
+    for (int g = 0; g < 4; g++) void'(env[g].page());
+    wait_quiet();
+    long_dump_backlog(1);
+
+    dump_spacing();
+    for (int g = 0; g < 4; g++) begin
+      env[g].dump();
+      dumps[g] = env[g].last_dump;
+      dumps[g].hold = 1;
+      few_flips(g);
+      void'(env[g].page());
+    end
+    release_dumps(dumps);
+    wait_quiet();
+    for (int g = 0; g < 4; g++) begin
+      env[g].error_level = 1;
+      env[g].fixed_flips = 1;
+      env[g].lead = 24;
+    end
+  endtask
+
+  // After a core reset the histograms are cleared for 256 cycles. A dump sent as the first packet
+  // that the replay port takes reaches its histogram during the clear and must wait until it has
+  // ended, so it shows only bin 255 with no codeword, whatever the bins held before the reset.
+  task automatic test_reset_dump();
+    int flips[6] = '{3, 40, 300, 510, 777, 1023};
+    load_table(0, dr4_table);
+    load_table(1, sparse_table);
+    load_table(2, kat_table);
+    load_table(3, dense_table);
+    start_groups(1, 0);
+    for (int g = 0; g < 4; g++) begin
+      env[g].error_level = 4;
+      foreach (flips[i]) begin
+        env[g].fixed_flips = flips[(i + g) % 6];
+        void'(env[g].page());
+      end
+    end
+    wait_quiet();
+    for (int g = 0; g < 4; g++) begin
+      if (env[g].histogram[BINS - 1] != 3)
+        fail($sformatf("group %0d: the bench's bin 255 holds %0d before the reset", g, env[g].histogram[BINS - 1]));
+    end
+
+    #(core_period_ps * 0.37);
+    core_reset_now(reset_ps + 0.25, 0);
+    for (int g = 0; g < 4; g++) begin
+      env[g].dump();
+      env[g].last_dump.at_edge = CONFIG_EDGE;
+      env[g].set_format(1, 0);
+      void'(env[g].resync());
+      foreach (flips[i]) begin
+        env[g].fixed_flips = flips[(i + g + 3) % 6];
+        void'(env[g].page());
+      end
+    end
+    wait_quiet();
+    dump_spacing();
+    dump_each_group();
   endtask
 
   // The next test of a run starts from the bench's defaults, and its first dump keeps rule 5
@@ -1813,6 +1999,8 @@ module ede_tb;
           "spare": test_spare();
           "lost_records": test_lost_records();
           "bunched_dumps": test_bunched_dumps();
+          "stalled_dumps": test_stalled_dumps();
+          "reset_dump": test_reset_dump();
           "resync_stuck": test_resync_stuck();
           "workload": test_workload();
 `ifdef EDE_INNER_CHECKS
