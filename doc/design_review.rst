@@ -375,8 +375,8 @@ tests of its own in a copy of both benches.
    * - MR-1
      - Dump packets 1,400 cycles apart on a link reach the compare partition together when the group's comparator lags the link (capture pages held back with the replay buffer full, or a group stuck on a page that the device cut short until the resync). A third dump of a group then waits at the head of its record queue for 512 to 1,024 cycles and records behind it are dropped with ``res_ready`` at 1: 5 lost-record reports with one group and four dumps, 19 with four groups and three dumps, where the histogram's queue of 16 also overflows (``histogram update lost``). Two dumps together lose nothing.
      - serious
-     - Not mended, because no lane of this outline can hold what the worst legal case needs. With 11 dumps waiting in each group (rule 5), the 44 dumps bring 11,264 bin records, at least 11,264 cycles of the results stream, and a group's own 11 take at least as long at its quarter of the log's writes. Meanwhile its link may send a dump every 1,400 cycles with about ten codewords between, so about eight closed intervals (some 80 codeword fail counts) must be held apart from the open one in the histogram's SRAM until their bins may leave. That is about 640 bits a group, some 2,560 scan flops (930 um\ :sup:`2`, six points of the compare partition's 47% target) against the half point left under its locked outline, before any read-out logic. A mend needs a decision outside the block: a second histogram macro a group, bin records for non-empty bins only (a change of the results stream that the fail-memory controller reads), or dump spacing counted in compared capture words (a stricter tester rule). The interface specification states the limit (sections Replay links, rule 5, and Results stream).
-     - open; the reviewer's cases stand in the top bench as ``bunched_dumps`` and ``stuck_dumps``, outside sign-off's runs, and ``make bench_misses`` runs them: 20 and 10 unexpected lost-record reports, 4 lost histogram updates each
+     - Release 1.5: a dump sends only the bins that hold codewords, and bin 255, which ends it, and reads only the groups of 16 bins that codewords reached since the last dump, so dumps that arrive together take about 40 cycles each. Dumps take no place in the histogram's update queue (14 entries, each counting the dumps behind its update) nor in the record queue: bins leave only while the record queue is empty (interface specification, section Results stream).
+     - the top bench's ``bunched_dumps``, in the sign-off run ``resync_stuck,bunched_dumps``: it fails on release 1.4 with 111 unexpected lost-record reports and 32 lost histogram updates
    * - MR-2
      - A resync that aborts a page in compare lets the first capture word come at n+19, where the documents said n+20 and a margin of 180 cycles.
      - minor
@@ -387,4 +387,50 @@ tests of its own in a copy of both benches.
      - minor
      - Stated in Comparator states and the resync row.
      - the reviewer's ``review_hunt_gap``
+
+Review of the sparse histogram dump
+-----------------------------------
+
+The dump of release 1.5 (MR-1) was reviewed against the requirements, the
+interface specification and the specification alone, by a reviewer with no
+part in it. The review recomputed the bounds of section Results stream (the
+longest dump, the codewords and dumps held meanwhile, the record queue and the
+page queue) and looked for legal traffic that loses a record or an update,
+overflows a counter or breaks the order rules. With ``res_ready`` at 1 it
+found none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - HR-1
+     - A dump sent as the first packet after a core reset reaches the histogram about 20 cycles after the release, while the clear runs until cycle 256. The documents did not say whether it waits, so bin 255 could report a count from before the reset.
+     - minor
+     - The dump waits until the clear has ended, as the design does; stated in section Results stream and in the table Where requests meet.
+     - the top bench's ``reset_dump`` (run ``core_reset,reset_dump``), which fails on a copy whose dump does not wait
+   * - HR-2
+     - The bound held only with ``res_ready`` at 1. A stalled stream that leaves the full log one free cycle in five moves each group's bins at one in five cycles, so a 256-bin dump takes about 1,430 cycles and 11 codewords complete, one short of the queue of 12 then planned.
+     - minor
+     - The update queue has 14 entries; the stall case and its margin of three are derived in the specification and stated in section Results stream.
+     - the top bench's ``stalled_dumps`` (run ``stall,stalled_dumps``): a peak of 8 of 14 codewords waiting; it fails with a queue of 7
+   * - HR-3
+     - If a stall drops bin 255, the fail-memory controller can't tell that its dump has ended until the group's next bin record.
+     - minor
+     - Not mended: it happens only while records are lost, which a lost-record report shows; stated in section Results stream.
+     - interface specification
+   * - HR-4
+     - The specification's section RTL freeze listed the new dump under the freeze of release 1.4.
+     - minor
+     - Release 1.5 has its own freeze.
+     - specification
+   * - HR-5
+     - Six sentences still described the old dump or overstated the bound (a dump that reads every bin, a dump number that counts every dump, the reason for rule 5's spacing, and the descriptor queue's room for commands).
+     - minor
+     - Corrected.
+     - interface specification; specification
 

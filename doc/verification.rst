@@ -104,7 +104,8 @@ are appended to the group's queue as the page is built:
 * a status record, with the flags that the page's end gives, and the words
   compared as an exact value or as a window where timing sets it (a capture
   reset or a FIFO overflow);
-* 256 bin records for each dump, with the histogram since the last dump.
+* a bin record for each bin of the histogram since the last dump that holds a
+  codeword, and one for bin 255 in every case, at each dump.
 
 A unit is finished when it ends before the earliest point at which the page can
 stop. The bench refuses a window that holds a unit boundary, so no expected
@@ -263,6 +264,15 @@ Runs
    * - ``resync_stuck``
      - The device cuts a four-codeword page short at word 300, so the engine holds every credit. The bench checks that the partner holds none, then sends the resync without credits: the page is aborted, the next page is skipped, and traffic recovers. Then the partner breaks the credit rule into a full buffer: the page ends with ``replay_overflow``, and a core reset puts the credits right. Last, the partner breaks the rule by exactly one word: a page of four codewords fills the buffer while its capture page is held, and its single spare word comes without a credit. The page must end with ``replay_overflow``, and the partner must hold 512 credits again once the page is freed, with no reset.
      - section The comparator, section Replay links
+   * - ``bunched_dumps`` (run ``resync_stuck,bunched_dumps``)
+     - In all four groups with ``res_ready`` high throughout. First every bin of every group gets a codeword (fail counts 0 to 1,023) and all four dump in one cycle, while twelve pages of N = 1, S = 1 captured ahead of their replay complete behind the dump; at least six must end during it. Then a page whose capture is held, 12 dumps 1,405 cycles apart with one page after the first, the capture released 600 cycles after the 11th dump so that the 12th arrives behind the same codeword while the 256-bin dump runs, and 16 pages with 1 to 12 failing bits per codeword captured 0 to 30 cycles behind their replay. Then every bin filled again, a four-codeword page held with no credits left, ten dumps 1,405 cycles apart, the device cutting the page after 300 words, the resync after 212 idle capture cycles (11 dump and resync packets waiting in each group) and 16 pages. Last, a dump on all links in one cycle and one page. No record may be lost and every dump's counts must be exact. On the sources of release 1.4 it lost records in 111 unexpected lost-record reports and 32 histogram updates.
+     - design review MR-1, section Results stream, rule 5 of section Replay links
+   * - ``stalled_dumps`` (run ``stall,stalled_dumps``)
+     - The same 256-bin dumps and backlog with the log full at the start and ``res_ready`` at 1, 1, 1, 1, 0 while they run (about 1,370 cycles), then high: the lost-record reports must account for every record that did not come (about 420 a group in 260 reports), and a dump after the stall must give exact counts.
+     - design review HR-2, section Results stream
+   * - ``reset_dump`` (run ``core_reset,reset_dump``)
+     - Codewords in bins 1, 20, 150 and 255 of every group, a core reset, and a dump as the first packet at edge 8, during the histogram's clear: it must send bin 255 alone with 0 and dump number 0. Then a resync, six pages and a dump with exact counts.
+     - design review HR-1, section Results stream
    * - ``workload``
      - All four capture streams at 900 MHz with no gaps, nine pages back to back per group (N = 8, S = 32 every third page), bit errors, ``res_ready`` always high, about 8,800 capture words per group. No status record may show a gap or a dropped word. Prints ``FIGURE words_per_kcycle N``, 1000 times words compared over words compared plus waiting cycles, for the slowest group. Every expected word is ready before its capture word here (each capture page starts 40 cycles after its replay page), so the run fails when any group's status records show a waiting cycle or the figure is below 1000.
      - DR-1, DR-9, DR-10, DR-18
@@ -275,10 +285,7 @@ Results
 At the last recorded run (run R31, the release runs of release 1.4), all
 twelve runs passed in Verilator on the RTL with R = 12, and the group bench's
 eleven. The top bench's runs together take about 3 s, plus about 60 s to
-build, and ``lost_records`` is the longest at about 1.3 s. The design
-review's cases ``bunched_dumps`` and ``stuck_dumps`` stand in the top bench
-outside sign-off's runs and still fail (``make bench_misses``, design review
-MR-1). No design assertion fired in
+build, and ``lost_records`` is the longest at about 1.3 s. No design assertion fired in
 any run. The simulator was not run on this version of the bench. Earlier
 versions passed there too, at R = 16 and at R = 12, and ``both_resets`` also
 passed from four more Verilator seeds (``+verilator+seed+N``) and in the
@@ -754,12 +761,9 @@ specification at the ports:
 The compare partition's survivor in control logic is the lost-record flag
 of group 2 cleared in every cycle. It can only show when the group's lost
 count grows while no record leaves the head of its queue, which takes a
-record that finds the queue full or a skipped dump, and under the link rules
-that needs the dumps of design review MR-1. In the two listed misses the
-mutant writes a second lost record ahead of the waiting bin, and the design
-writes the bin first, as the exception of the lost-record rule says
-(interface specification, section Results stream). No test inside the runs
-reaches it while MR-1 is open.
+record that finds the queue full or a skipped dump. Under the link rules
+neither happens with ``res_ready`` high, and with the log full every head
+record is dropped each cycle, so no run reaches it.
 
 Histogram bins from release 1.3
 -------------------------------
@@ -944,11 +948,24 @@ not exact:
   capture word has been compared. No run lets a marker meet a page that is
   queued with no capture word taken, so the bench depends on this reading
   nowhere.
-* The fail log holds 512 records, and one dump gives 256. Outside the part
-  of ``lost_records`` that dumps into a full log on purpose, no run dumps into
-  a full log, so no bin is lost where the bench does not expect it. No run
-  brings two dumps of a group closer than 1,400 cycles at the compare
-  partition, so no run has two dumps of a group open at once.
+* The fail log holds 512 records, and one dump gives up to 256. Outside
+  ``stalled_dumps`` and the part of ``lost_records`` that dump into a full log
+  on purpose, no run dumps into a full log, so no bin is lost where the bench
+  does not expect it.
+* The histogram's update queue and dump counters are not filled to the
+  bounds that the interface specification derives (14 codewords, of which at
+  most nine complete during the longest dump with ``res_ready`` high and 11
+  under stalls, and 12 dumps behind one codeword). The bench's inner checks
+  read peaks of 6 of 14 codewords and 11 of 15 dumps in ``bunched_dumps`` and
+  8 of 14 in ``stalled_dumps`` (seeds 1 to 3). The derived bounds assume a
+  codeword every 140 cycles, where a capture stream at 900 MHz brings one page
+  of N = 1, S = 1 every 166.5 core cycles and the comparator gets ahead of it
+  only by what waits in the capture FIFO. A fault that cuts the queue to 8
+  entries therefore passes every run, where 5 and 7 fail.
+* ``reset_dump`` catches a dump that does not wait for the clear through the
+  RTL's assertion ``histogram read and write in one cycle`` and the unknown
+  or stale data that the dump then sends. A simulator that turned that data
+  into 0 would see only the assertion.
 * The capture FIFOs and the groups behind them are alike, so four streams
   that send the same page in the same clk_cap cycles into FIFOs that nobody
   reads must lose the same words. The bench checks that the compared counts
