@@ -67,7 +67,7 @@
    "+test=both_resets +verilator+rand+reset+2",
    "+test=lost_sop",
    "+test=stall,stalled_dumps",
-   "+test=spare",
+   "+test=spare,dump_overrun",
    "+test=lost_records",
    "+test=resync_stuck,bunched_dumps",
    "+test=workload"

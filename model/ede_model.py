@@ -13,6 +13,8 @@ USER_WORDS = 128
 SUPPORTED_ROWS = (12, 16, 20)
 BINS = 256
 BIN_MAX = (1 << 32) - 1
+DUMPS_BEHIND_MAX = 15
+DUMPS_HEAD_MAX = 31
 
 REC_FAIL = 1
 REC_STATUS = 2
@@ -117,6 +119,10 @@ def bin_record(group, bin_index, dump, count):
     return (REC_HIST << 61) | (group << 59) | (bin_index << 51) | ((dump & 0xFF) << 40) | count
 
 
+def lost_record(group, count):
+    return (REC_LOST << 61) | (group << 59) | (min(count, 0xFFFF) << 43)
+
+
 def decode_record(record):
     kind = record >> 61
     fields = {"type": kind, "group": (record >> 59) & 3}
@@ -132,6 +138,8 @@ def decode_record(record):
                       replay_overflow=(record >> 10) & 1, dropped=record & 0x3FF)
     elif kind == REC_HIST:
         fields.update(bin=(record >> 51) & 0xFF, dump=(record >> 40) & 0xFF, count=record & BIN_MAX)
+    elif kind == REC_LOST:
+        fields.update(count=(record >> 43) & 0xFFFF)
     return fields
 
 
@@ -146,18 +154,36 @@ def check_order(expected, observed):
     """Checks one group's delivered records against the list that Group gives in event order.
     The records other than bin records come in the listed order, and so do the bin records. Each
     bin record comes after every other record listed ahead of its dump, while records of events
-    after the dump can come before, between or after its bins. Returns None, or a message about
-    the first record out of place."""
+    after the dump can come before, between or after its bins. A lost record listed for a skipped
+    dump may come at any time before the records and bins listed after it, and one delivered lost
+    record may count several of them. Returns None, or a message about the first record out of
+    place."""
     records = []
     bins = []
+    skips = []
     for record in expected:
         if record >> 61 == REC_HIST:
             bins.append((record, len(records)))
+        elif record >> 61 == REC_LOST:
+            skips.append((len(records), len(bins)))
         else:
             records.append(record)
     next_record = 0
     next_bin = 0
+    next_skip = 0
     for position, record in enumerate(observed):
+        if record >> 61 == REC_LOST:
+            count = decode_record(record)["count"]
+            if count == 0 or next_skip + count > len(skips):
+                return "record %d: lost record of %d with %d skipped dumps due" % (
+                    position, count, len(skips) - next_skip)
+            next_skip += count
+            continue
+        if next_skip < len(skips):
+            records_before, bins_before = skips[next_skip]
+            if (next_bin >= bins_before) if record >> 61 == REC_HIST else (next_record >= records_before):
+                return "record %d: record %#018x ahead of the lost record of a dump skipped before it" % (
+                    position, record)
         if record >> 61 == REC_HIST:
             if next_bin == len(bins):
                 return "record %d: bin record %#018x with no bin due" % (position, record)
@@ -174,7 +200,7 @@ def check_order(expected, observed):
             if not same_record(record, records[next_record]):
                 return "record %d: record %#018x, %#018x due" % (position, record, records[next_record])
             next_record += 1
-    missing = len(records) - next_record + len(bins) - next_bin
+    missing = len(records) - next_record + len(bins) - next_bin + len(skips) - next_skip
     if missing:
         return "%d records never came" % missing
     return None
@@ -196,8 +222,11 @@ class Group:
     order of their events, one of the orders that check_order accepts.
 
     The wait field of a status record depends on timing, so it is always predicted as
-    zero. Lost records (a full fail log) are outside the model: it assumes the results
-    stream drains fast enough and the link keeps its dump spacing, so no dump is skipped."""
+    zero. Records lost to a full fail log are outside the model: it assumes that the results
+    stream drains fast enough. Dumps closer than link rule 5 allows are modelled only while the
+    scenario holds the histogram busy (a long dump running), when nothing leaves its queue: a
+    dump that finds 15 dumps behind the last waiting codeword, or 31 with none waiting, is
+    skipped and listed as a lost record of one."""
 
     def __init__(self, group):
         self.group = group
@@ -212,6 +241,30 @@ class Group:
         self.histogram = [0] * BINS
         self.live = False
         self.records = []
+        self.busy = False
+
+    def hold_histogram(self):
+        """From here until release_histogram, no update or dump leaves the histogram's queue."""
+        self.busy = True
+        self.waiting = 0
+        self.behind = 0
+        self.head = 0
+
+    def release_histogram(self):
+        self.busy = False
+
+    def dump_skipped(self):
+        if not self.busy:
+            return False
+        if self.waiting:
+            if self.behind == DUMPS_BEHIND_MAX:
+                return True
+            self.behind += 1
+        else:
+            if self.head == DUMPS_HEAD_MAX:
+                return True
+            self.head += 1
+        return False
 
     def htable_entry(self, column, entry):
         self.htable[column] = entry
@@ -224,7 +277,11 @@ class Group:
         self.live = True
 
     def dump_histogram(self):
-        """Bins that hold codewords, in bin order, and bin 255 in every case, which ends the dump."""
+        """Bins that hold codewords, in bin order, and bin 255 in every case, which ends the dump.
+        A skipped dump sends no bin, clears nothing and takes no dump number."""
+        if self.dump_skipped():
+            self.records.append(lost_record(self.group, 1))
+            return
         for index, count in enumerate(self.histogram):
             if count or index == BINS - 1:
                 self.records.append(bin_record(self.group, index, self.dump, count))
@@ -234,6 +291,9 @@ class Group:
     def add_to_bin(self, bits):
         index = min(bits // 2, BINS - 1)
         self.histogram[index] = min(self.histogram[index] + 1, BIN_MAX)
+        if self.busy:
+            self.waiting += 1
+            self.behind = 0
 
     def capture_words(self, user, spare_words):
         """Expected capture page: each codeword's user and parity words, then the spare words."""
@@ -294,7 +354,8 @@ class Group:
 def run_scenario(scenario):
     """scenario: {"groups": {"0": [op, ...]}}; each op is a list such as
     ["htable", column, entry], ["format", N, S], ["resync"], ["dump"], ["core_reset"],
-    ["page", seed, outcome, at, [[word, bit], ...]]. Returns {group: [record, ...]}."""
+    ["hold_histogram"], ["release_histogram"], ["page", seed, outcome, at, [[word, bit], ...]].
+    Returns {group: [record, ...]}."""
     result = {}
     for name, operations in scenario["groups"].items():
         group = Group(int(name))
@@ -310,6 +371,10 @@ def run_scenario(scenario):
                 group.dump_histogram()
             elif kind == "core_reset":
                 group.core_reset()
+            elif kind == "hold_histogram":
+                group.hold_histogram()
+            elif kind == "release_histogram":
+                group.release_histogram()
             elif kind == "page":
                 seed, outcome, at, errors = operation[1:5]
                 source = random.Random(seed)
@@ -588,6 +653,43 @@ def selftest():
         if check_order(listed, observed) is None:
             failures.append("order: " + name)
             print("FAIL order: %s accepted" % name)
+
+    # Dumps closer than link rule 5 allows while a long dump runs. Of 33 dumps with no codeword
+    # waiting the last two are skipped, and so are the last two of 17 behind a codeword. Each
+    # skip is a lost record of one and takes no dump number.
+    group = Group(1)
+    group.resync()
+    group.dump_histogram()
+    group.hold_histogram()
+    for _ in range(33):
+        group.dump_histogram()
+    group.page_words([0] * USER_WORDS, [], errors=[(0, 0), (0, 1), (0, 2)])
+    for _ in range(17):
+        group.dump_histogram()
+    group.page_words([0] * USER_WORDS, [], errors=[(2, 5)])
+    group.release_histogram()
+    group.dump_histogram()
+    listed = group.records
+    kinds = [record >> 61 for record in listed]
+    check("skipped dumps listed as lost records", [index for index, kind in enumerate(kinds) if kind == REC_LOST],
+          [32, 33, 52, 53])
+    check("lost record of a skipped dump", listed[32], lost_record(1, 1))
+    check("first dump behind the codeword", listed[36:38], [bin_record(1, 1, 32, 1), bin_record(1, 255, 32, 0)])
+    check("dump after the skips", listed[-2:], [bin_record(1, 0, 47, 1), bin_record(1, 255, 47, 0)])
+    merged = listed[:32] + [lost_record(1, 2)] + listed[34:52] + [lost_record(1, 2)] + listed[54:]
+    early = [lost_record(1, 2)] + listed[:32] + listed[34:]
+    check("skips in order", check_order(listed, listed), None)
+    check("skips reported together", check_order(listed, merged), None)
+    check("skips reported before earlier bins", check_order(listed, early), None)
+    orders = {
+        "skip never reported": listed[:33] + listed[34:],
+        "later record ahead of a skip's report": listed[:32] + [listed[34], listed[32], listed[33]] + listed[35:],
+        "report of more skips than sent": listed[:32] + [lost_record(1, 3)] + listed[34:],
+    }
+    for name, observed in orders.items():
+        if check_order(listed, observed) is None:
+            failures.append("skips: " + name)
+            print("FAIL skips: %s accepted" % name)
 
     # Known answer against a value worked by hand: column 1 alone, shift 1, into row 0
     table, user, parity = known_answer()

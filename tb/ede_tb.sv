@@ -349,15 +349,26 @@ module ede_tb;
     int first_split;
     int blocked_split;
     int splits[$];
+    bit before_skip;
     records_seen++;
     g = int'(record[60:59]);
-    // The records that a lost report counts are the next ones that the group's order allows
+    // A lost report counts the skipped dumps whose packets have gone first. The records that the
+    // rest of it counts are the next ones that the group's order allows.
     if (record[63:61] == 3'd4) begin
       int count;
+      int skips;
       count = int'(record[58:43]);
       if (verbose) $display("%t: %s", $realtime, describe(record));
+      skips = env[g].skips_sent();
+      if (skips > count) skips = count;
+      if (skips > 0) begin
+        env[g].report_skips(skips);
+        env[g].skip_reports++;
+        count -= skips;
+        if (count == 0) return;
+      end
       if (!env[g].lossy) begin
-        fail($sformatf("unexpected lost-record report: %s", describe(record)));
+        fail($sformatf("unexpected lost-record report: %s (%0d skipped dumps sent)", describe(record), skips));
         return;
       end
       if (count == 0 || count > env[g].due()) begin
@@ -377,6 +388,7 @@ module ede_tb;
     blocked = null;
     first_split = 0;
     blocked_split = 0;
+    before_skip = 0;
     foreach (env[g].records_taken[i]) begin
       int split;
       expected head;
@@ -397,6 +409,7 @@ module ede_tb;
       if (head.fits(record)) begin
         if (want == null) want = head;
         splits.push_back(split + int'(!bin));
+        if (!env[g].passes_skipped(split, bin)) before_skip = 1;
       end
     end
     if (first == null && blocked == null) begin
@@ -412,6 +425,9 @@ module ede_tb;
       env[g].pages_checked++;
     end
     if (want != null) begin
+      if (!before_skip)
+        fail($sformatf("group %0d: %s ahead of the lost-record report of a dump skipped before it", g,
+                       describe(record)));
       env[g].take(splits);
     end else if (first != null) begin
       string range;
@@ -471,6 +487,8 @@ module ede_tb;
                          env[g].due(), env[g].credits));
         for (int g = 0; g < 4; g++) begin
           if (env[g].due() > 0) $display("  group %0d waits for %s", g, describe(env[g].first_due().value));
+          if (env[g].skipped.size() > 0)
+            $display("  group %0d waits for the reports of %0d skipped dumps", g, env[g].skipped.size());
         end
         finish_run();
       end
@@ -520,6 +538,9 @@ module ede_tb;
       end
       if (env[g].bin_records.size() > 0)
         fail($sformatf("group %0d: reset drops an expected %s", g, describe(env[g].bin_records[0].value)));
+      if (env[g].skipped.size() > 0)
+        fail($sformatf("group %0d: reset drops the lost-record reports of %0d skipped dumps", g,
+                       env[g].skipped.size()));
       dropped += env[g].due();
       env[g].clear_records();
       env[g].links.delete();
@@ -1868,6 +1889,178 @@ module ede_tb;
     dump_each_group();
   endtask
 
+  // Dumps closer than link rule 5 allows, in all four groups at once with res_ready high. Each
+  // group dumps 256 bins, and two bursts of dump packets in consecutive link slots arrive while
+  // that dump runs. The first finds no codeword waiting, so the dumps past the 31st at the head are
+  // skipped. A page then completes behind it, and the second burst finds that page's codeword
+  // waiting, so the dumps past the 15th behind it are skipped. Every group goes past both limits,
+  // since each lane has counters of its own. The dumps taken after each burst, and the one that
+  // ends the test, show that the skips took no dump number. A skipped dump always follows taken
+  // dumps at the same place, so its own interval is empty and the next taken dump holds every
+  // codeword since then.
+  localparam int OVERRUN_START = 40;
+  localparam int OVERRUN_SETTLE = 40;
+  localparam int OVERRUN_WINDOW = 100;
+  localparam int OVERRUN_MARGIN = 200;
+
+  bit design_checks_held;
+
+  task automatic test_dump_overrun();
+    int head_count[4] = '{32, 33, 36, 40};
+    int behind_count[4] = '{20, 16, 17, 24};
+    link_item dumps[4];
+    link_item head_burst[4][$];
+    link_item behind_burst[4][$];
+    capture_page behind_page[4];
+    int long_bins[4];
+    longint last_bin[4];
+    longint start;
+    bit busy;
+    load_table(0, dense_table);
+    load_table(1, sparse_table);
+    load_table(2, kat_table);
+    load_table(3, dr4_table);
+    start_groups(1, 0);
+    for (int g = 0; g < 4; g++) void'(env[g].page());
+    wait_quiet();
+    ready_mode = READY_ALWAYS;
+    dump_spacing();
+    for (int g = 0; g < 4; g++) every_bin(g);
+    wait_quiet(20);
+
+    // long dump, first burst, page, second burst, page
+    for (int g = 0; g < 4; g++) begin
+      env[g].dump();
+      dumps[g] = env[g].last_dump;
+      dumps[g].hold = 1;
+      long_bins[g] = env[g].bins_added;
+      env[g].hold_histogram();
+      repeat (head_count[g]) begin
+        env[g].dump();
+        env[g].last_dump.hold = 1;
+        head_burst[g].push_back(env[g].last_dump);
+      end
+      env[g].set_format(1, 0);
+      few_flips(g);
+      void'(env[g].page());
+      behind_page[g] = env[g].page_capture;
+      repeat (behind_count[g]) begin
+        env[g].dump();
+        env[g].last_dump.hold = 1;
+        behind_burst[g].push_back(env[g].last_dump);
+      end
+      few_flips(g);
+      void'(env[g].page());
+      env[g].release_histogram();
+    end
+    release_dumps(dumps);
+    core_cycles(OVERRUN_START);
+    send_burst(head_burst);
+
+    // The second burst goes once each page behind the first has been compared. Sent earlier, it
+    // would wait in the group's page queue, which holds 16 entries.
+    start = core_cycle;
+    do begin
+      core_cycles(1);
+      busy = 0;
+      for (int g = 0; g < 4; g++) if (behind_page[g].sent != behind_page[g].length) busy = 1;
+      if (core_cycle - start > DRAIN_LIMIT) begin
+        fail("watchdog: the page between the bursts was never sent");
+        finish_run();
+      end
+    end while (busy);
+    core_cycles(OVERRUN_SETTLE);
+    send_burst(behind_burst);
+
+    // The long dump must still run when the second burst has reached the histogram. Its last bin
+    // is written well after the last skip, so every report of a skipped dump has come by then.
+    for (int g = 0; g < 4; g++) last_bin[g] = 0;
+    start = core_cycle;
+    do begin
+      core_cycles(1);
+      busy = 0;
+      for (int g = 0; g < 4; g++) begin
+        if (last_bin[g] == 0 && env[g].taken - env[g].records_taken[0] >= long_bins[g]) begin
+          last_bin[g] = core_cycle;
+          if (env[g].skipped.size() > 0) begin
+            fail($sformatf("group %0d: %0d skipped dumps not reported by the long dump's last bin", g,
+                           env[g].skipped.size()));
+            finish_run();
+          end
+        end
+        if (last_bin[g] == 0) busy = 1;
+      end
+      if (core_cycle - start > DRAIN_LIMIT) begin
+        fail("watchdog: the long dumps never ended");
+        finish_run();
+      end
+    end while (busy);
+    wait_quiet();
+    for (int g = 0; g < 4; g++) begin
+      int skips;
+      longint after;
+      skips = (head_count[g] > DUMPS_HEAD_MAX ? head_count[g] - DUMPS_HEAD_MAX : 0) +
+              (behind_count[g] > DUMPS_BEHIND_MAX ? behind_count[g] - DUMPS_BEHIND_MAX : 0);
+      after = last_bin[g] - behind_burst[g][$].sent_cycle;
+      $display("group %0d: %0d dumps at the head and %0d behind a codeword, %0d skipped in %0d lost-record reports, long dump ended %0d cycles after the last burst",
+               g, head_count[g], behind_count[g], env[g].skips_reported, env[g].skip_reports, after);
+      if (env[g].skips_reported != skips)
+        fail($sformatf("group %0d: %0d dumps reported as skipped, %0d due", g, env[g].skips_reported, skips));
+      if (after < longint'(OVERRUN_MARGIN))
+        fail($sformatf("group %0d: the long dump ended only %0d cycles after the last burst", g, after));
+    end
+
+    // a last dump and one page
+    dump_spacing();
+    for (int g = 0; g < 4; g++) begin
+      env[g].dump();
+      dumps[g] = env[g].last_dump;
+      dumps[g].hold = 1;
+      few_flips(g);
+      void'(env[g].page());
+    end
+    release_dumps(dumps);
+    wait_quiet();
+    for (int g = 0; g < 4; g++) begin
+      env[g].error_level = 1;
+      env[g].fixed_flips = 1;
+      env[g].lead = 24;
+    end
+  endtask
+
+  // Each group's held dump packets leave in consecutive link slots from one cycle on all four
+  // links. The design's assertions are held off meanwhile, because its histogram flags each
+  // skipped dump as a broken link rule.
+  task automatic send_burst(link_item burst[4][$]);
+    bit ready;
+    int longest;
+    do begin
+      core_cycles(1);
+      ready = 1;
+      for (int g = 0; g < 4; g++)
+        if (env[g].current != null || env[g].links.size() == 0 || env[g].links[0] != burst[g][0]) ready = 0;
+    end while (!ready);
+    $assertoff(0, dut);
+    design_checks_held = 1;
+    longest = 0;
+    for (int g = 0; g < 4; g++) begin
+      for (int i = 0; i < burst[g].size(); i++) burst[g][i].hold = 0;
+      if (burst[g].size() > longest) longest = burst[g].size();
+    end
+    core_cycles(longest + 2);
+    for (int g = 0; g < 4; g++) begin
+      for (int i = 0; i < burst[g].size(); i++) begin
+        if (!burst[g][i].sent || burst[g][i].sent_cycle != burst[0][0].sent_cycle + longint'(i)) begin
+          fail($sformatf("group %0d: dump %0d of the burst not sent in its link slot", g, i));
+          break;
+        end
+      end
+    end
+    core_cycles(OVERRUN_WINDOW);
+    design_checks_held = 0;
+    $asserton(0, dut);
+  endtask
+
   // The next test of a run starts from the bench's defaults, and its first dump keeps rule 5
   task automatic between_tests();
     ready_mode = READY_ALWAYS;
@@ -1890,6 +2083,8 @@ module ede_tb;
       if (env[g].due() > 0)
         fail($sformatf("group %0d: %0d expected records never came, first %s", g, env[g].due(),
                        describe(env[g].first_due().value)));
+      if (env[g].skipped.size() > 0)
+        fail($sformatf("group %0d: %0d skipped dumps never reported as lost records", g, env[g].skipped.size()));
       if (env[g].links.size() > 0 || env[g].captures.size() > 0)
         fail($sformatf("group %0d: stimulus left unsent", g));
       if (env[g].credits != CREDITS)
@@ -1932,6 +2127,7 @@ module ede_tb;
     capture_idle_edge = '{default: 0};
     previous_stall = 1'b0;
     previous_data = '0;
+    design_checks_held = 0;
     ready_mode = READY_ALWAYS;
     ready_percent = 100;
     ready_low_cycles = 0;
@@ -2001,6 +2197,7 @@ module ede_tb;
           "bunched_dumps": test_bunched_dumps();
           "stalled_dumps": test_stalled_dumps();
           "reset_dump": test_reset_dump();
+          "dump_overrun": test_dump_overrun();
           "resync_stuck": test_resync_stuck();
           "workload": test_workload();
 `ifdef EDE_INNER_CHECKS

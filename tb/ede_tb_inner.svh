@@ -60,6 +60,8 @@
   int peak_updates [4];
   int peak_dumps_behind [4];
   int peak_dumps_head [4];
+  logic tap_skip [4];
+  int skips_seen [4];
 
   for (genvar g = 0; g < 4; g++) begin : g_histogram
     assign tap_updates[g] = int'(dut.u_compare.g_lane[g].u_lane.u_histogram.op_count);
@@ -67,6 +69,9 @@
     assign tap_dumps_behind[g] =
       tap_updates[g] == 0 ? 0 : int'(dut.u_compare.g_lane[g].u_lane.u_histogram.op_queue_dumps[tap_tail[g]]);
     assign tap_dumps_head[g] = int'(dut.u_compare.g_lane[g].u_lane.u_histogram.head_dumps);
+    assign tap_skip[g] = dut.u_compare.g_lane[g].u_lane.u_histogram.op_valid &
+                         dut.u_compare.g_lane[g].u_lane.u_histogram.op_dump &
+                         dut.u_compare.g_lane[g].u_lane.u_histogram.dump_full;
   end
 
   assign update_limit = $size(dut.u_compare.g_lane[0].u_lane.u_histogram.op_queue_bin);
@@ -79,6 +84,12 @@
         if (tap_updates[g] > peak_updates[g]) peak_updates[g] = tap_updates[g];
         if (tap_dumps_behind[g] > peak_dumps_behind[g]) peak_dumps_behind[g] = tap_dumps_behind[g];
         if (tap_dumps_head[g] > peak_dumps_head[g]) peak_dumps_head[g] = tap_dumps_head[g];
+        // a skip outside a burst would have met the design's own assertion
+        if (tap_skip[g] === 1'b1) begin
+          skips_seen[g]++;
+          if (!design_checks_held)
+            inner_fail($sformatf("group %0d: dump skipped at the histogram while the design's assertions are on", g));
+        end
       end
     end
   end
@@ -141,6 +152,7 @@
       peak_updates[g] = 0;
       peak_dumps_behind[g] = 0;
       peak_dumps_head[g] = 0;
+      skips_seen[g] = 0;
       stream_clear(g);
     end
     #1;
@@ -442,6 +454,11 @@
       $write("group %0d histogram peaks: %0d of %0d codewords waiting, ", g, peak_updates[g], update_limit);
       $display("%0d of %0d dumps behind a codeword, %0d of %0d dumps at the head", peak_dumps_behind[g], behind_limit,
                peak_dumps_head[g], head_limit);
+      $display("group %0d: %0d dumps skipped at the histogram, %0d reported as lost records", g, skips_seen[g],
+               env[g].skips_reported);
+      if (skips_seen[g] != env[g].skips_reported)
+        inner_fail($sformatf("group %0d: %0d dumps skipped at the histogram, the bench reported %0d", g, skips_seen[g],
+                             env[g].skips_reported));
     end
     $display("inner checkers: %0d faults", inner_faults);
   endfunction
