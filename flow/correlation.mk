@@ -43,6 +43,7 @@ define correlation_session
 	CORRELATION_PARTITION_SPEFS="$(if $(filter flat,$(2)),$(call correlation_spefs,$(1)))" \
 	CORRELATION_SDC="constraints/ede_top/common.sdc constraints/ede_top/$(3).sdc" \
 	CORRELATION_TRACE="$(CORRELATION_TRACE)" CORRELATION_PINS=$(call correlation_stem,$(1),$(2),$(3),$(4)).pins \
+	CORRELATION_MODEL_SDC=$(call correlation_stem,$(1),model,$(3),$(4)).sdc \
 	$(OPENROAD_EXE) -threads 1 -exit scripts/model_correlation.tcl > $(call correlation_stem,$(1),$(2),$(3),$(4)).log 2>&1; \
 	echo $$? > $(call correlation_stem,$(1),$(2),$(3),$(4)).status ) &
 endef

@@ -230,38 +230,18 @@ if {$view eq "flat"} {
   }
 }
 
-# Constraints of the mode, with the clock tree built. In the flat view the
-# register list leaves out every register inside a partition copy while the
-# SDC is read, so that the port budgets count from the same registers as in
-# the model view, where the copies are macros.
-proc top_registers {command args} {
-  lmap object [$command {*}$args] {
-    set name [get_full_name $object]
-    set inside 0
-    foreach path $::partition_paths {
-      if {[string first "$path/" $name] == 0} {
-        set inside 1
-        break
-      }
-    }
-    if {$inside} continue
-    set object
-  }
-}
-if {$view eq "flat"} {
-  foreach command {::sta::all_registers ::all_registers} {
-    rename $command ${command}_flat
-    interp alias {} $command {} top_registers ${command}_flat
-  }
-}
+# Constraints of the mode, with the clock tree built. The flat view reads
+# the constraints exactly as the model view's session wrote them, so that the
+# port budgets count from the same reference registers: picked again at the
+# mean clock arrival, which the partitions' clock pins move by fractions of a
+# picosecond, they can land on another register with another clock
+# reconvergence credit (15 ps at the base top's SS corner in run R33).
 set ::clock_tree_built 1
-foreach sdc $::env(CORRELATION_SDC) {
-  read_sdc $sdc
-}
 if {$view eq "flat"} {
-  foreach command {::sta::all_registers ::all_registers} {
-    interp alias {} $command {}
-    rename ${command}_flat $command
+  read_sdc $::env(CORRELATION_MODEL_SDC)
+} else {
+  foreach sdc $::env(CORRELATION_SDC) {
+    read_sdc $sdc
   }
 }
 set_propagated_clock [all_clocks]
