@@ -12,12 +12,51 @@ compare partition is the same in both, down to the channel groups' GDS.
 These notes are written for the team that places the block, powers it and
 times the paths to its pins. The ports and their protocols are specified in
 the interface specification, and the structure and floorplan in the
-specification. Release 1.4 lays every level out again, with its spare cells,
-from sources that mend two faults of the channel group and the compare
-partition and carry release 1.3's histogram rule; the release notes give its runs
-and the open items. The figures below are those of the layouts of run R27
-(release 1.2), run R30 (release 1.3) or run R31 (release 1.4) where they name
-one.
+specification. Release 1.5 changes the compare partition's histogram dumps
+and lays the compare partition and both tops out again; the release notes
+give its runs and the open items. The figures below are those of the layouts
+of run R27 (release 1.2), run R30 (release 1.3), run R31 (release 1.4) or run
+R33 (release 1.5) where they name one.
+
+Release 1.5
+-----------
+
+Against release 1.4, the parent sees these changes (run R33, the hand-off
+files of ``make handoff`` compared file by file with those of run R32):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Release 1.5
+   * - function
+     - A histogram dump sends a bin record only for each bin that holds a
+       codeword, and one for bin 255 in every case, which ends the dump; the
+       dump number counts the dumps sent (interface specification, section
+       Results stream). The fail-memory controller must therefore take a
+       dump as complete at its bin 255, not after 256 records. Under the
+       rules of section Replay links no record and no histogram update is
+       lost while ``res_ready`` stays 1, also when the dumps of a group
+       reach the compare partition together.
+   * - GDS
+     - New: the compare partition and both tops are laid out again. The
+       channel group's layout is release 1.4's, final DEF line for line, and
+       its GDS is the same in both revisions.
+   * - abstract (LEF)
+     - Unchanged in both revisions, byte for byte.
+   * - timing models
+     - New files, written from the new netlists and parasitics.
+   * - constraints (SDC)
+     - The same budgets in both revisions; the ``clk_cap`` and ``clk_core``
+       budgets count from other reference registers at the mean clock
+       arrival (base: ``g_group[2].u_fifo/tag_store[9][1]`` and
+       ``g_group[2].u_ingress/pin_data[71]``; shrunk:
+       ``g_group[3].u_fifo/in_data[102]`` and
+       ``g_group[1].u_fifo/cap_data[1]``).
+   * - netlists and SPEF
+     - New for the compare partition and the tops; the channel group's are
+       release 1.4's, byte for byte.
 
 Release 1.4
 -----------
@@ -35,8 +74,9 @@ files of ``make handoff`` compared file by file with those of release 1.3):
      - A resync between two units of a page no longer loses the next capture
        page (interface specification, section The comparator). A group's
        records of events after a dump can leave between that dump's bin
-       records, and none is lost while ``res_ready`` stays 1 (section Results
-       stream, Order). The replay ports open at the 8th, 9th or 10th
+       records, and none is lost while ``res_ready`` stays 1 as long as no
+       third dump of the group waits (section Results stream, Order; mended
+       in release 1.5). The replay ports open at the 8th, 9th or 10th
        ``clk_core`` edge after a core reset, so the link partner sends its
        first packet no earlier than its first credit pulse (section Resets).
        The histogram rule is release 1.3's.

@@ -5,6 +5,75 @@ Each release of Maewo-EDE, newest first, with what changed, its figures
 against the release before and what stayed open. The runs named here are
 recorded in ``runs/``.
 
+Release 1.5
+-----------
+
+Release 1.5 mends the last fault that lost test data under traffic that the
+interface specification allows: dumps that a lagging comparator brings
+together (design review MR-1). The fault was in the compare partition, so the
+compare partition of both revisions and both tops are laid out again from the
+same netlists, with their spare cells; the channel group keeps release 1.4's
+layout, final DEF line for line (run R33).
+
+- **Dumps that arrive together.** Dump packets 1,400 cycles apart on a link
+  reach the compare partition together when the group's comparator lags the
+  link, because capture pages start late or because the group waits until a
+  resync for the rest of a page that the device cut short. A dump sent all
+  256 bins at the group's share of the fail log's writes, a third dump of a
+  group held its records back, and codeword updates behind three or more
+  dumps overflowed the histogram's queue, so records and histogram counts
+  were lost with the results stream running. A dump now sends only the bins
+  that hold codewords, and bin 255, which ends it. It reads only the groups
+  of 16 bins that codewords reached since the last dump, so dumps that arrive
+  together take about 40 cycles each. Dumps take no place in the histogram's
+  update queue (14 entries, each counting the dumps behind its update) nor in
+  the record queue, since bins leave only while the group's record queue is
+  empty. The fail-memory controller takes a dump as complete at its bin 255
+  (interface specification, section Results stream; integration notes,
+  section Release 1.5).
+- **Tests.** The top bench's ``bunched_dumps`` runs the worst case of rule 5
+  in all four groups: a 256-bin dump while 12 dumps and 11 waiting packets
+  arrive behind held capture pages and behind a page cut short until a
+  resync. On the sources of release 1.4 it loses records in 111 unexpected
+  lost-record reports and 32 histogram updates; it now passes, among
+  sign-off's runs. ``stalled_dumps`` runs the same under a stalled stream and
+  ``reset_dump`` sends a dump during the histogram's clear after a reset.
+- **Area.** The compare partition synthesizes to 6,357 um\ :sup:`2` against
+  6,392 in release 1.4 and is placed at 47.3% (target 47%) in the locked
+  outline: the bin queue went from four entries to two, which pays for most
+  of the flags, counters and the deeper update queue.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (R32)
+     - Release 1.5 (R33)
+   * - Setup SS: group, compare, top
+     - +81.8; +47.6 / +36.7; +23.5 / +63.0 ps
+     - +81.8; +84.0 / +41.1; +22.8 / +10.1 ps
+   * - Hold FF: group, compare, top
+     - +2.4; +6.5 / +10.0; +10.0 / +10.7 ps
+     - +2.4; +6.4 / +10.8; +5.9 / +15.1 ps
+   * - Flat timing, setup SS / hold FF
+     - +24.4 / +3.4 base, +30.3 / +3.4 shrunk
+     - +24.7 / +3.4 base, +17.1 / +3.4 shrunk
+   * - Power TT: group, compare, top
+     - 35.537; 38.697 / 38.920; 264.811 / 267.059 mW
+     - 35.537; 38.279 / 38.378; 263.514 / 266.182 mW
+   * - IR drop: compare, top
+     - 0.44 / 0.50%; 0.84 / 1.10%
+     - 0.44 / 0.41%; 0.84 / 1.14%
+   * - Compare partition: synthesis, placed utilization
+     - 6,392 um\ :sup:`2`, 47.5% (shrunk 56.8%)
+     - 6,357 um\ :sup:`2`, 47.3% (shrunk 56.5%)
+   * - Mutants, all / control: compare, top
+     - 30 of 30 / 19 of 20; 26 of 30 / 20 of 20
+     - 30 of 30 / 19 of 20 (with ``dump_overrun``); 26 of 30 / 20 of 20
+
+Values after a slash are the shrunk revision's. The channel group's layout
+and figures are release 1.4's.
+
 Release 1.4
 -----------
 

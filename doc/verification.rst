@@ -273,6 +273,9 @@ Runs
    * - ``reset_dump`` (run ``core_reset,reset_dump``)
      - Codewords in bins 1, 20, 150 and 255 of every group, a core reset, and a dump as the first packet at edge 8, during the histogram's clear: it must send bin 255 alone with 0 and dump number 0. Then a resync, six pages and a dump with exact counts.
      - design review HR-1, section Results stream
+   * - ``dump_overrun`` (run ``spare,dump_overrun``)
+     - Outside the link rules on purpose: while every group's 256-bin dump runs, bursts of 32 to 40 dump packets in consecutive link slots with no codeword waiting, then a page, then bursts of 16 to 24 behind its codeword, so that the histogram's limits of 31 and 15 dumps are passed. Each skipped dump must send nothing, use no dump number and count one lost record (6, 3, 7 and 18 in groups 0 to 3), each report must come before any record of a later event and before the long dump's last bin, and the next dump must hold the skipped dump's interval too. The design's assertions are off in the burst windows, since ``histogram dump skipped`` fires there as intended.
+     - section Results stream (the skip rule)
    * - ``workload``
      - All four capture streams at 900 MHz with no gaps, nine pages back to back per group (N = 8, S = 32 every third page), bit errors, ``res_ready`` always high, about 8,800 capture words per group. No status record may show a gap or a dropped word. Prints ``FIGURE words_per_kcycle N``, 1000 times words compared over words compared plus waiting cycles, for the slowest group. Every expected word is ready before its capture word here (each capture page starts 40 cycles after its replay page), so the run fails when any group's status records show a waiting cycle or the figure is below 1000.
      - DR-1, DR-9, DR-10, DR-18
@@ -282,12 +285,14 @@ The parity bound is not visible at the ports. The RTL asserts it in every run.
 Results
 -------
 
-At the last recorded run (run R31, the release runs of release 1.4), all
+At the last recorded run (run R34, the whole sign-off of release 1.5), all
 twelve runs passed in Verilator on the RTL with R = 12, and the group bench's
-eleven. The top bench's runs together take about 3 s, plus about 60 s to
-build, and ``lost_records`` is the longest at about 1.3 s. No design assertion fired in
-any run. The simulator was not run on this version of the bench. Earlier
-versions passed there too, at R = 16 and at R = 12, and ``both_resets`` also
+eleven. The top bench's runs together take about 9 s, plus about 60 s to
+build, and ``lost_records`` and ``resync_stuck,bunched_dumps`` are the
+longest at about 2.5 s each. No design assertion fired in any run, except
+``histogram dump skipped`` inside the windows of ``dump_overrun`` in which
+the bench switches the design's assertions off. The twelve runs also passed
+in the simulator. Earlier versions passed at R = 16 too, and ``both_resets`` also
 passed from four more Verilator seeds (``+verilator+seed+N``) and in the
 simulator from a random two-state start of ``ede_top``.
 
@@ -759,11 +764,20 @@ specification at the ports:
   write pointer that announces it has moved.
 
 The compare partition's survivor in control logic is the lost-record flag
-of group 2 cleared in every cycle. It can only show when the group's lost
-count grows while no record leaves the head of its queue, which takes a
-record that finds the queue full or a skipped dump. Under the link rules
-neither happens with ``res_ready`` high, and with the log full every head
-record is dropped each cycle, so no run reaches it.
+of group 2 never cleared after its first report, so a waiting record always
+goes ahead of a new lost record. It shows only when the group's lost count
+grows while a record waits after one has left the head since the last
+report. With ``res_ready`` high that takes a skipped dump, which only
+``dump_overrun`` sends, and there the bench checks each report's place only
+against records of later events and the long dump's last bin, which the
+mutant also meets. A check of the report's exact place among the long
+dump's bins would need the cycle in which the histogram refuses each dump.
+
+The compare partition's mutant that kept a 16th dump behind one codeword
+from being skipped (bit 0 of the count stuck at 0 in the limit test)
+survived every run under the link rules. ``dump_overrun`` catches it
+(``ahead of the lost-record report of a dump skipped before it``), and the
+partition's mutation check catches 30 of 30.
 
 Histogram bins from release 1.3
 -------------------------------
@@ -1033,7 +1047,7 @@ revisions. Each was seen to fail once on a bad input:
 Every mode's constraints limit the clock-path slew to 80 ps at every level.
 ``make clock_slew`` reads the slew at every clock-tree pin of each routed
 level in both modes at SS, FF and TT, and fails where one is over. The worst
-is 74.4 ps, at SS in the shrunk top (run R31). The flat timing's
+is 73.3 ps, at SS in the base top (run R33). The flat timing's
 unparsed-report path was checked by reading the script only, since no bad
 input produced one.
 

@@ -334,6 +334,15 @@ standard-cell area of the placed level without fill, or the die where noted.
      - none
      - 0
      - make signoff: every level of both revisions PASS, every own check PASS, 7,533 s; layouts identical to R31's; the group's release run with its new test PASS, mutants 27 of 30
+   * - R33 (``r33-release-1.5.rst``)
+     - the compare partition of both revisions and both tops laid out again after the sparse histogram dump; release 1.5
+     - whole sign-off (make signoff from a clean checkout) and the project's own checks
+     - top +22.8, shrunk +10.1; group +81.8, compare +84.0, shrunk compare +41.1 (sign-off)
+     - 0
+     - top +5.9, shrunk +15.1; group +2.4, compare +6.4, shrunk compare +10.8 (FF)
+     - none
+     - 0
+     - make signoff: every level of both revisions PASS, every own check PASS but model correlation (a fault of the check, mended), 6,107 s; compare placed at 47.3% (48.2% in a first try, which failed the floorplan check); cells placed: compare 27,390 (shrunk 27,311), top 31,942 (shrunk 34,103)
 
 Bench and mutant runs are in ``r02-bench-first-run.rst``,
 ``r03-sustained-rate.rst`` and ``r04-mutants.rst``.
