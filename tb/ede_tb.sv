@@ -359,6 +359,13 @@ module ede_tb;
       int skips;
       count = int'(record[58:43]);
       if (verbose) $display("%t: %s", $realtime, describe(record));
+      if (steady_dumps()) begin
+        if (env[g].since_report == 0)
+          fail($sformatf("group %0d: a second lost-record report in a row, ahead of the bin that its dump had waiting: %s",
+                         g, describe(record)));
+        if (env[g].since_report == 1) env[g].reports_one_apart++;
+      end
+      env[g].since_report = 0;
       skips = env[g].skips_sent();
       if (skips > count) skips = count;
       if (skips > 0) begin
@@ -418,6 +425,7 @@ module ede_tb;
     end
     env[g].delivered++;
     env[g].last_record_cycle = core_cycle;
+    if (env[g].since_report >= 0) env[g].since_report++;
     if (verbose && !bin) $display("%t: %s", $realtime, describe(record));
     if (record[63:61] == 3'd2) begin
       env[g].compared_total += longint'(record[41:31]);
@@ -446,6 +454,12 @@ module ede_tb;
       env[g].kept_compared = int'(record[41:31]);
       env[g].kept_dropped = int'(record[9:0]);
     end
+  endfunction
+
+  // Every group is inside its steady window, so each has a record waiting at its turn
+  function automatic bit steady_dumps();
+    for (int g = 0; g < 4; g++) if (!env[g].steady()) return 0;
+    return 1;
   endfunction
 
   // Known answer from the model, checked before any traffic
@@ -1898,7 +1912,15 @@ module ede_tb;
   // ends the test, show that the skips took no dump number. A skipped dump always follows taken
   // dumps at the same place, so its own interval is empty and the next taken dump holds every
   // codeword since then.
+  //
+  // While all four long dumps run, each group's turn comes every fourth cycle and its dump makes a
+  // bin every second cycle, so a record is always waiting at the turn. A burst of five skips or
+  // more grows the lost count again before the next turn after the group's report, so the waiting
+  // record must go first and the next report follow it. Each group gets such a burst.
   localparam int OVERRUN_START = 40;
+  // The window leaves out the first and last bins of the long dumps, where a group can still
+  // find its bin not ready or the other groups idle
+  localparam int STEADY_MARGIN = 4;
   localparam int OVERRUN_SETTLE = 40;
   localparam int OVERRUN_WINDOW = 100;
   localparam int OVERRUN_MARGIN = 200;
@@ -1906,7 +1928,7 @@ module ede_tb;
   bit design_checks_held;
 
   task automatic test_dump_overrun();
-    int head_count[4] = '{32, 33, 36, 40};
+    int head_count[4] = '{32, 38, 36, 40};
     int behind_count[4] = '{20, 16, 17, 24};
     link_item dumps[4];
     link_item head_burst[4][$];
@@ -1930,10 +1952,13 @@ module ede_tb;
 
     // long dump, first burst, page, second burst, page
     for (int g = 0; g < 4; g++) begin
+      env[g].steady_first = env[g].bins_added + STEADY_MARGIN;
       env[g].dump();
       dumps[g] = env[g].last_dump;
       dumps[g].hold = 1;
       long_bins[g] = env[g].bins_added;
+      env[g].steady_end = long_bins[g] - STEADY_MARGIN;
+      env[g].reports_one_apart = 0;
       env[g].hold_histogram();
       repeat (head_count[g]) begin
         env[g].dump();
@@ -2008,6 +2033,12 @@ module ede_tb;
         fail($sformatf("group %0d: %0d dumps reported as skipped, %0d due", g, env[g].skips_reported, skips));
       if (after < longint'(OVERRUN_MARGIN))
         fail($sformatf("group %0d: the long dump ended only %0d cycles after the last burst", g, after));
+      $display("group %0d: %0d lost-record reports one record after the previous one in the steady window", g,
+               env[g].reports_one_apart);
+      if (env[g].reports_one_apart == 0)
+        fail($sformatf("group %0d: no report followed its previous one by a single record, so a waiting record's turn went unchecked",
+                       g));
+      env[g].steady_end = 0;
     end
 
     // a last dump and one page

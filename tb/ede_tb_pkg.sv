@@ -274,6 +274,14 @@ package ede_tb_pkg;
     int skips_reported;
     int skip_reports;
 
+    // Reports against waiting records. A dump that has a bin ready at each of the group's turns
+    // keeps a record waiting, so the exception rule puts one of the group's records between any
+    // two of its reports. The window is given in bins of the group, counted in dump order.
+    int steady_first;
+    int steady_end;
+    int since_report;
+    int reports_one_apart;
+
     function new(int group);
       id = group;
       for (int j = 0; j < USER_WORDS; j++) htable[j] = '0;
@@ -303,6 +311,7 @@ package ede_tb_pkg;
       lost_reports = 0;
       skips_reported = 0;
       skip_reports = 0;
+      reports_one_apart = 0;
       last_dump = null;
       building = 0;
       clear_records();
@@ -323,6 +332,9 @@ package ede_tb_pkg;
       skipped.delete();
       skipped_records.delete();
       skipped_bins.delete();
+      steady_first = 0;
+      steady_end = 0;
+      since_report = -1;
     endfunction
 
     function int due();
@@ -422,6 +434,12 @@ package ede_tb_pkg;
       if (skipped.size() == 0) return 0;
       if (bin) return taken - split >= skipped_bins[0];
       return split >= skipped_records[0];
+    endfunction
+
+    function bit steady();
+      int bins_taken;
+      bins_taken = taken - records_taken[0];
+      return bins_taken >= steady_first && bins_taken < steady_end;
     endfunction
 
     function void hold_histogram();
