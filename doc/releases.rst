@@ -69,7 +69,7 @@ layout, final DEF line for line (run R33).
      - 6,357 um\ :sup:`2`, 47.3% (shrunk 56.5%)
    * - Mutants, all / control: compare, top
      - 30 of 30 / 19 of 20; 26 of 30 / 20 of 20
-     - 30 of 30 / 19 of 20 (with ``dump_overrun``); 26 of 30 / 20 of 20
+     - 30 of 30 / 20 of 20 (with ``dump_overrun``); 26 of 30 / 20 of 20
 
 Values after a slash are the shrunk revision's. The channel group's layout
 and figures are release 1.4's.

@@ -274,7 +274,7 @@ Runs
      - Codewords in bins 1, 20, 150 and 255 of every group, a core reset, and a dump as the first packet at edge 8, during the histogram's clear: it must send bin 255 alone with 0 and dump number 0. Then a resync, six pages and a dump with exact counts.
      - design review HR-1, section Results stream
    * - ``dump_overrun`` (run ``spare,dump_overrun``)
-     - Outside the link rules on purpose: while every group's 256-bin dump runs, bursts of 32 to 40 dump packets in consecutive link slots with no codeword waiting, then a page, then bursts of 16 to 24 behind its codeword, so that the histogram's limits of 31 and 15 dumps are passed. Each skipped dump must send nothing, use no dump number and count one lost record (6, 3, 7 and 18 in groups 0 to 3), each report must come before any record of a later event and before the long dump's last bin, and the next dump must hold the skipped dump's interval too. The design's assertions are off in the burst windows, since ``histogram dump skipped`` fires there as intended.
+     - Outside the link rules on purpose: while every group's 256-bin dump runs, bursts of 32 to 40 dump packets in consecutive link slots with no codeword waiting, then a page, then bursts of 16 to 24 behind its codeword, so that the histogram's limits of 31 and 15 dumps are passed. Each skipped dump must send nothing, use no dump number and count one lost record (6, 3, 7 and 18 in groups 0 to 3), each report must come before any record of a later event and before the long dump's last bin, and the next dump must hold the skipped dump's interval too. Inside the long dumps, where a bin is always waiting at a group's turn, a group's report may not follow its previous report with none of its records between, and every group must show a report one record after the previous one. The design's assertions are off in the burst windows, since ``histogram dump skipped`` fires there as intended.
      - section Results stream (the skip rule)
    * - ``workload``
      - All four capture streams at 900 MHz with no gaps, nine pages back to back per group (N = 8, S = 32 every third page), bit errors, ``res_ready`` always high, about 8,800 capture words per group. No status record may show a gap or a dropped word. Prints ``FIGURE words_per_kcycle N``, 1000 times words compared over words compared plus waiting cycles, for the slowest group. Every expected word is ready before its capture word here (each capture page starts 40 cycles after its replay page), so the run fails when any group's status records show a waiting cycle or the figure is below 1000.
@@ -763,21 +763,20 @@ specification at the ports:
   the same word goes to the same entry half a clk_cap cycle early, before the
   write pointer that announces it has moved.
 
-The compare partition's survivor in control logic is the lost-record flag
-of group 2 never cleared after its first report, so a waiting record always
-goes ahead of a new lost record. It shows only when the group's lost count
-grows while a record waits after one has left the head since the last
-report. With ``res_ready`` high that takes a skipped dump, which only
-``dump_overrun`` sends, and there the bench checks each report's place only
-against records of later events and the long dump's last bin, which the
-mutant also meets. A check of the report's exact place among the long
-dump's bins would need the cycle in which the histogram refuses each dump.
+Two mutants of the compare partition survived every run under the link
+rules, since both need dumps closer than rule 5 allows, and ``dump_overrun``
+catches both:
 
-The compare partition's mutant that kept a 16th dump behind one codeword
-from being skipped (bit 0 of the count stuck at 0 in the limit test)
-survived every run under the link rules. ``dump_overrun`` catches it
-(``ahead of the lost-record report of a dump skipped before it``), and the
-partition's mutation check catches 30 of 30.
+* A 16th dump behind one codeword not skipped (bit 0 of the count stuck at
+  0 in the limit test), so the count wraps: ``ahead of the lost-record report
+  of a dump skipped before it``.
+* Group 2's lost-record flag cleared in every cycle but the one after a
+  report, which drops the exception of the lost-record rule: while the
+  group's 256-bin dump runs a bin is always waiting at its turn, and a second
+  report then comes right behind the first (``a second lost-record report in
+  a row, ahead of the bin that its dump had waiting``).
+
+The partition's mutation check catches 30 of 30 and 20 of 20.
 
 Histogram bins from release 1.3
 -------------------------------
