@@ -343,6 +343,15 @@ standard-cell area of the placed level without fill, or the die where noted.
      - none
      - 0
      - make signoff: every level of both revisions PASS, every own check PASS but model correlation (a fault of the check, mended), 6,107 s; compare placed at 47.3% (48.2% in a first try, which failed the floorplan check); cells placed: compare 27,390 (shrunk 27,311), top 31,942 (shrunk 34,103)
+   * - R34 (``r34-release-1.5-signoff.rst``)
+     - release 1.5 judged whole after the model-correlation fix, on R33's build
+     - whole sign-off (make signoff_checks) and the project's own checks; the compare partitions' release bars
+     - as R33
+     - 0
+     - as R33
+     - none
+     - 0
+     - every level of both revisions PASS, every own check PASS, 5,383 s; release runs of both compare partitions at 38ae7a0 PASS (30 passed), mutants 30 of 30 and 20 of 20
 
 Bench and mutant runs are in ``r02-bench-first-run.rst``,
 ``r03-sustained-rate.rst`` and ``r04-mutants.rst``.

@@ -11,7 +11,7 @@ comparing one 128-bit word per 941 ps core cycle.
 
 ![The routed top](doc/images/ede_top_routed.png)
 
-*The routed base top of release 1.4 (run R31, built at commit 5eff199): the west column and north
+*The routed base top of release 1.5 (run R33, built at commit 16529d4): the west column and north
 strip carry the replay buses and the clock spine, whose drops cross the
 partition row on M7 to the south strip, which carries the capture FIFO pairs
 and the mismatch buses; G0 to G3 and the compare partition form the partition
@@ -19,76 +19,79 @@ row, drawn with their own cells and macros. The shrunk revision, a full-resoluti
 copy and the routed partitions are in `doc/images/`, written by `make
 images`.*
 
-**Status: release 1.4 is signed off.** One whole `make signoff` from a clean
-checkout of commit `5b19081` rebuilt every level of both revisions, byte for
-byte the layouts of run R31, and gave SIGNOFF PASS at every level with every
-own check passing (run R32). The channel group's bench gained a test after
-that run, and the group's release run with it passes (SIGNOFF PASS, mutants
-27 of 30). One fault found in review stays open: dumps that a lagging
-comparator brings together can still lose records (design review MR-1,
-below), and its mend needs a decision outside the block. One fault of the
-sign-off command stands in the pending list with flat timing in its place.
+**Status: release 1.5 is signed off.** One whole sign-off of the final sources
+gave SIGNOFF PASS at every level of both revisions with every own check
+passing (run R34, `make signoff_checks` at commit `69755a4` on the build of
+a clean checkout of `16529d4`, whose layout inputs are the same; that
+checkout's own `make signoff`, run R33, had failed only the model
+correlation, on a fault of the check that `69755a4` mends). The release runs
+of both compare partitions pass with the bench of `38ae7a0`; those of the
+tops were not run for this release. One fault of the sign-off command stands
+in the pending list with flat timing in its place.
 
-Release 1.4 mends two faults that lost test data under traffic that the
-interface specification allows, puts release 1.3's histogram rule into the
-sources and lays every level out again with its spare cells. What each
-release changed, with its figures against the one before, is in the release
-notes (`doc/releases.rst`). Release 1.3 is rebuilt by commit `2025e80` and
-release 1.2 by commit `0a81b6e`. The RTL is frozen at commit `5fad4aa`
-(specification, section RTL freeze), and the open items stand in
-`signoff/pending` and below.
+Release 1.5 changes the compare partition's histogram dumps so that dumps
+that a lagging comparator brings together lose no record and no histogram
+update (design review MR-1). A dump now sends a bin record only for each bin
+that holds a codeword, and one for bin 255, which ends it (interface
+specification, section Results stream). The compare partition of both
+revisions and both tops are laid out again from the new netlists. The
+channel group keeps release 1.4's layout. What each release changed, with
+its figures against the one before, is in the release notes
+(`doc/releases.rst`). Release 1.4 is rebuilt by commit `369b23c`, release 1.3
+by commit `2025e80` and release 1.2 by commit `0a81b6e`. The RTL is frozen at
+commit `b85a908` (specification, section RTL freeze), and the open items
+stand in `signoff/pending` and below.
 
-The whole run of R32, from a clean checkout of `5b19081`:
+The whole run R34, and the compare partitions' release runs:
 
 | Level | Sign-off | Setup SS / hold FF | Mutants, all / control |
 |---|---|---|---|
-| `ede_group` | PASS (29 passed); release run with the new bench at `7006a47`: PASS (30 passed) | +81.8 / +2.4 ps | 27 of 30 / 19 of 20 (release run) |
-| `ede_compare` | PASS (29 passed) | +47.6 / +6.5 ps | 30 of 30 / 19 of 20 |
-| `ede_compare_shrunk` | PASS (29 passed) | +36.7 / +10.0 ps | 30 of 30 / 19 of 20 |
-| `ede_top` | PASS (30 passed) | +23.5 / +10.0 ps | 26 of 30 / 20 of 20 |
-| `ede_top_shrunk` | PASS (30 passed) | +63.0 / +10.7 ps | 26 of 30 / 20 of 20 |
+| `ede_group` | PASS (29 passed); layout and own bench of release 1.4 | +81.8 / +2.4 ps | 27 of 30 / 19 of 20 |
+| `ede_compare` | PASS (29 passed); release run at `38ae7a0`: PASS (30 passed) | +84.0 / +6.4 ps | 30 of 30 / 20 of 20 (release run) |
+| `ede_compare_shrunk` | PASS (29 passed); release run at `38ae7a0`: PASS (30 passed) | +41.1 / +10.8 ps | 30 of 30 / 20 of 20 (release run) |
+| `ede_top` | PASS (30 passed) | +22.8 / +5.9 ps | 26 of 30 / 20 of 20 |
+| `ede_top_shrunk` | PASS (30 passed) | +10.1 / +15.1 ps | 26 of 30 / 20 of 20 |
 
 Every own check of that run passed: floorplan, scan shift of every chain of
 every level (132 a top), the four-state reset check, block targets, pins,
 flat timing, the clock report and clock-tree slew, model and hand-off
 correlation, the exit checks, the hold buffers, equivalence of every final
-netlist and the late change's frozen checks. The release runs of R31 passed
-at every level as well (release notes, section Release 1.4).
+netlist and the late change's frozen checks.
 
 ## Targets and results
 
-Figures are from release 1.4's runs R31 and R32, whose layouts are the same,
-where the run column says R31, and from earlier runs where it names one, for
-what release 1.4 did not change. Sign-off figures come from the sign-off
+Figures are from release 1.5's whole run R33 where the run column says
+R33, and from earlier runs where it names one, for what release 1.5 did not
+change. Sign-off figures come from the sign-off
 command; the others from the make target named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 941 ps (1.0625 GHz) at SS, 28 ps setup uncertainty, 5% OCV | sign-off setup slack: group +81.8 ps, compare +47.6 ps, top +23.5 ps; shrunk compare +36.7 ps, shrunk top +63.0 ps | R31 |
+| Core clock | 941 ps (1.0625 GHz) at SS, 28 ps setup uncertainty, 5% OCV | sign-off setup slack: group +81.8 ps, compare +84.0 ps, top +22.8 ps; shrunk compare +41.1 ps, shrunk top +10.1 ps | R33 |
 | Capture clock | 1111 ps (900 MHz), asynchronous | setup slack at SS in flat timing: base +191.2 ps, shrunk +236.1 ps (`make flat_timing`) | R27 |
-| Hold at FF | met, 8 ps uncertainty | group +2.4 ps, compare +6.5 ps, top +10.0 ps; shrunk compare +10.0 ps, shrunk top +10.7 ps | R31 |
-| Flat timing of the top | met in both modes at SS and FF | base: setup +24.4 ps (SS), hold +3.4 ps (FF), no negative slack; shrunk: +30.3 and +3.4 ps (`make flat_timing`) | R31 |
+| Hold at FF | met, 8 ps uncertainty | group +2.4 ps, compare +6.4 ps, top +5.9 ps; shrunk compare +10.8 ps, shrunk top +15.1 ps | R33 |
+| Flat timing of the top | met in both modes at SS and FF | base: setup +24.7 ps (SS), hold +3.4 ps (FF), no negative slack; shrunk: +17.1 and +3.4 ps (`make flat_timing`) | R33 |
 | Results stream | 470 ps outside the east pins | the compare partition's pins take 570 ps (the top keeps 100 ps); `res_ready` at sign-off gives setup +37.4 ps in the base revision at SS and hold +34.6 ps at FF; flat timing holds the outputs (sign-off reads them optimistically, see below) | R27 |
 | Word rate | one word per cycle per group (`bench_words_per_kcycle` at least 1000) | 1000 in the top's sustained run at the real capture rate; the group's own bench compares 997 a 1000 cycles with a capture word in every cycle, the rest being status-record slots (see the weaknesses) | R21, R23 |
 | Parity bound | 160 core cycles from a codeword's first user word | asserted in every bench run, no failure; 153 cycles worst by budget at R = 12 | R03, R21 |
 | FIFO overflow in the sustained run | none | none | R21 |
-| Cells | about 119,000 placed: 22,000 per group, 19,000 compare, 12,000 top | synthesis: group 25,875, compare 22,558, top 12,929; placed with spares, tie cells, trees and repair buffers (sign-off's count): group 31,508, compare 27,153 (shrunk 26,935), top 33,060 (shrunk 35,551), 186,245 in the base block (specification, section Sizing) | R31 |
+| Cells | about 119,000 placed: 22,000 per group, 19,000 compare, 12,000 top | synthesis: group 25,875, compare 22,855, top 12,929; placed with spares, tie cells, trees and repair buffers (sign-off's count): group 31,508, compare 27,390 (shrunk 27,311), top 31,942 (shrunk 34,103), 185,364 in the base block (specification, section Sizing) | R33 |
 | SRAM macros | 30 | 30 | R21 (`make check_targets`) |
-| Utilization | 48% groups, 47% compare (56% in the shrunk revision) | placed (`make check_floorplan`): group 48.3%, compare 47.5%; final, with trees, repair buffers and spares (sign-off): group 50.2%, compare 49.5%, shrunk compare 59.1% | R31 |
+| Utilization | 48% groups, 47% compare (56% in the shrunk revision) | placed (`make check_floorplan`): group 48.3%, compare 47.3% (shrunk 56.5%); final, with trees, repair buffers and spares (sign-off): group 50.2%, compare 49.1%, shrunk compare 58.7% | R33 |
 | Partition outlines | from the utilization, fixed at RTL freeze as a goal | group 157.2 x 129.6 um, compare 118.4 x 129.6 um, shrunk compare 98.9 x 129.6 um; die-area goals met | R21 |
 | Channels between partitions | at most 10 um | 8.2 um | R21 |
 | Outline | about 4 times as wide as tall | 805.5 x 196.0 um (4.11); shrunk 786.1 x 196.0 um (4.01) | R21 |
-| Scan chains | at most 400 flops, one clock domain each | 132 chains: group 24 (longest 320), compare 20 (332), top 16 (318); all 132 shift in simulation from the top's pins on both revisions, 42,280 flops in gates with each partition's own netlist (`make scan_sim LEVEL=ede_top`) | R31 |
+| Scan chains | at most 400 flops, one clock domain each | 132 chains: group 24 (longest 320), compare 20 (326), top 16 (318); all 132 shift in simulation from the top's pins on both revisions, 42,152 flops in gates with each partition's own netlist (`make scan_sim LEVEL=ede_top`) | R33 |
 | SLVT share | at most 32% | 0% at every level | R21 |
-| Routing layers | M6 in partitions, M7 at the top | as set; sign-off routing checks pass at every level | R31 |
-| Spare cells | a planned mix within a stated distance of every point (specification, section Spare cells) | 23-cell clusters; every point within 42 um of a spare of each type in the partitions (worst 40.6 um) and 85 um at the tops (81.7 um) (`make spare_report`) | R31 |
-| Static IR drop | 3% per rail, 1.5% per level | worst rail: group 0.51%, compare 0.44%, top 0.84%; shrunk compare 0.50%, shrunk top 1.10% | R31 |
-| Clock-tree slew | at most 80 ps at every tree pin (the constraints) | worst at SS: group 62.1 ps, compare 62.8 ps, shrunk compare 63.7 ps, top 68.9 ps, shrunk top 74.4 ps (`make clock_slew`) | R31 |
-| Clock trees | skew between a partition's registers and the top's at most 60 ps at SS; insertion of the top's registers 400 to 500 ps at SS; registers on data-port paths within 30 ps of the mean at every corner (specification, section Clock plan) | clk_core at SS: group 21.9 ps skew, 238 to 260 ps; compare 12.9 ps, 227 to 240 ps (shrunk 12.5 ps); top with partitions 44.1 ps skew, top's registers 435 to 473 ps; shrunk top 51.4 ps, 437 to 480 ps; port registers within 11.8 ps (base) and 14.1 ps (shrunk) of the mean (`make clock_report`, which fails on a miss) | R31 |
-| Timing models | within 5 ps of flat timing per port group, or the cause listed | partitions: worst unlisted 4.96 ps, the group's `rpl_sop` and `rpl_cmd` listed (up to 7.1 ps); hand-off models of both tops: 616 groups, 0 failed (`make model_correlation`, `make handoff_correlation`) | R31 |
-| Equivalence | final netlists equal to the RTL | every level of both revisions (`make equiv_final`) | R31 |
-| Mutants | 85% of all, 70% of control logic | top 26 of 30 and 20 of 20; compare 30 of 30 and 19 of 20; group 27 of 30 and 19 of 20 by its own bench (release run with the new parity test) | R32 |
-| Coverage | 90% of lines and branches | top 97.0% lines, 95.7% branches; group 98.2%, 97.7% by its own bench (98.5%, 98.4% with the top's bench); compare 100%, 97.5% | R31 |
+| Routing layers | M6 in partitions, M7 at the top | as set; sign-off routing checks pass at every level | R33 |
+| Spare cells | a planned mix within a stated distance of every point (specification, section Spare cells) | 23-cell clusters; every point within 42 um of a spare of each type in the partitions and 85 um at the tops (`make spare_report`) | R33 |
+| Static IR drop | 3% per rail, 1.5% per level | worst rail: group 0.51%, compare 0.44%, top 0.84%; shrunk compare 0.41%, shrunk top 1.14% | R33 |
+| Clock-tree slew | at most 80 ps at every tree pin (the constraints) | worst at SS: group 62.1 ps, compare 66.2 ps, shrunk compare 62.8 ps, top 73.3 ps, shrunk top 68.9 ps (`make clock_slew`) | R33 |
+| Clock trees | skew between a partition's registers and the top's at most 60 ps at SS; insertion of the top's registers 400 to 500 ps at SS; registers on data-port paths within 30 ps of the mean at every corner (specification, section Clock plan) | clk_core at SS: group 21.9 ps skew, 238 to 260 ps; compare 11.5 ps, 209 to 220 ps (shrunk 19.1 ps); top with partitions 54.3 ps skew, top's registers 435 to 483 ps; shrunk top 46.9 ps, 439 to 477 ps; port registers within 19.7 ps (base) and 12.7 ps (shrunk) of the mean (`make clock_report`, which fails on a miss) | R33 |
+| Timing models | within 5 ps of flat timing per port group, or the cause listed | partitions: worst unlisted 4.97 ps, the group's `rpl_sop` and `rpl_cmd` listed (up to 7.0 ps), after the check's fix of run R33; hand-off models of both tops: 616 groups, 0 failed (`make model_correlation`, `make handoff_correlation`) | R33 |
+| Equivalence | final netlists equal to the RTL | every level of both revisions (`make equiv_final`) | R33 |
+| Mutants | 85% of all, 70% of control logic | top 26 of 30 and 20 of 20; compare 30 of 30 and 20 of 20 (release runs); group 27 of 30 and 19 of 20 by its own bench | R34 |
+| Coverage | 90% of lines and branches | top 97.0% lines, 95.9% branches; group 98.2%, 97.7% by its own bench (98.5%, 98.4% with the top's bench); compare 100%, 98.0% | R33 |
 
 The cell counts are over the requirements' estimates, and we plan with them:
 the specification, section Sizing, gives the counts measured at R = 12 and
@@ -96,28 +99,18 @@ the reasons.
 
 ## Open items
 
-- **Dumps that the comparator brings together** (design review MR-1). Dump
-  packets 1,400 cycles apart on a link reach the compare partition together
-  when the group's comparator lags the link (a capture page held back, or a
-  group waiting on a page that the device cut short until the resync). A
-  third dump of a group that arrives while two still send bins then holds the
-  group's records, which are dropped with `res_ready` at 1, and codeword
-  updates held behind three or more dumps overflow the histogram's queue of
-  16. The interface specification states the limit (sections Replay links
-  and Results stream), and `make bench_misses` runs the review's two cases,
-  which still fail (20 and 10 unexpected lost-record reports, 4 lost
-  histogram updates each). In the worst legal case each group must hold about
-  eight closed histogram intervals beside the open one, some 2,560 flops for
-  the four, where the locked compare outline leaves room for about 200. A
-  mend needs one of: a second histogram macro a group, bin records for
-  non-empty bins only (a change of the results stream), or dump spacing
-  counted in compared capture words (a rule for the tester).
 - **Mutants that survive the benches**, each with its reason in the
   verification plan, section Mutants: in the channel group 3 of 30 and one
   control mutant, which no stimulus within the group's contract reaches; in
-  the tops 4 of 30, which change no port in a simulation without delays; in
-  the compare partition one control mutant (a lost-record flag's clear),
-  which only the traffic of MR-1 reaches.
+  the tops 4 of 30, which change no port in a simulation without delays.
+- The histogram's update queue of 14 and its dump counts are not filled to
+  the bounds that the interface specification derives: the bench reaches 8
+  of 14 codewords and 11 of 15 dumps behind a codeword under the link rules,
+  so a queue cut to 8 entries passes every run (verification plan, section
+  Not covered).
+- The release runs (`--release`) of the channel group and of both tops were
+  not run for release 1.5; their whole sign-off runs in R34 passed, and the
+  group's release run of release 1.4 passed on the same design and layout.
 - The waits of the first page after a resync between two units of a page are
   checked as a range (its start of page can wait uncounted in hunt).
 - The simulation has no delay on the reset paths, so the later first edges
@@ -148,7 +141,9 @@ reads 237.5 ps of setup and 164.9 ps of hold at SS where flat timing reads
 setup and 162.7 ps of hold at `res_data[10]` of the base top, where flat
 timing reads 190.8 and 122.7 ps, 42.0 and 40.0 ps less, and the row stays.
 It was tried again on the same layouts with the same command in run R32
-and read the same figures.
+and read the same figures. On release 1.5's layouts (run R33) sign-off's
+worst output hold at SS is 154.3 ps at `res_data[61]`, where the flat
+netlist with the same reference register reads 100.9 ps.
 
 ## Using it
 
@@ -200,7 +195,6 @@ steps:
     make handoff_correlation exit_checks
     make equiv_final                  # final netlists against the RTL
     make scan_sim LEVEL=ede_group     # shift patterns through every chain; LEVEL=ede_top for a top
-    make bench_misses                 # the top bench's listed misses, which still fail
     make check_targets top-pins xcheck
     make group_faults                 # planted faults that the group's bench must catch
     make images                       # the pictures in doc/images
