@@ -900,7 +900,7 @@ root and the whole-design check came from that (design review SR-1, SR-2).
 RTL freeze
 ----------
 
-The RTL of release 1.5 is frozen at commit ``b85a908``. A change of
+The RTL of release 1.5 is frozen at commit ``88c06c5``. A change of
 ``rtl/`` needs a reason from a report, a review finding or a failing test, and
 the run record that follows it names that reason. The netlists of both
 revisions are synthesized from this RTL. Against the first freeze (commit

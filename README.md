@@ -39,7 +39,7 @@ channel group keeps release 1.4's layout. What each release changed, with
 its figures against the one before, is in the release notes
 (`doc/releases.rst`). Release 1.4 is rebuilt by commit `369b23c`, release 1.3
 by commit `2025e80` and release 1.2 by commit `0a81b6e`. The RTL is frozen at
-commit `b85a908` (specification, section RTL freeze), and the open items
+commit `88c06c5` (specification, section RTL freeze), and the open items
 stand in `signoff/pending` and below.
 
 The whole run R34, and the compare partitions' release runs:
